@@ -1,0 +1,336 @@
+.. ============================================================================
+.. interface.rst : ports, registers and protocols of acq_top
+.. ============================================================================
+
+===========================================
+Quailfinch-ACQ interface specification
+===========================================
+
+1 Design
+========
+
+acq_top connects to four receivers on the south edge, to the ranging engine
+through the result link at the east end of the south edge, and to the
+AHB-Lite fabric, the clocks, the resets and the test controller on the west
+edge. Every output comes from a flop. The arithmetic behind the results is
+given in the specification.
+
+2 Top ports
+===========
+
+The ports of acq_top are given in the following table, in declaration
+order. The reset column gives the value while the port's domain is in reset.
+
+==================  ===  =====  ==========  ======  ==============================================
+Port                Dir  Width  Clock       Reset   Meaning
+==================  ===  =====  ==========  ======  ==============================================
+core_clk            in   1                          core clock, 140 MHz
+sample_clk          in   1                          sample clock, 124.8 MHz, from the RF synthesizer
+fabric_clk          in   1                          AHB-Lite clock, 60 MHz
+core_rst_n          in   1      async               core domain reset, active low
+sample_rst_n        in   1      async               sample domain reset, active low
+fabric_rst_n        in   1      async               fabric domain reset, active low
+rx0_data            in   24     sample_clk          receiver beat of antenna 0 (section 4)
+rx1_data            in   24     sample_clk          receiver beat of antenna 1
+rx2_data            in   24     sample_clk          receiver beat of antenna 2
+rx3_data            in   24     sample_clk          receiver beat of antenna 3
+result_valid        out  1      core_clk    0       result held on the link
+result_ready        in   1      core_clk            ranging engine takes the result
+result_detect       out  1      core_clk    0       peak at or above the threshold
+result_lead         out  9      core_clk    0       leading-edge phase, 0 to 495
+result_peak         out  9      core_clk    0       peak phase, 0 to 495
+result_beam         out  4      core_clk    0       best beam at the peak, 0 to BEAMS-1
+result_antenna      out  96     core_clk    0       four antennas' 12-bit I and Q sums at the peak
+result_window       out  16     core_clk    0       window index since the last start
+ahb_hsel            in   1      fabric_clk          slave select
+ahb_hwrite          in   1      fabric_clk          write transfer
+ahb_hready          in   1      fabric_clk          common HREADY of the bus
+ahb_haddr           in   12     fabric_clk          byte address, bits [11:2] decoded
+ahb_htrans          in   2      fabric_clk          transfer type
+ahb_hsize           in   3      fabric_clk          not used
+ahb_hburst          in   3      fabric_clk          not used
+ahb_hprot           in   4      fabric_clk          not used
+ahb_hwdata          in   32     fabric_clk          write data
+ahb_hreadyout       out  1      fabric_clk  0       transfer done
+ahb_hresp           out  1      fabric_clk  0       always 0 (OKAY)
+ahb_hrdata          out  32     fabric_clk  0       read data
+irq                 out  1      fabric_clk  0       interrupt, active high, level
+scan_en             in   1                          scan shift enable
+scan_mode           in   1                          scan mode
+scan_in             in   32     shift mode          scan chain inputs
+scan_out            out  32     shift mode  0       scan chain outputs
+==================  ===  =====  ==========  ======  ==============================================
+
+All clocks are mutually asynchronous. The port budgets are given in the
+specification's budget section.
+
+3 Pin order
+===========
+
+Pins are placed only on the south and west edges. On the south edge, from
+west to east, the pins are:
+
+* rx0_data, rx1_data, rx2_data and rx3_data, each centred on the middle of its
+  own partition's south edge, with bits in ascending order from west to east,
+* then, at the east end below the east column, result_valid, result_ready,
+  result_detect, result_beam, result_lead, result_peak, result_window and
+  result_antenna, each bus with bits in ascending order from west to east.
+
+On the west edge, from south to north, the pins are core_clk, core_rst_n,
+sample_clk, sample_rst_n, fabric_clk, fabric_rst_n, irq, ahb_hsel,
+ahb_htrans, ahb_hwrite, ahb_hsize, ahb_hburst, ahb_hprot, ahb_hready,
+ahb_haddr, ahb_hwdata, ahb_hreadyout, ahb_hresp, ahb_hrdata, scan_mode,
+scan_en, scan_in and scan_out, each bus with bits in ascending order from
+south to north.
+
+4 Sample buses
+==============
+
+Each rx<m>_data carries one beat of four samples on every rising edge of
+sample_clk. There is no valid signal. Sample k (k = 0 earliest) is
+rx<m>_data[6k+5:6k], with I in bits [6k+2:6k] and Q in bits [6k+5:6k+3],
+both 3-bit two's complement (-4 to 3). The four buses carry samples of the
+same instants on each edge.
+
+Beats are written into the FIFOs only while the sample path runs, which
+starts a few sample cycles after the sequencer leaves STOPPED. Beats at
+other times, and all beats while sample_rst_n is low, are ignored. The first
+beat read after a start is therefore not known at the port, which is why
+results are compared up to a whole-beat rotation of the phase (section 10).
+
+5 Result link
+=============
+
+The result link is a valid and ready handshake on core_clk. A result is
+transferred on each rising edge where result_valid and result_ready are
+both 1. While result_valid is 1 and the result has not been taken, every
+result field is stable. result_ready may be held high, and its value while
+result_valid is 0 has no effect. result_valid does not wait for
+result_ready.
+
+A finished result is loaded onto the link when the link is empty or its
+result is being taken in that same cycle. Otherwise the new result is
+dropped. A dropped result does not count in RESULT_COUNT, adds one to
+DROP_COUNT, and sends a drop event that sets STATUS.RESULT_DROP and, if
+CTRL.IRQ_DROP_ENABLE is 1, the interrupt. result_window still counts the
+dropped window, so the ranging engine sees a gap in it.
+
+Each completed window gives one result, loaded at most 160 core cycles after
+the window's last read. The result fields are given in the following table.
+
+==============  ======  ===================================================================
+Field           Width   Value
+==============  ======  ===================================================================
+result_detect   1       1 when the peak's best magnitude is at or above the threshold
+result_lead     9       leading-edge phase (the peak when nothing earlier is flagged)
+result_peak     9       first phase with the largest best magnitude
+result_beam     4       best beam at the peak
+result_antenna  96      antenna m's I sum in [24m+11:24m], Q sum in [24m+23:24m+12], signed
+result_window   16      index of the window since the last start, 0 for the first, wrapping
+==============  ======  ===================================================================
+
+While core_rst_n is low, result_valid and every result field are 0 and a
+result held on the link is lost.
+
+6 Registers
+===========
+
+6.1 Transfers
+-------------
+
+The registers are 32-bit words on fabric_clk, decoded from ahb_haddr[11:2].
+A transfer is taken when ahb_hsel, ahb_hready and ahb_htrans[1] are all 1
+(NONSEQ or SEQ). IDLE and BUSY transfers are answered with no wait state.
+The address phase is registered. Write data are taken from ahb_hwdata in the
+data phase, and the register changes at the end of its last data cycle. Read
+data come from a register loaded at the end of the address phase.
+
+ahb_hsize, ahb_hburst and ahb_hprot are not used. Every access acts as a
+32-bit word access, so a narrower write writes all 32 bits of ahb_hwdata.
+Software must use word accesses. ahb_hresp is always 0 (OKAY). Offsets not
+in the register map read 0 and ignore writes.
+
+ahb_hreadyout is 0 (wait state) only in the following cases:
+
+* while the fabric domain is in reset, and until its registers have left
+  reset, which is at most 5 fabric cycles after fabric_rst_n rises,
+* in the data phase of a write to a configuration register (CTRL, CODE_POS,
+  CODE_NEG, WINDOW, THR_FLOOR, THR_SCALE, LEAD_SPAN) while
+  STATUS.CONFIG_PENDING is 1, until it is 0,
+* for one cycle in the data phase of a read whose address phase was the last
+  data cycle of a write, so that the read returns the value after the write.
+
+6.2 Register map
+----------------
+
+The registers are given in the following table. Unlisted bits read 0 and
+ignore writes.
+
+======  ============  ======  =======  ===================================================================
+Offset  Name          Access  Reset    Bits
+======  ============  ======  =======  ===================================================================
+0x000   ID            RO      fixed    [31:16] 0x5146, [15:8] 0x01, [7:0] BEAMS (0x51460108 at BEAMS 8)
+0x004   CTRL          RW      0        [0] ENABLE, [1] IRQ_FIFO_ENABLE, [2] IRQ_DROP_ENABLE
+0x008   CODE_POS      RW      0        [30:0] code element i is +1 where bit i is 1
+0x00C   CODE_NEG      RW      0        [30:0] code element i is -1 where bit i is 1
+0x010   WINDOW        RW      0        [3:0] LENGTH, the window's symbols minus one
+0x014   THR_FLOOR     RW      0        [14:0] threshold floor
+0x018   THR_SCALE     RW      0        [7:0] threshold scale, sixteenths of the mean
+0x01C   LEAD_SPAN     RW      0        [8:0] leading-edge span in phases, values above 495 act as 495
+0x020   STATUS        mixed   0        [0] RUNNING (RO), [1] FIFO_ERROR (W1C), [2] RESULT_DROP (W1C),
+                                       [3] CONFIG_PENDING (RO)
+0x024   RESULT_COUNT  RO      0        [15:0] results loaded onto the link since the core reset, wrapping
+0x028   DROP_COUNT    RO      0        [15:0] results dropped since the core reset, wrapping
+======  ============  ======  =======  ===================================================================
+
+The configuration registers (CTRL to LEAD_SPAN) read back the fabric's
+values, which may not yet be those in use in the core. A code element whose
+CODE_POS and CODE_NEG bits are both 1 is 0.
+
+The STATUS bits are given in the following table.
+
+==============  ======================================================================================
+Bit             Meaning
+==============  ======================================================================================
+RUNNING         the sequencer is in START, FILL or RUN, as of the last status snapshot
+FIFO_ERROR      set by a FIFO error event (one for each flush caused by a FIFO error), cleared by
+                writing 1
+RESULT_DROP     set by a drop event, cleared by writing 1
+CONFIG_PENDING  1 from the end of a configuration write, or from the fabric's reset release, until the
+                core has taken the values and the handshake is idle again. Also 1 while a resend to the
+                core is due after a core reset.
+==============  ======================================================================================
+
+RUNNING, RESULT_COUNT and DROP_COUNT are copies from the core's status
+snapshots, so they lag the core by up to about 20 fabric cycles. After a
+fabric reset alone, RESULT_COUNT and DROP_COUNT read 0 until the first
+snapshot arrives, and then the core's counts, which a fabric reset does not
+clear.
+
+irq is registered. It is (FIFO_ERROR and IRQ_FIFO_ENABLE) or (RESULT_DROP
+and IRQ_DROP_ENABLE), one fabric cycle after either term changes.
+
+6.3 Configuration transfer
+--------------------------
+
+After a write to a configuration register, and after the fabric's reset
+release, the whole configuration is sent to the core through a four-phase
+handshake. While the core domain runs, the transfer completes within 20
+fabric cycles. While the core is in reset, it completes only after the core
+leaves reset, so a configuration write that has to wait can hold the bus
+that long.
+
+The core applies the values as the specification's sequencer section gives.
+ENABLE = 0 stops acquisition at once. A change of CODE_POS, CODE_NEG or
+WINDOW.LENGTH while running restarts acquisition at the next window
+boundary. THR_FLOOR, THR_SCALE and LEAD_SPAN take effect for the window after
+the next boundary, without a restart. At a boundary the core uses the last
+values it has captured. The result of the first window after any start uses
+THR_FLOOR alone as its threshold.
+
+7 Concurrent requests
+=====================
+
+Where two requests can meet on one register, bit or resource, the outcome is
+given in the following table. Where it says the order is free, both outcomes
+are correct and a testbench must accept either.
+
+==================================================  ===============================================================
+Requests that meet                                  Outcome
+==================================================  ===============================================================
+W1C write to a STATUS bit and an event setting      The event wins and the bit stays set, so irq stays set too.
+that bit in the same cycle
+W1C write of a STATUS bit that is already 0         No effect. Writes to RUNNING and CONFIG_PENDING are ignored.
+Configuration write while CONFIG_PENDING is 1       The write waits (ahb_hreadyout = 0) until CONFIG_PENDING is 0,
+                                                    then the register is written and a new transfer starts.
+Two writes back to back to configuration            The first completes without a wait state if nothing was
+registers (the same or different ones)              pending. The second waits for the transfer started by the
+                                                    first. Both values reach the core in order.
+Read directly after a write                         One wait state. The read returns the value after the write,
+                                                    for a W1C write to STATUS too.
+Read of a configuration register while a transfer   Returns the fabric's register, the value just written.
+is pending
+Transfer while fabric_rst_n is low, or before the   Not taken. ahb_hreadyout is 0, and the bus's common HREADY
+registers have left reset                           must include it (integration notes).
+Write in the first cycle after fabric reset ends    Waits for the registers to leave reset. A configuration write
+                                                    then also waits for the transfer of the reset values.
+A result finishes in the cycle the held result is   The new result is loaded. Nothing is dropped.
+taken
+A result finishes while the held result is not      The new result is dropped and counted (section 5).
+being taken
+Stop (ENABLE = 0 reaching the core) and a           The window is abandoned and gives no result. A stop that
+window's last read in the same cycle                arrives after the last read leaves the result to complete.
+FIFO error or sample reset and a window's last      The window is abandoned, as for a stop.
+read in the same cycle
+Configuration captured by the core in the cycle     The order is free. The values apply from the next window or
+of a window boundary                                from the one after.
+Core reset and a transfer on the result link in     The held result is lost. Whether the ranging engine took it
+the same cycle                                      depends on result_valid at that edge, so the order is free.
+Event in the core while the fabric is in reset      The core keeps the event until a snapshot holding it is
+                                                    acknowledged, so the bit is set after the fabric leaves reset.
+SRAM read and write of one address                  Cannot happen. A group is written 3 cycles after its read and
+                                                    read again 124 reads later (specification, Memories).
+FIFO write and read of one entry                    Cannot happen. The read side reads only entries below the
+                                                    synchronized write pointer, with the threshold of 5.
+==================================================  ===============================================================
+
+8 Partition ports
+=================
+
+The ports of acq_channel are given in the following table, in declaration
+order. Every input except the clocks, resets, scan signals and rx_data is
+registered at the port before use, and every output comes from a flop.
+
+=============  ===  =====  ==========  ================================================================
+Port           Dir  Width  Clock       Meaning
+=============  ===  =====  ==========  ================================================================
+core_clk       in   1                  core clock
+sample_clk     in   1                  sample clock
+core_rst_n     in   1      core_clk    core reset from the top's distribution flop
+sample_rst_n   in   1      sample_clk  sample reset from the top's distribution flop
+scan_en        in   1                  scan shift enable
+scan_mode      in   1                  scan mode
+scan_in        in   6                  chains 0 to 5, unread in RTL
+rx_data        in   24     sample_clk  receiver beat, straight from the top's port
+sample_run     in   1      sample_clk  FIFO write enable, which holds the write pointer and error at 0
+read_strobe    in   1      core_clk    read one beat (common to the four partitions)
+read_group     in   7      core_clk    group g (0 to 123) of this read, the SRAM address
+acc_enable     in   1      core_clk    the read belongs to a window (0 during the fill symbol)
+acc_first      in   1      core_clk    first symbol of the window, write without reading
+acc_stream     in   1      core_clk    last symbol of the window, stream the sums out
+fifo_flush     in   1      core_clk    while 1 the read pointer is held at 0
+code_pos       in   31     core_clk    code, +1 elements (static while running)
+code_neg       in   31     core_clk    code, -1 elements (static while running)
+fifo_ready     out  1      core_clk    5 <= level <= 16
+fifo_idle      out  1      core_clk    synchronized write pointer and read pointer both 0
+fifo_error     out  1      core_clk    synchronized write error, or level > 16
+stream_valid   out  1      core_clk    stream word valid (R+4)
+stream_group   out  7      core_clk    group of the stream word (R+4)
+stream_data    out  96     core_clk    lane k I in [24k+11:24k], Q in [24k+23:24k+12] (R+4)
+scan_out       out  6                  chains 0 to 5, tied 0 in RTL
+=============  ===  =====  ==========  ================================================================
+
+rx_data is placed on the middle of the partition's south edge, with bits in
+ascending order from west to east. Every other pin is on the free span of the
+north edge beside the SRAM stack, in the order clocks and resets, control
+inputs, code, status outputs, stream outputs and scan.
+
+9 Scan ports
+============
+
+Top scan_in[6m+5:6m] and scan_out[6m+5:6m] connect to partition m's
+scan_in[5:0] and scan_out[5:0]. Bits 24 to 29 are the top's core_clk chains,
+bit 30 its sample_clk chain and bit 31 its fabric_clk chain. In the RTL,
+scan_in is unread and scan_out is 0. The chains are stitched after the first
+global placement.
+
+10 Checking results at the ports
+================================
+
+The test cases of the specification give the results for offset 0, where the
+first read of a start is beat 0 of the case's waveform. A testbench that
+feeds the waveform from an arbitrary beat finds the offset b0 from the first
+result's peak. The difference between the expected and the observed peak
+must be a multiple of 4 (modulo 496), and the leading edge must move by the
+same amount. Every other field, and every later result up to the next
+restart, must then match exactly. A restart gives a new offset.

@@ -1,0 +1,807 @@
+.. ============================================================================
+.. specification.rst : specification of the acquisition front end
+.. ============================================================================
+
+==================================================
+Quailfinch-ACQ acquisition front end specification
+==================================================
+
+1 Design
+========
+
+Quailfinch-ACQ acquires HRP UWB preambles on four antennas and estimates the
+angle of arrival of the strongest path. Each antenna delivers 3-bit I and Q
+samples at 499.2 Msps, four samples on each 124.8 MHz beat. The block
+correlates the samples with a programmable length-31 ternary code at a
+spreading of 16 (496 chips a symbol), sums the correlations coherently over
+windows of 1 to 16 symbols, and combines the four antennas in BEAMS fixed
+steering directions. For every window it reports the code phase of the
+strongest path (peak), the earliest phase above the threshold before it
+(leading edge), the best beam and the four antenna sums at the peak.
+
+The preamble codes are those of IEEE Std 802.15.4-2020, IEEE Standard for
+Low-Rate Wireless Networks, as amended by IEEE Std 802.15.4z-2020, clause 15
+(HRP UWB PHY), synchronization header preamble. The block does not hold a
+code table. The code is written through the CODE_POS and CODE_NEG registers,
+so any ternary sequence of length 31 can be used. The test cases use eight
+length-31 ternary sequences with sixteen non-zero elements and perfect
+periodic autocorrelation, typed in for the tests. They are not a quotation
+of the standard's table.
+
+The block is implemented in IHP SG13G2 on the approved cell list of
+section 9. It has two levels, as the following table gives. The cell counts
+are first estimates and are replaced by the counts of the first synthesis.
+
+=============  ======================  =========  =====================  =====================================
+Level          Module                  Instances  Estimated cells        Macros
+=============  ======================  =========  =====================  =====================================
+Top            acq_top                 1          18,000 of its own      four acq_channel
+Partition      acq_channel             4          16,000                 three RM_IHPSG13_2P_256x32_c2_bm_bist
+=============  ======================  =========  =====================  =====================================
+
+The partitions are the instances u_channel0 to u_channel3. Antenna m is
+u_channel<m> and its receiver bus is rx<m>_data, with antenna 0 at the west.
+
+The top has one parameter, BEAMS (default 8, legal 4 to 12). It sets the
+number of steering directions and is the sizing parameter of the top. It is
+chosen after the first synthesis to bring the top nearest its estimate. The
+partition has no parameter.
+
+The RTL modules are listed by level in the following table. Every module
+has its own file, named after the module.
+
+=========  ==================================================================================
+Level      Modules
+=========  ==================================================================================
+Common     acq_sync, acq_reset_sync, acq_clock_gate, acq_beam_weights (generated package)
+Partition  acq_channel, acq_sample_fifo, acq_delay_line, acq_matched_filter, acq_accumulator,
+           acq_sram_bank
+Top        acq_top, acq_run_bridge, acq_sequencer, acq_beam_bank, acq_magnitude, acq_detector,
+           acq_result_link, acq_ahb_regs, acq_config_cdc, acq_status_cdc
+=========  ==================================================================================
+
+The ports, registers and protocols are specified in the interface
+specification. This document covers the function, its arithmetic, the
+clocks and resets, and the physical plan.
+
+2 Operation
+===========
+
+2.1 Sample flow
+---------------
+
+A receiver beat arrives on every rising edge of sample_clk. Each partition
+registers its beat at the pins and writes it into an asynchronous FIFO of 16
+beats while the sample path runs. The sequencer in the top reads all four
+FIFOs in the same core cycle with one common read strobe. Each read moves one
+beat (four samples) into the partition's delay line and produces the matched
+filter outputs of four code phases.
+
+The 496 phases of a symbol are read as 124 groups of four. Phase p = 4g + k
+belongs to group g (0 to 123) and lane k (0 to 3). Phase 0 is wherever the
+first read after a start fell, so phases have no fixed relation to the code.
+
+After every start, the sequencer reads one fill symbol (124 reads) with the
+accumulator and the stream off, so that the 484-sample delay line holds only
+new samples. Windows of W symbols then follow back to back. On the last
+symbol of a window the partitions stream their sums to the top, where the
+beam bank and the detector form the window's result.
+
+2.2 Pipeline
+------------
+
+The pipeline from the FIFO read to the beam magnitude is given in the
+following table. Cycle R is the core cycle in which the partition's input
+flop holds the read strobe. The FIFO read takes effect at the end of R.
+
+======  ==========================================================================  =========
+Cycle   Stage                                                                       Level
+======  ==========================================================================  =========
+R       partition input flops hold the strobe, the group and the accumulator flags  partition
+R+1     FIFO output register (head of the delay line), SRAM port A read issued      partition
+R+2     ternary terms and first carry-save levels, four lanes, I and Q              partition
+R+3     matched filter sums (8 bits), SRAM read data registered at the macro        partition
+R+4     coherent sums (4 lanes x 12-bit I and Q), SRAM port B write, stream_data    partition
+R+5     transport register in the north strip                                       top
+R+6     top input register beside the beam bank                                     top
+R+7     steering weights applied, partial sums registered                           top
+R+8     beam sums re16 and im16 (16 bits)                                           top
+R+9     absolute values, larger and smaller                                         top
+R+10    beam magnitude                                                              top
+======  ==========================================================================  =========
+
+The latency from the FIFO read to the beam magnitude is 10 core cycles. It
+is constant because the valid flags travel with the data and nothing
+stalls. The bound is 14 cycles, so 4 cycles are held in
+reserve for timing repair.
+
+The detector follows the magnitude stage. Its stages are given in the
+following table, in order. Their cycle counts are left to the RTL, within
+the result bound of section 4.8.
+
+=====  ==========================================================================================
+Step   Detector stage
+=====  ==========================================================================================
+1      best beam of each phase and its magnitude
+2      window sum of the best magnitudes
+3      delay of the best magnitudes by the depth of the threshold pipeline
+4      compare with the window's threshold, flag written into the window's map
+5      peak tracking (first phase with the largest best magnitude) and capture of the antenna sums
+6      leading-edge search in the flag map after the window's last phase
+7      result loaded onto the result link
+=====  ==========================================================================================
+
+The four antenna sums travel beside the magnitudes in delay registers, so
+they can be captured at the peak.
+
+2.3 Result rate
+---------------
+
+The core runs at 140 MHz and the beats arrive at 124.8 MHz, so the
+sequencer reads on about 89% of core cycles and the sustained sample rate is
+499.2 Msps on every antenna. A symbol lasts 124 beats (993.6 ns), so a
+window of W symbols gives one result every W x 993.6 ns.
+
+3 Sequencer
+===========
+
+3.1 States
+----------
+
+The sequencer in the top controls the sample path, the reads and the
+windows. Its states are given in the following table.
+
+=======  ===========  ==========  ===================================================================
+State    run_request  fifo_flush  Reads
+=======  ===========  ==========  ===================================================================
+STOPPED  0            1           none
+START    1            0           none until the first read, which enters FILL
+FILL     1            0           124 reads with acc_enable = 0 (the fill symbol)
+RUN      1            0           windows of W symbols, read_group 0 to 123, acc_enable = 1
+FLUSH    0            1           none
+=======  ===========  ==========  ===================================================================
+
+A read strobe is issued in START, FILL and RUN whenever all four fifo_ready
+flags (registered at the top's inputs) are 1. In RUN, acc_first is 1 on the
+reads of symbol 0 of a window and acc_stream on the reads of symbol W-1. With
+W = 1 both are 1.
+
+STOPPED moves to START when ENABLE is 1 in the core's configuration, the
+synchronized run_acknowledge is 0, and all four fifo_idle flags have been 1
+for two consecutive cycles. START moves to FILL with the first read and
+FILL moves to RUN after its 124th read.
+
+3.2 Restart rules
+-----------------
+
+The sequencer enters FLUSH at once from START, FILL or RUN on any of the
+following events:
+
+* ENABLE becomes 0.
+* Any fifo_error is 1.
+* The synchronized run_acknowledge falls after it had risen (a sample reset).
+* At a window boundary, the captured code or window length differs from the
+  active one.
+
+A window boundary is the cycle in which the last read of a window is issued.
+A window whose last read has not been issued when FLUSH is entered is
+abandoned and gives no result. A window whose last read has been issued
+completes and gives its result.
+
+FLUSH lasts until the reads already issued have been taken and then moves to
+STOPPED. With ENABLE still 1, the sequencer starts again from STOPPED. Every
+start reads a fill symbol, restarts result_window at 0 and uses the floor
+threshold for its first window.
+
+Code and window length become active only when leaving STOPPED. A change of
+either while running takes effect through the restart above. THR_FLOOR,
+THR_SCALE and LEAD_SPAN are applied without a restart at every window
+boundary and at the end of the fill symbol, for the window that follows. At a boundary the core uses the last
+configuration it has captured.
+
+4 Arithmetic
+============
+
+All arithmetic is on integers. Shifts of signed values are arithmetic, so
+x >> n is the floor of x / 2^n. The reference model in model/ is bit-exact
+with this section.
+
+4.1 Samples
+-----------
+
+Sample k of a beat (k = 0 earliest) is rx_data[6k+5:6k]. Its I value is bits
+[6k+2:6k] and its Q value bits [6k+5:6k+3], both 3-bit two's complement
+(-4 to 3). Samples are numbered n in read order, so the beat read at read
+time t holds samples 4t to 4t+3.
+
+4.2 Matched filter
+------------------
+
+The code is given by two 31-bit masks. Element i (0 to 30) of the code is
+
+* +1 where code_pos[i] = 1 and code_neg[i] = 0,
+* -1 where code_neg[i] = 1 and code_pos[i] = 0,
+* 0 otherwise.
+
+Element 0 is the oldest tap, so a code received in time order gives the
+peak. For lane k of the beat read at time t, the filter output of each rail
+(I and Q separately) is
+
+::
+
+   y_k(t) = sum over i = 0..30 of element(i) * x[4t + k - 480 + 16 i]
+
+The taps are 16 samples apart and span 481 samples, held by the FIFO output
+register and 120 older beats (484 samples). Since the magnitude of y is at most 31 x 4 =
+124, y fits 8 bits signed.
+
+A path received with delay d samples from the start of the code peaks at
+phase (d + 480) mod 496.
+
+4.3 Coherent accumulator
+------------------------
+
+A window has W = WINDOW.LENGTH + 1 symbols, numbered s = 0 to W-1, each of
+124 reads. For every phase p and rail,
+
+::
+
+   acc(p) = (s == 0 ? 0 : acc_old(p)) + y(p)
+
+The matched filter output is sign-extended to 12 bits. The sum is at most
+16 x 124 = 1,984 in magnitude, so 12 bits never overflow. The sum is written
+back to the SRAM at address g on every symbol, the last included. On symbol
+0 the SRAM is not read. On symbol W-1 the sums are also streamed to the top
+(stream_valid at R+4). During the fill symbol nothing is written or streamed.
+
+The streamed word of a group holds lane k's I in bits [24k+11:24k] and its Q
+in bits [24k+23:24k+12].
+
+4.4 Steering weights
+--------------------
+
+Beam b (0 to BEAMS-1) steers antenna m (0 to 3) with the weight
+w(b, m) = exp(-j 2 pi b m / BEAMS). With i = (b m) mod BEAMS, the weights are
+the integers
+
+::
+
+   C(b, m) = round_half_away_from_zero(256 cos(2 pi i / BEAMS))
+   S(b, m) = round_half_away_from_zero(256 sin(2 pi i / BEAMS))
+
+so that w = (C - jS) / 256. The values fit 10 bits signed (-256 to 256).
+At BEAMS = 8 the even beams form the four-point spatial DFT and the odd
+beams its half-bin offset.
+
+The tables for BEAMS 4 to 12 are generated by model/beam_weights.py into the
+package acq_beam_weights (functions cos_weight and sin_weight, each taking
+BEAMS and the index i), so the RTL and the model use the same values. The
+values at BEAMS = 8 are given in the following table.
+
+=====  ======  ======
+i      C       S
+=====  ======  ======
+0      256     0
+1      181     181
+2      0       256
+3      -181    181
+4      -256    0
+5      -181    -181
+6      0       -256
+7      181     -181
+=====  ======  ======
+
+4.5 Beam sums and magnitude
+---------------------------
+
+For each phase and beam, with I_m and Q_m the 12-bit sums of antenna m,
+
+::
+
+   Re   = sum over m of (C I_m + S Q_m)
+   Im   = sum over m of (C Q_m - S I_m)
+   re16 = (Re + 128) >> 8
+   im16 = (Im + 128) >> 8
+   a    = |re16|
+   c    = |im16|
+   mag  = max(a, c) + (min(a, c) >> 1)
+
+The rounding adds one half and takes the floor, so a half rounds upward for
+either sign. For example, Re = -384 gives re16 = -1 and Re = -385 gives -2.
+re16 and im16 fit 16 bits signed and mag is below 2^15.
+
+4.6 Detector
+------------
+
+The best beam of phase p is the beam with the largest mag, and the lowest
+beam index among equal magnitudes. Its magnitude is best_mag(p).
+
+The window sum is the sum of best_mag(p) over the 496 phases. It is below
+2^24.
+
+The threshold of window n is
+
+::
+
+   threshold(n) = THR_FLOOR                                       for the first window after a start
+   threshold(n) = max(THR_FLOOR, (sum(n-1) * THR_SCALE) >> 13)    otherwise
+
+where sum(n-1) is the previous window's sum. The mean is taken as sum / 512,
+so THR_SCALE is in sixteenths of that mean. The threshold is below 2^19 and
+must be compared at that width (or saturated at 2^15 or above), since
+best_mag can reach 2^15 - 1. THR_FLOOR and THR_SCALE are those applied at
+the boundary before window n.
+
+A phase is flagged when best_mag(p) >= threshold(n). The flags of each window
+are kept in one of two 496-bit maps, used alternately, so a window's search
+can run while the next window is compared.
+
+Because windows follow back to back, group 0 of window n+1 can reach the
+detector one cycle after group 123 of window n, before threshold(n+1) is
+formed. The best magnitudes are therefore delayed by the threshold
+pipeline's depth before the compare, so every phase of window n+1 is
+compared with threshold(n+1). This delay comes after the magnitude and does
+not change the latency of section 2.2.
+
+4.7 Peak and leading edge
+-------------------------
+
+The peak is the first phase (lowest p) with the largest best_mag. The result
+fields at the peak are given in the following table.
+
+==============  ===========================================================================
+Field           Value
+==============  ===========================================================================
+result_peak     the peak phase
+result_detect   the flag of the peak phase
+result_beam     best beam at the peak
+result_antenna  antenna m's sums at the peak, I_m in [24m+11:24m] and Q_m in [24m+23:24m+12]
+result_lead     leading edge, below
+result_window   index of the window since the last start, 0 for the first, modulo 2^16
+==============  ===========================================================================
+
+The leading edge is searched cyclically, since phase 0 has no relation to
+the code. With the span L = min(LEAD_SPAN, 495), the phases
+q_i = (peak - L + i) mod 496 are scanned for i = 0 to L. The leading edge is
+the first q_i whose flag is 1. If none is flagged, it is the peak.
+
+For example, with the peak at phase 3, a flagged first path at phase 491
+and L = 20, the scan runs 479 to 495 and then 0 to 3, and the leading edge is
+491. A search that did not wrap would return 3. With LEAD_SPAN of 495 or
+more, the scan starts at peak + 1 and covers every phase.
+
+The search has to finish within 124 core cycles, the shortest time between
+two windows' last groups.
+
+4.8 Results
+-----------
+
+Every completed window gives one result, whether or not it detects. The
+result is loaded onto the result link at most 160 core cycles after the
+window's last read. The detector needs about 15 cycles to the last flag and
+at most 124 for the search, and the rest is margin. A result that finds the
+link full is dropped and counted, as the interface specification states.
+
+4.9 Ties
+--------
+
+Ties are resolved by the rules in the following table.
+
+================================  ==============================================
+Tie                               Outcome
+================================  ==============================================
+equal mag in two beams            the lower beam index is the best beam
+equal best_mag at two phases      the lower phase is the peak
+two flagged phases in the span    the first in scan order is the leading edge
+================================  ==============================================
+
+A peak tie makes the result depend on where phase 0 fell, so the model
+refuses to write a test case with one (section 12).
+
+5 Sample FIFO
+=============
+
+5.1 Structure
+-------------
+
+Each partition has one FIFO of 16 beats of 24 bits (acq_sample_fifo). Its
+pointers are 5-bit binary counters with Gray-coded copies, which cross into
+the other domain through an acq_sync per bit.
+
+The write side runs on sample_clk. rx_data is registered at the pins and
+written into the FIFO when the registered sample_run is 1. The FIFO is full
+when wptr - rptr_sync = 16. A write to a full FIFO does not happen and sets a
+sticky error in the sample domain. While the registered sample_run is 0,
+nothing is written and the write pointer and the error are held at 0.
+
+The read side runs on core_clk. The level is wptr_sync - rptr modulo 32.
+When the registered read_strobe is 1, the head register takes mem[rptr] at
+the end of R and rptr increments. While the registered fifo_flush is 1,
+rptr is held at 0. The read side drives three registered flags, given in the
+following table.
+
+==========  ==============================================================
+Flag        Value
+==========  ==============================================================
+fifo_ready  5 <= level <= 16
+fifo_idle   wptr_sync = 0 and rptr = 0
+fifo_error  synchronized sticky write error, or level > 16
+==========  ==============================================================
+
+5.2 Read threshold
+------------------
+
+The sequencer decides a read on fifo_ready flags that are five cycles old.
+The loop is the sequencer's strobe flop, the partition's input flop, the
+read at the end of R, the flag flop and the top's input flop. When the
+sequencer decides, up to four earlier reads are not yet seen in the flag it
+reads, and the current read is the fifth. If writes stop (a stop, a restart
+or a sample reset), five reads can follow the last flag that showed the
+level, so the threshold is 5. A threshold of 4 would read one beat past the
+last written one.
+
+Writes only raise the level and the synchronized write pointer only lags, so
+the flag never shows more beats than are there.
+
+5.3 Start loop
+--------------
+
+At a start the FIFOs fill before the first read takes effect. The steps of
+this loop are given in the following table, counted from the write of the
+fifth beat, which first makes the level reach the threshold.
+
+======================================================  ==================
+Step                                                    Core cycles
+======================================================  ==================
+write pointer through the two-flop synchronizer         1 to 2
+fifo_ready flag flop                                    1
+top input flop                                          1
+sequencer strobe flop                                   1
+partition input flop (cycle R)                          1
+read takes effect at the end of R                       1
+total                                                   6 to 7
+======================================================  ==================
+
+Six to seven core cycles are 42.9 to 50.0 ns, or 5.3 to 6.2 sample periods,
+so 10 to 11 beats are in the FIFO when the first read takes effect, about 11
+with margin. After that the reads outpace the writes and the level falls
+back towards the threshold. The write side sees the read pointer one to two
+sample cycles late, so it counts at most 13 beats. The 16 entries therefore
+leave a margin of three beats, where 8 entries would overflow at every start.
+
+All four FIFOs receive sample_run over registered paths of equal depth, so
+they are written on the same beats, and the common read keeps the antennas
+aligned. The testbench asserts that no FIFO is ever written while full.
+
+6 Memories
+==========
+
+Each partition holds its coherent sums in three two-port 256x32 SRAMs
+(RM_IHPSG13_2P_256x32_c2_bm_bist) behind the wrapper acq_sram_bank. The 96-bit
+word of group g is split so that macro j holds bits [32j+31:32j], at address
+g. Port A reads and port B writes. A_DLY and B_DLY are tied to 1, the BIST
+inputs to 0 and the bit masks to all ones. Addresses 124 to 255 are not used.
+
+Group g is read at R+1 and written at R+4 of the same read. The next read of
+group g comes 124 reads later, so no bypass is needed. In a cycle where a
+read and a write meet, the write is for group g-3 (modulo 124) and the read
+for group g, so the two ports never address one word in the same cycle.
+
+The slow-corner read access is about 5.3 ns of the 7.142 ns period, so the
+read data goes straight into a register beside the macro. The macro clock
+pins are tapped about 0.8 ns ahead of the register leaves, which the 0.48 ns
+enable setup allows. This covers most of the input hold (about 0.85 ns on the
+address, 0.91 to 1.03 ns on the write data), and dlygate4sd3_1 cells on the
+write data cover the rest. These figures rest on the kit's Liberty views of
+the macro and are estimates until the clock tree is built.
+
+7 Clocks, resets and modes
+==========================
+
+7.1 Clocks
+----------
+
+The block has three clocks, all mutually asynchronous, as the following
+table gives. The SDC clock names equal the port names. No clock is divided
+or generated inside the block.
+
+==========  =========  ==========  ======================================================
+Clock       Frequency  Period      Domain
+==========  =========  ==========  ======================================================
+core_clk    140 MHz    7.142 ns    FIFO read sides, delay lines, matched filters,
+                                   accumulators, sequencer, beam bank, detector, result link
+sample_clk  124.8 MHz  8.012 ns    FIFO write sides, sample run bridge
+fabric_clk  60 MHz     16.666 ns   AHB-Lite registers, interrupt
+==========  =========  ==========  ======================================================
+
+The modes are func (scan_mode = 0, scan_en = 0) and shift (scan_mode = 1,
+scan_en = 1). In shift mode all three clocks run at 25 MHz (40 ns).
+
+7.2 Reset distribution
+----------------------
+
+Each domain has its own active-low asynchronous reset port (core_rst_n,
+sample_rst_n, fabric_rst_n). In the top's west column, each port goes
+through an acq_reset_sync (two flops, asynchronous assertion, synchronous
+release). Its output drives one distribution flop per partition, whose output
+is that partition's core_rst_n or sample_rst_n pin, so all four partitions
+leave reset in the same cycle. It also drives one retiming flop for the
+top's own logic of that domain. Each partition retimes each of its two
+resets once more. The fabric domain exists only in the top.
+
+The synchronizer, distribution and retiming flops are ordinary scan flops.
+To keep chain data from resetting flops in shift mode, the reset used by
+logic is rst_n | scan_mode, applied at each consumer after the last
+registered stage.
+
+7.3 Reset of one domain alone
+-----------------------------
+
+Only a domain's own reset asserts asynchronously on its flops. No reset of
+one domain ever clears a flop of another domain. The other domains learn of
+a reset through the level handshakes of section 8, and each end of a
+crossing is reset only by its own domain's reset. The effect of each reset
+alone is given in the following table.
+
+======  ================================================================================
+Reset   Effect
+======  ================================================================================
+core    All core logic resets and a pending result is lost (result_valid = 0).
+        run_request falls, so the sample side stops writing and clears its pointers.
+        The core's configuration-loaded flag is 0, so the fabric sends its registers
+        again. Acquisition restarts with a fill symbol and the floor threshold, and
+        RESULT_COUNT and DROP_COUNT restart at 0.
+sample  The FIFO write sides and the sample run bridge reset. The core sees
+        run_acknowledge fall, flushes and abandons the current window, and starts
+        again once the sample side runs.
+fabric  The registers return to their reset values (ENABLE = 0), which are sent to
+        the core, so it stops and abandons the current window. A result already on
+        the link stays until it is taken. ahb_hreadyout is 0 until the registers
+        have left reset.
+======  ================================================================================
+
+A sample reset also moves the write pointers to 0 while the read pointers
+stay, so the read side would see a false level. This cannot cause a read of
+an unwritten entry. The run_acknowledge flop resets with the write side, and
+its fall reaches the sequencer through one two-flop synchronizer. The false
+level needs a synchronizer, the fifo_ready flop and the top's input flop, so
+it arrives at least one cycle later, when the sequencer is already in FLUSH.
+The reads decided before are covered by the read threshold of section 5.2.
+The RTL must keep the acknowledge path shorter than the ready path.
+
+No port accepts a transfer while the logic behind it is in reset. The
+outcome at each port is given in the interface specification.
+
+8 Clock-domain crossings
+========================
+
+Every crossing uses one of the schemes in the following table. Level
+crossings go through acq_sync (two flops). The request and acknowledge
+crossings are four-phase level handshakes whose data is held by the sender
+from the request until the acknowledge.
+
+===================  ================  ============================================  =====================================
+Signals              From, to          Scheme                                        Notes
+===================  ================  ============================================  =====================================
+FIFO write pointer   sample, core      Gray code, acq_sync per bit                   FIFO data read only behind it
+FIFO read pointer    core, sample      Gray code, acq_sync per bit
+FIFO write error     sample, core      acq_sync (sticky level)
+run_request          core, sample      acq_sync, then sample_run flop and a          equal depth to all partitions
+                                       distribution flop per partition
+run_acknowledge      sample, core      acq_sync                                      copy of the distributed sample_run
+configuration        fabric, core      held bus, four-phase request, acknowledge     ENABLE, codes, length, floor, scale,
+                                                                                     span
+configuration        core, fabric      acq_sync                                      resend after a core reset
+loaded
+status snapshot      core, fabric      held bus, four-phase request, acknowledge     RUNNING, events, counters
+reset ports          port, domain      acq_reset_sync                                section 7.2
+===================  ================  ============================================  =====================================
+
+The fabric sends the configuration when its registers have changed (a write
+to a configuration register, or the release of its reset, after which it
+always sends the reset values) and the handshake is idle. It raises the
+request with the bus held. The core captures the bus on the synchronized
+request and raises the acknowledge. The fabric drops the request on the
+synchronized acknowledge and the core then drops the acknowledge. When the
+synchronized configuration-loaded flag reads 0 while the handshake is idle,
+the fabric sends again, so a core reset alone receives the configuration.
+
+The core sends status snapshots one after another. An event bit (FIFO error,
+result drop) is cleared in the core only when the snapshot holding it has
+been acknowledged, so no event is lost across a crossing. The fabric sets
+its sticky bits from the event bits and never by comparing counters.
+
+9 Approved cells
+================
+
+The product may use only a subset of the SG13G2 standard cells. A script
+derives the list from the kit's Liberty files and excludes the following
+cells:
+
+* combinational cells of four or more inputs, and four-way multiplexers,
+* flip-flops with both asynchronous set and reset,
+* tristate and bus-keeper cells,
+* every delay cell but the longest,
+* drive-1 buffers and inverters.
+
+Inputs are counted on combinational cells only. Flip-flops, latches and clock
+gates follow the flip-flop rule, since full scan needs the scan flops and
+the gate has a test enable. Filler, decap, tap and tie cells stay as shipped.
+The list is expected to drop a22oi_1, a221oi_1, and4, nand4_1, nor4, or4,
+mux4_1, sdfbbp_1, ebufn, einvn, sighold, dlygate4sd1_1, dlygate4sd2_1, buf_1
+and inv_1, and to keep dlygate4sd3_1 as the only delay cell.
+
+Synthesis, repair, the clock tree and every ECO use only listed cells. A
+check reads every netlist and GDS and fails on any other cell.
+
+10 Physical plan
+================
+
+10.1 Floorplan
+--------------
+
+The die is 3:1 with the long edge south. The four partitions stand in a row
+along the south edge, antenna 0 at the west, with channels of about 20 um
+(the limit is 25 um) that carry no top logic. The top's own logic is in
+three regions. The sizes in the following table are first estimates from
+the plan and are redone from the first synthesis. The layout settings hold
+the values in use.
+
+=============  =========================  ====================================================================
+Region         Estimated size             Contents
+=============  =========================  ====================================================================
+Partition      1,065 x 1,210 um (each)    SRAM stack in the north part, delay line and matched filter in the
+                                          middle, FIFO at the south edge, top-facing pins on the north edge
+North strip    full width x 270 um        stream transport registers, sequencer, beam bank and detector
+West column    about 100 um wide          reset synchronizers, AHB registers, configuration crossing, clock
+                                          roots, scan ports
+East column    about 100 to 140 um wide   result link registers, result pins at the east end of the south edge
+Die            about 4.6 x 1.5 mm         3:1
+=============  =========================  ====================================================================
+
+A partition is sized at 52% starting utilization, counted as standard cells
+and macros over the core, on the netlist with scan flops as it enters
+floorplanning. The first estimate is 0.38 mm2 of cells and 0.29 mm2 of SRAM,
+which gives (0.38 + 0.29) / 0.52 = 1.29 mm2, or 1,065 x 1,210 um. The SRAM
+stack needs about 500 um of the height with its pin channels. The macros are
+oriented so that each pin edge faces its accumulator logic, and the
+top-facing pins, clocks included, use the free span of the north edge beside
+the stack.
+
+The north strip's height follows from the top's flop count (about 5,200 scan
+flops at BEAMS = 8) and other cells at about 45% density, and from the wires
+that pass along it (up to two 96-bit streams, the configuration and the
+result bus). The die height is the partition height plus the strip, and the
+width follows from the four partitions, three channels and the two columns.
+
+The outline is fixed at RTL freeze from the first synthesis at 52% starting
+utilization in the partitions, keeping 3:1 with the long edge south. It
+then joins the locked limits.
+
+Signals route on Metal1 to Metal5. Only Metal5 crosses an SRAM and no top
+wire crosses a partition, so the streams leave each partition from its
+north edge into the strip.
+
+10.2 Clock plan
+---------------
+
+The clock roots sit in the west column. Trunks run along the strip, with one
+tap to each partition's clock pins on the free span of its north edge. The
+top's tree is balanced against the insertion delay given by the partition's
+timing views. Clock gates are sg13g2_slgcp_1 behind acq_clock_gate.
+
+10.3 Power grid
+---------------
+
+The grid uses Metal1 followpins, horizontal Metal5 straps (over each SRAM
+onto its Metal4 supply pins) and vertical TopMetal1 straps. Each partition
+exposes its TopMetal1 straps as supply pins on a fixed pitch and offset. The
+partition pitch (partition plus channel) holds a whole number of strap
+pitches, so the top continues the same pattern across the die and the chip's
+TopMetal2 can land on any strap. TopMetal2 belongs to the chip and is never
+drawn.
+
+Static IR drop is limited to 3% per rail. The partition's drop and the top's
+drop add, so the limit is shared as 1.5% in a partition and 1.5% at the top.
+Each level's analysis feeds the grid at the assumed crossings with the
+chip's TopMetal2 rails, whose pitch the integration notes state.
+
+10.4 Scan and clock gating
+--------------------------
+
+All flops are scan flops. Chains never mix clocks, so no lockup latches are
+needed, and no chain ends on the first stage of a synchronizer. Each chain
+holds about 1,000 flops at most. The chains are assigned as the following
+table gives. The flow stitches them after the first global placement, so
+the RTL ties every scan_out to 0 and leaves scan_in unread.
+
+==========  ==========  ==========================  ===============================
+Level       Clock       Chain (scan_in, scan_out)   Top ports
+==========  ==========  ==========================  ===============================
+Partition   core_clk    0 to 4                      [6m+4:6m] for partition m
+Partition   sample_clk  5                           6m+5 for partition m
+Top         core_clk    24 to 29                    24 to 29
+Top         sample_clk  30                          30
+Top         fabric_clk  31                          31
+==========  ==========  ==========================  ===============================
+
+The clock gates have their test enable on scan_en. They gate the delay line
+and matched filter on the registered read strobe, the accumulator and
+stream registers on their valid flags, the beam bank on the stream valid
+flag, and register banks on their write enables. Every enable is a flop
+output in the gated clock's own domain.
+
+11 Budgets
+==========
+
+The timing budgets at the slow corner, with 5% OCV and 0.21 ns setup
+uncertainty, are given in the following table.
+
+===============================  ==========================  ======================================================
+Path                             Budget                      Plan
+===============================  ==========================  ======================================================
+rx<m>_data to FIFO input         8.012 - 3.2 ns              first flop within 100 um of the pins
+FIFO read to beam magnitude      14 core cycles              10 planned, constant
+SRAM read data                   7.142 ns                    5.3 ns access, macro clock 0.8 ns early, register at
+                                                             the macro
+partition to top and back        1 core cycle                flops at both ends of every partition port, at most
+                                                             1.6 mm between
+result link                      3.6 ns out, 3.6 ns in       output flops beside the pins
+AHB-Lite                         7.5 ns in, 7.5 ns out       address phase registered, read data from a register
+scan shift                       40 ns, 10 ns in and out     chains ordered by placement
+===============================  ==========================  ======================================================
+
+The other budgets are given in the following table.
+
+=================================  ======================================================================
+Quantity                           Budget
+=================================  ======================================================================
+hold buffers                       under 8% of cell area at each level (SRAM write data about 0.4%)
+static IR drop                     1.5% in a partition, 1.5% at the top, 3% together
+partition starting utilization     52%
+channel between partitions         25 um at most, 20 um planned
+result latency                     one result per window, loaded within 160 core cycles of the last read
+=================================  ======================================================================
+
+12 Reference model and test cases
+=================================
+
+The reference model in model/ is bit-exact with section 4. It runs the
+sequence of a start at offset 0 (one fill symbol, then windows back to back)
+on a waveform that repeats every window, and gives each window's result.
+model/beam_weights.py writes the weight package, model/cases.py writes every
+test case, and model/test_model.py checks the model against hand-computed
+values.
+
+A test case is one file of hexadecimal numbers, one to a line, read with
+$readmemh into 128-bit words. The lines are given in the following table.
+
+================  ==================================================================
+Line              Content
+================  ==================================================================
+0                 CODE_POS
+1                 CODE_NEG
+2                 WINDOW.LENGTH (W - 1)
+3                 THR_FLOOR
+4                 THR_SCALE
+5                 LEAD_SPAN
+6                 P, the number of beats in the waveform's period (W x 124)
+7                 E, the number of result entries
+8 to 8 + 4P - 1   waveform, antenna m and beat j at line 8 + mP + j (24-bit beat)
+then 8 per entry  detect, lead, peak, beam, antenna (96 bits), window sum,
+                  threshold, best_mag at the peak
+================  ==================================================================
+
+The waveform repeats with period P on every antenna. Entry 0 is the first
+window after a start (floor threshold) and entry 1 every later window. The
+results are for offset 0, where the first read of a start (the first beat of
+the fill symbol) is waveform beat 0. If the first read is beat b0, the peak
+and the leading edge both move to (phase - 4 b0) mod 496 and every other
+field is unchanged, because a window covers exactly one period. The model
+refuses to write a case in which another phase has the peak's best_mag.
+
+Each antenna's waveform is the code at spreading 16 (element i at chip 16i
+of the 496-chip symbol) through a multipath channel, turned by a phase step
+per antenna for the angle of arrival, with Gaussian noise, rounded and
+clipped to -4 to 3. The cases are written for BEAMS = 8 and are rewritten
+with model/cases.py --beams N when BEAMS changes.

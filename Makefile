@@ -1,0 +1,126 @@
+# ============================================================================
+# Makefile : library, synthesis, cell-check and equivalence targets
+# ============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := help
+
+PDK_ROOT   ?= /opt/pdk
+FLOW_HOME  ?= /opt/orfs/flow
+PYTHON_EXE ?= python3
+THREADS    ?= 4
+
+# ============================================================================
+# Kit
+# ============================================================================
+
+KIT_REF      = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+STDCELL_LIB  = $(KIT_REF)/sg13g2_stdcell/lib
+CORNER_LIBS  = $(STDCELL_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib \
+               $(STDCELL_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib \
+               $(STDCELL_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib
+SLOW_LIB     = $(firstword $(CORNER_LIBS))
+
+SRAM         = RM_IHPSG13_2P_256x32_c2_bm_bist
+SRAM_SLOW_LIB = $(KIT_REF)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib
+SRAM_LEF     = $(KIT_REF)/sg13g2_sram/lef/$(SRAM).lef
+TECH_LEF     = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+STDCELL_LEF  = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+
+# ============================================================================
+# Design
+# ============================================================================
+
+# Source lists and their order come from the design descriptions
+design_files = $(shell $(PYTHON_EXE) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+
+RTL_FILES         := $(call design_files,design.json)
+CHANNEL_DESIGN     = $(firstword $(wildcard designs/acq_channel.json) design.json)
+CHANNEL_RTL_FILES := $(call design_files,$(CHANNEL_DESIGN))
+
+CHANNEL_NETLIST = build/acq_channel/synth/acq_channel.v
+TOP_NETLIST     = build/acq_top/synth/acq_top.v
+
+# Constraints of the functional mode, or a stand-in with the clocks alone
+CHANNEL_SDC = $(firstword $(wildcard constraints/acq_channel_func.sdc) build/synth/acq_channel_clocks.sdc)
+TOP_SDC     = $(firstword $(wildcard constraints/acq_top_func.sdc) build/synth/acq_top_clocks.sdc)
+
+# Timing views of the hardened partition, once the layout has written them
+CHANNEL_VIEW_LIB = $(wildcard build/acq_channel/views/acq_channel_slow.lib)
+CHANNEL_VIEW_LEF = $(wildcard build/acq_channel/views/acq_channel.lef)
+
+# ============================================================================
+# Approved cell list
+# ============================================================================
+
+APPROVED_CELLS = build/lib/approved_cells.txt
+DONT_USE_CELLS_FILE = build/lib/dont_use.txt
+
+.PHONY: lib
+lib: $(APPROVED_CELLS)
+
+$(APPROVED_CELLS) $(DONT_USE_CELLS_FILE) &: scripts/approved_cells.py $(CORNER_LIBS)
+	$(PYTHON_EXE) scripts/approved_cells.py --output-dir build/lib $(CORNER_LIBS)
+
+# ============================================================================
+# Cell-list check
+# ============================================================================
+
+CELL_MACROS = --macro '$(SRAM)' --macro acq_channel
+
+# Synthesized netlists are required; layouts are checked once they exist
+CHECK_CELLS_FILES = $(CHANNEL_NETLIST) $(TOP_NETLIST) \
+                    $(wildcard build/acq_channel/place/acq_channel.v build/acq_channel/place/acq_channel.def) \
+                    $(wildcard build/acq_channel/final/acq_channel.v build/acq_channel/final/acq_channel.def) \
+                    $(wildcard build/acq_channel/final/acq_channel.gds) \
+                    $(wildcard build/acq_top/place/acq_top.v build/acq_top/place/acq_top.def) \
+                    $(wildcard build/acq_top/final/acq_top.v build/acq_top/final/acq_top.def) \
+                    $(wildcard build/acq_top/final/acq_top.gds)
+
+.PHONY: check-cells
+check-cells: $(APPROVED_CELLS) $(CHANNEL_NETLIST) $(TOP_NETLIST)
+	$(PYTHON_EXE) scripts/check_cells.py --approved $(APPROVED_CELLS) $(CELL_MACROS) $(CHECK_CELLS_FILES)
+
+# ============================================================================
+# Clock-only constraints for synthesis before the real ones exist
+# ============================================================================
+
+build/synth/acq_channel_clocks.sdc:
+	mkdir -p $(@D)
+	printf '%s\n' \
+	  'create_clock -name core_clk -period 7.142 [get_ports core_clk]' \
+	  'create_clock -name sample_clk -period 8.012 [get_ports sample_clk]' \
+	  'set_clock_groups -asynchronous -group core_clk -group sample_clk' > $@
+
+build/synth/acq_top_clocks.sdc:
+	mkdir -p $(@D)
+	printf '%s\n' \
+	  'create_clock -name core_clk -period 7.142 [get_ports core_clk]' \
+	  'create_clock -name sample_clk -period 8.012 [get_ports sample_clk]' \
+	  'create_clock -name fabric_clk -period 16.666 [get_ports fabric_clk]' \
+	  'set_clock_groups -asynchronous -group core_clk -group sample_clk -group fabric_clk' > $@
+
+# ============================================================================
+# Tool targets: synthesis and equivalence
+# ============================================================================
+
+include tools/tools.mk
+
+# ============================================================================
+# Layout
+# ============================================================================
+
+-include flow/flow.mk
+
+.PHONY: help
+help:
+	@echo 'lib            approved cell list and dont-use list in build/lib'
+	@echo 'synth-channel  synthesis of acq_channel'
+	@echo 'synth-top      synthesis of acq_top'
+	@echo 'synth-beams    synthesis of acq_top at BEAMS 4, 6, 8, 10 and 12'
+	@echo 'check-cells    cell-list check of netlists, DEF and GDS'
+	@echo 'equiv-channel  equivalence of the synthesized acq_channel with its RTL'
+	@echo 'equiv-channel-placed  equivalence of the placed, scan-stitched acq_channel'
+	@echo 'equiv-top      equivalence of the synthesized acq_top with its RTL'

@@ -1,0 +1,52 @@
+# ============================================================================
+# open_design.tcl : libraries and design of a stage
+# ============================================================================
+
+source flow/settings.tcl
+
+set level  $::env(FLOW_LEVEL)
+set corner slow
+if {[info exists ::env(FLOW_CORNER)]} {
+  set corner $::env(FLOW_CORNER)
+}
+set build_dir build/$level
+
+# ============================================================================
+# Libraries
+# ============================================================================
+
+set liberty_files [list \
+  $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner($corner).lib \
+  $kit_dir/sg13g2_sram/lib/${sram_master}_$sram_corner($corner).lib]
+set lef_files [list $tech_lef $cell_lef $sram_lef]
+
+# The top sees each partition through the views written from its placement
+if {$level eq "acq_top"} {
+  lappend liberty_files build/acq_channel/views/acq_channel_$corner.lib
+  lappend lef_files build/acq_channel/views/acq_channel.lef
+}
+
+foreach liberty_file $liberty_files {
+  read_liberty $liberty_file
+}
+
+# ============================================================================
+# Design
+# ============================================================================
+
+if {[info exists ::env(FLOW_FROM)]} {
+  read_db $::env(FLOW_FROM)
+} else {
+  foreach lef_file $lef_files {
+    read_lef $lef_file
+  }
+  read_verilog $::env(FLOW_NETLIST)
+  link_design $level
+}
+set block [ord::get_db_block]
+
+source $platform_dir/setRC.tcl
+
+set dont_use_handle [open $dont_use_file]
+set_dont_use [split [string trim [read $dont_use_handle]] "\n"]
+close $dont_use_handle

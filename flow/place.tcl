@@ -1,0 +1,84 @@
+# ============================================================================
+# place.tcl : placement, scan chains, repair and timing of a level
+# ============================================================================
+
+source flow/open_design.tcl
+source flow/read_constraints.tcl
+
+set place_dir $build_dir/place
+
+# ============================================================================
+# Global placement
+# ============================================================================
+
+set_routing_layers -signal $signal_layers
+foreach {layer adjustment} $layer_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+global_placement -timing_driven -density $place_density($level)
+
+# ============================================================================
+# Scan chains
+# ============================================================================
+
+source flow/scan_stitch.tcl
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+# A port wired straight to a partition pin has the partition's own port
+# buffer, which sits a few microns away
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {$net ne "NULL" && [llength [$net getITerms]] && [lsearch [lmap pin [$net getITerms] {[[$pin getInst] getMaster] isBlock}] 0] < 0} {
+    $net setDoNotTouch 1
+  }
+}
+
+estimate_parasitics -placement
+buffer_ports
+repair_design
+detailed_placement
+check_placement
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+# Every endpoint constrained; asynchronous inputs carry bounds instead of delays
+with_output_to_variable setup_messages {
+  check_setup -verbose
+}
+puts -nonewline $setup_messages
+set listed {}
+set kind ""
+foreach line [split $setup_messages "\n"] {
+  if {[regexp {^Warning: (.*)$} $line -> kind]} {
+    continue
+  }
+  if {[regexp {^\s+(\S+)$} $line -> name]} {
+    if {![string match "*missing set_input_delay*" $kind] || $name ni $asynchronous_inputs($level)} {
+      lappend listed "$kind $name"
+    }
+  }
+}
+if {[llength $listed]} {
+  error "constraints leave [llength $listed] items open, first: [lindex $listed 0]"
+}
+
+# Every cell on the supplies
+source flow/supplies.tcl
+check_supplies $block
+
+# ============================================================================
+# Reports
+# ============================================================================
+
+estimate_parasitics -placement
+source flow/report_placement.tcl
+
+write_db $place_dir/$level.odb
+write_def $place_dir/$level.def
+write_verilog $place_dir/$level.v

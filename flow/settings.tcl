@@ -122,7 +122,7 @@ set chain_limit 1000
 
 # Chains by clock domain, as scan_in and scan_out bits
 set chains(acq_channel) {core_clk {0 1 2 3 4} sample_clk {5}}
-set chains(acq_top)     {core_clk {24 25 26 27 28 29} sample_clk {30} fabric_clk {31}}
+set chains(acq_top)     {core_clk {24 25 26 27 28 29 30 31} sample_clk {32} fabric_clk {33}}
 
 # Band height of the serpentine order
 set chain_band 40.0

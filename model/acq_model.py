@@ -17,7 +17,7 @@ TAPS = 31
 SPREADING = 16
 OLDEST_TAP = 480
 LEAD_SPAN_MAX = 495
-BEAMS_DEFAULT = 8
+BEAMS_DEFAULT = 4
 
 
 # ============================================================================

@@ -61,7 +61,7 @@ CASES = [
         antenna_step_degrees=90.0,
         noise_sigma=1.0,
         seed=1001,
-        expected={"detect": [1, 1], "peak": [201, 201], "lead": [196, 196], "beam": [2, 2]},
+        expected={"detect": [1, 1], "peak": [201, 201], "lead": [196, 196], "beam": [1, 1]},
     ),
     Case(
         name="window1",
@@ -74,8 +74,8 @@ CASES = [
         antenna_step_degrees=-90.0,
         noise_sigma=0.7,
         seed=1002,
-        expected={"detect": [1, 1], "peak": [3, 3], "lead": [0, 1], "beam": [6, 6],
-                  "threshold": [20, 49]},
+        expected={"detect": [1, 1], "peak": [3, 3], "lead": [0, 1], "beam": [3, 3],
+                  "threshold": [20, 46]},
     ),
     Case(
         name="window16",
@@ -88,7 +88,7 @@ CASES = [
         antenna_step_degrees=135.0,
         noise_sigma=1.0,
         seed=1003,
-        expected={"detect": [1, 1], "peak": [306, 306], "lead": [300, 300], "beam": [3, 3]},
+        expected={"detect": [1, 1], "peak": [306, 306], "lead": [300, 300], "beam": [1, 1]},
     ),
     Case(
         name="wrap",
@@ -127,7 +127,7 @@ CASES = [
         antenna_step_degrees=225.0,
         noise_sigma=0.9,
         seed=1006,
-        expected={"detect": [1, 1], "peak": [100, 100], "lead": [96, 96], "beam": [5, 5]},
+        expected={"detect": [1, 1], "peak": [100, 100], "lead": [96, 96], "beam": [3, 3]},
     ),
     Case(
         name="change_b",
@@ -140,7 +140,7 @@ CASES = [
         antenna_step_degrees=315.0,
         noise_sigma=0.9,
         seed=1007,
-        expected={"detect": [1, 1], "peak": [350, 350], "lead": [341, 341], "beam": [7, 7]},
+        expected={"detect": [1, 1], "peak": [350, 350], "lead": [341, 341], "beam": [0, 0]},
     ),
     Case(
         name="threshold",
@@ -153,8 +153,8 @@ CASES = [
         antenna_step_degrees=180.0,
         noise_sigma=1.0,
         seed=1008,
-        expected={"detect": [1, 1], "peak": [432, 432], "lead": [416, 427], "beam": [4, 4],
-                  "threshold": [60, 152]},
+        expected={"detect": [1, 1], "peak": [432, 432], "lead": [416, 427], "beam": [2, 2],
+                  "threshold": [60, 143]},
     ),
 ]
 

@@ -147,7 +147,7 @@ module acq_detector #(
   // Result fields
   // --------------------------------------------------------------------------
 
-  // The peak is final two cycles before the last group is compared
+  // The peak is final as the last group is compared
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       finished_detect <= 1'b0;

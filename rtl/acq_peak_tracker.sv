@@ -19,10 +19,19 @@ module acq_peak_tracker (
 
   localparam int WIDTH = 15 + 9 + 4 + 96;
 
+  logic             pair_valid;
+  logic             pair_last;
+  logic [6:0]       pair_group;
+  logic [1:0]       upper_larger;
+  logic [1:0][14:0] pair_magnitude_next;
+  logic [1:0][1:0]  pair_lane_next;
+  logic [1:0][14:0] pair_magnitude;
+  logic [1:0][1:0]  pair_lane;
+  logic [1:0][3:0]  pair_beam;
+  logic [1:0][95:0] pair_antenna;
+  logic             final_upper;
   logic             candidate_valid;
   logic             candidate_last;
-  logic [14:0]      lane_magnitude;
-  logic [1:0]       lane;
   logic [6:0]       candidate_group;
   logic [1:0]       candidate_lane;
   logic [14:0]      candidate_magnitude;
@@ -31,25 +40,56 @@ module acq_peak_tracker (
   logic [14:0]      running_magnitude;
   logic [WIDTH-1:0] running;
   logic             take;
+  logic             peak_capture;
   logic [WIDTH-1:0] running_next;
 
+  // Lane pairs: the upper lane wins only when strictly larger
+  // The choice among the four lanes takes two registered steps, because the
+  // selected lane steers 100 bits of beam and antenna values.
+  for (genvar pair = 0; pair < 2; pair++) begin : g_pair
+    assign upper_larger[pair]        = best_magnitudes[2*pair+1] > best_magnitudes[2*pair];
+    assign pair_magnitude_next[pair] = upper_larger[pair] ? best_magnitudes[2*pair+1] : best_magnitudes[2*pair];
+    assign pair_lane_next[pair]      = upper_larger[pair] ? 2'(2 * pair + 1) : 2'(2 * pair);
+
+    acq_gated_register #(
+      .WIDTH (15 + 2 + 4 + 96)
+    ) u_pair (
+      .clk         (clk),
+      .rst_n       (1'b1),
+      .enable      (best_valid),
+      .test_enable (test_enable),
+      .d           ({pair_magnitude_next[pair], pair_lane_next[pair],
+                     best_beams[pair_lane_next[pair]], best_antennas[pair_lane_next[pair]]}),
+      .q           ({pair_magnitude[pair], pair_lane[pair], pair_beam[pair], pair_antenna[pair]})
+    );
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_valid <= 1'b0;
+      pair_last  <= 1'b0;
+    end else begin
+      pair_valid <= best_valid;
+      pair_last  <= best_valid && (best_group == 7'd123);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (best_valid) begin
+      pair_group <= best_group;
+    end
+  end
+
   // First lane with the largest magnitude in the group
-  acq_first_max #(
-    .COUNT (4),
-    .WIDTH (15)
-  ) u_lane (
-    .values     (best_magnitudes),
-    .best_value (lane_magnitude),
-    .best_index (lane)
-  );
+  assign final_upper = pair_magnitude[1] > pair_magnitude[0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       candidate_valid <= 1'b0;
       candidate_last  <= 1'b0;
     end else begin
-      candidate_valid <= best_valid;
-      candidate_last  <= best_valid && (best_group == 7'd123);
+      candidate_valid <= pair_valid;
+      candidate_last  <= pair_last;
     end
   end
 
@@ -58,9 +98,10 @@ module acq_peak_tracker (
   ) u_candidate (
     .clk         (clk),
     .rst_n       (1'b1),
-    .enable      (best_valid),
+    .enable      (pair_valid),
     .test_enable (test_enable),
-    .d           ({best_group, lane, lane_magnitude, best_beams[lane], best_antennas[lane]}),
+    .d           (final_upper ? {pair_group, pair_lane[1], pair_magnitude[1], pair_beam[1], pair_antenna[1]}
+                              : {pair_group, pair_lane[0], pair_magnitude[0], pair_beam[0], pair_antenna[0]}),
     .q           ({candidate_group, candidate_lane, candidate_magnitude, candidate_beam, candidate_antenna})
   );
 
@@ -82,14 +123,24 @@ module acq_peak_tracker (
   );
 
   // Held for the search and the result after the window's last group
+  // Copied from the running register in the cycle after the last group, so
+  // the compare's select drives one register bank only.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      peak_capture <= 1'b0;
+    end else begin
+      peak_capture <= candidate_last;
+    end
+  end
+
   acq_gated_register #(
     .WIDTH (WIDTH)
   ) u_peak (
     .clk         (clk),
     .rst_n       (1'b1),
-    .enable      (candidate_last),
+    .enable      (peak_capture),
     .test_enable (test_enable),
-    .d           (running_next),
+    .d           (running),
     .q           ({peak_magnitude, peak_phase, peak_beam, peak_antenna})
   );
 

@@ -114,8 +114,33 @@ include tools/tools.mk
 
 -include flow/flow.mk
 
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+# The function checks of both levels, the partition through global
+# placement with its equivalence, and the early constraint checks of both
+# levels: the top's on its synthesized netlist, which CI does not place.
+CI_DIR = build/ci
+
+.PHONY: ci ci-function ci-layout ci-early
+ci: ci-function ci-layout ci-early
+	@echo 'ci: 3 passed, 0 failed'
+
+ci-function:
+	signoff run signoff/acq_top.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/acq_top_function
+	signoff run signoff/acq_channel.toml --only lock,design,bench --out $(CI_DIR)/acq_channel_function
+
+ci-layout: place-channel
+	$(MAKE) floorplan-check equiv-channel-placed check-cells
+
+ci-early: place-channel $(TOP_NETLIST)
+	signoff run signoff/acq_channel.toml --early $(CHANNEL_DIR)/place/acq_channel.def --out $(CI_DIR)/acq_channel_early
+	signoff run signoff/acq_top.toml --early $(TOP_NETLIST) --out $(CI_DIR)/acq_top_early
+
 .PHONY: help
 help:
+	@echo 'ci             the checks of continuous integration'
 	@echo 'lib            approved cell list and dont-use list in build/lib'
 	@echo 'synth-channel  synthesis of acq_channel'
 	@echo 'synth-top      synthesis of acq_top'

@@ -1,0 +1,99 @@
+{
+  "top": "acq_channel",
+  "files": [
+    "rtl/acq_sync.sv",
+    "rtl/acq_reset_stage.sv",
+    "rtl/acq_clock_gate.sv",
+    "rtl/acq_sram_bank.sv",
+    "rtl/acq_sample_fifo.sv",
+    "rtl/acq_delay_line.sv",
+    "rtl/acq_carry_save.sv",
+    "rtl/acq_ternary_sum.sv",
+    "rtl/acq_matched_filter.sv",
+    "rtl/acq_accumulator.sv",
+    "rtl/acq_channel.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 7.142,
+      "target_ns": 7.142
+    },
+    {
+      "port": "sample_clk",
+      "period_ns": 8.012,
+      "target_ns": 8.012
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "sample_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "acq_top_tb",
+    "files": [
+      "rtl/acq_beam_weights.sv",
+      "rtl/acq_ahb_regs.sv",
+      "rtl/acq_beam_bank.sv",
+      "rtl/acq_best_beam.sv",
+      "rtl/acq_config_cdc.sv",
+      "rtl/acq_detector.sv",
+      "rtl/acq_first_max.sv",
+      "rtl/acq_flag_map.sv",
+      "rtl/acq_gated_register.sv",
+      "rtl/acq_handshake_receiver.sv",
+      "rtl/acq_handshake_sender.sv",
+      "rtl/acq_lead_search.sv",
+      "rtl/acq_magnitude.sv",
+      "rtl/acq_peak_tracker.sv",
+      "rtl/acq_reset_sync.sv",
+      "rtl/acq_result_link.sv",
+      "rtl/acq_run_bridge.sv",
+      "rtl/acq_sequencer.sv",
+      "rtl/acq_status_cdc.sv",
+      "rtl/acq_threshold.sv",
+      "rtl/acq_top.sv",
+      "tb/acq_bench_pkg.sv",
+      "tb/acq_top_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 5,
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_channel0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/acq_model.py",
+  "macros": [
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/acq_channel_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_sample_rate_msps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

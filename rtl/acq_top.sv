@@ -42,6 +42,9 @@ module acq_top #(
   output logic [33:0] scan_out
 );
 
+  logic                        core_port_rst_n;
+  logic                        sample_port_rst_n;
+  logic                        fabric_port_rst_n;
   logic                        core_reset_sync_n;
   logic                        sample_reset_sync_n;
   logic                        fabric_reset_sync_n;
@@ -128,21 +131,27 @@ module acq_top #(
   // Resets
   // ==========================================================================
 
+  // The tester may hold the reset ports low during shift, so scan_mode keeps
+  // the synchronizers out of reset too
+  assign core_port_rst_n   = core_rst_n | scan_mode;
+  assign sample_port_rst_n = sample_rst_n | scan_mode;
+  assign fabric_port_rst_n = fabric_rst_n | scan_mode;
+
   acq_reset_sync u_core_reset_sync (
     .clk       (core_clk),
-    .rst_n_in  (core_rst_n),
+    .rst_n_in  (core_port_rst_n),
     .rst_n_out (core_reset_sync_n)
   );
 
   acq_reset_sync u_sample_reset_sync (
     .clk       (sample_clk),
-    .rst_n_in  (sample_rst_n),
+    .rst_n_in  (sample_port_rst_n),
     .rst_n_out (sample_reset_sync_n)
   );
 
   acq_reset_sync u_fabric_reset_sync (
     .clk       (fabric_clk),
-    .rst_n_in  (fabric_rst_n),
+    .rst_n_in  (fabric_port_rst_n),
     .rst_n_out (fabric_reset_sync_n)
   );
 

@@ -53,6 +53,9 @@ module acq_reset_x_tb;
 
   logic [95:0] rx_data = '0;
 
+  // The link is not taken until its first result has been held a while
+  logic        result_ready = 1'b0;
+
   wire         result_valid;
   wire         result_detect;
   wire  [8:0]  result_lead;
@@ -92,7 +95,7 @@ module acq_reset_x_tb;
     .rx2_data       (rx_data[71:48]),
     .rx3_data       (rx_data[95:72]),
     .result_valid   (result_valid),
-    .result_ready   (1'b1),
+    .result_ready   (result_ready),
     .result_detect  (result_detect),
     .result_lead    (result_lead),
     .result_peak    (result_peak),
@@ -224,7 +227,13 @@ module acq_reset_x_tb;
     u_master.write(ADDRESS_CTRL, CTRL_ENABLE);
 
     fork
-      wait (results > 0);
+      begin
+        wait (results > 0);
+        repeat (4) @(posedge core_clk);
+        #(DRIVE_DELAY_NS);
+        result_ready = 1'b1;
+        wait (result_valid === 1'b0);
+      end
       #(TIMEOUT_NS);
     join_any
     disable fork;

@@ -118,8 +118,8 @@ module acq_scan_tb;
   string clock_of [CHAINS];
   int    longest;
 
-  // Rows of "chain clock flops" under one heading line; chain c of copy m
-  // is scan bit stride * m + c
+  // Rows of chain, clock and flops below one heading line. Chain c of copy
+  // m is scan bit stride * m + c.
   task automatic read_chains(input string path, input int copies, input int stride);
     int    file;
     int    chain;
@@ -221,7 +221,7 @@ module acq_scan_tb;
       reset_level = 0;
     end
 
-    // Resets held asserted unless asked otherwise: chain data must still
+    // Resets stay asserted unless asked otherwise, and chain data must still
     // pass every reset stage unchanged
     reset_n = reset_level[0];
     resets = reset_level[0] ? "high" : "held low";

@@ -1,0 +1,246 @@
+# ============================================================================
+# checks.mk : the project's own checks beside sign-off
+# ============================================================================
+
+CHECKS_DIR := build/checks
+VERILATOR  ?= verilator
+YOSYS      ?= yosys
+STA        ?= sta
+
+# A run that takes longer than this fails
+CHECK_SECONDS ?= 3600
+
+# The four-state simulator's command stands in tools/checks.mk
+four_state_sim ?= $(error four_state_sim, the four-state simulation command, is set in tools/checks.mk)
+
+# Kit models: the memory, and the cells that the RTL instantiates
+SRAM_MODELS = $(KIT_REF)/sg13g2_sram/verilog/$(SRAM).v \
+              $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+CELL_MODELS = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+              $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+
+CHANNEL_VIEW_LEF_FILE = build/acq_channel/views/acq_channel.lef
+
+# Verilator benches start every register at a random value
+BENCH_WORDS = --binary --timing -j $(THREADS) --x-initial unique --x-assign unique \
+              -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-SPECIFYIGN
+BENCH_RUN_WORDS = +verilator+rand+reset+2
+
+# ============================================================================
+# Helpers
+# ============================================================================
+
+# A check that cannot run fails, and every way out prints the check's own
+# PASS or FAIL line. That line starts with $(1), then maybe a level name.
+result_line = ^$(1)( [a-z_]+)?: $(2)
+
+# A missing or empty input fails the check: $(1) check, $(2) files
+define require
+	@for file in $(2); do \
+	  [ -s "$$file" ] || { echo "$(1): FAIL (no $$file)"; exit 1; }; \
+	done
+endef
+
+# One run: $(1) check, $(2) log, $(3) command. It passes on exit status 0
+# with a PASS line and no FAIL line.
+define run_check
+	@mkdir -p $(dir $(2))
+	@status=0; timeout $(CHECK_SECONDS) $(3) > $(2) 2>&1 || status=$$?; \
+	grep -v '^- ' $(2) | tail -n 60; \
+	if [ $$status -eq 0 ] && grep -Eq '$(call result_line,$(1),PASS)' $(2) && \
+	   ! grep -Eq '$(call result_line,$(1),FAIL)' $(2); then exit 0; fi; \
+	grep -Eq '$(call result_line,$(1),FAIL)' $(2) || \
+	  echo "$(1): FAIL (stopped with status $$status before a verdict, see $(2))"; \
+	exit 1
+endef
+
+# One Verilator bench: $(1) check, $(2) build folder, $(3) top module, $(4) words and files
+define build_bench
+	@mkdir -p $(2)
+	@$(VERILATOR) $(BENCH_WORDS) --Mdir $(2) --top-module $(3) $(4) > $(2)/build.log 2>&1 || \
+	  { echo "$(1): FAIL (bench did not build, see $(2)/build.log)"; exit 1; }
+endef
+
+# ============================================================================
+# Scan shift through every chain
+# ============================================================================
+
+SCAN_DIR             = $(CHECKS_DIR)/scan
+SCAN_CHANNEL_NETLIST ?= build/acq_channel/place/acq_channel.v
+SCAN_CHANNEL_CHAINS  ?= build/acq_channel/place/chains.txt
+SCAN_TOP_NETLIST     ?= build/acq_top/place/acq_top.v
+SCAN_TOP_CHAINS      ?= build/acq_top/place/chains.txt
+
+# Reset ports during the shift: 0 holds them asserted, 1 released
+SCAN_RESET ?= 0
+
+# Cell models from Liberty; the clock gate, which that leaves out, has
+# its own model beside the bench
+SCAN_CELLS = $(SCAN_DIR)/cells.v
+SCAN_MODELS = $(SCAN_CELLS) tb/scan/sg13g2_slgcp_1.v $(SRAM_MODELS)
+
+$(SCAN_CELLS): $(SLOW_LIB)
+	@mkdir -p $(@D)
+	@$(YOSYS) -q -p 'read_liberty -ignore_miss_func $<; write_verilog -noattr $@' > $(@D)/cells.log 2>&1 || \
+	  { echo "check-scan: FAIL (no cell models from $<, see $(@D)/cells.log)"; exit 1; }
+
+$(SCAN_DIR)/acq_channel/Vacq_scan_tb: $(SCAN_MODELS) tb/scan/acq_scan_tb.sv $(wildcard $(SCAN_CHANNEL_NETLIST))
+	$(call require,check-scan acq_channel,$(SCAN_CHANNEL_NETLIST))
+	$(call build_bench,check-scan acq_channel,$(@D),acq_scan_tb,$(SCAN_MODELS) $(SCAN_CHANNEL_NETLIST) tb/scan/acq_scan_tb.sv)
+
+# The top links the partition's placed netlist into its four copies
+$(SCAN_DIR)/acq_top/Vacq_scan_tb: $(SCAN_MODELS) tb/scan/acq_scan_tb.sv \
+                                  $(wildcard $(SCAN_CHANNEL_NETLIST) $(SCAN_TOP_NETLIST))
+	$(call require,check-scan acq_top,$(SCAN_CHANNEL_NETLIST) $(SCAN_TOP_NETLIST))
+	$(call build_bench,check-scan acq_top,$(@D),acq_scan_tb,-DSCAN_TOP $(SCAN_MODELS) \
+	  $(SCAN_CHANNEL_NETLIST) $(SCAN_TOP_NETLIST) tb/scan/acq_scan_tb.sv)
+
+.PHONY: check-scan check-scan-channel check-scan-top
+
+check-scan: check-scan-channel check-scan-top
+
+check-scan-channel: $(SCAN_DIR)/acq_channel/Vacq_scan_tb
+	$(call require,check-scan acq_channel,$(SCAN_CHANNEL_NETLIST) $(SCAN_CHANNEL_CHAINS))
+	$(call run_check,check-scan acq_channel,$(SCAN_DIR)/acq_channel.log,$< $(BENCH_RUN_WORDS) \
+	  +chains=$(SCAN_CHANNEL_CHAINS) +reset=$(SCAN_RESET))
+
+check-scan-top: $(SCAN_DIR)/acq_top/Vacq_scan_tb
+	$(call require,check-scan acq_top,$(SCAN_TOP_NETLIST) $(SCAN_TOP_CHAINS) $(SCAN_CHANNEL_CHAINS))
+	$(call run_check,check-scan acq_top,$(SCAN_DIR)/acq_top.log,$< $(BENCH_RUN_WORDS) \
+	  +chains=$(SCAN_TOP_CHAINS) +partition_chains=$(SCAN_CHANNEL_CHAINS) +reset=$(SCAN_RESET))
+
+# ============================================================================
+# Four-state reset
+# ============================================================================
+
+RESET_X_FILES = $(SRAM_MODELS) $(CELL_MODELS) $(RTL_FILES) tb/acq_bench_pkg.sv \
+                tb/reset_x/acq_ahb_master.sv tb/reset_x/acq_reset_x_tb.sv
+
+.PHONY: check-reset-x
+
+check-reset-x:
+	$(call require,check-reset-x,$(RESET_X_FILES))
+	$(call run_check,check-reset-x,$(CHECKS_DIR)/reset_x/run.log,$(call four_state_sim,acq_reset_x_tb,$(RESET_X_FILES)))
+
+# ============================================================================
+# Hold buffer share
+# ============================================================================
+
+HOLD_LAYOUTS     ?= build/acq_channel/final/acq_channel.def build/acq_top/final/acq_top.def
+HOLD_SHARE_LIMIT  = 8
+
+.PHONY: check-hold-share
+
+check-hold-share:
+	$(call require,check-hold-share,$(HOLD_LAYOUTS) $(CHANNEL_VIEW_LEF_FILE))
+	$(call run_check,check-hold-share,$(CHECKS_DIR)/hold_share.log,$(PYTHON_EXE) scripts/check_hold_share.py \
+	  --limit $(HOLD_SHARE_LIMIT) --lef $(STDCELL_LEF) --lef $(SRAM_LEF) --lef $(CHANNEL_VIEW_LEF_FILE) $(HOLD_LAYOUTS))
+
+# ============================================================================
+# Channels between partitions
+# ============================================================================
+
+CHANNEL_LAYOUT ?= build/acq_top/place/acq_top.def
+CHANNEL_LIMIT   = 25
+
+.PHONY: check-channels
+
+check-channels:
+	$(call require,check-channels,$(CHANNEL_LAYOUT) $(CHANNEL_VIEW_LEF_FILE))
+	$(call run_check,check-channels,$(CHECKS_DIR)/channels.log,$(PYTHON_EXE) scripts/check_channels.py \
+	  --lef $(CHANNEL_VIEW_LEF_FILE) --block acq_channel --count 4 --limit $(CHANNEL_LIMIT) $(CHANNEL_LAYOUT))
+
+# ============================================================================
+# Latency from FIFO read to beam magnitude
+# ============================================================================
+
+LATENCY_DIR   = $(CHECKS_DIR)/latency
+LATENCY_FILES = $(SRAM_MODELS) $(CELL_MODELS) $(RTL_FILES) tb/acq_bench_pkg.sv \
+                tb/reset_x/acq_ahb_master.sv tb/latency/acq_latency_tb.sv
+
+$(LATENCY_DIR)/Vacq_latency_tb: $(LATENCY_FILES)
+	$(call build_bench,check-latency,$(@D),acq_latency_tb,--assert $(LATENCY_FILES))
+
+.PHONY: check-latency
+
+check-latency: $(LATENCY_DIR)/Vacq_latency_tb
+	$(call run_check,check-latency,$(LATENCY_DIR)/run.log,$< $(BENCH_RUN_WORDS))
+
+# ============================================================================
+# Static IR drop of both levels together
+# ============================================================================
+
+# The specification's 3% a rail, 1.5% of it in each level
+IR_REPORTS     ?= build/signoff/acq_channel/report.json build/signoff/acq_top/report.json
+IR_LEVEL_LIMIT  = 1.5
+IR_TOTAL_LIMIT  = 3.0
+
+.PHONY: check-ir
+
+check-ir:
+	$(call require,check-ir,$(IR_REPORTS))
+	$(call run_check,check-ir,$(CHECKS_DIR)/ir.log,$(PYTHON_EXE) scripts/check_ir_share.py \
+	  --level-limit $(IR_LEVEL_LIMIT) --total-limit $(IR_TOTAL_LIMIT) $(IR_REPORTS))
+
+# ============================================================================
+# Flat timing across the hierarchy
+# ============================================================================
+
+# With FLAT_FINAL=1 the final netlists and extracted parasitics of both
+# levels are required. With 0, the latest netlists found are timed as an
+# estimate, with whatever parasitics exist.
+FLAT_FINAL   ?= 1
+FLAT_DIR      = $(CHECKS_DIR)/flat
+FLAT_MODES    = func shift
+FLAT_CORNERS  = slow fast
+
+ifeq ($(FLAT_FINAL),1)
+FLAT_TOP_NETLIST     ?= build/acq_top/final/acq_top.v
+FLAT_CHANNEL_NETLIST ?= build/acq_channel/final/acq_channel.v
+FLAT_TOP_SPEF        ?= build/acq_top/final/acq_top.spef
+FLAT_CHANNEL_SPEF    ?= build/acq_channel/final/acq_channel.spef
+else
+latest = $(firstword $(wildcard $(foreach stage,final route cts place,build/$(1)/$(stage)/$(1).v)))
+FLAT_TOP_NETLIST     ?= $(call latest,acq_top)
+FLAT_CHANNEL_NETLIST ?= $(call latest,acq_channel)
+FLAT_TOP_SPEF        ?= $(wildcard build/acq_top/final/acq_top.spef)
+FLAT_CHANNEL_SPEF    ?= $(wildcard build/acq_channel/final/acq_channel.spef)
+endif
+
+FLAT_ROWS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/$(mode)_$(corner).row))
+
+.PHONY: check-flat
+
+# One session a mode and corner; a session that stops leaves no row,
+# which fails the summary
+check-flat:
+	$(call require,check-flat,$(FLAT_TOP_NETLIST) $(FLAT_CHANNEL_NETLIST) $(if $(filter 1,$(FLAT_FINAL)),$(FLAT_TOP_SPEF) $(FLAT_CHANNEL_SPEF)))
+	@mkdir -p $(FLAT_DIR)
+	@rm -f $(FLAT_ROWS)
+	@for mode in $(FLAT_MODES); do \
+	  for corner in $(FLAT_CORNERS); do \
+	    echo "flat timing, $$mode mode, $$corner corner"; \
+	    FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_FINAL=$(FLAT_FINAL) \
+	    FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_CHANNEL_NETLIST=$(FLAT_CHANNEL_NETLIST) \
+	    FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_CHANNEL_SPEF=$(FLAT_CHANNEL_SPEF) \
+	    FLAT_ROW=$(FLAT_DIR)/$${mode}_$${corner}.row \
+	      timeout $(CHECK_SECONDS) $(STA) -no_splash -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$${mode}_$${corner}.log 2>&1 || \
+	      echo "  stopped: $$(grep -m1 -i error $(FLAT_DIR)/$${mode}_$${corner}.log)"; \
+	  done; \
+	done
+	$(call run_check,check-flat,$(FLAT_DIR)/check.log,$(PYTHON_EXE) scripts/flat_timing_summary.py \
+	  --summary $(FLAT_DIR)/summary.txt $(FLAT_ROWS))
+
+# ============================================================================
+# All of them
+# ============================================================================
+
+OWN_CHECKS = check-scan check-reset-x check-hold-share check-channels check-latency check-ir check-flat
+
+.PHONY: check-own
+
+# Every check runs, whatever the others gave
+check-own:
+	@status=0; $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -k $(OWN_CHECKS) || status=$$?; \
+	if [ $$status -eq 0 ]; then echo "check-own: PASS ($(words $(OWN_CHECKS)) of $(words $(OWN_CHECKS)) checks)"; \
+	else echo "check-own: FAIL (see the FAIL lines above)"; exit 1; fi

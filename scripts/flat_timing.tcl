@@ -1,0 +1,119 @@
+# ============================================================================
+# flat_timing.tcl : top and partitions timed as one netlist
+# ============================================================================
+
+# One mode and one corner a session. With final set, every level must
+# bring its extracted parasitics; without it, a level that has none is
+# timed from its netlist alone and the row is marked as an estimate.
+set mode            $::env(FLAT_MODE)
+set corner          $::env(FLAT_CORNER)
+set final           $::env(FLAT_FINAL)
+set top_netlist     $::env(FLAT_TOP_NETLIST)
+set channel_netlist $::env(FLAT_CHANNEL_NETLIST)
+set top_spef        $::env(FLAT_TOP_SPEF)
+set channel_spef    $::env(FLAT_CHANNEL_SPEF)
+set row_file        $::env(FLAT_ROW)
+
+set channels {u_channel0 u_channel1 u_channel2 u_channel3}
+
+file delete $row_file
+
+# ============================================================================
+# Libraries and netlists
+# ============================================================================
+
+set cell_corner(slow) slow_1p08V_125C
+set cell_corner(fast) fast_1p32V_m40C
+set sram_corner(slow) slow_1p08V_125C
+set sram_corner(fast) fast_1p32V_m55C
+
+set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+read_liberty $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner($corner).lib
+read_liberty $kit_dir/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_$sram_corner($corner).lib
+
+foreach netlist [list $channel_netlist $top_netlist] {
+  if {![file readable $netlist]} {
+    error "no netlist $netlist"
+  }
+}
+read_verilog $channel_netlist
+read_verilog $top_netlist
+link_design acq_top
+
+# ============================================================================
+# Parasitics
+# ============================================================================
+
+set parasitics {}
+foreach {level spef} [list acq_top $top_spef acq_channel $channel_spef] {
+  if {$spef ne "" && [file readable $spef]} {
+    lappend parasitics $level
+  } elseif {$final} {
+    error "no parasitics of $level ($spef), which a final run needs"
+  }
+}
+
+if {"acq_top" in $parasitics} {
+  read_spef $top_spef
+}
+if {"acq_channel" in $parasitics} {
+  foreach channel $channels {
+    read_spef -path $channel $channel_spef
+  }
+}
+
+# ============================================================================
+# Constraints
+# ============================================================================
+
+# The trees are built in final layouts only; before that clocks are ideal
+set ::clock_tree_built $final
+
+# The top's constraints of the mode, then the partition's crossings in
+# each copy. Any constraint that matches nothing stops the run.
+sta::redirect_string_begin
+set failed [catch {
+  read_sdc constraints/acq_top_$mode.sdc
+  foreach channel $channels {
+    current_instance $channel
+    read_sdc constraints/acq_channel_crossings.sdc
+    current_instance
+  }
+} failure]
+set sdc_messages [sta::redirect_string_end]
+puts -nonewline $sdc_messages
+if {$failed} {
+  error $failure
+}
+if {[regexp {not found|does nothing|is dropped} $sdc_messages]} {
+  error "constraints name objects that the flat netlist does not have"
+}
+
+if {$final} {
+  set_propagated_clock [all_clocks]
+}
+
+# ============================================================================
+# Slack
+# ============================================================================
+
+set setup_wns [worst_slack -max]
+set setup_tns [total_negative_slack -max]
+set hold_wns  [worst_slack -min]
+set hold_tns  [total_negative_slack -min]
+
+if {$final} {
+  set source "extracted, propagated clocks"
+} elseif {[llength $parasitics] == 0} {
+  set source "estimate, ideal clocks, no parasitics"
+} else {
+  set source "estimate, ideal clocks, parasitics of [join $parasitics { and }] only"
+}
+
+set row [open $row_file w]
+puts $row [format "%-6s %-5s %9.3f %9.3f %9.3f %9.3f  %s" $mode $corner \
+  $setup_wns $setup_tns $hold_wns $hold_tns $source]
+close $row
+
+report_checks -path_delay max -sort_by_slack -group_path_count 3 -format full_clock_expanded -digits 3
+report_checks -path_delay min -sort_by_slack -group_path_count 3 -format full_clock_expanded -digits 3

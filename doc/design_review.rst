@@ -13,11 +13,13 @@ The plan was reviewed against the requirements before design work, by
 working concrete cases through it and recomputing its budgets, and again
 after the first fixes. Every finding, with its fix and the test or run that
 covers it, is given in the following table. R1 to R11 come from the first
-review and C1 to C3 from the second.
+review and C1 to C3 from the second. The last column names what covers each
+finding in the design as it now stands. The bench runs are those of the
+verification plan.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 40 10 30 15
+   :widths: 5 34 9 28 24
 
    * - No.
      - Failing case
@@ -32,16 +34,21 @@ review and C1 to C3 from the second.
      - serious
      - FIFOs of 16 beats. The start loop is derived in the specification, and
        a write to a full FIFO is a sticky error that abandons the window.
-     - Testbench assertion that no FIFO is written while full, in workload,
-       window1, window16 and restart_overflow
+     - Every bench run ends with STATUS.FIFO_ERROR at 0, so no FIFO was
+       written while full. workload holds this over 130 windows at the full
+       rate, and restart_overflow forces the error on purpose.
    * - R2
      - In shift mode the flops that carry each reset to the partitions are
        scan flops, so chain data clears partition flops in the middle of a
        shift.
      - serious
      - The reset used by logic is rst_n or scan_mode, applied at every
-       consumer after the last registered stage.
-     - Scan shift simulation through every chain at both levels
+       consumer after the last registered stage, and at the inputs of the
+       top's three reset synchronizers.
+     - The project's scan shift simulation (make check-scan), with the reset
+       ports held low. It found the top's chains 24, 32 and 33 broken
+       because the synchronizers took the raw port resets, and their inputs
+       were then ORed with scan_mode. The partition's six chains pass.
    * - R3
      - Toggle crossings break across a reset of one domain. A fabric reset
        that leaves the toggle at its reset value stops nothing, a core reset
@@ -52,8 +59,8 @@ review and C1 to C3 from the second.
      - Four-phase request and acknowledge crossings with held data, each end
        reset by its own domain. The configuration is sent again after a core
        reset, and configuration writes wait while a transfer is pending.
-     - reset_core, reset_fabric and config_change, checking state, counters
-       and irq
+     - reset_core, reset_fabric, config_change and ready_low, checking
+       state, counters and irq
    * - R4
      - With the peak at phase 3 and the first path at phase 491, a search for
        the first phase above the threshold returns 0 to 3, about 3.6 m late,
@@ -62,7 +69,7 @@ review and C1 to C3 from the second.
      - The leading edge is searched backward from the peak, cyclically
        modulo 496, over LEAD_SPAN, in the window's flag map (two maps used
        alternately).
-     - Model case wrap, run lead_wrap
+     - Model case wrap and bench run lead_wrap
    * - R5
      - With one-symbol windows, group 0 of the next window reaches the
        detector one cycle after the last group of the previous one, before
@@ -70,7 +77,8 @@ review and C1 to C3 from the second.
      - serious
      - The best magnitudes are delayed by the threshold pipeline's depth
        before the compare. The latency to the magnitude is unchanged.
-     - window1 (first path in group 0, back-to-back windows)
+     - window1 (first path in group 0, back-to-back windows, threshold
+       changes between them)
    * - R6
      - After a start the delay line and FIFOs hold old samples, so the first
        symbol correlates stale data. A length change in the middle of a
@@ -80,8 +88,7 @@ review and C1 to C3 from the second.
      - One fill symbol with accumulator and stream off after every start.
        Code and length are taken only at window boundaries, and a change
        restarts with the floor threshold.
-     - config_change and restart_overflow against the model, reset_core with
-       case threshold
+     - config_change, restart_overflow and threshold against the model
    * - R7
      - A sample reset alone moves the write pointers to 0 while the read
        pointers stay, so the read side sees a false level until the core
@@ -97,11 +104,12 @@ review and C1 to C3 from the second.
        scan flops alone take 0.33 mm2, and the wires passing through take half
        its tracks.
      - serious
-     - The strip is sized from the flop count and the through wires, about
-       270 um. The die is about 4.6 x 1.5 mm until the first synthesis fixes
-       it.
-     - First top placement (utilization and global-route congestion in the
-       strip)
+     - The strip is sized from the flop count and the through wires. In the
+       current floorplan it is about 397 um high and the die is 4,584.00 x
+       1,527.12 um, with BEAMS at 4.
+     - First top placement. Its report reads 79% for cells and partitions
+       over the core, and the global route's overflow lies at the east end,
+       by the result link. Open until the top is routed.
    * - R9
      - The SRAM write-data hold is 0.91 to 1.03 ns at the slow corner, not
        0.85 ns, so a macro clock 0.5 ns early leaves B_DIN 0.1 to 0.25 ns
@@ -109,8 +117,9 @@ review and C1 to C3 from the second.
      - moderate
      - Macro clock about 0.8 ns early, with dlygate4sd3_1 on what remains,
        within the hold-buffer budget.
-     - Partition hold at slow and fast after the clock tree, hold-buffer
-       share
+     - The partition's hold after the clock tree passed sign-off at the slow
+       and fast corners, with the SRAM clocks tapped 0.81 to 0.87 ns early.
+       Hold cells take 0.52% of the cell area.
    * - R10
      - The SRAM stack (three macros with pins on one edge) needs about 500 um
        with pin channels, not a third of the height, and covers the middle of
@@ -118,16 +127,19 @@ review and C1 to C3 from the second.
      - moderate
      - 500 um for the stack. The top-facing pins, clocks included, go on the
        free span of the north edge beside it.
-     - Partition placement and global route
+     - Partition placement and routing, which closed with no router
+       violation and no track overflow
    * - R11
      - The locked cell settings (32,000 and 36,000) are twice the estimates,
        so the size check admits three times the estimate.
      - serious as raised
      - Not adopted. The setting is a ceiling by intent, since synthesis
-       settings alone move the count by half. BEAMS is set after the first
-       synthesis to bring the count nearest the estimate, and only the
+       settings alone move the count by half. BEAMS was set to 4 after the
+       first synthesis, as the count nearest the top's planned 18,000 cells,
+       and the partition's planned size was corrected to its count. Only the
        settings' comment was corrected.
-     - First-synthesis cell counts in runs/
+     - First-synthesis counts in the runs. The top has about 22,300 cells at
+       BEAMS = 4 and 40,300 at BEAMS = 8, and the partition 10,842.
    * - C1
      - The fix planned for R7 let the sample reset clear the core's FIFO
        read sides and sequencer asynchronously while the core runs. A read
@@ -151,7 +163,8 @@ review and C1 to C3 from the second.
        pointers and errors. A start waits for all four fifo_idle flags for
        two cycles and run_acknowledge at 0. The read threshold is 5, from the
        five-cycle flag loop.
-     - restart_overflow
+     - restart_overflow (stop, restart and forced overflow) and threshold
+       (stop and start with another code)
    * - C3
      - An AHB write in the first cycle after fabric_rst_n rises is accepted,
        with ahb_hreadyout high, while the registers are still held by the

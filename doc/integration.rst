@@ -9,8 +9,10 @@ Quailfinch-ACQ integration notes
 1 Design
 ========
 
-acq_top is a hard block of about 4.6 x 1.5 mm (first estimate, fixed at RTL
-freeze), 3:1 with the long edge south. The four receivers abut its south
+acq_top is a hard block of 4,584.00 x 1,527.12 um in the current placement,
+3:1 with the long edge south. The outline is fixed at RTL freeze from 52%
+starting utilization in the partitions and has not yet been declared, so
+these figures can still change. The four receivers abut its south
 edge, antenna 0 at the west, and the ranging engine takes the result link at
 the east end of the same edge across a channel. The AHB-Lite fabric, the
 clocks, the resets, the interrupt and the scan ports enter on the west edge.
@@ -58,21 +60,23 @@ The block is an AHB-Lite slave with a 12-bit address window of 32-bit
 registers. Software must use word accesses, since ahb_hsize, ahb_hburst and
 ahb_hprot are not used. ahb_hresp is always OKAY.
 
-ahb_hreadyout is 0 while fabric_rst_n is low and for a few fabric cycles
-after it rises, until the registers have left reset. This departs from the
-usual AHB-Lite practice of a slave driving HREADYOUT high in reset, and is
-deliberate. A write taken in that interval would be lost. The interconnect
+ahb_hreadyout comes from a flop. It is 0 while fabric_rst_n is low and for
+at most 5 fabric cycles after it rises, until the registers have left
+reset. This departs from the usual AHB-Lite practice of a slave driving
+HREADYOUT high in reset, and is deliberate. A write taken in that interval would be lost. The interconnect
 must therefore include ahb_hreadyout in the bus's common HREADY while the
 block's fabric reset is asserted and until ahb_hreadyout rises, and not only
 while the block is selected in a data phase. Where the block's fabric reset
 is the bus reset, this costs nothing.
 
-A write to a configuration register waits while an earlier configuration
-transfer is still on its way to the core. This takes at most 20 fabric
-cycles while the core runs. While core_rst_n is held low, such a write waits
-until the core leaves reset, so software should not write the configuration
-twice in a row while the core domain is held in reset. A read directly after
-a write takes one wait state. No other access waits.
+A write to a configuration register waits while a configuration transfer
+is still on its way to the core. This takes at most 20 fabric cycles while
+the core runs. While the core is held in reset, the core must receive the
+configuration again, so a configuration write waits until the core leaves
+reset. The bus must therefore not expect a bounded wait while the core is in
+reset, and software should not write the configuration while the core
+domain is held in reset. A read whose address phase follows a write takes
+one wait state and returns the new value. No other access waits.
 
 irq is a level interrupt on fabric_clk, set by a FIFO error or a dropped
 result when enabled in CTRL, and cleared by writing 1 to the STATUS bit.
@@ -83,13 +87,16 @@ result when enabled in CTRL, and cleared by writing 1 to the STATUS bit.
 The result link is a valid and ready interface on core_clk. Its outputs come
 straight from flops beside the pins, with an output delay budget of 3.6 ns,
 and result_ready has an input delay budget of 3.6 ns, so the ranging engine
-must register both ends across the channel.
+must register both ends across the channel. result_ready reaches only the
+link's valid flags, since a finished result waits one cycle in a skid
+register before it is loaded onto the output registers.
 
 The latency from the FIFO read to the beam magnitude is a constant 10 core
-cycles, and one result leaves per window. A result that finds the previous
-one still held is dropped and counted, so the ranging engine should keep
-result_ready high or take each result within one window. The result timing
-is given in the interface specification.
+cycles, and one result leaves per window, at most 160 core cycles after the
+window's last read. A result that finds the previous one still held is
+dropped and counted, so the ranging engine should keep result_ready high or
+take each result within one window. The result timing is given in the
+interface specification.
 
 6 Receiver buses
 ================
@@ -111,17 +118,26 @@ can land on any strap. The block draws no TopMetal2.
 The static IR-drop limit is 3% per rail for the block, shared as 1.5% in a
 partition and 1.5% at the top. Both analyses feed the grid where the
 chip's TopMetal2 rails cross the straps. The assumed rails and the strap
-pattern are given in the following table. The values marked pending are set
-by the power grid script and the first IR-drop run.
+pattern are given in the following table. The strap figures are those of
+the power grid scripts. The rail pitch is pending until the first IR-drop
+run with assumed rails.
 
-================================  ====================================================
-Item                              Assumption
-================================  ====================================================
+================================  ============================================================
+Item                              Value
+================================  ============================================================
 TopMetal2 rail direction          horizontal, crossing every TopMetal1 strap
 TopMetal2 rail pitch              pending (from the first IR-drop run)
-TopMetal1 strap pitch             a whole fraction of the partition pitch, pending
-TopMetal1 strap width and offset  pending (from the power grid script)
-================================  ====================================================
+TopMetal1 strap pitch             77.76 um from VDD to VDD, VSS halfway, 14 pitches in the
+                                  partition pitch of 1,088.64 um
+TopMetal1 strap width             3.00 um
+TopMetal1 strap offset            first VDD strap centred 10.00 um from the west edge of a
+                                  partition's core, continued at the same pitch across the top
+================================  ============================================================
+
+A vectorless estimate of the partition at 20% activity (50 mW at the typical
+corner, fed over every TopMetal1 strap) gave 0.42% drop on VDD and 0.46% on
+VSS. It is an estimate, and the analysis with the workload's activity has
+not yet been run.
 
 The chip must place TopMetal2 rails at the assumed pitch or closer, or have
 the block's IR drop analysed again with the real rails.
@@ -129,14 +145,17 @@ the block's IR drop analysed again with the real rails.
 8 Scan
 ======
 
-The block is full scan with 32 chains, each of about 1,000 flops at most and
-each on one clock. scan_in[6m+5:6m] and scan_out[6m+5:6m] serve partition m
-(five core_clk chains and one sample_clk chain). Bits 24 to 29 are the top's
-core_clk chains, bit 30 its sample_clk chain and bit 31 its fabric_clk
+The block is full scan with 34 chains on scan_in[33:0] and scan_out[33:0],
+each of about 1,000 flops at most and each on one clock. scan_in[6m+5:6m]
+and scan_out[6m+5:6m] serve partition m, with five core_clk chains on
+[6m+4:6m] and one sample_clk chain on 6m+5. Bits [31:24] are the top's eight
+core_clk chains, bit 32 its sample_clk chain and bit 33 its fabric_clk
 chain. The chains have no lockup latches, so the tester shifts each clock
 domain's chains on that domain's clock.
 
 In shift mode, scan_mode and scan_en are both 1. scan_mode holds every
-internal reset inactive, so chain data never resets flops. The clock gates
-have their test enable on scan_en, so every gated flop shifts. scan_in and
-scan_out are timed with 10 ns input and output delays at 40 ns.
+reset inactive at every consumer, the inputs of the three reset
+synchronizers included, so chain data never resets flops and the tester may
+hold the reset ports low. The clock gates have their test enable on
+scan_en, so every gated flop shifts. scan_in and scan_out are timed with
+10 ns input and output delays at 40 ns.

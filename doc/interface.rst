@@ -57,8 +57,8 @@ ahb_hrdata          out  32     fabric_clk  0       read data
 irq                 out  1      fabric_clk  0       interrupt, active high, level
 scan_en             in   1                          scan shift enable
 scan_mode           in   1                          scan mode
-scan_in             in   32     shift mode          scan chain inputs
-scan_out            out  32     shift mode  0       scan chain outputs
+scan_in             in   34     shift mode          scan chain inputs (section 9)
+scan_out            out  34     shift mode  0       scan chain outputs (section 9)
 ==================  ===  =====  ==========  ======  ==============================================
 
 All clocks are mutually asynchronous. The port budgets are given in the
@@ -108,15 +108,22 @@ result field is stable. result_ready may be held high, and its value while
 result_valid is 0 has no effect. result_valid does not wait for
 result_ready.
 
-A finished result is loaded onto the link when the link is empty or its
-result is being taken in that same cycle. Otherwise the new result is
+Each completed window gives one result. A finished result enters a
+one-entry skid register and is loaded onto the link's output registers in
+the next cycle, so result_valid rises in the cycle after the skid register
+has taken the result. result_ready reaches only the valid flags, never the
+enables of the wide output registers. Results are loaded at most 160 core
+cycles after the window's last read.
+
+A finished result is accepted when the link holds no untaken result, or when
+the held result is taken in that same cycle. Otherwise the new result is
 dropped. A dropped result does not count in RESULT_COUNT, adds one to
 DROP_COUNT, and sends a drop event that sets STATUS.RESULT_DROP and, if
 CTRL.IRQ_DROP_ENABLE is 1, the interrupt. result_window still counts the
-dropped window, so the ranging engine sees a gap in it.
+dropped window, so the ranging engine sees a gap in it. Results finish at
+least 124 core cycles apart, so the skid register never holds two.
 
-Each completed window gives one result, loaded at most 160 core cycles after
-the window's last read. The result fields are given in the following table.
+The result fields are given in the following table.
 
 ==============  ======  ===================================================================
 Field           Width   Value
@@ -129,8 +136,8 @@ result_antenna  96      antenna m's I sum in [24m+11:24m], Q sum in [24m+23:24m+
 result_window   16      index of the window since the last start, 0 for the first, wrapping
 ==============  ======  ===================================================================
 
-While core_rst_n is low, result_valid and every result field are 0 and a
-result held on the link is lost.
+While core_rst_n is low, result_valid and every result field are 0, and a
+result held on the link or in the skid register is lost.
 
 6 Registers
 ===========
@@ -144,6 +151,8 @@ A transfer is taken when ahb_hsel, ahb_hready and ahb_htrans[1] are all 1
 The address phase is registered. Write data are taken from ahb_hwdata in the
 data phase, and the register changes at the end of its last data cycle. Read
 data come from a register loaded at the end of the address phase.
+ahb_hreadyout comes from a flop, so every wait state is decided one cycle
+ahead, from the address phase.
 
 ahb_hsize, ahb_hburst and ahb_hprot are not used. Every access acts as a
 32-bit word access, so a narrower write writes all 32 bits of ahb_hwdata.
@@ -155,10 +164,17 @@ ahb_hreadyout is 0 (wait state) only in the following cases:
 * while the fabric domain is in reset, and until its registers have left
   reset, which is at most 5 fabric cycles after fabric_rst_n rises,
 * in the data phase of a write to a configuration register (CTRL, CODE_POS,
-  CODE_NEG, WINDOW, THR_FLOOR, THR_SCALE, LEAD_SPAN) while
-  STATUS.CONFIG_PENDING is 1, until it is 0,
-* for one cycle in the data phase of a read whose address phase was the last
-  data cycle of a write, so that the read returns the value after the write.
+  CODE_NEG, WINDOW, THR_FLOOR, THR_SCALE, LEAD_SPAN) while a configuration
+  transfer is pending (STATUS.CONFIG_PENDING is 1, or the write before it
+  has just started one), until the transfer has completed,
+* for one cycle in the data phase of a read whose address phase follows a
+  write to any offset (the address phase is the write's last data cycle),
+  so that the read returns the new value.
+
+While the core domain is in reset, a transfer to the core is pending until
+the core leaves reset and has taken the configuration. A configuration
+write in that time waits until then, with no bound while core_rst_n is
+held low.
 
 6.2 Register map
 ----------------
@@ -169,7 +185,7 @@ ignore writes.
 ======  ============  ======  =======  ===================================================================
 Offset  Name          Access  Reset    Bits
 ======  ============  ======  =======  ===================================================================
-0x000   ID            RO      fixed    [31:16] 0x5146, [15:8] 0x01, [7:0] BEAMS (0x51460108 at BEAMS 8)
+0x000   ID            RO      fixed    [31:16] 0x5146, [15:8] 0x01, [7:0] BEAMS (0x51460104 at BEAMS 4)
 0x004   CTRL          RW      0        [0] ENABLE, [1] IRQ_FIFO_ENABLE, [2] IRQ_DROP_ENABLE
 0x008   CODE_POS      RW      0        [30:0] code element i is +1 where bit i is 1
 0x00C   CODE_NEG      RW      0        [30:0] code element i is -1 where bit i is 1
@@ -213,20 +229,22 @@ and IRQ_DROP_ENABLE), one fabric cycle after either term changes.
 6.3 Configuration transfer
 --------------------------
 
-After a write to a configuration register, and after the fabric's reset
-release, the whole configuration is sent to the core through a four-phase
-handshake. While the core domain runs, the transfer completes within 20
-fabric cycles. While the core is in reset, it completes only after the core
-leaves reset, so a configuration write that has to wait can hold the bus
-that long.
+After a write to a configuration register, after the fabric's reset
+release, and after a core reset, the whole configuration is sent to the core
+through a four-phase handshake. While the core domain runs, the transfer
+completes within 20 fabric cycles. While the core is in reset, it completes
+only after the core leaves reset, so a configuration write that has to wait
+holds the bus that long. The bus must not expect a bounded wait while the
+core is in reset.
 
 The core applies the values as the specification's sequencer section gives.
 ENABLE = 0 stops acquisition at once. A change of CODE_POS, CODE_NEG or
 WINDOW.LENGTH while running restarts acquisition at the next window
 boundary. THR_FLOOR, THR_SCALE and LEAD_SPAN take effect for the window after
-the next boundary, without a restart. At a boundary the core uses the last
-values it has captured. The result of the first window after any start uses
-THR_FLOOR alone as its threshold.
+the next boundary, without a restart. Values that reach the core during the
+fill symbol after a start apply from the second window. At a boundary the
+core uses the last values it has captured. The result of the first window
+after any start uses THR_FLOOR alone as its threshold.
 
 7 Concurrent requests
 =====================
@@ -243,6 +261,9 @@ that bit in the same cycle
 W1C write of a STATUS bit that is already 0         No effect. Writes to RUNNING and CONFIG_PENDING are ignored.
 Configuration write while CONFIG_PENDING is 1       The write waits (ahb_hreadyout = 0) until CONFIG_PENDING is 0,
                                                     then the register is written and a new transfer starts.
+Configuration write while core_rst_n is low         The write waits until the core has left reset and taken the
+                                                    configuration again. The wait has no bound while the core
+                                                    is held in reset.
 Two writes back to back to configuration            The first completes without a wait state if nothing was
 registers (the same or different ones)              pending. The second waits for the transfer started by the
                                                     first. Both values reach the core in order.
@@ -254,8 +275,8 @@ Transfer while fabric_rst_n is low, or before the   Not taken. ahb_hreadyout is 
 registers have left reset                           must include it (integration notes).
 Write in the first cycle after fabric reset ends    Waits for the registers to leave reset. A configuration write
                                                     then also waits for the transfer of the reset values.
-A result finishes in the cycle the held result is   The new result is loaded. Nothing is dropped.
-taken
+A result finishes in the cycle the held result is   The new result enters the skid register and is loaded in the
+taken                                               next cycle. Nothing is dropped.
 A result finishes while the held result is not      The new result is dropped and counted (section 5).
 being taken
 Stop (ENABLE = 0 reaching the core) and a           The window is abandoned and gives no result. A stop that
@@ -318,11 +339,25 @@ inputs, code, status outputs, stream outputs and scan.
 9 Scan ports
 ============
 
-Top scan_in[6m+5:6m] and scan_out[6m+5:6m] connect to partition m's
-scan_in[5:0] and scan_out[5:0]. Bits 24 to 29 are the top's core_clk chains,
-bit 30 its sample_clk chain and bit 31 its fabric_clk chain. In the RTL,
-scan_in is unread and scan_out is 0. The chains are stitched after the first
-global placement.
+The scan chains are given in the following table. Top bits [6m+5:6m]
+connect to partition m's scan_in[5:0] and scan_out[5:0]. Each chain is
+clocked by one clock and holds at most about 1,000 flops.
+
+===================  =========================================================
+Bits                 Chains
+===================  =========================================================
+[6m+4:6m]            partition m's five core_clk chains (m = 0 to 3)
+6m+5                 partition m's sample_clk chain
+[31:24]              the top's eight core_clk chains
+32                   the top's sample_clk chain
+33                   the top's fabric_clk chain
+===================  =========================================================
+
+In the RTL, scan_in is unread and scan_out is 0. The chains are stitched
+after the first global placement. In shift mode (scan_mode and scan_en both
+1), scan_mode holds every reset inactive at every consumer, including the
+inputs of the top's three reset synchronizers, so a tester may hold the
+reset ports low while it shifts.
 
 10 Checking results at the ports
 ================================

@@ -29,23 +29,30 @@ periodic autocorrelation, typed in for the tests. They are not a quotation
 of the standard's table.
 
 The block is implemented in IHP SG13G2 on the approved cell list of
-section 9. It has two levels, as the following table gives. The cell counts
-are first estimates and are replaced by the counts of the first synthesis.
+section 9. It has two levels, as the following table gives. The first
+synthesis counts every cell except the macros, with every register kept
+and before the swap to scan flops.
 
-=============  ======================  =========  =====================  =====================================
-Level          Module                  Instances  Estimated cells        Macros
-=============  ======================  =========  =====================  =====================================
-Top            acq_top                 1          18,000 of its own      four acq_channel
-Partition      acq_channel             4          16,000                 three RM_IHPSG13_2P_256x32_c2_bm_bist
-=============  ======================  =========  =====================  =====================================
+=========  ===========  =========  =================  ========================  =====================================
+Level      Module       Instances  Planned cells      First synthesis           Macros
+=========  ===========  =========  =================  ========================  =====================================
+Top        acq_top      1          18,000 of its own  22,267 at BEAMS = 4       four acq_channel
+Partition  acq_channel  4          10,842             10,842 (3,916 flops)      three RM_IHPSG13_2P_256x32_c2_bm_bist
+=========  ===========  =========  =================  ========================  =====================================
+
+The partition was first estimated at 16,000 cells. Its planned size is now
+the count of the first synthesis, 10,842 cells with 3,916 flops before the
+scan swap. The function was neither padded nor cut to meet either figure.
 
 The partitions are the instances u_channel0 to u_channel3. Antenna m is
 u_channel<m> and its receiver bus is rx<m>_data, with antenna 0 at the west.
 
-The top has one parameter, BEAMS (default 8, legal 4 to 12). It sets the
-number of steering directions and is the sizing parameter of the top. It is
-chosen after the first synthesis to bring the top nearest its estimate. The
-partition has no parameter.
+The top has one parameter, BEAMS (legal 4 to 12). It sets the number of
+steering directions and is the sizing parameter of the top. It was set after
+the first synthesis to the count that brings the top nearest its planned
+18,000 cells. BEAMS = 4 gave about 22,300 cells and BEAMS = 8 about 40,300,
+so BEAMS is 4, which is also the RTL's default. The partition has no
+parameter.
 
 The RTL modules are listed by level in the following table. Every module
 has its own file, named after the module.
@@ -53,11 +60,14 @@ has its own file, named after the module.
 =========  ==================================================================================
 Level      Modules
 =========  ==================================================================================
-Common     acq_sync, acq_reset_sync, acq_clock_gate, acq_beam_weights (generated package)
-Partition  acq_channel, acq_sample_fifo, acq_delay_line, acq_matched_filter, acq_accumulator,
-           acq_sram_bank
-Top        acq_top, acq_run_bridge, acq_sequencer, acq_beam_bank, acq_magnitude, acq_detector,
-           acq_result_link, acq_ahb_regs, acq_config_cdc, acq_status_cdc
+Common     acq_sync, acq_reset_stage, acq_clock_gate
+Partition  acq_channel, acq_sample_fifo, acq_delay_line, acq_matched_filter, acq_ternary_sum,
+           acq_carry_save, acq_accumulator, acq_sram_bank
+Top        acq_top, acq_reset_sync, acq_run_bridge, acq_sequencer, acq_beam_bank,
+           acq_beam_weights (generated package), acq_magnitude, acq_detector, acq_best_beam,
+           acq_first_max, acq_threshold, acq_peak_tracker, acq_lead_search, acq_flag_map,
+           acq_result_link, acq_ahb_regs, acq_config_cdc, acq_status_cdc,
+           acq_handshake_sender, acq_handshake_receiver, acq_gated_register
 =========  ==================================================================================
 
 The ports, registers and protocols are specified in the interface
@@ -112,27 +122,35 @@ R+10    beam magnitude                                                          
 
 The latency from the FIFO read to the beam magnitude is 10 core cycles. It
 is constant because the valid flags travel with the data and nothing
-stalls. The bound is 14 cycles, so 4 cycles are held in
-reserve for timing repair.
+stalls. The bound is 14 cycles, so 4 cycles are held in reserve for timing
+repair.
 
 The detector follows the magnitude stage. Its stages are given in the
-following table, in order. Their cycle counts are left to the RTL, within
-the result bound of section 4.8.
+following table, in order. They add to the time until the result, within
+the bound of section 4.8, and not to the latency to the magnitude.
 
 =====  ==========================================================================================
 Step   Detector stage
 =====  ==========================================================================================
-1      best beam of each phase and its magnitude
+1      best beam of each phase and its magnitude, in two registered steps (the best of each
+       four beams, then the best of those)
 2      window sum of the best magnitudes
-3      delay of the best magnitudes by the depth of the threshold pipeline
+3      delay of the best magnitudes by four cycles, the depth of the threshold pipeline (group
+       sum, window sum, product and maximum)
 4      compare with the window's threshold, flag written into the window's map
-5      peak tracking (first phase with the largest best magnitude) and capture of the antenna sums
+5      peak tracking, in which the lane with the largest best magnitude is chosen in two
+       registered steps (within each pair of lanes, then between the pairs), a running register
+       keeps the window's peak, and the held peak is copied from it one cycle after the
+       window's last group
 6      leading-edge search in the flag map after the window's last phase
-7      result loaded onto the result link
+7      result written into the result link's skid register and loaded onto the link's output
+       registers in the next cycle
 =====  ==========================================================================================
 
 The four antenna sums travel beside the magnitudes in delay registers, so
-they can be captured at the peak.
+they can be captured at the peak. The split of the lane choice and the copy
+of the held peak lengthen only the detector. The latency to the magnitude
+stays 10 cycles, which the project's latency check measured as constant.
 
 2.3 Result rate
 ---------------
@@ -167,9 +185,9 @@ reads of symbol 0 of a window and acc_stream on the reads of symbol W-1. With
 W = 1 both are 1.
 
 STOPPED moves to START when ENABLE is 1 in the core's configuration, the
-synchronized run_acknowledge is 0, and all four fifo_idle flags have been 1
-for two consecutive cycles. START moves to FILL with the first read and
-FILL moves to RUN after its 124th read.
+synchronized run_acknowledge is 0, no fifo_error flag is 1, and all four
+fifo_idle flags have been 1 for two consecutive cycles. START moves to FILL
+with the first read and FILL moves to RUN after its 124th read.
 
 3.2 Restart rules
 -----------------
@@ -195,8 +213,10 @@ threshold for its first window.
 
 Code and window length become active only when leaving STOPPED. A change of
 either while running takes effect through the restart above. THR_FLOOR,
-THR_SCALE and LEAD_SPAN are applied without a restart at every window
-boundary and at the end of the fill symbol, for the window that follows. At a boundary the core uses the last
+THR_SCALE and LEAD_SPAN are taken when leaving STOPPED, for the first window,
+and then without a restart at every window boundary, for the window that
+follows. A change that reaches the core during the fill symbol therefore
+applies from the second window. At a boundary the core uses the last
 configuration it has captured.
 
 4 Arithmetic
@@ -270,26 +290,26 @@ the integers
    S(b, m) = round_half_away_from_zero(256 sin(2 pi i / BEAMS))
 
 so that w = (C - jS) / 256. The values fit 10 bits signed (-256 to 256).
-At BEAMS = 8 the even beams form the four-point spatial DFT and the odd
-beams its half-bin offset.
+At BEAMS = 4 the beams form the four-point spatial DFT. At BEAMS = 8 the
+even beams would form it and the odd beams its half-bin offset.
 
 The tables for BEAMS 4 to 12 are generated by model/beam_weights.py into the
 package acq_beam_weights (functions cos_weight and sin_weight, each taking
 BEAMS and the index i), so the RTL and the model use the same values. The
-values at BEAMS = 8 are given in the following table.
+values at BEAMS = 4, the value in use, are given in the following table.
 
 =====  ======  ======
 i      C       S
 =====  ======  ======
 0      256     0
-1      181     181
-2      0       256
-3      -181    181
-4      -256    0
-5      -181    -181
-6      0       -256
-7      181     -181
+1      0       256
+2      -256    0
+3      0       -256
 =====  ======  ======
+
+At BEAMS = 4 every weight is 0 or plus or minus 256, so each beam sum is a
+sum of the antennas' I and Q values with signs, and no multiplication is
+left.
 
 4.5 Beam sums and magnitude
 ---------------------------
@@ -378,9 +398,13 @@ two windows' last groups.
 
 Every completed window gives one result, whether or not it detects. The
 result is loaded onto the result link at most 160 core cycles after the
-window's last read. The detector needs about 15 cycles to the last flag and
-at most 124 for the search, and the rest is margin. A result that finds the
-link full is dropped and counted, as the interface specification states.
+window's last read, and the testbench checks this bound for every result.
+The last group's flags are written about 20 cycles after its read, and the
+search reads eight phases a cycle, so it takes 62 cycles. The finished
+result then waits one cycle in the result link's skid register before it is
+loaded, and the rest is margin. A result that finds the link holding an
+untaken result is dropped and counted, as the interface specification
+states.
 
 4.9 Ties
 --------
@@ -492,8 +516,10 @@ read data goes straight into a register beside the macro. The macro clock
 pins are tapped about 0.8 ns ahead of the register leaves, which the 0.48 ns
 enable setup allows. This covers most of the input hold (about 0.85 ns on the
 address, 0.91 to 1.03 ns on the write data), and dlygate4sd3_1 cells on the
-write data cover the rest. These figures rest on the kit's Liberty views of
-the macro and are estimates until the clock tree is built.
+write data cover the rest. In the routed partition the macros are 0.81 to
+0.87 ns ahead at the slow corner, hold at the SRAM inputs is +0.19 ns at the
+slow corner and +0.08 ns at the fast one, and the read path has +1.69 ns at
+the slow corner. These figures rest on the kit's Liberty views of the macro.
 
 7 Clocks, resets and modes
 ==========================
@@ -530,9 +556,12 @@ top's own logic of that domain. Each partition retimes each of its two
 resets once more. The fabric domain exists only in the top.
 
 The synchronizer, distribution and retiming flops are ordinary scan flops.
-To keep chain data from resetting flops in shift mode, the reset used by
-logic is rst_n | scan_mode, applied at each consumer after the last
-registered stage.
+In shift mode scan_mode holds every reset inactive at every consumer, so
+chain data never resets a flop. The reset used by logic is rst_n | scan_mode,
+applied after the last registered stage. Each distribution and retiming flop
+(acq_reset_stage) applies the same OR to its own reset input. The tester may
+hold the reset ports low during the shift, so the input of each of the top's
+three reset synchronizers is its port reset ORed with scan_mode.
 
 7.3 Reset of one domain alone
 -----------------------------
@@ -641,42 +670,57 @@ check reads every netlist and GDS and fails on any other cell.
 --------------
 
 The die is 3:1 with the long edge south. The four partitions stand in a row
-along the south edge, antenna 0 at the west, with channels of about 20 um
-(the limit is 25 um) that carry no top logic. The top's own logic is in
-three regions. The sizes in the following table are first estimates from
-the plan and are redone from the first synthesis. The layout settings hold
-the values in use.
+along the south edge, antenna 0 at the west, with channels of 20.16 um (the
+limit is 25 um) that carry no top logic. The top's own logic is in three
+regions. The sizes in the following table are those of the current
+placement, computed by the floorplan scripts from the synthesized netlists.
 
-=============  =========================  ====================================================================
-Region         Estimated size             Contents
-=============  =========================  ====================================================================
-Partition      1,065 x 1,210 um (each)    SRAM stack in the north part, delay line and matched filter in the
-                                          middle, FIFO at the south edge, top-facing pins on the north edge
-North strip    full width x 270 um        stream transport registers, sequencer, beam bank and detector
-West column    about 100 um wide          reset synchronizers, AHB registers, configuration crossing, clock
-                                          roots, scan ports
-East column    about 100 to 140 um wide   result link registers, result pins at the east end of the south edge
-Die            about 4.6 x 1.5 mm         3:1
-=============  =========================  ====================================================================
+=============  ================================  =============================================================
+Region         Size                              Contents
+=============  ================================  =============================================================
+Partition      1,068.48 x 1,115.10 um (each)     SRAM stack in the north part, delay line and matched filter in
+                                                 the middle, FIFO at the south edge, top-facing pins on the
+                                                 north edge
+Channel        20.16 um wide (three)             no cells
+North strip    full width x 396.90 um            stream transport registers, sequencer, beam bank, detector,
+                                                 the core reset's retiming flop at the middle
+West column    100.32 um wide                    reset synchronizers, AHB registers, fabric reset retiming
+                                                 flop, clock roots, scan ports
+East column    141.60 um wide                    result link registers and skid register, result pins at the
+                                                 east end of the south edge
+South margin   two rows (7.56 um) below the row  no cells, receiver buses from the pins to the partitions
+Die            4,584.00 x 1,527.12 um (7.0 mm2)  3.0:1
+=============  ================================  =============================================================
 
 A partition is sized at 52% starting utilization, counted as standard cells
 and macros over the core, on the netlist with scan flops as it enters
-floorplanning. The first estimate is 0.38 mm2 of cells and 0.29 mm2 of SRAM,
-which gives (0.38 + 0.29) / 0.52 = 1.29 mm2, or 1,065 x 1,210 um. The SRAM
-stack needs about 500 um of the height with its pin channels. The macros are
-oriented so that each pin edge faces its accumulator logic, and the
-top-facing pins, clocks included, use the free span of the north edge beside
-the stack.
+floorplanning. The first synthesis gives about 325,500 um2 of cells after
+the scan swap and 288,800 um2 of SRAM, so the core needs
+(325,500 + 288,800) / 0.52 = 1.18 mm2. The shape is chosen so that the row
+of four partitions, three channels and two columns spans three times the
+top's height. The height is then rounded to whole rows, and the width so
+that a partition and a channel hold exactly 14 TopMetal1 strap pitches,
+which gives 1,068.48 x 1,115.10 um and 52.2% utilization. The first estimate
+was 1,065 x 1,210 um. The SRAM stack needs about 500 um of the height with
+its pin channels. The macros are oriented so that each pin edge faces its
+accumulator logic, and the top-facing pins, clocks included, use the free
+span of the north edge beside the stack.
 
-The north strip's height follows from the top's flop count (about 5,200 scan
-flops at BEAMS = 8) and other cells at about 45% density, and from the wires
-that pass along it (up to two 96-bit streams, the configuration and the
-result bus). The die height is the partition height plus the strip, and the
-width follows from the four partitions, three channels and the two columns.
+The die width is the sum of the four partitions, the three channels, the
+two columns and a core inset of 3.84 um at each side, which gives
+4,584.00 um. The height is a third of the width on whole rows, 1,527.12 um.
+The north strip takes what remains above the partitions and the south
+margin, 396.90 um. It was planned at about 400 um for the top at BEAMS = 8
+(about 9,950 scan flops and 0.95 mm2 of cells at 45% density), with half of
+its tracks left to the wires that pass along it (up to two 96-bit streams,
+the configuration and the result bus). The first plan had 270 um. The east
+column is 141.60 um wide because it holds the 137 result pins at a pitch of
+0.96 um (131.52 um). The west column is 100.32 um wide.
 
-The outline is fixed at RTL freeze from the first synthesis at 52% starting
-utilization in the partitions, keeping 3:1 with the long edge south. It
-then joins the locked limits.
+These figures are those of the current placement. The outline is fixed at
+RTL freeze from 52% starting utilization in the partitions, keeping 3:1 with
+the long edge south, and then joins the locked limits. It has not yet been
+declared.
 
 Signals route on Metal1 to Metal5. Only Metal5 crosses an SRAM and no top
 wire crosses a partition, so the streams leave each partition from its
@@ -690,16 +734,32 @@ tap to each partition's clock pins on the free span of its north edge. The
 top's tree is balanced against the insertion delay given by the partition's
 timing views. Clock gates are sg13g2_slgcp_1 behind acq_clock_gate.
 
+Inside a partition the clock tree uses sink clusters of at most 8, the
+kit's fanout limit, and a skew bound of 0.15 ns. The SRAM clock pins are
+taken off the tree and fed from its first net through two buffers, so that
+they lead the register leaves by about 0.8 ns (section 6). In the routed
+partition the clock latency at the slow corner is 1.36 ns on core_clk and
+0.94 ns on sample_clk.
+
 10.3 Power grid
 ---------------
 
 The grid uses Metal1 followpins, horizontal Metal5 straps (over each SRAM
 onto its Metal4 supply pins) and vertical TopMetal1 straps. Each partition
 exposes its TopMetal1 straps as supply pins on a fixed pitch and offset. The
-partition pitch (partition plus channel) holds a whole number of strap
+partition pitch (partition plus channel, 1,088.64 um) holds 14 strap
 pitches, so the top continues the same pattern across the die and the chip's
 TopMetal2 can land on any strap. TopMetal2 belongs to the chip and is never
-drawn.
+drawn. The grid's figures are given in the following table.
+
+=========================  ======================================================================
+Item                       Value
+=========================  ======================================================================
+TopMetal1 straps           3.00 um wide, VDD every 77.76 um, VSS halfway between, the first VDD
+                           strap centred 10.00 um from the west edge of a partition's core
+Metal5 straps over SRAMs   2.00 um wide at a pitch of 20.00 um
+Metal1 followpins          0.44 um wide
+=========================  ======================================================================
 
 Static IR drop is limited to 3% per rail. The partition's drop and the top's
 drop add, so the limit is shared as 1.5% in a partition and 1.5% at the top.
@@ -711,19 +771,25 @@ chip's TopMetal2 rails, whose pitch the integration notes state.
 
 All flops are scan flops. Chains never mix clocks, so no lockup latches are
 needed, and no chain ends on the first stage of a synchronizer. Each chain
-holds about 1,000 flops at most. The chains are assigned as the following
-table gives. The flow stitches them after the first global placement, so
-the RTL ties every scan_out to 0 and leaves scan_in unread.
+holds about 1,000 flops at most. The top has 34 chains, on scan_in[33:0] and
+scan_out[33:0], assigned as the following table gives, with the flop counts
+of the synthesized netlists.
 
-==========  ==========  ==========================  ===============================
-Level       Clock       Chain (scan_in, scan_out)   Top ports
-==========  ==========  ==========================  ===============================
-Partition   core_clk    0 to 4                      [6m+4:6m] for partition m
-Partition   sample_clk  5                           6m+5 for partition m
-Top         core_clk    24 to 29                    24 to 29
-Top         sample_clk  30                          30
-Top         fabric_clk  31                          31
-==========  ==========  ==========================  ===============================
+==========  ==========  ==========================  =========================  ==========================
+Level       Clock       Chain (scan_in, scan_out)   Top ports                  Flops
+==========  ==========  ==========================  =========================  ==========================
+Partition   core_clk    0 to 4                      [6m+4:6m] for partition m  3,485, five chains of 697
+Partition   sample_clk  5                           6m+5 for partition m       431
+Top         core_clk    24 to 31                    [31:24]                    about 8,000, eight chains
+Top         sample_clk  32                          32                         15
+Top         fabric_clk  33                          33                         297
+==========  ==========  ==========================  =========================  ==========================
+
+The flow stitches the chains after the first global placement. In the RTL
+every partition ties its scan_out to 0, the top drives its own
+scan_out[33:24] with 0, and scan_in is unread. In shift mode scan_mode holds
+every reset inactive at every consumer, the top's three reset synchronizers
+included (section 7.2).
 
 The clock gates have their test enable on scan_en. They gate the delay line
 and matched filter on the registered read strobe, the accumulator and
@@ -741,12 +807,13 @@ uncertainty, are given in the following table.
 Path                             Budget                      Plan
 ===============================  ==========================  ======================================================
 rx<m>_data to FIFO input         8.012 - 3.2 ns              first flop within 100 um of the pins
-FIFO read to beam magnitude      14 core cycles              10 planned, constant
+FIFO read to beam magnitude      14 core cycles              10, constant
 SRAM read data                   7.142 ns                    5.3 ns access, macro clock 0.8 ns early, register at
                                                              the macro
 partition to top and back        1 core cycle                flops at both ends of every partition port, at most
                                                              1.6 mm between
-result link                      3.6 ns out, 3.6 ns in       output flops beside the pins
+result link                      3.6 ns out, 3.6 ns in       output flops beside the pins, result_ready only to the
+                                                             valid flags
 AHB-Lite                         7.5 ns in, 7.5 ns out       address phase registered, read data from a register
 scan shift                       40 ns, 10 ns in and out     chains ordered by placement
 ===============================  ==========================  ======================================================
@@ -756,10 +823,10 @@ The other budgets are given in the following table.
 =================================  ======================================================================
 Quantity                           Budget
 =================================  ======================================================================
-hold buffers                       under 8% of cell area at each level (SRAM write data about 0.4%)
+hold buffers                       under 8% of cell area at each level (0.52% in the routed partition)
 static IR drop                     1.5% in a partition, 1.5% at the top, 3% together
 partition starting utilization     52%
-channel between partitions         25 um at most, 20 um planned
+channel between partitions         25 um at most, 20.16 um in the floorplan
 result latency                     one result per window, loaded within 160 core cycles of the last read
 =================================  ======================================================================
 
@@ -803,5 +870,6 @@ refuses to write a case in which another phase has the peak's best_mag.
 Each antenna's waveform is the code at spreading 16 (element i at chip 16i
 of the 496-chip symbol) through a multipath channel, turned by a phase step
 per antenna for the angle of arrival, with Gaussian noise, rounded and
-clipped to -4 to 3. The cases are written for BEAMS = 8 and are rewritten
-with model/cases.py --beams N when BEAMS changes.
+clipped to -4 to 3. The cases are generated for BEAMS = 4, the value in use,
+and the generator checks each case's intended results at that count. They
+are rewritten with model/cases.py --beams N if BEAMS changes.

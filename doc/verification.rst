@@ -14,12 +14,15 @@ written from the specification and the interface specification by someone
 other than the RTL's author. The partitions are tested where they stand,
 inside acq_top. The testbench drives the four receiver buses from the test
 cases, drives the AHB-Lite port as a bus master, and takes results from the
-result link. It runs in the simulator and in Verilator, since the sign-off
-command runs it there, and each run is one bench run named below.
+result link. It looks only at the ports. The sign-off command runs it on the
+RTL and on the netlists, one bench run at a time, as named in section 3.
 
 The expected results come from the reference model in model/, which is
 bit-exact with the specification's arithmetic. The model writes every test
 case under tests/cases/, and the testbench reads the cases with $readmemh.
+
+Beside the testbench, the project's own checks cover what neither the
+testbench nor the sign-off command measures (section 5).
 
 2 Testbench
 ===========
@@ -28,46 +31,63 @@ case under tests/cases/, and the testbench reads the cases with $readmemh.
 ------------
 
 For a case, the testbench writes CODE_POS, CODE_NEG, WINDOW, THR_FLOOR,
-THR_SCALE and LEAD_SPAN, then sets CTRL.ENABLE. It plays the case's
-waveform on the four buses without a gap, beat j of antenna m on rx<m>_data,
-repeating every P beats, from reset to the end of the run.
+THR_SCALE and LEAD_SPAN and then CTRL, with ENABLE and both interrupt
+enables, as one burst of back-to-back transfers. Every configuration write
+after the first must wait for the transfer of the one before. Between its
+own transfers the master drives IDLE, BUSY or transfers to another slave,
+and it gives ahb_hsize, ahb_hburst and ahb_hprot random values. The block is
+the only slave, so ahb_hready is ahb_hreadyout.
 
-2.2 Result checks
------------------
+The case's waveform is played on the four buses without a gap, beat j of
+antenna m on rx<m>_data, repeating every P beats, from reset to the end of
+the run. A run can make the playback jump to another beat or to a second
+case, to place a first path or a peak in group 0.
+
+2.2 Checks in every run
+-----------------------
 
 The first result after each start is compared with the case's entry 0 and
 every later result with entry 1. The first read of a start falls on a beat
 b0 that the ports do not show, so the testbench finds b0 from the first
-result's peak as the interface specification describes, and then requires
-every field of every result up to the next restart to match exactly.
-result_window must count 0, 1, 2 and so on from each start, with gaps only
-where results were dropped.
+result's peak as the interface specification describes. The checks made in
+every run are the following:
 
-2.3 Assertions
---------------
-
-The testbench holds the following properties in every run:
-
-* No FIFO is written while full, except in the phase of restart_overflow that
-  forces an overflow.
-* No FIFO is read while empty.
-* The four partitions read in the same cycles and write the same beats.
-* The latency from the FIFO read to the beam magnitude is 10 core cycles.
+* Every field of every result matches the case after the rotation by b0,
+  wherever the window's samples come from one playback of the start's case.
+  result_detect and result_lead are checked wherever the window's threshold
+  is one whose flags the case gives.
+* result_window counts 0, 1, 2 and so on from each start, with gaps only
+  where results were dropped.
+* Every result is loaded within 160 core cycles of its window's last read,
+  counted as at most 160 core cycles and a full FIFO after the window's last
+  beat.
 * Result fields do not change while result_valid is 1 and the result is not
-  taken.
-* ahb_hresp is 0, and no port accepts a transfer while its domain is in
-  reset.
-* RESULT_COUNT and DROP_COUNT, read over AHB, agree with the results seen and
-  the drops expected.
+  taken, and result_valid does not fall before the result is taken.
+* result_valid and every result field are 0 while core_rst_n is low.
+* ahb_hreadyout is 0 while fabric_rst_n is low, and ahb_hresp is always 0.
+* irq rises only where the run expects it. Where a run clears its STATUS
+  bit or sets its enable, irq must follow one fabric cycle later.
+* ID reads 0x514601 in bits [31:8] with BEAMS from 4 to 12, and every beam
+  that a case expects is below the ID's BEAMS.
+* At the end of the run CONFIG_PENDING clears, STATUS shows RUNNING without
+  FIFO_ERROR or RESULT_DROP, RESULT_COUNT and DROP_COUNT agree with the
+  results seen and the drops made, and irq is 0. A FIFO written while full
+  would set FIFO_ERROR, so this shows that no FIFO overflowed.
 
-The FIFO, read and latency properties look inside the design by
-hierarchical names, which the RTL keeps stable.
+The RTL holds assertions of its own, which are checked wherever the
+simulator evaluates them. They require that the four partitions stream in
+the same cycles with the same group, that the matched filter and coherent
+sums stay in range, that the two SRAM ports never address one word in the
+same cycle, that the beam bank sees its groups in order, that a flag map is
+never written while it is searched, and that the read group stays within 0
+to 123.
 
 3 Bench runs
 ============
 
 The bench runs, the cases they use and what they cover are given in the
-following table. Findings refer to the design review.
+following table. Findings refer to the design review. The run is chosen by
+the plusarg +test=NAME, and threshold runs with +seed=3.
 
 .. list-table::
    :header-rows: 1
@@ -79,100 +99,116 @@ following table. Findings refer to the design review.
      - Findings
    * - workload
      - workload
-     - Sustained acquisition with result_ready high for many windows. Prints
+     - Sustained acquisition with result_ready high over 130 windows. Prints
        FIGURE sample_rate_msps, the sustained rate per antenna, which must
-       reach 499.2, and writes the switching activity for the power analysis.
+       reach 499.2 and lie within 0.02% of the beat rate, and the times that
+       bound the switching activity for the power analysis. Then the floor
+       and scale are stepped around the peak's best magnitude, so
+       result_detect shows the magnitude and the window sum.
      - R1
    * - window1
      - window1
-     - Back-to-back one-symbol windows with the first path in group 0. At
-       offset 0 the leading edge is 0 with the floor threshold and 1 with the
-       scaled one, so a stale threshold in group 0 shows.
+     - Back-to-back one-symbol windows. The playback is turned so that the
+       first path lies in group 0, and THR_SCALE and THR_FLOOR are changed
+       between such windows. At offset 0 the leading edge is 0 with the
+       floor threshold and 1 with the scaled one, so a stale threshold in
+       group 0 shows.
      - R1, R5
    * - window16
      - window16
-     - The longest window and a weak signal, with the sums near their
+     - The register map is tested first, with the reset values, every
+       read-write bit, writes to read-only and unmapped offsets ignored,
+       decoding of ahb_haddr[11:2] only, CONFIG_PENDING after a write, and a
+       read after a write with one wait state and the new value. Then the
+       longest window with a weak signal runs, with the sums near their
        largest values.
      - R1
    * - reset_core
-     - threshold
-     - core_rst_n alone in the middle of a window with a result held on the
-       link. result_valid is 0 in reset, the configuration comes back without
-       software, acquisition restarts with a fill symbol, the first window
-       uses the floor, and result_ready is driven in the first cycle after the
-       reset ends.
+     - window1
+     - core_rst_n alone with a result held on the link and a configuration
+       burst under way. The result is lost, the outputs are 0 in reset,
+       result_ready changes in the last cycle of the reset, the counters
+       restart at 0, the configuration comes back without software, and
+       acquisition restarts with a fill symbol and the floor. A second core
+       reset holds a configuration write for as long as it lasts, and the
+       write completes within 30 fabric cycles of the release.
      - R3, R6, C1
    * - reset_sample
-     - workload
-     - sample_rst_n alone in the middle of a window. The window is abandoned
-       without a result, no unwritten entry is read, the core's state and
-       counts are kept, and acquisition restarts once the sample side runs,
-       with a beat in the first cycle after the reset ends.
+     - window1
+     - sample_rst_n alone, four times, near a window's last beats and in its
+       middle, for 3 to 40 sample cycles, with a configuration burst under
+       way. The window is abandoned without a result, no error or drop is
+       recorded, and acquisition restarts by itself once the sample side
+       runs, with a beat in the first cycle after the reset ends.
      - R7, C1
    * - reset_fabric
-     - change_a
-     - fabric_rst_n alone in mid-traffic. The registers and STATUS return to
-       their reset values, ENABLE = 0 stops the core, a held result stays
-       until taken, ahb_hreadyout is 0 until the registers leave reset, and a
-       write in the first cycle after the reset ends takes effect.
+     - workload
+     - fabric_rst_n alone, first short, with a result held on the link and a
+       configuration burst under way. A write in the first cycle after the
+       reset waits until the registers leave reset and then for the transfer
+       of the reset values, and is kept. The registers and STATUS read their
+       reset values, ENABLE = 0 stops the core, and the held result stays
+       until taken. Then a long reset comes while the core drops results.
+       The drops are counted, RESULT_DROP is set once the fabric leaves
+       reset, and irq rises only when IRQ_DROP_ENABLE is written again.
      - R3, C1, C3
    * - ready_low
-     - nodetect
-     - result_ready held low over several windows and then released. Drops
-       are counted, RESULT_DROP and irq are set and cleared by W1C, the held
-       fields stay stable, and a result finishing in the cycle the held one
-       is taken is loaded.
+     - window1
+     - result_ready held low over four windows with the drop interrupt
+       enabled and then over two with it disabled. Drops are counted,
+       result_window skips exactly the dropped windows, RESULT_DROP and irq
+       are set and cleared by W1C, and the held fields stay stable. Then
+       result_ready is random while each result is taken before the next.
      - R3
    * - config_change
      - change_a, change_b
-     - Code and length changed while running restart at the window boundary
-       with the floor threshold. Back-to-back configuration writes wait and
-       arrive in order, a read after a write returns the new value, and a
-       change of THR_FLOOR or THR_SCALE applies at the next window without a
-       restart.
+     - THR_SCALE, THR_FLOOR and LEAD_SPAN (500, above 495) change at window
+       boundaries without a restart. Then code and length change in the
+       middle of a window in a back-to-back burst. Each write waits for the
+       one before, the window under way completes, acquisition restarts with
+       the floor threshold, and the registers read back the new values.
      - R3, R6
    * - lead_wrap
      - wrap
-     - Peak at phase 3 and first path at 491 (offset 0) with LEAD_SPAN 20, so
-       the leading edge is found across the phase wrap.
+     - The playback is turned so that the peak lies in group 0, and the
+       leading edge is found before the phase wrap with LEAD_SPAN 20.
      - R4
    * - restart_overflow
-     - workload
-     - ENABLE cleared and set in the middle of a window, and an overflow forced
-       by stopping core_clk for more than 16 sample cycles. FIFO_ERROR and
-       irq are set, the FIFOs are flushed, acquisition restarts by itself,
-       and the first results after each restart match the case.
+     - window1
+     - ENABLE is cleared and set again. No result comes while stopped, and
+       the first windows after the restart hold no stale samples. Then an
+       overflow is forced by shortening the sample period to 6.5 ns.
+       FIFO_ERROR and irq are set, the FIFOs are flushed, and acquisition
+       restarts by itself once the sample rate is back.
      - R1, R6, C2
-   * - scan shift
-     - none
-     - Shift simulation through every chain at both levels, with patterns that
-       would show a reset in the middle of the shift.
-     - R2
-   * - four-state reset
-     - none
-     - Short four-state simulation in which no control output is unknown
-       after reset.
-     -
+   * - threshold
+     - threshold, nodetect
+     - Random result_ready. The scaled mean lifts the threshold above a weak
+       path after the first window. Then a stop and a start with another
+       code and no signal, where nothing is detected.
+     - R6, C2
+
+All eleven runs pass on the RTL.
 
 4 Test cases
 ============
 
-The cases are written for BEAMS = 8. Their intended results at offset 0 are
-given in the following table, as detect, peak, leading edge and beam for
-entry 0 and for entry 1. The case generator checks these values every time
-it writes the cases.
+The cases are generated for BEAMS = 4. Their intended results at offset 0
+are given in the following table, as detect, peak, leading edge and beam
+for entry 0 and for entry 1. The case generator checks these values every
+time it writes the cases.
 
 =========  ==  =====  =====  ====  ===============  ===============  ==========================================
 Case       W   Floor  Scale  Span  Entry 0          Entry 1          Purpose
 =========  ==  =====  =====  ====  ===============  ===============  ==========================================
-workload   4   150    80     32    1, 201, 196, 2   1, 201, 196, 2   clear detection
-window1    1   20     58     24    1, 3, 0, 6       1, 3, 1, 6       first path and peak in group 0
-window16   16  200    48     40    1, 306, 300, 3   1, 306, 300, 3   weak signal over 16 symbols
+workload   4   150    80     32    1, 201, 196, 1   1, 201, 196, 1   clear detection
+window1    1   20     58     24    1, 3, 0, 3       1, 3, 1, 3       first path and peak in group 0
+window16   16  200    48     40    1, 306, 300, 1   1, 306, 300, 1   weak signal over 16 symbols
 wrap       2   90     40     20    1, 3, 491, 1     1, 3, 491, 1     first path before the phase wrap
-nodetect   4   20000  0      64    0, 171, 171, 7   0, 171, 171, 7   noise only under a high floor
-change_a   3   100    48     16    1, 100, 96, 5    1, 100, 96, 5    configuration before a change
-change_b   6   150    64     48    1, 350, 341, 7   1, 350, 341, 7   configuration after a change
-threshold  4   60     64     32    1, 432, 416, 4   1, 432, 427, 4   scaled mean decides (152 against 60)
+nodetect   4   20000  0      64    0, 171, 171, 3   0, 171, 171, 3   noise only under a high floor
+change_a   3   100    48     16    1, 100, 96, 3    1, 100, 96, 3    configuration before a change
+change_b   6   150    64     48    1, 350, 341, 0   1, 350, 341, 0   configuration after a change
+threshold  4   60     64     32    1, 432, 416, 2   1, 432, 427, 2   scaled mean decides (143 against 60)
 =========  ==  =====  =====  ====  ===============  ===============  ==========================================
 
 change_a and change_b use different codes and window lengths. In threshold,
@@ -180,46 +216,81 @@ the scaled mean lifts the threshold above a weak path at phase 420 and the
 noise before it, so the leading edge moves from 416 to 427 after the first
 window.
 
-5 Project scripts
-=================
+5 Project checks
+================
 
-The project's own checks are given in the following table. Each must be
-seen to fail once on a bad input before it is relied on, and its run record
-says how.
+The project's own checks are given in the following table. Each fails when
+it cannot run, prints one verdict line with its figure, and must be seen to
+fail once on a bad input before it is relied on.
 
-====================================  ==================================================================
-Check                                 Purpose
-====================================  ==================================================================
-python3 model/test_model.py           model against hand-computed values (weights, rounding, magnitude,
-                                      cyclic search, ties, beat fields, code autocorrelation)
-python3 model/cases.py                rewrites every case and refuses one whose intent or peak fails
-python3 model/acq_model.py CASES      recomputes every entry of the given case files from their waveform
-python3 model/beam_weights.py         rewrites rtl/acq_beam_weights.sv
-scan shift simulation                 every chain at both levels (R2)
-four-state reset simulation           no unknown control output after reset
-flat timing                           timing across the hierarchy with the partitions' parasitics
-cell-list check                       no cell outside the approved list in any netlist or GDS
-floorplan and scan check              utilization, keep-outs, pin sides, macro orientation, chains,
-                                      routing layers
-latency check                         the constant 10-cycle latency to the magnitude
-hold-buffer share                     under 8% of cell area at each level
-====================================  ==================================================================
+=================================  ====================================================================
+Check                              Purpose
+=================================  ====================================================================
+python3 model/test_model.py        model against hand-computed values (weights, rounding, magnitude,
+                                   cyclic search, ties, beat fields, code autocorrelation)
+python3 model/cases.py             rewrites every case and refuses one whose intent or peak fails
+python3 model/acq_model.py CASES   recomputes every entry of the given case files from their waveform
+python3 model/beam_weights.py      rewrites rtl/acq_beam_weights.sv
+make check-scan                    shift through every chain of the placed partition and the placed
+                                   top, with the reset ports held low (R2)
+make check-reset-x                 four-state simulation in which no control output is unknown after
+                                   reset
+make check-latency                 the latency from FIFO read to beam magnitude, constant and within
+                                   14 core cycles, also after stalls of the sample clock
+make check-hold-share              hold cells under 8% of the cell area in each level's final layout
+make check-channels                channels between the placed partitions, and the south margin, at
+                                   most 25 um
+make check-ir                      each level's static IR drop within 1.5% and the sum within 3%
+make check-flat                    the top and its partitions timed as one netlist, both modes, slow
+                                   and fast corners, with the final layouts' parasitics
+make check-cells                   no cell outside the approved list in any netlist, DEF or GDS
+make floorplan-check               the placed partition against the floorplan and scan targets
+                                   (utilization, keep-outs, pin sides, macro orientation, chains,
+                                   routing layers), and floorplan-check-top for the placed top
+=================================  ====================================================================
 
-The model's self-test was seen to fail when one expected rounding value was
-changed (round_shift(-385) expected as -1 instead of -2), and passes with
-the correct value.
+The results so far are given in the following table.
 
-6 Mutants and coverage
+=================  ============================================================================
+Check              Result
+=================  ============================================================================
+model self-test    passes. It was seen to fail when one expected rounding value was changed
+                   (round_shift(-385) expected as -1 instead of -2).
+check-scan         the partition's six chains shift at their lengths (3,916 flops). At the top
+                   the run found chains 24, 32 and 33 broken, because the three reset
+                   synchronizers took the raw port resets. Their inputs now take scan_mode
+                   too, and the run is to be repeated on a top placed from that RTL.
+check-reset-x      passes
+check-latency      passes with 10 core cycles, constant
+check-channels     passes with 20.16 um between partitions
+check-cells        passes on both synthesized netlists and on the partition's final netlist,
+                   DEF and GDS
+check-hold-share   not yet run, since it needs the top's final layout too. In the routed
+                   partition the hold cells take 0.52% of the cell area.
+check-ir           not yet run, since neither level has an IR-drop result from sign-off
+check-flat         not yet run on final layouts, since the top is not routed
+floorplan-check    runs in continuous integration on the placed partition
+=================  ============================================================================
+
+6 Coverage and mutants
 ======================
 
-The sign-off command runs mutants from the first landing whose testbench
-passes, and the runs that let a mutant survive get better checks then.
-Coverage is collected from RTL freeze on. Their figures are recorded in
-runs/ as the runs are made.
+The sign-off command measures code coverage of the bench runs and runs
+mutants of the RTL against them. Coverage stands at 99.5% of lines and
+99.2% of branches. The bench kills 21 of 30 mutants, against a bar of 26,
+so the mutant score is open and stands in the sign-off pending list. The
+survivors lie in the FIFO pointer synchronizer, the result link's upper
+window bits, the accumulator enables, the AHB read repeat, the
+configuration resend and the flag map's rotation. Each needs a sharper
+check in the bench runs.
 
-7 Status
-========
+7 Not yet run
+=============
 
-The model, its self-test and the case files have been run and pass. The
-bench runs, the project scripts other than the model's and the mutant and
-coverage runs are recorded in runs/ as they are made.
+The following are not yet run or not yet recorded:
+
+* the bench runs on the top's netlists, and the power and IR-drop analyses
+  with the workload's activity at either level,
+* the top's clock tree, routing and sign-off, and with them check-hold-share,
+  check-ir and check-flat on final layouts,
+* check-scan and floorplan-check-top on a top placed from the current RTL.

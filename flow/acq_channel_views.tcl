@@ -4,15 +4,19 @@
 
 source flow/open_design.tcl
 
+# Parasitics extracted from the final layout
+read_spef $build_dir/final/$level.spef
+
 # The view is written without port drivers: write_timing_model would put
 # the clock port's driver into every arc, where the top has its own tree
 proc set_driving_cell {args} {}
+set ::clock_tree_built 1
 source flow/read_constraints.tcl
+set_propagated_clock [all_clocks]
 
-estimate_parasitics -placement
 write_timing_model -library_name acq_channel_$corner -cell_name acq_channel $build_dir/views/acq_channel_$corner.lib
 
-# Pins and obstructions from the placed floorplan: Metal1 to Metal5 are
+# Pins and obstructions from the final layout: Metal1 to Metal5 are
 # closed to the top's wires. TopMetal1 holds only the supply straps, which
 # the top's own straps continue over the partition, so it stays open.
 if {$corner eq "slow"} {

@@ -1,5 +1,5 @@
 # ============================================================================
-# flow.mk : floorplan, grid, placement and views of both levels
+# flow.mk : floorplan to final layout and views of both levels
 # ============================================================================
 
 FLOW_THREADS    ?= 4
@@ -13,6 +13,25 @@ TOP_DIR     := build/acq_top
 FLOW_COMMON  := flow/settings.tcl flow/open_design.tcl flow/read_constraints.tcl flow/supplies.tcl
 FLOOR_COMMON := flow/scan_swap.tcl flow/tracks.tcl flow/pins.tcl
 PLACE_COMMON := flow/place.tcl flow/scan_stitch.tcl flow/report_placement.tcl
+CTS_COMMON   := flow/cts.tcl flow/clock_taps.tcl flow/report_timing.tcl
+ROUTE_COMMON := flow/route.tcl flow/report_timing.tcl
+FINAL_COMMON := flow/final.tcl flow/report_timing.tcl flow/merge_gds.py flow/picture.tcl
+
+# Detailed routing runs on more threads, always the same number
+ROUTE_THREADS ?= 8
+
+# Microns a pixel of the final layout pictures, about 1000 pixels across
+PICTURE_RESOLUTION_acq_channel := 1.12
+PICTURE_RESOLUTION_acq_top      := 4.6
+
+# Layouts that the GDS of each level is merged from
+LAYER_MAP       := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
+KIT_LAYOUTS     := --lef $(TECH_LEF) --lef $(STDCELL_LEF) --lef $(SRAM_LEF) \
+                   --gds $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+                   --gds $(KIT_REF)/sg13g2_sram/gds/$(SRAM).gds
+LAYOUTS_acq_channel := $(KIT_LAYOUTS)
+LAYOUTS_acq_top     := $(KIT_LAYOUTS) --lef build/acq_channel/views/acq_channel.lef \
+                       --gds build/acq_channel/final/acq_channel.gds
 
 CHANNEL_CONSTRAINTS := constraints/environment.sdc constraints/acq_channel_func.sdc \
                        constraints/acq_channel_crossings.sdc
@@ -32,11 +51,11 @@ define stage_digest
 endef
 
 # One run of the place-and-route tool: $(1) level, $(2) script, $(3) log,
-# $(4) more variables
+# $(4) more variables, $(5) threads if not the default
 define run_stage
 	mkdir -p $(dir $(3))
 	FLOW_LEVEL=$(1) $(4) $(or $(PNR),$(error PNR names the place-and-route tool in tools/tools.mk)) \
-	  -no_splash -threads $(FLOW_THREADS) -log $(3) -exit $(2)
+	  -no_splash -threads $(or $(5),$(FLOW_THREADS)) -log $(3) -exit $(2)
 endef
 
 # Grid and placement after a level's floorplan: $(1) level
@@ -52,6 +71,31 @@ build/$(1)/place/inputs.sha256: build/$(1)/grid/inputs.sha256 $(PLACE_COMMON) FO
 
 build/$(1)/place/$(1).odb: build/$(1)/place/inputs.sha256 build/$(1)/grid/$(1).odb
 	$$(call run_stage,$(1),flow/place.tcl,$$(@D)/stage.log,FLOW_FROM=build/$(1)/grid/$(1).odb)
+endef
+
+# Clock trees, routing and the final layout after a level's placement: $(1) level
+define tree_and_route
+build/$(1)/cts/inputs.sha256: build/$(1)/place/inputs.sha256 $(CTS_COMMON) FORCE
+	$$(stage_digest)
+
+build/$(1)/cts/$(1).odb: build/$(1)/cts/inputs.sha256 build/$(1)/place/$(1).odb
+	$$(call run_stage,$(1),flow/cts.tcl,$$(@D)/stage.log,FLOW_FROM=build/$(1)/place/$(1).odb FLOW_CORNERS="slow fast")
+
+build/$(1)/route/inputs.sha256: build/$(1)/cts/inputs.sha256 $(ROUTE_COMMON) FORCE
+	$$(stage_digest)
+
+build/$(1)/route/$(1).odb: build/$(1)/route/inputs.sha256 build/$(1)/cts/$(1).odb
+	$$(call run_stage,$(1),flow/route.tcl,$$(@D)/stage.log,FLOW_FROM=build/$(1)/cts/$(1).odb FLOW_CORNERS="slow fast",$(ROUTE_THREADS))
+
+build/$(1)/final/inputs.sha256: build/$(1)/route/inputs.sha256 $(FINAL_COMMON) FORCE
+	$$(stage_digest)
+
+build/$(1)/final/$(1).odb: build/$(1)/final/inputs.sha256 build/$(1)/route/$(1).odb
+	$$(call run_stage,$(1),flow/final.tcl,$$(@D)/stage.log,FLOW_FROM=build/$(1)/route/$(1).odb FLOW_CORNERS="slow fast")
+	$(PYTHON_EXE) flow/merge_gds.py --def $$(@D)/$(1).def --output $$(@D)/$(1).gds --top $(1) \
+	  --map $(LAYER_MAP) $(LAYOUTS_$(1))
+	QT_QPA_PLATFORM=offscreen FLOW_LEVEL=$(1) FLOW_DEF=$$(@D)/$(1).def FLOW_IMAGE=$$(@D)/$(1).png \
+	  FLOW_RESOLUTION=$(PICTURE_RESOLUTION_$(1)) $(OPENROAD) -no_splash -exit flow/picture.tcl
 endef
 
 .PHONY: FORCE
@@ -70,14 +114,16 @@ $(CHANNEL_DIR)/floorplan/acq_channel.odb: $(CHANNEL_DIR)/floorplan/inputs.sha256
 
 $(eval $(call grid_and_place,acq_channel))
 
-# Views for the top, one corner a session
-$(CHANNEL_DIR)/views/inputs.sha256: $(CHANNEL_DIR)/place/inputs.sha256 flow/acq_channel_views.tcl FORCE
+$(eval $(call tree_and_route,acq_channel))
+
+# Views for the top from the final layout, one corner a session
+$(CHANNEL_DIR)/views/inputs.sha256: $(CHANNEL_DIR)/final/inputs.sha256 flow/acq_channel_views.tcl FORCE
 	$(stage_digest)
 
-$(CHANNEL_DIR)/views/acq_channel.lef: $(CHANNEL_DIR)/views/inputs.sha256 $(CHANNEL_DIR)/place/acq_channel.odb
-	$(call run_stage,acq_channel,flow/acq_channel_views.tcl,$(@D)/slow.log,FLOW_FROM=$(CHANNEL_DIR)/place/acq_channel.odb FLOW_CORNER=slow)
-	$(call run_stage,acq_channel,flow/acq_channel_views.tcl,$(@D)/typ.log,FLOW_FROM=$(CHANNEL_DIR)/place/acq_channel.odb FLOW_CORNER=typ)
-	$(call run_stage,acq_channel,flow/acq_channel_views.tcl,$(@D)/fast.log,FLOW_FROM=$(CHANNEL_DIR)/place/acq_channel.odb FLOW_CORNER=fast)
+$(CHANNEL_DIR)/views/acq_channel.lef: $(CHANNEL_DIR)/views/inputs.sha256 $(CHANNEL_DIR)/final/acq_channel.odb
+	$(call run_stage,acq_channel,flow/acq_channel_views.tcl,$(@D)/slow.log,FLOW_FROM=$(CHANNEL_DIR)/final/acq_channel.odb FLOW_CORNER=slow)
+	$(call run_stage,acq_channel,flow/acq_channel_views.tcl,$(@D)/typ.log,FLOW_FROM=$(CHANNEL_DIR)/final/acq_channel.odb FLOW_CORNER=typ)
+	$(call run_stage,acq_channel,flow/acq_channel_views.tcl,$(@D)/fast.log,FLOW_FROM=$(CHANNEL_DIR)/final/acq_channel.odb FLOW_CORNER=fast)
 
 # ============================================================================
 # Top
@@ -92,18 +138,47 @@ $(TOP_DIR)/floorplan/acq_top.odb: $(TOP_DIR)/floorplan/inputs.sha256 $(CHANNEL_D
 
 $(eval $(call grid_and_place,acq_top))
 
+$(eval $(call tree_and_route,acq_top))
+
+# The top's own steps inside the shared stages
+$(TOP_DIR)/cts/inputs.sha256: flow/acq_top_cts.tcl
+$(TOP_DIR)/route/inputs.sha256: flow/acq_top_antennas.tcl
+
 # ============================================================================
 # Targets
 # ============================================================================
 
-.PHONY: place-channel views-channel place-top floorplan-check floorplan-check-top
+.PHONY: place-channel cts-channel route-channel final-channel views-channel signoff-channel
+.PHONY: place-top cts-top route-top final-top signoff-top floorplan-check floorplan-check-top
 .PHONY: early-channel early-top picture-channel picture-top
 
 place-channel: $(CHANNEL_DIR)/place/acq_channel.odb
 
+cts-channel: $(CHANNEL_DIR)/cts/acq_channel.odb
+
+route-channel: $(CHANNEL_DIR)/route/acq_channel.odb
+
+final-channel: $(CHANNEL_DIR)/final/acq_channel.odb
+
 views-channel: $(CHANNEL_DIR)/views/acq_channel.lef
 
+# Whole sign-off of the partition; one such run at a time on this machine
+SIGNOFF_CORES ?= 8
+
+signoff-channel: $(CHANNEL_DIR)/views/acq_channel.lef
+	signoff run signoff/acq_channel.toml -j $(SIGNOFF_CORES) --out $(CHANNEL_DIR)/signoff
+
 place-top: $(TOP_DIR)/place/acq_top.odb
+
+cts-top: $(TOP_DIR)/cts/acq_top.odb
+
+route-top: $(TOP_DIR)/route/acq_top.odb
+
+final-top: $(TOP_DIR)/final/acq_top.odb
+
+# Whole sign-off of the top; its levels check needs the partition's own run
+signoff-top: $(TOP_DIR)/final/acq_top.odb
+	signoff run signoff/acq_top.toml -j $(SIGNOFF_CORES) --out $(TOP_DIR)/signoff
 
 # Floorplan and scan targets of a placed level
 floorplan-check: $(CHANNEL_DIR)/place/acq_channel.odb

@@ -15,19 +15,42 @@ set build_dir build/$level
 # Libraries
 # ============================================================================
 
-set liberty_files [list \
-  $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner($corner).lib \
-  $kit_dir/sg13g2_sram/lib/${sram_master}_$sram_corner($corner).lib]
+# Liberty of one corner
+proc corner_liberty {level corner} {
+  global kit_dir cell_corner sram_corner sram_master
+  set files [list \
+    $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner($corner).lib \
+    $kit_dir/sg13g2_sram/lib/${sram_master}_$sram_corner($corner).lib]
+  if {$level eq "acq_top"} {
+    lappend files build/acq_channel/views/acq_channel_$corner.lib
+  }
+  return $files
+}
+
 set lef_files [list $tech_lef $cell_lef $sram_lef]
 
-# The top sees each partition through the views written from its placement
+# The top sees each partition through the views written from its layout
 if {$level eq "acq_top"} {
-  lappend liberty_files build/acq_channel/views/acq_channel_$corner.lib
   lappend lef_files build/acq_channel/views/acq_channel.lef
 }
 
-foreach liberty_file $liberty_files {
-  read_liberty $liberty_file
+# One corner, or several for repair after the clock tree (FLOW_CORNERS)
+set corners [list $corner]
+if {[info exists ::env(FLOW_CORNERS)]} {
+  set corners $::env(FLOW_CORNERS)
+  set corner [lindex $corners 0]
+}
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+  foreach name $corners {
+    foreach liberty_file [corner_liberty $level $name] {
+      read_liberty -corner $name $liberty_file
+    }
+  }
+} else {
+  foreach liberty_file [corner_liberty $level $corner] {
+    read_liberty $liberty_file
+  }
 }
 
 # ============================================================================

@@ -28,15 +28,6 @@ source flow/scan_stitch.tcl
 # Repair
 # ============================================================================
 
-# A port wired straight to a partition pin has the partition's own port
-# buffer, which sits a few microns away
-foreach port [$block getBTerms] {
-  set net [$port getNet]
-  if {$net ne "NULL" && [llength [$net getITerms]] && [lsearch [lmap pin [$net getITerms] {[[$pin getInst] getMaster] isBlock}] 0] < 0} {
-    $net setDoNotTouch 1
-  }
-}
-
 estimate_parasitics -placement
 buffer_ports
 repair_design

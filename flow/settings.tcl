@@ -52,11 +52,11 @@ set sram_channel 45.36
 set sram_halo_x  2.88
 set sram_halo_y  3.78
 
-# Top row: columns, channels between partitions and the north strip. The
-# east column holds the 137 result pins at the result pin pitch. The strip
-# holds the top's own cells (9,950 scan flops, 0.95 mm2 of cells at BEAMS 8)
-# at the strip density over the strip, the columns and the south rows;
-# half of its tracks are left to the wires that pass through it.
+# Top row as planned when the partition was shaped: columns, channels
+# between partitions and the north strip, for the top at BEAMS 8 (9,950 scan
+# flops, 0.95 mm2 of cells at the strip density). The partition's outline
+# follows from these. The top's floorplan derives its own columns from its
+# netlist and pins, and its strip from the 3:1 outline.
 set west_column    100.32
 set east_column    141.60
 set channel_width  20.16
@@ -65,17 +65,20 @@ set strip_height   400.00
 set top_inset_x    3.84
 set top_inset_y    3.78
 
-# Margin in rows below the partitions, free of cells, where the receiver
-# buses run straight from their pins to the partitions' pins
+# Margin in rows below the partitions, where the receiver buses run from
+# their pins to the partitions' pins; only their port buffers stand there
 set south_rows 2
 
-# Top regions by instance name: the result link in the east column beside
-# its pins, the bus registers and reset synchronizers in the west column,
-# and the core reset retiming flop at the middle of the strip, nearest to
-# all of its loads
+# Top regions by instance name: the result link's output registers at the
+# south end of the east column beside their pins, the bus registers and
+# reset synchronizers in the west column, and the core reset retiming flop
+# at the middle of the strip, nearest to all of its loads. The east region
+# also takes the logic that feeds its registers alone.
 set top_regions {
   west   {u_ahb_regs.* u_core_reset_sync.* u_sample_reset_sync.* u_fabric_reset_sync.* u_fabric_reset.*}
-  east   {u_result_link.*}
+  east   {u_result_link.result_valid* u_result_link.result_detect* u_result_link.result_beam*
+          u_result_link.result_lead* u_result_link.result_peak* u_result_link.result_window*
+          u_result_link.result_antenna*}
   middle {u_core_reset.*}
 }
 set middle_region_size {200.0 100.0}
@@ -93,7 +96,9 @@ set strip_density 0.45
 set pin_layer_vertical   Metal4
 set pin_layer_horizontal Metal3
 set pin_pitch_partition  1.44
-set pin_pitch_result     0.96
+
+# Result pins three Metal4 tracks apart, two tracks free between neighbours
+set pin_pitch_result     1.44
 
 # Room between the SRAM stack's halo and the first north pin
 set pin_clearance 10.0
@@ -142,3 +147,70 @@ set layer_adjustment {Metal2 0.50 Metal3 0.30 Metal4 0.15 Metal5 0.15}
 # Inputs bounded by set_max_delay in place of an input delay
 set asynchronous_inputs(acq_channel) {}
 set asynchronous_inputs(acq_top)     {core_rst_n sample_rst_n fabric_rst_n}
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# The kit's Liberty limits every net to a fanout of 8, clock nets included,
+# so the sink clusters hold 8 pins at most
+set clock_fanout      8
+set clock_buffers     {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer sg13g2_buf_16
+set clock_max_skew    0.15
+
+# SRAM clock pins tapped from the tree ahead of the register leaves: the
+# read access gains the lead, and the write data and address hold are met
+# with few delay cells
+set sram_clock_lead  0.80
+set sram_tap_buffers {sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_8}
+set sram_clock_pins  {A_CLK B_CLK}
+
+# ============================================================================
+# Timing repair
+# ============================================================================
+
+# Margins at the slow corner for setup, at both corners for hold. The SRAM
+# inputs keep 0.10 ns more hold in hand, which hold into the kit's SRAMs
+# has needed to pass at sign-off.
+set setup_margin      0.05
+set hold_margin       0.05
+set sram_hold_margin  0.10
+
+# Hold margin added after the tree. The top repairs hold there alone, on the
+# placement's estimate, which the extraction then finds up to 0.05 ns
+# shorter at the fast corner; 0.07 ns more took 2,490 hold cells.
+set tree_hold_extra(acq_channel) 0.00
+set tree_hold_extra(acq_top)     0.03
+
+# Hold buffers stay under this share of the cell area
+set hold_share_limit 8.0
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+set antenna_diode    sg13g2_antennanp
+set antenna_margin   10
+set fill_cells       {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Global-route resources held back for pin access, in the routes that the
+# detailed router follows. The pinches lie at the east ends of the SRAM pin
+# channels, where the stack's read and write wires turn towards the logic
+# past the partly covered gcells along the stack's edge, so every layer
+# keeps little back.
+set route_layer_adjustment {Metal2 0.45 Metal3 0.10 Metal4 0.15 Metal5 0.10}
+
+# Hold repair on the global routes. These price the top's clock trunks
+# along the strip up to 0.4 ns apart at the fast corner, where the
+# extraction finds its registers within 0.14 ns, as the placement estimate
+# did, so the top repairs hold after the tree alone.
+set route_hold_repair(acq_channel) 1
+set route_hold_repair(acq_top)     0
+
+# Design repair on the global routes, with a share of each slew and load
+# limit kept in hand. At the top the long enable nets along the strip came
+# out of extraction up to 30% over their placement estimate (385 fF on a
+# 300 fF limit).
+set route_design_margins(acq_channel) {}
+set route_design_margins(acq_top)     {-slew_margin 20 -cap_margin 30}

@@ -53,3 +53,28 @@ name    = "*"
 modes   = ["func", "shift"]
 driver  = "sg13g2_buf_2"
 load_ff = 20
+
+# Scan chains are stitched by the layout flow after global placement
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the layout swaps every flop for a scan flop and stitches the chains; the RTL declares the ports and ties scan_out low"
+
+# Activity for power: the workload run's steady windows
+[power]
+workload = "test=workload"
+from_ns  = "power_from_ns"
+to_ns    = "power_to_ns"
+
+# Clock-domain crossings of the sample FIFO
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_fifo.read_gray", "u_fifo.write_gray", "u_fifo.write_error"]
+reason = "Gray pointers and the sticky write error, each bit on its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_fifo.memory"]
+to     = ["u_delay_line.beat"]
+reason = "FIFO words are read only on the top's common read strobe, which the sequencer issues only while every fifo_ready is 1; fifo_ready is the registered level from the synchronized Gray write pointer, so a word is read only after the pointer that covers it has passed its synchronizer"

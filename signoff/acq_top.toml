@@ -37,3 +37,16 @@ name = "acq_channel"
 lef  = "build/acq_channel/views/acq_channel.lef"
 gds  = "build/acq_channel/final/acq_channel.gds"
 lib  = { slow = "build/acq_channel/views/acq_channel_slow.lib", typical = "build/acq_channel/views/acq_channel_typ.lib", fast = "build/acq_channel/views/acq_channel_fast.lib" }
+
+# Scan chains are stitched by the layout flow after global placement
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the layout swaps every flop for a scan flop and stitches the chains; the RTL declares the ports and ties scan_out low"
+
+# Activity for power: the workload run's steady windows
+[power]
+workload = "test=workload"
+from_ns  = "power_from_ns"
+to_ns    = "power_to_ns"

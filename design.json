@@ -79,7 +79,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 5,
+    "seconds": 6,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
@@ -92,7 +92,8 @@
       "+test=config_change",
       "+test=lead_wrap",
       "+test=restart_overflow",
-      "+test=threshold +seed=3"
+      "+test=threshold +seed=3",
+      "+test=slow_clocks"
     ]
   },
   "spec": "doc/specification.rst",

@@ -69,7 +69,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 5,
+    "seconds": 6,
     "timescale": "1ns/1ps",
     "instance": "dut.u_channel0",
     "plusargs": [

@@ -8,10 +8,15 @@ package acq_bench_pkg;
   // Clocks
   // ==========================================================================
 
-  localparam real CORE_PERIOD_NS        = 7.142;
-  localparam real SAMPLE_PERIOD_NS      = 8.012;
-  localparam real FABRIC_PERIOD_NS      = 16.666;
-  localparam real FAST_SAMPLE_PERIOD_NS = 6.5;
+  localparam real CORE_PERIOD_NS   = 7.142;
+  localparam real SAMPLE_PERIOD_NS = 8.012;
+  localparam real FABRIC_PERIOD_NS = 16.666;
+
+  // Clocks only ever run slower than their periods
+  localparam real SLOW_CORE_PERIOD_NS    = 9.0;
+  localparam real SLOW_SAMPLE_PERIOD_NS  = 12.0;
+  localparam real DRAIN_SAMPLE_PERIOD_NS = 100.0;
+  localparam int  FABRIC_LOCK_RATIO      = 3;
 
   localparam real CORE_PHASE_NS   = 1.2357;
   localparam real SAMPLE_PHASE_NS = 2.7183;

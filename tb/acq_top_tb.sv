@@ -21,6 +21,7 @@ module acq_top_tb;
 
   real core_period_ns = CORE_PERIOD_NS;
   real sample_period_ns = SAMPLE_PERIOD_NS;
+  real fabric_period_ns = FABRIC_PERIOD_NS;
 
   initial begin
     #(CORE_PHASE_NS);
@@ -42,7 +43,7 @@ module acq_top_tb;
     #(FABRIC_PHASE_NS);
     forever begin
       fabric_clk = ~fabric_clk;
-      #(FABRIC_PERIOD_NS / 2.0);
+      #(fabric_period_ns / 2.0);
     end
   end
 
@@ -698,6 +699,22 @@ module acq_top_tb;
                      ahb_hrdata));
   end
 
+  // Read data change only at the end of a read's address phase, at the end
+  // of a read's wait state (a read behind a write) or in reset
+  logic        rdata_free = 1'b1;
+  logic [31:0] rdata_held = '0;
+  logic        data_phase_read = 1'b0;
+
+  always @(negedge fabric_clk) begin
+    if (monitors_armed && fabric_rst_n && !rdata_free && ahb_hrdata !== rdata_held)
+      fail($sformatf("ahb_hrdata changed from %h to %h outside a read", rdata_held, ahb_hrdata));
+    rdata_free = !fabric_rst_n || (data_phase_read && !ahb_hreadyout) ||
+                 (ahb_hready && ahb_hsel && ahb_htrans[1] && !ahb_hwrite);
+    rdata_held = ahb_hrdata;
+    if (!fabric_rst_n) data_phase_read = 1'b0;
+    else if (ahb_hready) data_phase_read = ahb_hsel && ahb_htrans[1] && !ahb_hwrite;
+  end
+
   task automatic ahb_drive_address(input logic write, input logic [11:0] address);
     ahb_hsel = 1'b1;
     ahb_htrans = HTRANS_NONSEQ;
@@ -904,7 +921,7 @@ module acq_top_tb;
                              input int cycles, input string what);
     logic [31:0] status;
     real limit;
-    limit = $realtime + cycles * FABRIC_PERIOD_NS;
+    limit = $realtime + cycles * fabric_period_ns;
     forever begin
       read_status(status);
       if ((status & mask) == value) return;
@@ -926,7 +943,7 @@ module acq_top_tb;
     logic [31:0] results;
     logic [31:0] dropped;
     real limit;
-    limit = $realtime + 100 * FABRIC_PERIOD_NS;
+    limit = $realtime + 100 * fabric_period_ns;
     forever begin
       ahb_read(ADDRESS_RESULT_COUNT, results);
       ahb_read(ADDRESS_DROP_COUNT, dropped);
@@ -1209,6 +1226,23 @@ module acq_top_tb;
       fail($sformatf("read after a write waited %0d cycles, expected 1", burst_waits[1]));
     if (burst_read_data[1] !== 32'h0000_01A5)
       fail($sformatf("read after a write returned %h", burst_read_data[1]));
+
+    // A read behind two configuration writes waits one cycle after the
+    // second, which waits for the transfer of the first
+    wait_status(STATUS_CONFIG_PENDING, 0, 30, "transfer before two writes");
+    burst_clear();
+    burst_add(1'b1, ADDRESS_THR_SCALE, 32'h0000_005A);
+    burst_add(1'b1, ADDRESS_THR_SCALE, 32'h0000_00A5);
+    burst_add(1'b0, ADDRESS_THR_SCALE, 32'h0);
+    ahb_burst();
+    if (burst_waits[0] != 0 || burst_waits[1] == 0 || burst_waits[1] > 24)
+      fail($sformatf("two configuration writes waited %0d and %0d cycles", burst_waits[0],
+                     burst_waits[1]));
+    if (burst_waits[2] != 1)
+      fail($sformatf("read after a waiting write waited %0d cycles, expected 1", burst_waits[2]));
+    if (burst_read_data[2] !== 32'h0000_00A5)
+      fail($sformatf("read after two writes returned %h", burst_read_data[2]));
+    ahb_write(ADDRESS_THR_SCALE, 32'h0);
     ahb_write(ADDRESS_LEAD_SPAN, 32'h0);
     wait_status(STATUS_CONFIG_PENDING, 0, 30, "register test end");
     note("register map checked");
@@ -1368,7 +1402,7 @@ module acq_top_tb;
     core_rst_n = 1'b1;
     release_time = $realtime;
     wait (background_done);
-    if (ahb_done_time - release_time > 30 * FABRIC_PERIOD_NS)
+    if (ahb_done_time - release_time > 30 * fabric_period_ns)
       fail("configuration write held too long after the core reset");
     wait_started(2);
     expect_clean_status(0, "reset_core");
@@ -1501,7 +1535,7 @@ module acq_top_tb;
     real delay;
     if (irq !== level) fail($sformatf("irq %b after %s", irq, what));
     delay = irq_change_time - change_edge;
-    if (delay < 1.4 * FABRIC_PERIOD_NS || delay > 1.6 * FABRIC_PERIOD_NS)
+    if (delay < 1.4 * fabric_period_ns || delay > 1.6 * fabric_period_ns)
       fail($sformatf("irq changed %0.1f ns after %s, expected one fabric cycle", delay, what));
   endtask
 
@@ -1624,6 +1658,7 @@ module acq_top_tb;
 
   task automatic run_restart_overflow();
     int results_before;
+    real period;
 
     begin_run("window1", 2);
 
@@ -1641,20 +1676,43 @@ module acq_top_tb;
     wait_started(2);
     expect_clean_status(0, "restart");
 
-    // Overflow: beats arrive faster than the core reads
+    // Overflow: the core reads slower than the beats arrive
     irq_allowed = 1'b1;
     expect_start(0);
-    sample_period_ns = FAST_SAMPLE_PERIOD_NS;
+    period = core_period_ns;
+    core_period_ns = SLOW_CORE_PERIOD_NS;
     wait_irq(20.0 * window_ns(0), "FIFO error from the overflow");
     expect_status(STATUS_FIFO_ERROR, STATUS_FIFO_ERROR, "FIFO error after overflow");
     wait_ns(3 * window_ns(0));
-    sample_period_ns = SAMPLE_PERIOD_NS;
+    core_period_ns = period;
     wait_started(2);
 
     clear_status(STATUS_FIFO_ERROR);
     irq_allowed = 1'b0;
     wait_window(last_window + 2, 3 * window_ns(0));
     expect_clean_status(0, "restart_overflow");
+  endtask
+
+  // At 12 ns a beat the FIFOs hover at the read threshold. At 100 ns each
+  // burst of five reads empties them, so the fifth read takes the beat just
+  // written and a level misjudged by one beat reads an old entry. The fabric
+  // clock runs locked at a third of the core rate, where a crossing pulse of
+  // one core cycle would never be sampled.
+  task automatic run_slow_clocks();
+    sample_period_ns = SLOW_SAMPLE_PERIOD_NS;
+    begin_run("window1", 3);
+
+    // FIFOs empty after every burst of reads
+    sample_period_ns = DRAIN_SAMPLE_PERIOD_NS;
+    wait_window(last_window + 3, 5 * window_ns(0));
+    note($sformatf("windows up to %0d with a beat every %0.0f ns", last_window,
+                   sample_period_ns));
+
+    // Back to the threshold, with a threshold change on the slow fabric
+    sample_period_ns = SLOW_SAMPLE_PERIOD_NS;
+    threshold_step(ADDRESS_THR_FLOOR, MASK_THR_FLOOR);
+    restore_thresholds(0);
+    expect_clean_status(0, "slow_clocks");
   endtask
 
   // Another code after a stop, with random result_ready
@@ -1685,6 +1743,9 @@ module acq_top_tb;
     if (random_state == 0) random_state = 1;
     ahb_log = $test$plusargs("ahb_log");
     if ($value$plusargs("period_ns=%f", period)) core_period_ns = period;
+
+    // Set before the fabric clock's first edge, so it stays locked to the core's
+    if (test_name == "slow_clocks") fabric_period_ns = FABRIC_LOCK_RATIO * core_period_ns;
     note($sformatf("test %s, core period %0.3f ns", test_name, core_period_ns));
 
     watchdog_ns = test_name == "workload" ? 700_000.0 : 200_000.0;
@@ -1707,6 +1768,7 @@ module acq_top_tb;
       "lead_wrap":        run_lead_wrap();
       "restart_overflow": run_restart_overflow();
       "threshold":        run_threshold();
+      "slow_clocks":      run_slow_clocks();
       default:            fail({"unknown test ", test_name});
     endcase
 

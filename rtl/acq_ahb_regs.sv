@@ -60,7 +60,6 @@ module acq_ahb_regs #(
   logic        write_config;
   logic        write_config_next;
   logic [9:0]  data_address;
-  logic        stall_next;
   logic        write_commit;
   logic        read_repeat;
   logic        read_repeat_next;
@@ -113,17 +112,13 @@ module acq_ahb_regs #(
   // A read right behind a write waits one cycle and reads again
   assign read_repeat_next = accept & ~ahb_hwrite & write_commit;
 
-  // Configuration writes wait for the crossing, so its held data stays whole.
-  // A write that commits now makes the crossing pending from the next cycle.
-  assign stall_next = write_config_next & (config_pending | config_written);
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_repeat   <= 1'b0;
       ahb_hreadyout <= 1'b0;
     end else begin
       read_repeat   <= read_repeat_next;
-      ahb_hreadyout <= ~read_repeat_next & ~stall_next;
+      ahb_hreadyout <= ~read_repeat_next;
     end
   end
 

@@ -25,6 +25,9 @@ package acq_bench_pkg;
   // Inputs change this long after the rising edge of their clock
   localparam real DRIVE_DELAY_NS = 0.5;
 
+  // Before the first rising edge of any clock (FABRIC_PHASE_NS)
+  localparam real SCAN_MODE_DROP_NS = 0.25;
+
   // ==========================================================================
   // Register map
   // ==========================================================================

@@ -80,12 +80,23 @@ module acq_top_tb;
   wire         irq;
 
   logic        scan_en = 1'b0;
-  logic        scan_mode = 1'b0;
+  logic        scan_mode = 1'b1;
   logic [31:0] scan_in = '0;
   wire  [31:0] scan_out;
 
-  // The block is the only slave, so the bus's HREADY is its own
-  assign ahb_hready = ahb_hreadyout;
+  // Every reset stage ORs scan_mode into its asynchronous reset, and the
+  // reset ports are low from time 0 with no falling edge. Dropping scan_mode
+  // before any clock rises gives each stage that edge, so flops that power up
+  // at 1 reset at once instead of at their first clock edge.
+  initial begin
+    #(SCAN_MODE_DROP_NS);
+    scan_mode = 1'b0;
+  end
+
+  // The bus's HREADY also carries the wait states of another slave
+  logic foreign_ready = 1'b1;
+
+  assign ahb_hready = ahb_hreadyout & foreign_ready;
 
   acq_top dut (
     .core_clk       (core_clk),
@@ -142,11 +153,15 @@ module acq_top_tb;
     $display("[%0.3f ns] %s", $realtime, text);
   endfunction
 
+  function automatic int unsigned xorshift(ref int unsigned state);
+    state ^= state << 13;
+    state ^= state >> 17;
+    state ^= state << 5;
+    return state;
+  endfunction
+
   function automatic int unsigned next_random();
-    random_state ^= random_state << 13;
-    random_state ^= random_state >> 17;
-    random_state ^= random_state << 5;
-    return random_state;
+    return xorshift(random_state);
   endfunction
 
   // ==========================================================================
@@ -691,12 +706,30 @@ module acq_top_tb;
   logic ahb_log = 1'b0;
 
   always @(negedge fabric_clk) begin
-    ahb_sampled_ready = ahb_hreadyout;
+    ahb_sampled_ready = ahb_hready;
     ahb_sampled_rdata = ahb_hrdata;
     if (ahb_log)
       note($sformatf("bus sel %b trans %b write %b addr %03h wdata %h ready %b rdata %h",
                      ahb_hsel, ahb_htrans, ahb_hwrite, ahb_haddr, ahb_hwdata, ahb_hreadyout,
                      ahb_hrdata));
+  end
+
+  // Another slave answers the transfers that the block does not select with
+  // up to three wait states, while the master already holds its next address
+  // phase, which may select the block
+  logic        foreign_address = 1'b0;
+  int          foreign_waits = 0;
+  int unsigned foreign_state = 32'h6A09_E667;
+
+  always @(negedge fabric_clk) begin
+    foreign_address = ahb_hready && !ahb_hsel && ahb_htrans[1];
+  end
+
+  always @(posedge fabric_clk) begin
+    #(DRIVE_DELAY_NS);
+    if (foreign_waits > 0) foreign_waits--;
+    else if (foreign_address) foreign_waits = xorshift(foreign_state) % 4;
+    foreign_ready = foreign_waits == 0;
   end
 
   // Read data change only at the end of a read's address phase, at the end
@@ -863,19 +896,12 @@ module acq_top_tb;
     burst_add(1'b1, ADDRESS_LEAD_SPAN, 32'(case_span[slot]));
   endtask
 
-  // Every configuration write after the first meets the transfer of the one
-  // before, so it has to wait
-  task automatic check_configuration_waits(input logic first_free);
-    if (first_free && burst_waits[0] != 0)
-      fail($sformatf("first configuration write waited %0d cycles with nothing pending",
-                     burst_waits[0]));
-    for (int index = 1; index < burst_count; index++) begin
-      if (burst_waits[index] == 0)
-        fail($sformatf("back-to-back configuration write %0d (0x%03h) did not wait", index,
-                       burst_address[index]));
-      if (burst_waits[index] > 24)
-        fail($sformatf("configuration write %0d waited %0d cycles", index,
-                       burst_waits[index]));
+  // Configuration writes never wait, even behind a pending transfer
+  task automatic check_configuration_waits();
+    for (int index = 0; index < burst_count; index++) begin
+      if (burst_waits[index] != 0)
+        fail($sformatf("configuration write %0d (0x%03h) waited %0d cycles", index,
+                       burst_address[index], burst_waits[index]));
     end
   endtask
 
@@ -900,8 +926,7 @@ module acq_top_tb;
   endtask
 
   // Configures a case and enables it from STOPPED, back to back
-  task automatic start_case(input int slot, input logic [31:0] interrupts,
-                            input logic first_free);
+  task automatic start_case(input int slot, input logic [31:0] interrupts);
     expect_start(slot);
     burst_clear();
     add_configuration(slot);
@@ -909,7 +934,7 @@ module acq_top_tb;
     ahb_burst();
     if (ahb_aborted) fail("configuration burst aborted");
     pending_hint = played_count;
-    check_configuration_waits(first_free);
+    check_configuration_waits();
     check_configuration(slot, CTRL_ENABLE | interrupts);
   endtask
 
@@ -1022,6 +1047,12 @@ module acq_top_tb;
     return window_first_q(window) + offset;
   endfunction
 
+  function automatic logic [31:0] threshold_mask(input logic [11:0] address);
+    if (address == ADDRESS_THR_FLOOR) return MASK_THR_FLOOR;
+    if (address == ADDRESS_THR_SCALE) return MASK_THR_SCALE;
+    return MASK_LEAD_SPAN;
+  endfunction
+
   // A threshold register written well inside window k applies from k + 1
   task automatic write_threshold(input int count, input logic [11:0] address [3],
                                  input logic [31:0] value [3]);
@@ -1031,10 +1062,20 @@ module acq_top_tb;
     point = next_window_point(24);
     wait_played(point);
     window = window_of_q(point);
+
+    // Inverted values twice first. The transfer that the first write starts
+    // loads its copy two cycles later, so the last values reach the core only
+    // if a write during that transfer is sent again after it.
     burst_clear();
+    for (int round = 0; round < 2; round++) begin
+      for (int index = 0; index < count; index++) begin
+        burst_add(1'b1, address[index], ~value[index] & threshold_mask(address[index]));
+      end
+    end
     for (int index = 0; index < count; index++) burst_add(1'b1, address[index], value[index]);
     ahb_burst();
-    wait_status(STATUS_CONFIG_PENDING, 0, 30, "threshold transfer");
+    check_configuration_waits();
+    wait_status(STATUS_CONFIG_PENDING, 0, 40, "threshold transfer");
     if (window_of_q(played_count) != window)
       fail("bench: threshold change reached the next window");
     epoch_from[epoch_count] = window + 1;
@@ -1227,21 +1268,25 @@ module acq_top_tb;
     if (burst_read_data[1] !== 32'h0000_01A5)
       fail($sformatf("read after a write returned %h", burst_read_data[1]));
 
-    // A read behind two configuration writes waits one cycle after the
-    // second, which waits for the transfer of the first
+    // Two configuration writes back to back, the second while the first's
+    // transfer is pending: neither waits, and a read behind them waits one
+    // cycle and returns the second value
     wait_status(STATUS_CONFIG_PENDING, 0, 30, "transfer before two writes");
     burst_clear();
     burst_add(1'b1, ADDRESS_THR_SCALE, 32'h0000_005A);
     burst_add(1'b1, ADDRESS_THR_SCALE, 32'h0000_00A5);
     burst_add(1'b0, ADDRESS_THR_SCALE, 32'h0);
+    burst_add(1'b0, ADDRESS_STATUS, 32'h0);
     ahb_burst();
-    if (burst_waits[0] != 0 || burst_waits[1] == 0 || burst_waits[1] > 24)
+    if (burst_waits[0] != 0 || burst_waits[1] != 0)
       fail($sformatf("two configuration writes waited %0d and %0d cycles", burst_waits[0],
                      burst_waits[1]));
     if (burst_waits[2] != 1)
-      fail($sformatf("read after a waiting write waited %0d cycles, expected 1", burst_waits[2]));
+      fail($sformatf("read after two writes waited %0d cycles, expected 1", burst_waits[2]));
     if (burst_read_data[2] !== 32'h0000_00A5)
       fail($sformatf("read after two writes returned %h", burst_read_data[2]));
+    if (!(burst_read_data[3] & STATUS_CONFIG_PENDING))
+      fail("CONFIG_PENDING low just after two writes");
     ahb_write(ADDRESS_THR_SCALE, 32'h0);
     ahb_write(ADDRESS_LEAD_SPAN, 32'h0);
     wait_status(STATUS_CONFIG_PENDING, 0, 30, "register test end");
@@ -1258,7 +1303,7 @@ module acq_top_tb;
     load_case(0, name);
     start_playback(0);
     bench_reset();
-    start_case(0, INTERRUPTS, 1'b1);
+    start_case(0, INTERRUPTS);
     wait_started(results);
   endtask
 
@@ -1329,7 +1374,7 @@ module acq_top_tb;
     start_playback(0);
     bench_reset();
     register_map_test();
-    start_case(0, INTERRUPTS, 1'b1);
+    start_case(0, INTERRUPTS);
     wait_started(2);
     expect_clean_status(0, "window16");
   endtask
@@ -1344,11 +1389,6 @@ module acq_top_tb;
     background_done = 1'b1;
   endtask
 
-  task automatic background_write(input logic [11:0] address, input logic [31:0] data);
-    ahb_write(address, data);
-    background_done = 1'b1;
-  endtask
-
   task automatic start_background_configuration(input int slot);
     background_done = 1'b0;
     fork
@@ -1357,8 +1397,6 @@ module acq_top_tb;
   endtask
 
   task automatic run_reset_core();
-    real release_time;
-
     begin_run("window1", 2);
 
     // A held result is lost and the configuration is sent again
@@ -1384,7 +1422,10 @@ module acq_top_tb;
     wait_started(3);
     wait_status(STATUS_RUNNING, STATUS_RUNNING, 40, "running after core reset");
 
-    // A configuration write waits while the core is in reset
+    // Configuration writes in a core reset take no wait state. The resend
+    // that the reset started holds the case's values, and the core starts
+    // with them. The writes follow it during the fill symbol, so the last
+    // floor written, which flags nothing, applies from the second window.
     @(posedge core_clk);
     #(1.7);
     expect_start(0);
@@ -1392,19 +1433,29 @@ module acq_top_tb;
     results_since_core_reset = 0;
     repeat (4) @(posedge fabric_clk);
     wait_status(STATUS_CONFIG_PENDING, STATUS_CONFIG_PENDING, 8, "resend due in core reset");
-    background_done = 1'b0;
-    fork
-      background_write(ADDRESS_THR_SCALE, 32'(case_scale[0]));
-    join_none
-    repeat (30) @(posedge fabric_clk);
-    if (background_done) fail("configuration write completed while the core was in reset");
+    burst_clear();
+    burst_add(1'b1, ADDRESS_THR_FLOOR, 32'h0);
+    burst_add(1'b1, ADDRESS_THR_SCALE, 32'h0);
+    burst_add(1'b1, ADDRESS_THR_FLOOR, MASK_THR_FLOOR);
+    burst_add(1'b1, ADDRESS_THR_SCALE, 32'(case_scale[0]));
+    ahb_burst();
+    if (ahb_aborted) fail("configuration burst aborted in core reset");
+    check_configuration_waits();
+    fabric_cycles(30);
+    expect_status(STATUS_CONFIG_PENDING, STATUS_CONFIG_PENDING, "transfer in core reset");
+    if (results_since_core_reset != 0) fail("result during core reset");
     #(3.1);
     core_rst_n = 1'b1;
-    release_time = $realtime;
-    wait (background_done);
-    if (ahb_done_time - release_time > 30 * fabric_period_ns)
-      fail("configuration write held too long after the core reset");
-    wait_started(2);
+    wait_status(STATUS_CONFIG_PENDING, 0, 40, "transfer after core reset");
+    ahb_expect(ADDRESS_THR_FLOOR, MASK_THR_FLOOR, "THR_FLOOR after writes in core reset");
+    wait_started(1);
+    epoch_from[1] = 1;
+    epoch_floor[1] = MASK_THR_FLOOR;
+    epoch_scale[1] = epoch_scale[0];
+    epoch_span[1] = epoch_span[0];
+    epoch_count = 2;
+    wait_started(3);
+    if (last_detect != 0) fail("detection with the floor written in core reset");
     expect_clean_status(0, "reset_core");
   endtask
 
@@ -1466,13 +1517,15 @@ module acq_top_tb;
     fabric_rst_n = 1'b1;
     ahb_aligned_time = $realtime;
 
-    // A write in the first cycle after the reset waits and is kept
+    // A write in the first cycle after the reset waits for the registers to
+    // leave reset, then takes no wait state behind the reset values' transfer
     ahb_write(ADDRESS_CODE_POS, 32'(case_code_pos[0]));
     if (ahb_address_waits == 0 || ahb_address_waits > 5)
       fail($sformatf("first write after fabric reset waited %0d cycles in its address phase",
                      ahb_address_waits));
-    if (ahb_data_waits == 0)
-      fail("first configuration write after fabric reset did not wait for the reset values");
+    if (ahb_data_waits != 0)
+      fail($sformatf("first configuration write after fabric reset waited %0d cycles",
+                     ahb_data_waits));
     ahb_expect(ADDRESS_CODE_POS, 32'(case_code_pos[0]), "write after fabric reset");
     ahb_expect(ADDRESS_CTRL, 0, "CTRL after fabric reset");
     ahb_expect(ADDRESS_CODE_NEG, 0, "CODE_NEG after fabric reset");
@@ -1488,7 +1541,7 @@ module acq_top_tb;
     if (results_loaded != results_before) fail("result while disabled");
 
     // Re-enable, then a long reset while the core drops results
-    start_case(0, INTERRUPTS, 1'b0);
+    start_case(0, INTERRUPTS);
     wait_started(2);
     set_ready(1'b0);
     wait (link_holding);
@@ -1509,7 +1562,7 @@ module acq_top_tb;
 
     // The kept drop raises irq once its enable is back
     irq_allowed = 1'b1;
-    start_case(0, INTERRUPTS, 1'b0);
+    start_case(0, INTERRUPTS);
     if (!irq) fail("irq low with RESULT_DROP and IRQ_DROP_ENABLE set");
     clear_status(STATUS_RESULT_DROP);
     irq_allowed = 1'b0;
@@ -1622,8 +1675,9 @@ module acq_top_tb;
     burst_clear();
     add_configuration(1);
     ahb_burst();
-    check_configuration_waits(1'b1);
-    if (played_count > boundary - 24) fail("bench: configuration burst reached the boundary");
+    check_configuration_waits();
+    wait_status(STATUS_CONFIG_PENDING, 0, 40, "code and length transfer");
+    if (played_count > boundary - 24) fail("bench: configuration transfer reached the boundary");
     expect_start(1);
     pending_hint = boundary + 4;
     arm_jump(boundary + 4, 1, 0);
@@ -1724,7 +1778,7 @@ module acq_top_tb;
     stop_acquisition();
     arm_jump(played_count + 4, 1, 0);
     wait_played(jump_due + 1);
-    start_case(1, INTERRUPTS, 1'b1);
+    start_case(1, INTERRUPTS);
     wait_started(2);
     expect_clean_status(0, "threshold");
   endtask

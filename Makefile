@@ -134,9 +134,11 @@ CI_DIR = build/ci
 ci: ci-function ci-layout ci-early
 	@echo 'ci: 3 passed, 0 failed'
 
+CI_CORES ?= 12
+
 ci-function:
-	signoff run signoff/acq_top.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/acq_top_function
-	signoff run signoff/acq_channel.toml --only lock,design,bench --out $(CI_DIR)/acq_channel_function
+	signoff run signoff/acq_top.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_DIR)/acq_top_function
+	signoff run signoff/acq_channel.toml --only lock,design,bench -j $(CI_CORES) --out $(CI_DIR)/acq_channel_function
 
 ci-layout: place-channel
 	$(MAKE) floorplan-check equiv-channel-placed check-cells
@@ -145,9 +147,39 @@ ci-early: place-channel $(TOP_NETLIST)
 	signoff run signoff/acq_channel.toml --early $(CHANNEL_DIR)/place/acq_channel.def --out $(CI_DIR)/acq_channel_early
 	signoff run signoff/acq_top.toml --early $(TOP_NETLIST) --out $(CI_DIR)/acq_top_early
 
+# ============================================================================
+# Sign-off and hand-off
+# ============================================================================
+
+# Every level from its RTL to GDS, the sign-off command on each level
+# (the partition first, since the top's levels check reads its run) and
+# the project's own checks. Every step runs; the target fails if any did.
+.PHONY: signoff handoff
+signoff: views-channel final-top
+	rm -f build/signoff.failed
+	signoff run signoff/acq_channel.toml -j $(SIGNOFF_CORES) || touch build/signoff.failed
+	signoff run signoff/acq_top.toml -j $(SIGNOFF_CORES) || touch build/signoff.failed
+	$(MAKE) check-own || touch build/signoff.failed
+	test ! -e build/signoff.failed
+
+HANDOFF_DIR = build/handoff
+
+handoff: views-channel final-top
+	mkdir -p $(HANDOFF_DIR)/acq_channel $(HANDOFF_DIR)/acq_top
+	cp build/acq_channel/final/acq_channel.gds build/acq_channel/final/acq_channel.v \
+	   build/acq_channel/final/acq_channel.spef build/acq_channel/views/acq_channel.lef \
+	   build/acq_channel/views/acq_channel_slow.lib build/acq_channel/views/acq_channel_typ.lib \
+	   build/acq_channel/views/acq_channel_fast.lib $(HANDOFF_DIR)/acq_channel/
+	cp constraints/environment.sdc constraints/acq_channel_*.sdc $(HANDOFF_DIR)/acq_channel/
+	cp build/acq_top/final/acq_top.gds build/acq_top/final/acq_top.v build/acq_top/final/acq_top.spef \
+	   $(HANDOFF_DIR)/acq_top/
+	cp constraints/environment.sdc constraints/acq_top_*.sdc $(HANDOFF_DIR)/acq_top/
+
 .PHONY: help
 help:
 	@echo 'ci             the checks of continuous integration'
+	@echo 'signoff        every level to GDS, the sign-off command and the project checks'
+	@echo 'handoff        GDS, LEF, Liberty, netlists, SPEF and SDC of both levels in build/handoff'
 	@echo 'lib            approved cell list and dont-use list in build/lib'
 	@echo 'synth-channel  synthesis of acq_channel'
 	@echo 'synth-top      synthesis of acq_top'

@@ -58,7 +58,9 @@ verification plan.
      - serious
      - Four-phase request and acknowledge crossings with held data, each end
        reset by its own domain. The configuration is sent again after a core
-       reset, and configuration writes wait while a transfer is pending.
+       reset. Configuration writes first waited while a transfer was
+       pending. That wait was replaced by the fix of P1, in which writes
+       never wait and a write during a transfer is sent again after it.
      - reset_core, reset_fabric, config_change and ready_low, checking
        state, counters and irq
    * - R4
@@ -163,8 +165,9 @@ verification plan.
        pointers and errors. A start waits for all four fifo_idle flags for
        two cycles and run_acknowledge at 0. The read threshold is 5, from the
        five-cycle flag loop.
-     - restart_overflow (stop, restart and forced overflow) and threshold
-       (stop and start with another code)
+     - restart_overflow (stop, restart and forced overflow), threshold
+       (stop and start with another code) and slow_clocks (FIFOs drained
+       after every burst of five reads)
    * - C3
      - An AHB write in the first cycle after fabric_rst_n rises is accepted,
        with ahb_hreadyout high, while the registers are still held by the
@@ -173,3 +176,127 @@ verification plan.
      - ahb_hreadyout is 0 in reset and until the registers have left it. The
        integration notes require the bus's common HREADY to include it.
      - reset_fabric, with a write in the first cycle after the reset ends
+
+2 Changes after the first synthesis
+===================================
+
+The changes after the first synthesis (BEAMS 4, the result link's skid
+register, the peak tracker's two steps, the 34 scan chains and shift-mode
+reset holding, AHB wait states, the floorplan figures, the sample-reset
+handling) were reviewed the same way, against the requirements and the
+specification alone. The findings, named P1 to P9, are given in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 9 28 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A configuration write that met a pending transfer waited for it.
+       While the core is held in reset the transfer cannot finish, so the
+       bus hangs for good, and a write elsewhere that would release the
+       core's reset can never be made. With the core running, the wait still held the whole
+       bus for up to about 20 fabric cycles.
+     - moderate
+     - Configuration writes are always accepted without wait states. The
+       crossing sends a held copy of the registers, with no asynchronous
+       reset, loaded when a transfer starts. A write while a transfer is
+       pending marks the registers changed, and they are sent again after
+       it, so the core ends with the last written values and never sees a
+       torn mix within one transfer. CONFIG_PENDING reads 1 from the write
+       until the core holds the values and the handshake is idle. This
+       replaces the wait states of the R3 fix.
+     - The register map in window16 (back-to-back configuration writes
+       without wait states, CONFIG_PENDING), and reset_core, reset_sample
+       and reset_fabric (writes during each reset)
+   * - P2
+     - A fabric reset while the core captures the configuration would tear
+       the capture if the held data were the fabric's registers, which the
+       reset clears.
+     - moderate
+     - None needed. The held copy of the configuration and the core's status
+       snapshot have no asynchronous reset, so a reset of the sending domain
+       leaves whole the data that the other domain captures. The
+       specification now states it.
+     - reset_fabric and reset_core, each with a reset during a configuration
+       burst and the status snapshots under way
+   * - P3
+     - ahb_hreadyout falls with the asynchronous fabric reset. Because the
+       bus's common HREADY must include it (C3), a fabric reset of this
+       block alone puts an asynchronous edge on HREADY for every master
+       and slave of the layer.
+     - moderate
+     - The integration notes require a fabric reset of this block alone to
+       be asserted synchronously to fabric_clk while the block is not
+       addressed, or together with a reset of the whole AHB layer.
+     - No run. It is a rule for the chip's reset design, stated in the
+       integration notes, section 4.
+   * - P4
+     - BEAMS = 4 drops the half-bin offset beams. At a phase step of pi/4
+       between antennas the array gain falls by 3.7 dB, against 0.86 dB at
+       worst with BEAMS = 8, and the beam resolution halves.
+     - moderate
+     - Not changed. The sizing rule sets BEAMS after the first synthesis to
+       the count nearest the top's 18,000-cell estimate, and the
+       requirements allow 4 to 12. The specification states the loss, so
+       that it can be weighed in the ranging engine's design.
+     - The specification, section 4.4. First-synthesis counts in the runs
+       (22,267 cells at BEAMS = 4, 40,318 at BEAMS = 8).
+   * - P5
+     - The specification gave the north strip for BEAMS = 8 as about
+       400 um, but 0.95 mm2 of cells at 45% density over the width of the
+       die needs about 461 um.
+     - minor
+     - The figure is corrected in the specification, section 10.1.
+     - The floorplan's strip check, which stops when the strip is below
+       what the top's cells need at the strip density
+   * - P6
+     - The interface and the specification disagreed on a sample reset at
+       a window's last read. One abandoned the window, the other let it
+       complete.
+     - moderate
+     - Defined in both. A window whose last read is issued before the
+       sequencer sees the synchronized run_acknowledge fall completes and
+       gives a result. Otherwise it is abandoned. The acknowledge reaches
+       the sequencer 2 to 3 core cycles after sample_rst_n asserts, so
+       within that span the order is free. The FIFO storage has no reset,
+       so the last reads of a completing window take the beats written
+       before the reset.
+     - reset_sample, with resets from 2 beats before to 60 beats after a
+       window's last beat, accepting a result or none for the window at the
+       boundary
+   * - P7
+     - A code change written as two registers while running can reach the
+       core in two transfers with a window boundary between them. The
+       restart then runs with the new CODE_POS and the old CODE_NEG.
+     - minor
+     - A rule for software in the interface specification. ENABLE is
+       cleared before CODE_POS, CODE_NEG or WINDOW is changed, and set
+       again after. A change while enabled is taken at a window boundary
+       and may apply half a code for one restart.
+     - threshold (stop, new code, start) keeps the rule. config_change
+       writes code and length while enabled in one burst early in a
+       window, so both transfers reach the core before the boundary.
+   * - P8
+     - The budget of at most 1.6 mm between the flops at the two ends of a
+       partition port cannot hold from one top flop to all four partitions,
+       which are up to 1,633 um from it.
+     - minor
+     - The budget is one registered stage per direction, over the wire
+       length that the floorplan gives (up to about 2.2 mm), timed by the
+       top's constraints. Timing is met at placement.
+     - The top's setup and hold after placement and after routing, at the
+       slow and fast corners
+   * - P9
+     - The partition starts at 52.2% utilization, above its 52% target,
+       because the rounding to whole rows went the wrong way.
+     - minor
+     - The outline at RTL freeze rounds so that the starting utilization is
+       at most 52%.
+     - make floorplan-check on the placed partition, against the outline
+       declared at RTL freeze

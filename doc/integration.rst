@@ -10,11 +10,11 @@ Quailfinch-ACQ integration notes
 ========
 
 acq_top is a hard block of 4,584.00 x 1,527.12 um in the current placement,
-3:1 with the long edge south. The outline is fixed at RTL freeze from 52%
-starting utilization in the partitions and has not yet been declared, so
-these figures can still change. The four receivers abut its south
-edge, antenna 0 at the west, and the ranging engine takes the result link at
-the east end of the same edge across a channel. The AHB-Lite fabric, the
+3:1 with the long edge south. The outline is fixed at RTL freeze from a
+starting utilization of at most 52% in the partitions and has not yet been
+declared, so these figures can still change. The four receivers abut its
+south edge, antenna 0 at the west, and the ranging engine takes the result
+link at the east end of the same edge across a channel. The AHB-Lite fabric, the
 clocks, the resets, the interrupt and the scan ports enter on the west edge.
 Signals use Metal1 to Metal5, the block's grid uses Metal5 and TopMetal1,
 and TopMetal2 belongs to the chip.
@@ -43,10 +43,12 @@ In scan shift all three clocks run at 25 MHz.
 ========
 
 The three resets (core_rst_n, sample_rst_n, fabric_rst_n) are active low and
-asynchronous. Each may be asserted at any time, alone or with the others,
-with or without its clock running. Each is released through a two-flop
-synchronizer, so a domain leaves reset a few of its own clock cycles after
-the port rises, and its clock must run for that.
+asynchronous. core_rst_n and sample_rst_n may be asserted at any time, alone
+or with the others, with or without their clocks running. fabric_rst_n may
+be asserted with the whole AHB layer in reset at any time, and alone only as
+section 4 gives. Each is released through a two-flop synchronizer, so a
+domain leaves reset a few of its own clock cycles after the port rises, and
+its clock must run for that.
 
 A reset of one domain does not disturb the others, and the effect of each
 reset alone is given in the specification. A fabric reset returns the
@@ -63,20 +65,26 @@ ahb_hprot are not used. ahb_hresp is always OKAY.
 ahb_hreadyout comes from a flop. It is 0 while fabric_rst_n is low and for
 at most 5 fabric cycles after it rises, until the registers have left
 reset. This departs from the usual AHB-Lite practice of a slave driving
-HREADYOUT high in reset, and is deliberate. A write taken in that interval would be lost. The interconnect
-must therefore include ahb_hreadyout in the bus's common HREADY while the
-block's fabric reset is asserted and until ahb_hreadyout rises, and not only
-while the block is selected in a data phase. Where the block's fabric reset
-is the bus reset, this costs nothing.
+HREADYOUT high in reset, and is deliberate. A write taken in that interval
+would be lost. The interconnect must therefore include ahb_hreadyout in the
+bus's common HREADY while the block's fabric reset is asserted and until
+ahb_hreadyout rises, and not only while the block is selected in a data
+phase. Where the block's fabric reset is the bus reset, this costs nothing.
 
-A write to a configuration register waits while a configuration transfer
-is still on its way to the core. This takes at most 20 fabric cycles while
-the core runs. While the core is held in reset, the core must receive the
-configuration again, so a configuration write waits until the core leaves
-reset. The bus must therefore not expect a bounded wait while the core is in
-reset, and software should not write the configuration while the core
-domain is held in reset. A read whose address phase follows a write takes
-one wait state and returns the new value. No other access waits.
+Because ahb_hreadyout then reaches every master and slave of the layer, its
+fall with an asynchronous reset would put an asynchronous edge on the
+common HREADY. A fabric reset of this block alone must therefore be
+asserted synchronously to fabric_clk while the block is not addressed, or
+together with a reset of the whole AHB layer. Its release needs no such
+care, since ahb_hreadyout rises from a flop on fabric_clk.
+
+Configuration writes never wait, whether or not a transfer to the core is
+pending and whether or not the core is in reset. STATUS.CONFIG_PENDING shows
+when the core holds the last written values. Software must clear ENABLE
+around a change of CODE_POS, CODE_NEG or WINDOW, as the interface
+specification (section 6.3) gives. A read whose address phase follows a
+write takes one wait state and returns the new value. No other access
+waits.
 
 irq is a level interrupt on fabric_clk, set by a FIFO error or a dropped
 result when enabled in CTRL, and cleared by writing 1 to the STATUS bit.
@@ -97,6 +105,10 @@ window's last read. A result that finds the previous one still held is
 dropped and counted, so the ranging engine should keep result_ready high or
 take each result within one window. The result timing is given in the
 interface specification.
+
+The block is built with BEAMS = 4. The array gain that this gives up
+between beams, against BEAMS = 8, is stated in the specification,
+section 4.4.
 
 6 Receiver buses
 ================

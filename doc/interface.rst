@@ -163,18 +163,17 @@ ahb_hreadyout is 0 (wait state) only in the following cases:
 
 * while the fabric domain is in reset, and until its registers have left
   reset, which is at most 5 fabric cycles after fabric_rst_n rises,
-* in the data phase of a write to a configuration register (CTRL, CODE_POS,
-  CODE_NEG, WINDOW, THR_FLOOR, THR_SCALE, LEAD_SPAN) while a configuration
-  transfer is pending (STATUS.CONFIG_PENDING is 1, or the write before it
-  has just started one), until the transfer has completed,
 * for one cycle in the data phase of a read whose address phase follows a
   write to any offset (the address phase is the write's last data cycle),
   so that the read returns the new value.
 
-While the core domain is in reset, a transfer to the core is pending until
-the core leaves reset and has taken the configuration. A configuration
-write in that time waits until then, with no bound while core_rst_n is
-held low.
+Writes to the configuration registers (CTRL, CODE_POS, CODE_NEG, WINDOW,
+THR_FLOOR, THR_SCALE, LEAD_SPAN) never wait, whether or not a configuration
+transfer is pending and whether or not the core is in reset (section 6.3).
+
+ahb_hreadyout falls asynchronously with fabric_rst_n. The integration
+notes (section 4) state when a fabric reset of the block alone may be
+asserted, so that this edge never meets a transfer on the bus.
 
 6.2 Register map
 ----------------
@@ -213,8 +212,8 @@ FIFO_ERROR      set by a FIFO error event (one for each flush caused by a FIFO e
                 writing 1
 RESULT_DROP     set by a drop event, cleared by writing 1
 CONFIG_PENDING  1 from the end of a configuration write, or from the fabric's reset release, until the
-                core has taken the values and the handshake is idle again. Also 1 while a resend to the
-                core is due after a core reset.
+                core holds the last written values and the handshake is idle. Also 1 while a resend to
+                the core is due after a core reset, and so for as long as the core is held in reset.
 ==============  ======================================================================================
 
 RUNNING, RESULT_COUNT and DROP_COUNT are copies from the core's status
@@ -231,11 +230,17 @@ and IRQ_DROP_ENABLE), one fabric cycle after either term changes.
 
 After a write to a configuration register, after the fabric's reset
 release, and after a core reset, the whole configuration is sent to the core
-through a four-phase handshake. While the core domain runs, the transfer
-completes within 20 fabric cycles. While the core is in reset, it completes
-only after the core leaves reset, so a configuration write that has to wait
-holds the bus that long. The bus must not expect a bounded wait while the
-core is in reset.
+through a four-phase handshake. A transfer starts by loading a held copy of
+every configuration register, and the core takes that copy, so the values
+of one transfer always come from one cycle of the fabric's registers. While
+the core domain runs, a transfer completes within 20 fabric cycles.
+
+Configuration writes are accepted without wait states at any time. A write
+while a transfer is pending changes the register at once and is carried by
+the next transfer, which starts when the pending one has completed. The
+core therefore ends with the last written values, and CONFIG_PENDING falls
+once it holds them. While the core is in reset, the transfer completes only
+after the core leaves reset, and CONFIG_PENDING stays 1 until then.
 
 The core applies the values as the specification's sequencer section gives.
 ENABLE = 0 stops acquisition at once. A change of CODE_POS, CODE_NEG or
@@ -245,6 +250,15 @@ the next boundary, without a restart. Values that reach the core during the
 fill symbol after a start apply from the second window. At a boundary the
 core uses the last values it has captured. The result of the first window
 after any start uses THR_FLOOR alone as its threshold.
+
+Software must clear ENABLE before it changes CODE_POS, CODE_NEG or WINDOW,
+and set ENABLE again after the change. The registers are written one at a
+time, so while acquisition is enabled a new code can reach the core in two
+transfers with a window boundary between them. A change while enabled is
+still taken at a window boundary, but it may apply half a code (the new
+CODE_POS with the old CODE_NEG, for example) for one restart, whose results
+then come from the mixed code. THR_FLOOR, THR_SCALE and LEAD_SPAN may be
+changed while enabled.
 
 7 Concurrent requests
 =====================
@@ -259,30 +273,41 @@ Requests that meet                                  Outcome
 W1C write to a STATUS bit and an event setting      The event wins and the bit stays set, so irq stays set too.
 that bit in the same cycle
 W1C write of a STATUS bit that is already 0         No effect. Writes to RUNNING and CONFIG_PENDING are ignored.
-Configuration write while CONFIG_PENDING is 1       The write waits (ahb_hreadyout = 0) until CONFIG_PENDING is 0,
-                                                    then the register is written and a new transfer starts.
-Configuration write while core_rst_n is low         The write waits until the core has left reset and taken the
-                                                    configuration again. The wait has no bound while the core
-                                                    is held in reset.
-Two writes back to back to configuration            The first completes without a wait state if nothing was
-registers (the same or different ones)              pending. The second waits for the transfer started by the
-                                                    first. Both values reach the core in order.
+Configuration write while CONFIG_PENDING is 1       Taken without a wait state. The register changes at once and
+                                                    is sent in a transfer after the pending one.
+Configuration write while core_rst_n is low         Taken without a wait state. CONFIG_PENDING stays 1, and the
+                                                    core receives the last written values after it leaves reset.
+Two writes back to back to configuration            Neither waits. The core ends with the values of the second.
+registers (the same or different ones)              Whether it holds those of the first alone for a while depends
+                                                    on the cycle in which the first transfer loaded its held
+                                                    copy, so the order is free.
+Configuration write while the core captures a       The core captures the held copy, which the write does not
+transfer                                            change. The write goes in the next transfer.
 Read directly after a write                         One wait state. The read returns the value after the write,
                                                     for a W1C write to STATUS too.
 Read of a configuration register while a transfer   Returns the fabric's register, the value just written.
 is pending
 Transfer while fabric_rst_n is low, or before the   Not taken. ahb_hreadyout is 0, and the bus's common HREADY
-registers have left reset                           must include it (integration notes).
-Write in the first cycle after fabric reset ends    Waits for the registers to leave reset. A configuration write
-                                                    then also waits for the transfer of the reset values.
+registers have left reset                           must include it (integration notes, section 4).
+Write in the first cycle after fabric reset ends    Waits for the registers to leave reset and is kept. A
+                                                    configuration write is sent after the transfer of the reset
+                                                    values.
+Fabric reset while the core captures a transfer     The core captures the whole held copy, which has no reset. The
+                                                    reset values follow in a transfer of their own.
 A result finishes in the cycle the held result is   The new result enters the skid register and is loaded in the
 taken                                               next cycle. Nothing is dropped.
 A result finishes while the held result is not      The new result is dropped and counted (section 5).
 being taken
 Stop (ENABLE = 0 reaching the core) and a           The window is abandoned and gives no result. A stop that
 window's last read in the same cycle                arrives after the last read leaves the result to complete.
-FIFO error or sample reset and a window's last      The window is abandoned, as for a stop.
-read in the same cycle
+FIFO error and a window's last read in the same     The window is abandoned, as for a stop.
+cycle
+Sample reset near a window's last read              The window completes if its last read is issued before the
+                                                    sequencer sees the synchronized run_acknowledge fall, 2 to 3
+                                                    core cycles after sample_rst_n asserts, and is abandoned
+                                                    otherwise. Within that span the order is free. The FIFO
+                                                    storage has no reset, so a completing window reads the
+                                                    beats written before the reset.
 Configuration captured by the core in the cycle     The order is free. The values apply from the next window or
 of a window boundary                                from the one after.
 Core reset and a transfer on the result link in     The held result is lost. Whether the ranging engine took it

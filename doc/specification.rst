@@ -51,8 +51,8 @@ The top has one parameter, BEAMS (legal 4 to 12). It sets the number of
 steering directions and is the sizing parameter of the top. It was set after
 the first synthesis to the count that brings the top nearest its planned
 18,000 cells. BEAMS = 4 gave about 22,300 cells and BEAMS = 8 about 40,300,
-so BEAMS is 4, which is also the RTL's default. The partition has no
-parameter.
+so BEAMS is 4, which is also the RTL's default. Its cost in array gain is
+given in section 4.4. The partition has no parameter.
 
 The RTL modules are listed by level in the following table. Every module
 has its own file, named after the module.
@@ -206,6 +206,12 @@ A window whose last read has not been issued when FLUSH is entered is
 abandoned and gives no result. A window whose last read has been issued
 completes and gives its result.
 
+A sample reset enters FLUSH when the sequencer sees the synchronized
+run_acknowledge fall, 2 to 3 core cycles after sample_rst_n asserts. A
+window whose last read is issued before that completes. Within that span
+the order is free, so a window whose last read falls there may or may not
+give a result.
+
 FLUSH lasts until the reads already issued have been taken and then moves to
 STOPPED. With ENABLE still 1, the sequencer starts again from STOPPED. Every
 start reads a fill symbol, restarts result_window at 0 and uses the floor
@@ -218,6 +224,12 @@ and then without a restart at every window boundary, for the window that
 follows. A change that reaches the core during the fill symbol therefore
 applies from the second window. At a boundary the core uses the last
 configuration it has captured.
+
+The registers reach the core in whole transfers, but a code written as
+CODE_POS and then CODE_NEG can take two transfers with a window boundary
+between them, and the restart then uses half of the new code. The
+interface specification (section 6.3) therefore has software clear ENABLE
+around a change of the code or the window length.
 
 4 Arithmetic
 ============
@@ -310,6 +322,14 @@ i      C       S
 At BEAMS = 4 every weight is 0 or plus or minus 256, so each beam sum is a
 sum of the antennas' I and Q values with signs, and no multiplication is
 left.
+
+BEAMS = 4 has no half-bin offset beams. Its beams lie pi/2 apart in phase
+step between antennas, so a path whose step falls halfway between two
+beams (pi/4) sees an array gain 3.7 dB below that of a path on a beam. At
+BEAMS = 8 the worst case is 0.86 dB. The beam index also resolves half as
+many directions. BEAMS stays at 4 because the sizing rule of section 1 sets
+it after the first synthesis, within the legal 4 to 12. The loss is stated
+here so that it can be weighed in the design of the ranging engine.
 
 4.5 Beam sums and magnitude
 ---------------------------
@@ -437,6 +457,11 @@ written into the FIFO when the registered sample_run is 1. The FIFO is full
 when wptr - rptr_sync = 16. A write to a full FIFO does not happen and sets a
 sticky error in the sample domain. While the registered sample_run is 0,
 nothing is written and the write pointer and the error are held at 0.
+
+The FIFO storage has no reset. Its pointers, flags and error reset with
+their own domains. An entry is read only below the synchronized write
+pointer, so it has always been written, and the reads of a window that
+completes after a sample reset take the beats written before it.
 
 The read side runs on core_clk. The level is wptr_sync - rptr modulo 32.
 When the registered read_strobe is 1, the head register takes mem[rptr] at
@@ -581,20 +606,23 @@ core    All core logic resets and a pending result is lost (result_valid = 0).
         again. Acquisition restarts with a fill symbol and the floor threshold, and
         RESULT_COUNT and DROP_COUNT restart at 0.
 sample  The FIFO write sides and the sample run bridge reset. The core sees
-        run_acknowledge fall, flushes and abandons the current window, and starts
-        again once the sample side runs.
+        run_acknowledge fall 2 to 3 core cycles later and flushes. The current
+        window is abandoned unless its last read was issued before that
+        (section 3.2). Acquisition starts again once the sample side runs.
 fabric  The registers return to their reset values (ENABLE = 0), which are sent to
         the core, so it stops and abandons the current window. A result already on
         the link stays until it is taken. ahb_hreadyout is 0 until the registers
-        have left reset.
+        have left reset. The held copy of a transfer under way has no reset, so
+        the core captures it whole (section 8).
 ======  ================================================================================
 
 A sample reset also moves the write pointers to 0 while the read pointers
 stay, so the read side would see a false level. This cannot cause a read of
 an unwritten entry. The run_acknowledge flop resets with the write side, and
-its fall reaches the sequencer through one two-flop synchronizer. The false
-level needs a synchronizer, the fifo_ready flop and the top's input flop, so
-it arrives at least one cycle later, when the sequencer is already in FLUSH.
+its fall reaches the sequencer through one two-flop synchronizer, 2 to 3
+core cycles after sample_rst_n asserts. The false level needs a
+synchronizer, the fifo_ready flop and the top's input flop, so it arrives
+at least one cycle later, when the sequencer is already in FLUSH.
 The reads decided before are covered by the read threshold of section 5.2.
 The RTL must keep the acknowledge path shorter than the ready path.
 
@@ -628,12 +656,29 @@ reset ports          port, domain      acq_reset_sync                           
 
 The fabric sends the configuration when its registers have changed (a write
 to a configuration register, or the release of its reset, after which it
-always sends the reset values) and the handshake is idle. It raises the
-request with the bus held. The core captures the bus on the synchronized
+always sends the reset values) and the handshake is idle. A transfer starts
+by loading a held copy of all the configuration registers, and the request
+rises in the next cycle. The core captures the held copy on the synchronized
 request and raises the acknowledge. The fabric drops the request on the
-synchronized acknowledge and the core then drops the acknowledge. When the
-synchronized configuration-loaded flag reads 0 while the handshake is idle,
-the fabric sends again, so a core reset alone receives the configuration.
+synchronized acknowledge and the core then drops the acknowledge. The held
+copy changes only when the next transfer starts, so the core never captures
+a mix torn within one transfer. When the synchronized configuration-loaded
+flag reads 0 while the handshake is idle, the fabric sends again, so a core
+reset alone receives the configuration.
+
+Configuration writes are accepted without wait states at any time. A write
+while a transfer is pending updates the register and marks the registers
+changed, and they are sent again once the handshake is idle. The core
+therefore ends with the last written values. CONFIG_PENDING is 1 from the
+write until the core holds the values and the handshake is idle.
+
+The held copy of the configuration and the core's status snapshot have no
+asynchronous reset. A reset of the sending domain while the other domain
+captures clears the request but leaves the captured data whole. A fabric
+reset in the middle of the core's capture therefore gives the core the
+whole held copy, never a mix with the reset values, and a core reset does
+not tear the fabric's capture of a snapshot. The reset values follow in a
+transfer of their own after the fabric leaves reset.
 
 The core sends status snapshots one after another. An event bit (FIFO error,
 result drop) is cleared in the core only when the snapshot holding it has
@@ -692,15 +737,17 @@ South margin   two rows (7.56 um) below the row  no cells, receiver buses from t
 Die            4,584.00 x 1,527.12 um (7.0 mm2)  3.0:1
 =============  ================================  =============================================================
 
-A partition is sized at 52% starting utilization, counted as standard cells
-and macros over the core, on the netlist with scan flops as it enters
-floorplanning. The first synthesis gives about 325,500 um2 of cells after
-the scan swap and 288,800 um2 of SRAM, so the core needs
+A partition is sized at a starting utilization of 52% at most, counted as
+standard cells and macros over the core, on the netlist with scan flops as
+it enters floorplanning. The first synthesis gives about 325,500 um2 of
+cells after the scan swap and 288,800 um2 of SRAM, so the core needs
 (325,500 + 288,800) / 0.52 = 1.18 mm2. The shape is chosen so that the row
 of four partitions, three channels and two columns spans three times the
 top's height. The height is then rounded to whole rows, and the width so
 that a partition and a channel hold exactly 14 TopMetal1 strap pitches,
-which gives 1,068.48 x 1,115.10 um and 52.2% utilization. The first estimate
+which gives 1,068.48 x 1,115.10 um. This rounding went down, so the current
+partition starts at 52.2%, above the target. The outline at RTL freeze
+rounds so that the starting utilization is at most 52%. The first estimate
 was 1,065 x 1,210 um. The SRAM stack needs about 500 um of the height with
 its pin channels. The macros are oriented so that each pin edge faces its
 accumulator logic, and the top-facing pins, clocks included, use the free
@@ -710,17 +757,20 @@ The die width is the sum of the four partitions, the three channels, the
 two columns and a core inset of 3.84 um at each side, which gives
 4,584.00 um. The height is a third of the width on whole rows, 1,527.12 um.
 The north strip takes what remains above the partitions and the south
-margin, 396.90 um. It was planned at about 400 um for the top at BEAMS = 8
-(about 9,950 scan flops and 0.95 mm2 of cells at 45% density), with half of
-its tracks left to the wires that pass along it (up to two 96-bit streams,
-the configuration and the result bus). The first plan had 270 um. The east
-column is 141.60 um wide because it holds the 137 result pins at a pitch of
-0.96 um (131.52 um). The west column is 100.32 um wide.
+margin, 396.90 um. The partitions were shaped for a strip of about 400 um,
+with half of its tracks left to the wires that pass along it (up to two
+96-bit streams, the configuration and the result bus). That strip was meant
+for the top at BEAMS = 8, but its 0.95 mm2 of cells (about 9,950 scan
+flops) at 45% density over the width of the die need about 461 um. The
+strip holds the top at BEAMS = 4 and would not hold it at BEAMS = 8. The
+first plan had 270 um. The east column is 141.60 um wide because it holds
+the 137 result pins at a pitch of 0.96 um (131.52 um). The west column is
+100.32 um wide.
 
 These figures are those of the current placement. The outline is fixed at
-RTL freeze from 52% starting utilization in the partitions, keeping 3:1 with
-the long edge south, and then joins the locked limits. It has not yet been
-declared.
+RTL freeze from a starting utilization of at most 52% in the partitions,
+keeping 3:1 with the long edge south, and then joins the locked limits. It
+has not yet been declared.
 
 Signals route on Metal1 to Metal5. Only Metal5 crosses an SRAM and no top
 wire crosses a partition, so the streams leave each partition from its
@@ -810,13 +860,20 @@ rx<m>_data to FIFO input         8.012 - 3.2 ns              first flop within 1
 FIFO read to beam magnitude      14 core cycles              10, constant
 SRAM read data                   7.142 ns                    5.3 ns access, macro clock 0.8 ns early, register at
                                                              the macro
-partition to top and back        1 core cycle                flops at both ends of every partition port, at most
-                                                             1.6 mm between
+partition to top and back        1 core cycle                one registered stage per direction, over the wire
+                                                             length of the floorplan (up to about 2.2 mm), timed
+                                                             by the top's constraints
 result link                      3.6 ns out, 3.6 ns in       output flops beside the pins, result_ready only to the
                                                              valid flags
 AHB-Lite                         7.5 ns in, 7.5 ns out       address phase registered, read data from a register
 scan shift                       40 ns, 10 ns in and out     chains ordered by placement
 ===============================  ==========================  ======================================================
+
+A partition port has one register in the top and one in the partition. The
+inputs common to all four partitions leave one top flop, and the farthest
+partition pin is 1,633 um from it, so no fixed distance can be promised.
+The wire is the one the floorplan gives, and the path is timed by the top's
+constraints and met at placement.
 
 The other budgets are given in the following table.
 
@@ -825,7 +882,7 @@ Quantity                           Budget
 =================================  ======================================================================
 hold buffers                       under 8% of cell area at each level (0.52% in the routed partition)
 static IR drop                     1.5% in a partition, 1.5% at the top, 3% together
-partition starting utilization     52%
+partition starting utilization     at most 52% (52.2% in the current floorplan)
 channel between partitions         25 um at most, 20.16 um in the floorplan
 result latency                     one result per window, loaded within 160 core cycles of the last read
 =================================  ======================================================================

@@ -32,8 +32,8 @@ testbench nor the sign-off command measures (section 5).
 
 For a case, the testbench writes CODE_POS, CODE_NEG, WINDOW, THR_FLOOR,
 THR_SCALE and LEAD_SPAN and then CTRL, with ENABLE and both interrupt
-enables, as one burst of back-to-back transfers. Every configuration write
-after the first must wait for the transfer of the one before. Between its
+enables, as one burst of back-to-back transfers. No configuration write may
+wait, and the registers must read back the burst's values. Between its
 own transfers the master drives IDLE, BUSY or transfers to another slave,
 and it gives ahb_hsize, ahb_hburst and ahb_hprot random values. The block is
 the only slave, so ahb_hready is ahb_hreadyout.
@@ -118,40 +118,44 @@ the plusarg +test=NAME, and threshold runs with +seed=3.
      - window16
      - The register map is tested first, with the reset values, every
        read-write bit, writes to read-only and unmapped offsets ignored,
-       decoding of ahb_haddr[11:2] only, CONFIG_PENDING after a write, and a
-       read after a write with one wait state and the new value. Then the
-       longest window with a weak signal runs, with the sums near their
-       largest values.
-     - R1
+       decoding of ahb_haddr[11:2] only, and a read after a write with one
+       wait state and the new value. Two configuration writes back to back
+       take no wait state, and CONFIG_PENDING is 1 from the write until the
+       core holds the values. Then the longest window with a weak signal
+       runs, with the sums near their largest values.
+     - R1, P1
    * - reset_core
      - window1
      - core_rst_n alone with a result held on the link and a configuration
        burst under way. The result is lost, the outputs are 0 in reset,
        result_ready changes in the last cycle of the reset, the counters
        restart at 0, the configuration comes back without software, and
-       acquisition restarts with a fill symbol and the floor. A second core
-       reset holds a configuration write for as long as it lasts, and the
-       write completes within 30 fabric cycles of the release.
-     - R3, R6, C1
+       acquisition restarts with a fill symbol and the floor. A
+       configuration write during a second core reset takes no wait state,
+       CONFIG_PENDING stays 1 for as long as the reset lasts, and the
+       written value reaches the core after the release.
+     - R3, R6, C1, P1, P2
    * - reset_sample
      - window1
      - sample_rst_n alone, four times, near a window's last beats and in its
        middle, for 3 to 40 sample cycles, with a configuration burst under
-       way. The window is abandoned without a result, no error or drop is
-       recorded, and acquisition restarts by itself once the sample side
-       runs, with a beat in the first cycle after the reset ends.
-     - R7, C1
+       way. A window whose last read comes before the sequencer sees the
+       reset gives its result, any other is abandoned, and the bench
+       accepts either near the boundary. No error or drop is recorded, and
+       acquisition restarts by itself once the sample side runs, with a
+       beat in the first cycle after the reset ends.
+     - R7, C1, P1, P6
    * - reset_fabric
      - workload
      - fabric_rst_n alone, first short, with a result held on the link and a
        configuration burst under way. A write in the first cycle after the
-       reset waits until the registers leave reset and then for the transfer
-       of the reset values, and is kept. The registers and STATUS read their
-       reset values, ENABLE = 0 stops the core, and the held result stays
-       until taken. Then a long reset comes while the core drops results.
+       reset waits until the registers leave reset, at most 5 fabric cycles,
+       and is kept and sent after the reset values. The registers and STATUS
+       read their reset values, ENABLE = 0 stops the core, and the held
+       result stays until taken. Then a long reset comes while the core drops results.
        The drops are counted, RESULT_DROP is set once the fabric leaves
        reset, and irq rises only when IRQ_DROP_ENABLE is written again.
-     - R3, C1, C3
+     - R3, C1, C3, P1, P2
    * - ready_low
      - window1
      - result_ready held low over four windows with the drop interrupt
@@ -164,10 +168,11 @@ the plusarg +test=NAME, and threshold runs with +seed=3.
      - change_a, change_b
      - THR_SCALE, THR_FLOOR and LEAD_SPAN (500, above 495) change at window
        boundaries without a restart. Then code and length change in the
-       middle of a window in a back-to-back burst. Each write waits for the
-       one before, the window under way completes, acquisition restarts with
-       the floor threshold, and the registers read back the new values.
-     - R3, R6
+       middle of a window in a back-to-back burst early enough that its
+       transfers reach the core before the boundary. No write waits, the
+       window under way completes, acquisition restarts with the floor
+       threshold, and the registers read back the new values.
+     - R3, R6, P7
    * - lead_wrap
      - wrap
      - The playback is turned so that the peak lies in group 0, and the
@@ -177,18 +182,33 @@ the plusarg +test=NAME, and threshold runs with +seed=3.
      - window1
      - ENABLE is cleared and set again. No result comes while stopped, and
        the first windows after the restart hold no stale samples. Then an
-       overflow is forced by shortening the sample period to 6.5 ns.
-       FIFO_ERROR and irq are set, the FIFOs are flushed, and acquisition
-       restarts by itself once the sample rate is back.
+       overflow is forced by slowing the core clock to a 9 ns period, so
+       the reads fall behind the beats. FIFO_ERROR and irq are set, the
+       FIFOs are flushed, and acquisition restarts by itself once the core
+       clock is back.
      - R1, R6, C2
    * - threshold
      - threshold, nodetect
      - Random result_ready. The scaled mean lifts the threshold above a weak
        path after the first window. Then a stop and a start with another
        code and no signal, where nothing is detected.
-     - R6, C2
+     - R6, C2, P7
+   * - slow_clocks
+     - window1
+     - The sample clock runs at a 12 ns period, where the FIFOs hover at the
+       read threshold, and then at 100 ns, where each burst of five reads
+       empties them. The fifth read then takes the beat just written, so a
+       level misjudged by one beat would read an old entry. The fabric
+       clock is locked at three core periods, where a crossing pulse one
+       core cycle long would never be sampled. A threshold change on that
+       slow fabric clock ends the run.
+     - C2
 
-All eleven runs pass on the RTL.
+The twelve runs passed in the sign-off command's bench check on the RTL as
+it stood before the fix of finding P1, which removed the wait states of
+configuration writes. The checks of configuration writes in window16,
+reset_core, reset_sample, reset_fabric and config_change are those of that
+fix, and the runs are to be repeated on the RTL that holds it.
 
 4 Test cases
 ============
@@ -277,12 +297,39 @@ floorplan-check    runs in continuous integration on the placed partition
 
 The sign-off command measures code coverage of the bench runs and runs
 mutants of the RTL against them. Coverage stands at 99.5% of lines and
-99.2% of branches. The bench kills 21 of 30 mutants, against a bar of 26,
-so the mutant score is open and stands in the sign-off pending list. The
-survivors lie in the FIFO pointer synchronizer, the result link's upper
-window bits, the accumulator enables, the AHB read repeat, the
-configuration resend and the flag map's rotation. Each needs a sharper
-check in the bench runs.
+99.2% of branches. The bench kills 25 of 30 mutants over all modules,
+against a bar of 26, so the mutant score is open and stands in the bench's
+pending list. The five survivors and the reason why no legal short run at
+the ports can show them are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Survivor
+     - Reason
+   * - result_window[15] held at 0 in the result link
+     - The bit first rises after 32,768 windows, about 33 ms of simulated
+       time.
+   * - read_repeat in the AHB registers without its reset
+     - Each loses only its asynchronous reset. Every reset reaches these
+       flops through a synchronized release, and before the release they
+       clock in a 0 that their own domain's reset holds at their inputs,
+       so they leave reset at 0 in either case.
+   * - input_valid in the beam bank without its reset
+     - As for read_repeat.
+   * - The configuration sender's changed flag kept for one cycle only (the
+       term 'changed and not load' removed)
+     - The term was redundant while a configuration write committed only
+       with no transfer pending, because the transfer's load always followed
+       the write before the flag was needed again. Since the fix of finding
+       P1, a write can commit during a pending transfer and is sent only
+       through this term, so the back-to-back writes of the register map and
+       config_change are expected to catch it. The score is to be measured
+       again.
+   * - A rotated-back flag of a flag map inverted
+     - Such flags are never read. A search reads each group once, and every
+       window writes all 124 groups of its map before the search.
 
 7 Not yet run
 =============

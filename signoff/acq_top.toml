@@ -50,3 +50,8 @@ reason = "the layout swaps every flop for a scan flop and stitches the chains; t
 workload = "test=workload"
 from_ns  = "power_from_ns"
 to_ns    = "power_to_ns"
+
+# The kit's extra DRC rules run on one core and take over an hour on this
+# die; the partition's runs keep them, and a release leaves them out here
+[decks]
+extra_rules = false

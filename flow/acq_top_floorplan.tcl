@@ -9,6 +9,48 @@ source flow/pins.tcl
 
 set dbu [$block getDbUnitsPerMicron]
 
+# Instances of a region: those named by its patterns and, with cones, the
+# logic that serves them alone, every output of it loading members only
+proc region_members {block patterns cones} {
+  set members {}
+  foreach inst [$block getInsts] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        dict set members $inst 1
+        break
+      }
+    }
+  }
+  set changed $cones
+  while {$changed} {
+    set changed 0
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[dict exists $members $inst] || [$master isBlock] || [$master isSequential]} {
+        continue
+      }
+      set loads 0
+      set inside 1
+      foreach pin [$inst getITerms] {
+        if {![$pin isOutputSignal] || [$pin getNet] eq "NULL"} {
+          continue
+        }
+        foreach load [[$pin getNet] getITerms] {
+          if {[$load isInputSignal]} {
+            incr loads
+            set inside [expr {$inside && [dict exists $members [$load getInst]]}]
+          }
+        }
+      }
+      if {$loads && $inside} {
+        dict set members $inst 1
+        set changed 1
+      }
+    }
+  }
+  return [dict keys $members]
+}
+
 # Partitions in name order, antenna 0 first
 set named {}
 foreach inst [$block getInsts] {
@@ -25,7 +67,52 @@ set partition_height [expr {double([$channel_master getHeight]) / $dbu}]
 # Outline
 # ============================================================================
 
-# Width from the row of partitions, channels and columns; height a third
+# The top's own cells, scan flops in
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+}
+
+# East column: the result pins at their pitch, with a partition inset at
+# each end
+set result_bits [port_bits $block {
+  result_valid result_ready result_detect result_beam result_lead result_peak result_window result_antenna
+}]
+set east_column [expr {ceil((([llength $result_bits] - 1) * $pin_pitch_result + 2 * $partition_inset_x) / $site_width) * $site_width}]
+
+# West column: the AHB-Lite registers and the reset synchronizers, at the
+# column density over the height of the partition row. The west pins are
+# spread over the whole edge, so the wires of those beside the row climb
+# the column to the strip. They get under a third of the vertical tracks of
+# Metal2 and Metal4, because the AHB-Lite buses fan out to every register
+# of the column on the same tracks. The wider of the two sets the column.
+# The planned strip height gives the share of the edge beside the row.
+set west_bits [port_bits $block {
+  core_clk core_rst_n sample_clk sample_rst_n fabric_clk fabric_rst_n irq
+  ahb_hsel ahb_htrans ahb_hwrite ahb_hsize ahb_hburst ahb_hprot ahb_hready
+  ahb_haddr ahb_hwdata ahb_hreadyout ahb_hresp ahb_hrdata
+  scan_mode scan_en scan_in scan_out
+}]
+set west_density 0.35
+set west_share 0.3
+set west_area 0.0
+foreach inst [region_members $block [dict get $top_regions west] 0] {
+  set master [$inst getMaster]
+  set west_area [expr {$west_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+set row_height_top [expr {$partition_height + $south_rows * $row_height}]
+set west_cells [expr {$west_area / $west_density / $row_height_top}]
+set west_pitch [expr {double([[[$block getTech] findLayer Metal2] getPitch]) / $dbu}]
+set climbing [expr {round([llength $west_bits] * $row_height_top / ($row_height_top + $strip_height))}]
+set west_wires [expr {$climbing * $west_pitch / 2 / $west_share}]
+set west_column [expr {ceil((max($west_cells, $west_wires) + $partition_inset_x) / $site_width) * $site_width}]
+
+# Width from the row of partitions, channels and columns; height a third.
+# The partitions and the 3:1 outline fix the north strip: it is what the
+# height leaves above the row.
 set core_width [expr {$west_column + 4 * $partition_width + 3 * $channel_width + $east_column}]
 set width [expr {$core_width + 2 * $top_inset_x}]
 set rows [expr {round(($width / $top_aspect - 2 * $top_inset_y) / $row_height)}]
@@ -38,27 +125,52 @@ set core [list $top_inset_x $top_inset_y [expr {$width - $top_inset_x}] [expr {$
 initialize_floorplan -die_area [list 0 0 $width $height] -core_area $core -site $site
 source flow/tracks.tcl
 
-# The top's own cells against the strip and the columns, and the strip that
-# they need at the strip density
-set cell_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![$master isBlock]} {
-    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+# Strip that the top needs: its cells at the strip density over the strip
+# and the columns, and the wires that run along it at its busiest cut, on
+# half of the horizontal tracks of Metal3 and Metal5. Those wires are the
+# streams of two partitions, the inputs common to all four and the result
+# bus on its way east.
+set partition_outputs 0
+set partition_inputs 0
+foreach pin [$channel_master getMTerms] {
+  if {[$pin getSigType] ne "SIGNAL" || [regexp {^(rx_data|scan_|core_clk|sample_clk)} [$pin getName]]} {
+    continue
+  }
+  if {[$pin getIoType] eq "OUTPUT"} {
+    incr partition_outputs
+  } else {
+    incr partition_inputs
   }
 }
+set through_wires [expr {2 * $partition_outputs + $partition_inputs + [llength $result_bits]}]
+set track_pitch [expr {$row_height / 9}]
+set through_share 0.5
+set through_height [expr {$through_wires * $track_pitch / 2 / $through_share}]
 set row_width [expr {4 * $partition_width + 3 * $channel_width}]
-set own_area [expr {$core_width * $core_height - $row_width * ($partition_height + $south)}]
-set strip_needed [expr {($cell_area / $strip_density - ($own_area - $core_width * $strip)) / $core_width}]
+set column_area [expr {($west_column + $east_column) * $row_height_top}]
+set cell_height [expr {($cell_area / $strip_density - $column_area) / $core_width}]
+set strip_needed [expr {max($cell_height, $through_height)}]
+set own_area [expr {$core_width * $core_height - $row_width * $row_height_top}]
+
 set outline [open $build_dir/floorplan/outline.txt w]
-puts $outline [format "%-26s %12.2f x %.2f um" "partition" $partition_width $partition_height]
-puts $outline [format "%-26s %12.0f um2" "top cells" $cell_area]
-puts $outline [format "%-26s %12.2f x %.2f um" "die" $width $height]
-puts $outline [format "%-26s %12.2f um" "north strip" $strip]
-puts $outline [format "%-26s %12.2f um" "strip at [expr {$strip_density * 100}]%" $strip_needed]
-puts $outline [format "%-26s %12.1f %%" "top cells over own area" [expr {100 * $cell_area / $own_area}]]
+puts $outline [format "%-34s %12.2f x %.2f um" "partition" $partition_width $partition_height]
+puts $outline [format "%-34s %12.0f um2" "top cells" $cell_area]
+puts $outline [format "%-34s %12.0f um2" "west column cells" $west_area]
+puts $outline [format "%-34s %12.2f um" "west column for its cells" $west_cells]
+puts $outline [format "%-34s %12.2f um" "west column for $climbing pin wires" $west_wires]
+puts $outline [format "%-34s %12.2f um" "west column" $west_column]
+puts $outline [format "%-34s %12.2f um" "east column" $east_column]
+puts $outline [format "%-34s %12.2f x %.2f um" "die" $width $height]
+puts $outline [format "%-34s %12.2f um" "north strip" $strip]
+puts $outline [format "%-34s %12.2f um" "strip for cells at [expr {$strip_density * 100}]%" $cell_height]
+puts $outline [format "%-34s %12d" "wires along the strip" $through_wires]
+puts $outline [format "%-34s %12.2f um" "strip for them on half the tracks" $through_height]
+puts $outline [format "%-34s %12.1f %%" "top cells over own area" [expr {100 * $cell_area / $own_area}]]
 close $outline
 puts [exec cat $build_dir/floorplan/outline.txt]
+if {$strip < $strip_needed} {
+  error [format "the north strip of %.2f um is under the %.2f um that the top needs" $strip $strip_needed]
+}
 
 # ============================================================================
 # Partition row
@@ -83,11 +195,34 @@ set row_west [expr {[[[lindex $partitions 0] getBBox] xMin] - round($partition_i
 set row_east [expr {[[[lindex $partitions end] getBBox] xMax] + round($partition_inset_x * $dbu)}]
 set row_south [[[lindex $partitions 0] getBBox] yMin]
 set row_north [[[lindex $partitions 0] getBBox] yMax]
+set edge_row ""
 foreach row [$block getRows] {
   set box [$row getBBox]
   if {([$box xMin] >= $row_west && [$box xMax] <= $row_east && [$box yMax] <= $row_south) || [$box yMin] == $row_north} {
     odb::dbRow_destroy $row
+  } elseif {[$box yMin] == [[$block getCoreArea] yMin]} {
+    set edge_row $row
   }
+}
+
+# Each receiver bus keeps a piece of the margin's lower row under its pins,
+# whose rails stay clear of the partition, for the buses' port buffers: a
+# port meets a buffer of the top's own, not the partition's pin
+set rx_reach 40.0
+set site_dbu [expr {round($site_width * $dbu)}]
+foreach partition $partitions {
+  set pin_x {}
+  foreach pin [$channel_master getMTerms] {
+    if {[string match rx_data* [$pin getName]]} {
+      set pin_box [[lindex [$pin getMPins] 0] getBBox]
+      lappend pin_x [$pin_box xMin] [$pin_box xMax]
+    }
+  }
+  set origin [expr {[[$partition getBBox] xMin] + [tcl::mathfunc::min {*}$pin_x] - round($rx_reach * $dbu)}]
+  set origin [expr {$origin / $site_dbu * $site_dbu}]
+  set sites [expr {([tcl::mathfunc::max {*}$pin_x] - [tcl::mathfunc::min {*}$pin_x] + 2 * round($rx_reach * $dbu)) / $site_dbu + 1}]
+  odb::dbRow_create $block "receiver_row_[lsearch $partitions $partition]" [$edge_row getSite] $origin [[$block getCoreArea] yMin] \
+    [$edge_row getOrient] HORIZONTAL $sites $site_dbu
 }
 
 # Channels stay free of top cells: no rows, and a placement blockage
@@ -112,29 +247,42 @@ foreach partition [lrange $partitions 0 end-1] {
 set west_edge [expr {round(($x0 - $partition_inset_x) * $dbu)}]
 set east_edge [expr {[[[lindex $partitions end] getBBox] xMax] + round($partition_inset_x * $dbu)}]
 set core_box [$block getCoreArea]
+
+# The result link's output registers stand beside their pins at the south
+# end of the east column, with the logic that feeds them alone, so that
+# their wires to the pins stay short and only one bus runs down the column;
+# the region takes the rows that they need at the region density
+set east_members [region_members $block [dict get $top_regions east] 1]
+set east_area 0.0
+foreach inst $east_members {
+  set master [$inst getMaster]
+  set east_area [expr {$east_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+set east_density 0.5
+set east_height [expr {ceil($east_area / $east_density / ($east_column - $partition_inset_x) / $row_height) * $row_height}]
+
 lassign $middle_region_size middle_width middle_height
 set middle_x [expr {round(($width - $middle_width) / 2 * $dbu)}]
 set middle_y [expr {round(($height - $top_inset_y - $strip / 2 - $middle_height / 2) * $dbu)}]
 set region_box(west)   [list [$core_box xMin] [$core_box yMin] $west_edge [$core_box yMax]]
-set region_box(east)   [list $east_edge [$core_box yMin] [$core_box xMax] [$core_box yMax]]
+set region_box(east)   [list $east_edge [$core_box yMin] [$core_box xMax] [expr {[$core_box yMin] + round($east_height * $dbu)}]]
 set region_box(middle) [list $middle_x $middle_y [expr {$middle_x + round($middle_width * $dbu)}] [expr {$middle_y + round($middle_height * $dbu)}]]
 
 foreach {name patterns} $top_regions {
   set region [odb::dbRegion_create $block $name]
   odb::dbBox_create $region {*}$region_box($name)
   $region setRegionType INCLUSIVE
-  set members 0
-  foreach inst [$block getInsts] {
-    foreach pattern $patterns {
-      if {[string match $pattern [$inst getName]]} {
-        $region addInst $inst
-        incr members
-        break
-      }
-    }
+  if {$name eq "east"} {
+    set members $east_members
+  } else {
+    set members [region_members $block $patterns 0]
   }
-  puts "region $name: $members instances"
+  foreach inst $members {
+    $region addInst $inst
+  }
+  puts "region $name: [llength $members] instances"
 }
+puts [format "result link region: %.2f um of the east column" $east_height]
 
 # ============================================================================
 # Pins
@@ -152,20 +300,11 @@ foreach partition $partitions {
 }
 
 # Result link at the east end of the south edge, below the east column
-set result_bits [port_bits $block {
-  result_valid result_ready result_detect result_beam result_lead result_peak result_window result_antenna
-}]
 set x [expr {$width - $top_inset_x - $east_column / 2 - ([llength $result_bits] - 1) * $pin_pitch_result / 2}]
 set x [expr {round($x / $site_width) * $site_width}]
 place_pin_run $result_bits $pin_layer_vertical $x 0 x $pin_pitch_result
 
 # Clocks, resets, AHB-Lite, interrupt and scan up the west edge
-set west_bits [port_bits $block {
-  core_clk core_rst_n sample_clk sample_rst_n fabric_clk fabric_rst_n irq
-  ahb_hsel ahb_htrans ahb_hwrite ahb_hsize ahb_hburst ahb_hprot ahb_hready
-  ahb_haddr ahb_hwdata ahb_hreadyout ahb_hresp ahb_hrdata
-  scan_mode scan_en scan_in scan_out
-}]
 set track [expr {$row_height / 9}]
 set pitch [expr {floor($core_height / [llength $west_bits] / $track) * $track}]
 place_pin_run $west_bits $pin_layer_horizontal 0 [expr {$top_inset_y + $pitch / 2}] y $pitch

@@ -166,7 +166,7 @@ views-channel: $(CHANNEL_DIR)/views/acq_channel.lef
 SIGNOFF_CORES ?= 8
 
 signoff-channel: $(CHANNEL_DIR)/views/acq_channel.lef
-	signoff run signoff/acq_channel.toml -j $(SIGNOFF_CORES) --out $(CHANNEL_DIR)/signoff
+	signoff run signoff/acq_channel.toml -j $(SIGNOFF_CORES)
 
 place-top: $(TOP_DIR)/place/acq_top.odb
 
@@ -178,7 +178,7 @@ final-top: $(TOP_DIR)/final/acq_top.odb
 
 # Whole sign-off of the top; its levels check needs the partition's own run
 signoff-top: $(TOP_DIR)/final/acq_top.odb
-	signoff run signoff/acq_top.toml -j $(SIGNOFF_CORES) --out $(TOP_DIR)/signoff
+	signoff run signoff/acq_top.toml -j $(SIGNOFF_CORES)
 
 # Floorplan and scan targets of a placed level
 floorplan-check: $(CHANNEL_DIR)/place/acq_channel.odb

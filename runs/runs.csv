@@ -14,3 +14,18 @@ route-1,acq_channel,signoff,f780ab8-,1.71,0.00,0.053,448,0,358823,"first routed 
 route-2,acq_channel,signoff,f780ab8-,1.61,0.00,0.057,0,0,358409,"lower global-route reserve; stale placement congestion markers cleared"
 route-3,acq_channel,signoff,f780ab8-,1.74,0.00,0.055,20,0,360166,"SRAM taps of two depths and three sizes, lead 0.81-0.87 ns; a net named like its instance failed parasitics and structure"
 route-4,acq_channel,signoff,f780ab8,1.74,0.00,0.055,20,0,360166,"timing, routing, antennas, grid, power 61 mW, IR 0.10%, DRC and LVS pass; hold cells 0.52% of cell area"
+top-place-0,acq_top,place,b473c80-,0.495,0.00,,713,,679885,"previous netlist and floorplan (strip 396.90 um, result pins 0.96 um); tightest (4420.8,1137.6) 114%: result link logic and port buffers at the strip's east corner"
+top-place-1,acq_top,place,b473c80-,0.304,0.00,,71,,686569,"netlist after e641244 (23,175 cells, 8,327 registers), previous floorplan"
+top-place-2,acq_top,place,b473c80-,,,,19913,,686569,regions by connectivity; west column from its cells (42.24 um): west corner 590%; rejected
+top-place-4,acq_top,place,b473c80-,-0.069,-0.62,,1297,,686569,"west 103.20 um from its pin wires; whole result link in a 378 um east region at 35%: (4478.4,345.6) 110%"
+top-place-5,acq_top,place,b473c80-,0.670,0.00,,11,,686569,"link output registers beside their pins (117 um at 50%), result pins 1.44 um; die 4646.88 x 1549.80, strip 419.58 um"
+top-place-6,acq_top,place,b473c80-,0.268,0.00,,2973,,686569,as 5 with the west column at half its tracks (62.88 um): west corner 442%; rejected
+top-place-8,acq_top,place,b473c80-,,,,873,,686569,as 5 with result pins at 0.96 um (east column 136.32 um): link region 121%; rejected
+top-route-1,acq_top,final,b473c80-,1.462,0.00,-0.046,0,0,796914,flow extraction; 4 receiver bits miss hold at fast (rx straight into the partitions); router 0 violations
+top-route-2,acq_top,signoff-partial,b473c80-,1.021,0.00,0.048,0,0,798392,partition clock taps and 780 partition diodes; slack and clocks pass; electrical fails port_buffers (101 ports)
+top-route-3,acq_top,signoff-partial,b473c80-,0.613,0.00,0.053,0,0,801662,"receiver port buffers in the south margin, port buffers held; 2,439 hold buffers on global routes (4.61%); electrical fails load 385.2 fF and slew 2.617 ns on strip enables"
+top-route-7,acq_top,cts,b473c80,1.070,0.00,0.080,,,767190,"estimate; no hold repair on global routes, 0.03 ns more hold margin after the tree: 721 hold cells, 0.90%"
+top-route-7,acq_top,route,b473c80,0.697,0.00,,0,0,772573,"global-route estimate; design repair with 20% slew and 30% load in hand; 780 diodes; router 0 violations, 0 antenna nets"
+top-route-7,acq_top,final,b473c80,1.059,0.00,0.034,,,772573,"flow extraction; fill 1.49 mm2 without decap; GDS with partition, cells and SRAM"
+top-route-7,acq_top,signoff-partial,b473c80,0.497,0.00,0.034,0,,772573,"slack, electrical and clocks pass; worst setup code_neg[30] to u_channel3"
+top-route-7,acq_top,signoff,b473c80,0.497,0.00,0.034,0,,772573,"whole run: structure, crossings (configuration), gatesim (seed1 power-up, window16 bench), mutants (bench), lvs (partition report not named) fail; levels needs the partition's PASS; drc back-end, wells and three extra parts 0 markers, the rest still running"

@@ -207,8 +207,10 @@ foreach row [$block getRows] {
 
 # Each receiver bus keeps a piece of the margin's lower row under its pins,
 # whose rails stay clear of the partition, for the buses' port buffers: a
-# port meets a buffer of the top's own, not the partition's pin
-set rx_reach 40.0
+# port meets a buffer of the top's own, not the partition's pin. The piece
+# holds the bus's 24 buffers and little more, so that no other logic is
+# drawn into the margin.
+set rx_reach 15.0
 set site_dbu [expr {round($site_width * $dbu)}]
 foreach partition $partitions {
   set pin_x {}

@@ -244,8 +244,36 @@ not of the layout.
   (crossings, gatesim and mutants fail there). record needs the lead's row
   in runs/signoff.csv.
 
-8. Open items
-=============
+8. Resynthesis after the configuration-write change
+===================================================
+
+The RTL then changed (configuration writes no longer wait for the
+crossing), and the top was synthesized again (23,113 cells, 8,327
+registers) and laid out with the same scripts. Its placement overflowed by
+295 tracks, tightest at 114% in (518.4, 0.0) to (547.2, 28.8) um, under
+u_channel0. The receiver row piece there, 40 um wider than its bus at each
+end, had drawn in 95 input buffers of the AHB-Lite ports, whose wires then
+crossed the margin. The pieces now reach 15 um past their bus, which holds
+its 24 buffers and little more. The next layout (f11) placed with 8 tracks
+of overflow, tightest at 108% at the west corner, and routed with no
+violation. Sign-off could not be run on it, because the project then held
+two lists of open items (tb/pending and signoff/pending), which the command
+refuses.
+
+===============================  ==========  ==========
+Figure                           f10         f11
+===============================  ==========  ==========
+Placement overflow               295         8
+Hold cells (% of cell area)      1.48        0.46
+Reserve overflow                 6           7
+Router violations                0           0
+Setup, extracted (ns)            +0.765      +0.719
+Hold, extracted (ns)             -0.004      +0.026
+Cell area, fill aside (um2)      780,785     769,888
+===============================  ==========  ==========
+
+9. Open items
+==============
 
 - The project's floorplan check fails on the eight top core chains: 8,015
   core flops give 1,002 a chain, over the limit of 1,000.

@@ -107,11 +107,11 @@ verification plan.
        its tracks.
      - serious
      - The strip is sized from the flop count and the through wires. In the
-       current floorplan it is about 397 um high and the die is 4,584.00 x
-       1,527.12 um, with BEAMS at 4.
-     - First top placement. Its report reads 79% for cells and partitions
-       over the core, and the global route's overflow lies at the east end,
-       by the result link. Open until the top is routed.
+       outline at RTL freeze it is 419.58 um high and the die is 4,646.88 x
+       1,549.80 um, with BEAMS at 4.
+     - Top placement and routing: the overflow at the strip's east end was
+       cured by placing the link's output registers beside their pins, and
+       the top routes with no violation.
    * - R9
      - The SRAM write-data hold is 0.91 to 1.03 ns at the slow corner, not
        0.85 ns, so a macro clock 0.5 ns early leaves B_DIN 0.1 to 0.25 ns

@@ -9,10 +9,8 @@ Quailfinch-ACQ integration notes
 1 Design
 ========
 
-acq_top is a hard block of 4,584.00 x 1,527.12 um in the current placement,
-3:1 with the long edge south. The outline is fixed at RTL freeze from a
-starting utilization of at most 52% in the partitions and has not yet been
-declared, so these figures can still change. The four receivers abut its
+acq_top is a hard block of 4,646.88 x 1,549.80 um, 3:1 with the long edge
+south, as fixed at RTL freeze. The four receivers abut its
 south edge, antenna 0 at the west, and the ranging engine takes the result
 link at the east end of the same edge across a channel. The AHB-Lite fabric, the
 clocks, the resets, the interrupt and the scan ports enter on the west edge.

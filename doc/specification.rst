@@ -717,8 +717,8 @@ check reads every netlist and GDS and fails on any other cell.
 The die is 3:1 with the long edge south. The four partitions stand in a row
 along the south edge, antenna 0 at the west, with channels of 20.16 um (the
 limit is 25 um) that carry no top logic. The top's own logic is in three
-regions. The sizes in the following table are those of the current
-placement, computed by the floorplan scripts from the synthesized netlists.
+regions. The sizes in the following table are those of the outline at RTL
+freeze, computed by the floorplan scripts from the frozen netlists.
 
 =============  ================================  =============================================================
 Region         Size                              Contents
@@ -727,15 +727,23 @@ Partition      1,068.48 x 1,115.10 um (each)     SRAM stack in the north part, d
                                                  the middle, FIFO at the south edge, top-facing pins on the
                                                  north edge
 Channel        20.16 um wide (three)             no cells
-North strip    full width x 396.90 um            stream transport registers, sequencer, beam bank, detector,
+North strip    full width x 419.58 um            stream transport registers, sequencer, beam bank, detector,
                                                  the core reset's retiming flop at the middle
-West column    100.32 um wide                    reset synchronizers, AHB registers, fabric reset retiming
+West column    103.20 um wide                    reset synchronizers, AHB registers, fabric reset retiming
                                                  flop, clock roots, scan ports
-East column    141.60 um wide                    result link registers and skid register, result pins at the
-                                                 east end of the south edge
-South margin   two rows (7.56 um) below the row  no cells, receiver buses from the pins to the partitions
-Die            4,584.00 x 1,527.12 um (7.0 mm2)  3.0:1
+East column    201.60 um wide                    result link output registers and the logic that feeds them
+                                                 alone, result pins at the east end of the south edge
+South margin   two rows (7.56 um) below the row  receiver port buffers, each bus's in a row piece under it
+Die            4,646.88 x 1,549.80 um (7.2 mm2)  3.0:1
 =============  ================================  =============================================================
+
+The routed partition is shown in the following picture, with its SRAM stack
+in the north-west corner and its top-facing pins on the north edge's free
+span.
+
+.. image:: images/acq_channel.png
+   :width: 320
+   :alt: routed channel partition
 
 A partition is sized at a starting utilization of 52% at most, counted as
 standard cells and macros over the core, on the netlist with scan flops as
@@ -755,22 +763,28 @@ span of the north edge beside the stack.
 
 The die width is the sum of the four partitions, the three channels, the
 two columns and a core inset of 3.84 um at each side, which gives
-4,584.00 um. The height is a third of the width on whole rows, 1,527.12 um.
-The north strip takes what remains above the partitions and the south
-margin, 396.90 um. The partitions were shaped for a strip of about 400 um,
-with half of its tracks left to the wires that pass along it (up to two
-96-bit streams, the configuration and the result bus). That strip was meant
-for the top at BEAMS = 8, but its 0.95 mm2 of cells (about 9,950 scan
-flops) at 45% density over the width of the die need about 461 um. The
-strip holds the top at BEAMS = 4 and would not hold it at BEAMS = 8. The
-first plan had 270 um. The east column is 141.60 um wide because it holds
-the 137 result pins at a pitch of 0.96 um (131.52 um). The west column is
-100.32 um wide.
+4,646.88 um. The west column is 103.20 um wide, because the wires of its
+125 pins climb it beside the partition row on under a third of the Metal2
+and Metal4 tracks (a column of 62.88 um overflowed global routing by 2,973
+tracks). The east column is 201.60 um wide, because it holds the 137 result
+pins at 1.44 um, three Metal4 tracks (at 0.96 um the link region overflowed
+by 873 tracks), with the link's output registers beside them. The height
+is a third of the width on whole rows, 1,549.80 um, and the north strip
+takes what remains above the partitions and the south margin, 419.58 um.
 
-These figures are those of the current placement. The outline is fixed at
-RTL freeze from a starting utilization of at most 52% in the partitions,
-keeping 3:1 with the long edge south, and then joins the locked limits. It
-has not yet been declared.
+The top at BEAMS = 4 needs about 255 um of strip for its 686,569 um2 of
+cells at 45% density, and about 180 um for the 428 wires that run along it,
+so the strip is about 164 um taller than the top needs. The partitions were
+shaped for a strip of about 400 um, meant for the top at BEAMS = 8, whose
+0.95 mm2 of cells (about 9,950 scan flops) at 45% density over the width of
+the die would need about 461 um. With partitions 1,115.10 um tall, the 3:1
+outline leaves at least 317 um above the row even with no columns. A strip
+near 280 um needs the partition reshaped for it (about 1,013 x 1,180 um, a
+die of about 4,430 x 1,475 um), which is left open with the rounding of the
+starting utilization.
+
+The outline is fixed at RTL freeze (commit 345bf06) with these figures and
+joins the locked limits.
 
 Signals route on Metal1 to Metal5. Only Metal5 crosses an SRAM and no top
 wire crosses a partition, so the streams leave each partition from its

@@ -32,3 +32,4 @@ top-route-7,acq_top,signoff,b473c80,0.497,0.00,0.034,0,,772573,"whole run: struc
 top-route-10,acq_top,final,345bf06,0.765,0.00,-0.004,295,0,780785,"netlist after 345bf06 (23,113 cells); receiver row pieces drew in 95 AHB-Lite input buffers (114% under u_channel0)"
 top-route-11,acq_top,final,345bf06,0.719,0.00,0.026,8,0,769888,"receiver row pieces 15 um past their bus; 357 hold cells (0.46%); router 0 violations, 0 antenna nets; sign-off not run (tb/pending and signoff/pending both present)"
 route-5,acq_channel,signoff,b99e241,1.735,0.00,0.055,0,0,360166,"whole run with the frozen RTL and the current bench, recorded in runs/signoff.csv: 27 checks pass; mutants 15 of 30 open; power 60.9 mW, IR drop 0.10% (1.2 mV), fed over every TopMetal1 strap"
+top-route-11,acq_top,signoff,b99e241,0.393,0.00,0.003,8,0,769888,"whole run recorded in runs/signoff.csv: 27 checks pass (DRC without the extra rules, gatesim, LVS, IR drop 0.123%, power 277 mW); levels open on the partition's mutants"

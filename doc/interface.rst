@@ -277,6 +277,9 @@ Configuration write while CONFIG_PENDING is 1       Taken without a wait state. 
                                                     is sent in a transfer after the pending one.
 Configuration write while core_rst_n is low         Taken without a wait state. CONFIG_PENDING stays 1, and the
                                                     core receives the last written values after it leaves reset.
+                                                    The resend that the core reset starts can still hold the
+                                                    values from before the write, so the first window after the
+                                                    reset may use them; the written values apply from the second.
 Two writes back to back to configuration            Neither waits. The core ends with the values of the second.
 registers (the same or different ones)              Whether it holds those of the first alone for a while depends
                                                     on the cycle in which the first transfer loaded its held

@@ -38,3 +38,10 @@ name           = "*"
 modes          = ["shift"]
 period_ns      = 40.0
 uncertainty_ns = [0.05, 0.21]
+
+# Outline fixed at RTL freeze: the core at 52% starting utilization (standard
+# cells with scan flops, plus the three SRAMs), about 1.18 mm2 of core and
+# 1.20 mm2 of die. The bound allows the rounding to rows and strap pitches.
+[[goal]]
+figure = "die_area_um2"
+max    = 1210000

@@ -4,10 +4,12 @@
 kind = "block"
 kit  = "ihp-sg13g2"
 
-# Planned size 18,000 cells of the top's own logic. This setting is a ceiling at twice the estimate,
-# since synthesis settings alone move the count by about half; the size
-# check allows 1.5 times it. How near the count comes to the estimate is
-# recorded by the project's own runs.
+# Planned size of the top's own logic: 18,000 cells as first estimated. This
+# setting is a ceiling at twice that estimate, since synthesis settings alone
+# move the count by about half; the size check allows 1.5 times it (54,000).
+# At BEAMS 8 the first synthesis gave 40,318 cells, which the specification
+# takes as the corrected planned size; with four partitions of 10,842 the
+# whole block then comes nearest its planned 80,000 cells.
 cells = 36000
 
 [limits]
@@ -96,3 +98,11 @@ load_ff = 20
 [[goal]]
 figure = "bench_sample_rate_msps"
 min    = 499.2
+
+# Outline fixed at RTL freeze: 3:1 with the long edge south, around a row of
+# four partitions started at 52% utilization, with the north strip sized for
+# the top's cells at BEAMS 8 (about 7.2 to 7.5 mm2 as derived in the
+# specification). The bound keeps the outline from growing past that.
+[[goal]]
+figure = "die_area_um2"
+max    = 7600000

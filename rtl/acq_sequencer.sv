@@ -57,13 +57,16 @@ module acq_sequencer (
   logic        idle_seen;
   logic        acknowledge_sync;
   logic        acknowledge_seen;
+  logic        acknowledge_seen_next;
   logic        any_error;
   logic        start;
   logic        abandon;
   logic        issue;
   logic        streaming;
   logic [6:0]  group;
+  logic [6:0]  group_next;
   logic [3:0]  symbol;
+  logic [3:0]  symbol_next;
   logic [3:0]  length;
   logic        last_group;
   logic        last_symbol;
@@ -73,7 +76,9 @@ module acq_sequencer (
   logic [7:0]  scale_active;
   logic [8:0]  span_active;
   logic [15:0] index;
+  logic [15:0] index_next;
   logic        first;
+  logic        first_next;
 
   // --------------------------------------------------------------------------
   // Partition flags and acknowledge
@@ -159,12 +164,19 @@ module acq_sequencer (
       state            <= STOPPED;
       acknowledge_seen <= 1'b0;
     end else begin
-      state <= state_next;
-      if (start) begin
-        acknowledge_seen <= 1'b0;
-      end else if (running && acknowledge_sync) begin
-        acknowledge_seen <= 1'b1;
-      end
+      state            <= state_next;
+      acknowledge_seen <= acknowledge_seen_next;
+    end
+  end
+
+  // Next values written out in full, with the held value as the default,
+  // so that no branch of the counters below leaves a value unknown
+  always_comb begin
+    acknowledge_seen_next = acknowledge_seen;
+    if (start) begin
+      acknowledge_seen_next = 1'b0;
+    end else if (running && acknowledge_sync) begin
+      acknowledge_seen_next = 1'b1;
     end
   end
 
@@ -176,13 +188,22 @@ module acq_sequencer (
     if (!rst_n) begin
       group  <= '0;
       symbol <= '0;
-    end else if (start) begin
-      group  <= '0;
-      symbol <= '0;
+    end else begin
+      group  <= group_next;
+      symbol <= symbol_next;
+    end
+  end
+
+  always_comb begin
+    group_next  = group;
+    symbol_next = symbol;
+    if (start) begin
+      group_next  = '0;
+      symbol_next = '0;
     end else if (issue) begin
-      group <= last_group ? 7'd0 : group + 7'd1;
+      group_next = last_group ? 7'd0 : group + 7'd1;
       if ((state == RUN) && last_group) begin
-        symbol <= last_symbol ? 4'd0 : symbol + 4'd1;
+        symbol_next = last_symbol ? 4'd0 : symbol + 4'd1;
       end
     end
   end
@@ -208,18 +229,26 @@ module acq_sequencer (
       span_active  <= '0;
       index        <= '0;
       first        <= 1'b0;
-    end else if (start) begin
-      floor_active <= config_floor;
-      scale_active <= config_scale;
-      span_active  <= config_span;
-      index        <= '0;
-      first        <= 1'b1;
+    end else begin
+      if (start || window_end) begin
+        floor_active <= config_floor;
+        scale_active <= config_scale;
+        span_active  <= config_span;
+      end
+      index <= index_next;
+      first <= first_next;
+    end
+  end
+
+  always_comb begin
+    index_next = index;
+    first_next = first;
+    if (start) begin
+      index_next = '0;
+      first_next = 1'b1;
     end else if (window_end) begin
-      floor_active <= config_floor;
-      scale_active <= config_scale;
-      span_active  <= config_span;
-      index        <= index + 16'd1;
-      first        <= 1'b0;
+      index_next = index + 16'd1;
+      first_next = 1'b0;
     end
   end
 

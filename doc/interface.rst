@@ -57,8 +57,8 @@ ahb_hrdata          out  32     fabric_clk  0       read data
 irq                 out  1      fabric_clk  0       interrupt, active high, level
 scan_en             in   1                          scan shift enable
 scan_mode           in   1                          scan mode
-scan_in             in   34     shift mode          scan chain inputs (section 9)
-scan_out            out  34     shift mode  0       scan chain outputs (section 9)
+scan_in             in   37     shift mode          scan chain inputs (section 9)
+scan_out            out  37     shift mode  0       scan chain outputs (section 9)
 ==================  ===  =====  ==========  ======  ==============================================
 
 All clocks are mutually asynchronous. The port budgets are given in the
@@ -376,9 +376,9 @@ Bits                 Chains
 ===================  =========================================================
 [6m+4:6m]            partition m's five core_clk chains (m = 0 to 3)
 6m+5                 partition m's sample_clk chain
-[31:24]              the top's eight core_clk chains
-32                   the top's sample_clk chain
-33                   the top's fabric_clk chain
+[34:24]              the top's eleven core_clk chains
+35                   the top's sample_clk chain
+36                   the top's fabric_clk chain
 ===================  =========================================================
 
 In the RTL, scan_in is unread and scan_out is 0. The chains are stitched

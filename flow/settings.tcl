@@ -52,16 +52,16 @@ set sram_channel 45.36
 set sram_halo_x  2.88
 set sram_halo_y  3.78
 
-# Top row as planned when the partition was shaped: columns, channels
-# between partitions and the north strip, for the top at BEAMS 8 (9,950 scan
-# flops, 0.95 mm2 of cells at the strip density). The partition's outline
-# follows from these. The top's floorplan derives its own columns from its
-# netlist and pins, and its strip from the 3:1 outline.
-set west_column    100.32
-set east_column    141.60
+# Top row as planned when the partition is shaped: the columns that the
+# top's floorplan derives from its netlist and pins, the channels between
+# partitions and a north strip for the top at BEAMS 8 (10,323 scan flops,
+# 0.97 mm2 of cells, near 40% of the strip and columns at the start). The
+# partition's outline follows from these.
+set west_column    103.20
+set east_column    201.60
 set channel_width  20.16
 set channel_limit  25.0
-set strip_height   400.00
+set strip_height   460.00
 set top_inset_x    3.84
 set top_inset_y    3.78
 
@@ -114,6 +114,14 @@ set strap_width          3.00
 set strap_offset         10.00
 set rail_width           0.44
 
+# The chip's TopMetal2 rails that the IR analysis of both levels is fed
+# from, in the block's coordinates: horizontal, centred at the offset plus
+# whole pitches above the block's south edge, and never drawn by the block
+set chip_rail_width       20.00
+set chip_rail_pitch       100.00
+set chip_rail_offset(VDD) 25.00
+set chip_rail_offset(VSS) 75.00
+
 # Metal5 straps over the SRAMs onto their Metal4 supply pins
 set sram_strap_width  2.00
 set sram_strap_pitch  20.00
@@ -127,7 +135,7 @@ set chain_limit 1000
 
 # Chains by clock domain, as scan_in and scan_out bits
 set chains(acq_channel) {core_clk {0 1 2 3 4} sample_clk {5}}
-set chains(acq_top)     {core_clk {24 25 26 27 28 29 30 31} sample_clk {32} fabric_clk {33}}
+set chains(acq_top)     {core_clk {24 25 26 27 28 29 30 31 32 33 34} sample_clk {35} fabric_clk {36}}
 
 # Band height of the serpentine order
 set chain_band 40.0

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module acq_top #(
-  parameter int BEAMS = 4
+  parameter int BEAMS = 8
 ) (
   input  logic        core_clk,
   input  logic        sample_clk,
@@ -38,8 +38,8 @@ module acq_top #(
   output logic        irq,
   input  logic        scan_en,
   input  logic        scan_mode,
-  input  logic [33:0] scan_in,
-  output logic [33:0] scan_out
+  input  logic [36:0] scan_in,
+  output logic [36:0] scan_out
 );
 
   logic                        core_port_rst_n;
@@ -351,7 +351,7 @@ module acq_top #(
   );
 
   // Chains are stitched after placement
-  assign scan_out = {10'd0, channel_scan_out};
+  assign scan_out = {13'd0, channel_scan_out};
 
   // ==========================================================================
   // Stream transport, R+5

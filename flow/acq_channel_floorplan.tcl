@@ -41,12 +41,14 @@ set linear [expr {$c - 0.75 * $d}]
 set height [expr {(-$linear + sqrt($linear * $linear + 3 * ($c * $d + $core_target))) / 1.5}]
 set width [expr {0.75 * $height + $b}]
 
-# Height on whole rows; width so that partition and channel hold a whole
-# number of TopMetal1 strap pitches, each a whole number of sites
-set rows [expr {round(($height - 2 * $partition_inset_y) / $row_height)}]
-set height [expr {$rows * $row_height + 2 * $partition_inset_y}]
+# Width so that partition and channel hold a whole number of TopMetal1
+# strap pitches, each a whole number of sites; then enough whole rows for
+# the target area, so that the utilization is at most the starting one
 set pitch_unit [expr {$straps_per_partition * $site_width}]
 set width [expr {round(($width + $channel_width) / $pitch_unit) * $pitch_unit - $channel_width}]
+set core_width [expr {$width - 2 * $partition_inset_x}]
+set rows [expr {int(ceil($core_target / $core_width / $row_height))}]
+set height [expr {$rows * $row_height + 2 * $partition_inset_y}]
 
 set core [list $partition_inset_x $partition_inset_y [expr {$width - $partition_inset_x}] [expr {$height - $partition_inset_y}]]
 initialize_floorplan -die_area [list 0 0 $width $height] -core_area $core -site $site
@@ -64,6 +66,9 @@ puts $outline [format "%-26s %12.2f um" "strap pitch" [expr {($width + $channel_
 puts $outline [format "%-26s %12.1f %%" "utilization" [expr {100 * ($cell_area + $macro_area) / $core_area}]]
 close $outline
 puts [exec cat $build_dir/floorplan/outline.txt]
+if {$cell_area + $macro_area > $start_utilization * $core_area} {
+  error "the partition starts over [expr {$start_utilization * 100}]% utilization"
+}
 
 # ============================================================================
 # SRAM stack

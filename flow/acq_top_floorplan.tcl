@@ -227,6 +227,22 @@ foreach partition $partitions {
     [$edge_row getOrient] HORIZONTAL $sites $site_dbu
 }
 
+# The margin has no other rows, but global placement sees free core there
+# and draws logic into it, which legalization then drops into the receiver
+# rows far from its loads: block the margin between the receiver rows
+set receiver_rows {}
+foreach row [$block getRows] {
+  if {[string match receiver_row_* [$row getName]]} {
+    lappend receiver_rows [list [[$row getBBox] xMin] [[$row getBBox] xMax]]
+  }
+}
+set free_from $row_west
+foreach span [lsort -integer -index 0 $receiver_rows] {
+  odb::dbBlockage_create $block $free_from [[$block getCoreArea] yMin] [lindex $span 0] $row_south
+  set free_from [lindex $span 1]
+}
+odb::dbBlockage_create $block $free_from [[$block getCoreArea] yMin] $row_east $row_south
+
 # Channels stay free of top cells: no rows, and a placement blockage
 foreach partition [lrange $partitions 0 end-1] {
   set east [[$partition getBBox] xMax]

@@ -106,12 +106,13 @@ verification plan.
        scan flops alone take 0.33 mm2, and the wires passing through take half
        its tracks.
      - serious
-     - The strip is sized from the flop count and the through wires. In the
-       outline at RTL freeze it is 419.58 um high and the die is 4,646.88 x
-       1,549.80 um, with BEAMS at 4.
-     - Top placement and routing: the overflow at the strip's east end was
-       cured by placing the link's output registers beside their pins, and
-       the top routes with no violation.
+     - The strip is sized from the top's cells and the through wires. In the
+       outline at BEAMS 8 it is 461.16 um high and the die is 4,726.56 x
+       1,576.26 um (S2).
+     - The floorplan's strip check, and top placement and routing. The
+       overflow at the strip's east end was cured by placing the link's
+       output registers beside their pins, and the top at BEAMS 8 routes
+       with no overflow and no router violation (top-b8-route-1).
    * - R9
      - The SRAM write-data hold is 0.91 to 1.03 ns at the slow corner, not
        0.85 ns, so a macro clock 0.5 ns early leaves B_DIN 0.1 to 0.25 ns
@@ -136,12 +137,12 @@ verification plan.
        so the size check admits three times the estimate.
      - serious as raised
      - Not adopted. The setting is a ceiling by intent, since synthesis
-       settings alone move the count by half. BEAMS was set to 4 after the
-       first synthesis, as the count nearest the top's planned 18,000 cells,
-       and the partition's planned size was corrected to its count. Only the
-       settings' comment was corrected.
-     - First-synthesis counts in the runs. The top has about 22,300 cells at
-       BEAMS = 4 and 40,300 at BEAMS = 8, and the partition 10,842.
+       settings alone move the count by half. BEAMS was set after the first
+       synthesis to the count that brings the whole block nearest its
+       80,000 cells (S1), and each level's planned size was corrected to its
+       count. Only the settings' comment was corrected.
+     - First-synthesis counts in the runs. The top has 40,318 cells at
+       BEAMS 8 and the partition 10,842, so the block has 83,686.
    * - C1
      - The fix planned for R7 let the sample reset clear the core's FIFO
        read sides and sequencer asynchronously while the core runs. A read
@@ -241,12 +242,11 @@ following table.
        between antennas the array gain falls by 3.7 dB, against 0.86 dB at
        worst with BEAMS = 8, and the beam resolution halves.
      - moderate
-     - Not changed. The sizing rule sets BEAMS after the first synthesis to
-       the count nearest the top's 18,000-cell estimate, and the
-       requirements allow 4 to 12. The specification states the loss, so
-       that it can be weighed in the ranging engine's design.
+     - Fixed by S1. BEAMS is 8, whose half-bin offset beams bound the loss
+       at 0.86 dB. The specification states it, so that it can be weighed in
+       the ranging engine's design.
      - The specification, section 4.4. First-synthesis counts in the runs
-       (22,267 cells at BEAMS = 4, 40,318 at BEAMS = 8).
+       (40,318 cells at BEAMS 8).
    * - P5
      - The specification gave the north strip for BEAMS = 8 as about
        400 um, but 0.95 mm2 of cells at 45% density over the width of the
@@ -296,7 +296,123 @@ following table.
      - The partition starts at 52.2% utilization, above its 52% target,
        because the rounding to whole rows went the wrong way.
      - minor
-     - The outline at RTL freeze rounds so that the starting utilization is
-       at most 52%.
-     - make floorplan-check on the placed partition, against the outline
-       declared at RTL freeze
+     - Fixed. The partition's width is rounded to whole strap pitches first
+       and its rows are then rounded up, so it starts at 51.9% (commit
+       60b7275).
+     - The partition floorplan's own check, which stops above 52%, and make
+       floorplan-check on the placed partition (route-6)
+
+3 Changes for BEAMS 8
+=====================
+
+The move to BEAMS 8, with the outline derived again, was reviewed the same
+way, against the requirements and the specification alone. The findings,
+named S1 to S8, are given in the following table. A fix marked open is
+under way, and its last column names the check that will cover it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 9 28 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - BEAMS was set to 4 as the count nearest the top's estimate of 18,000
+       cells alone. The requirements size the whole block at about 80,000
+       cells, and at BEAMS 4 the block has 4 x 10,842 + 22,267 = 65,635
+       cells at first synthesis, 18% under, with the 3.7 dB mid-bin loss of
+       P4.
+     - serious
+     - BEAMS is 8 (commit f0dc129), the count nearest the block's size with
+       83,686 cells at first synthesis (4.6% over, against 75,281 and 6%
+       under at BEAMS 6). It is also the count that the requirements
+       describe, and its worst loss is 0.86 dB. The top's planned size is
+       corrected to its count of 40,318 cells.
+     - First-synthesis counts in the runs (synth-beams-4 to synth-beams-12).
+       The current RTL synthesizes to 40,393 top cells (40,027 without
+       buffers and ties) with 10,323 flops.
+   * - S2
+     - The outline at RTL freeze was derived for the top at BEAMS 4. Its
+       partitions were shaped for a 400 um strip and columns of 100.32 and
+       141.60 um, where the top derives 103.20 and 201.60 um, so the 3:1
+       outline set a 419.58 um strip that no derivation had held against
+       the top at BEAMS 8 (971,771 um2 of cells with scan flops). The
+       partition also started at 52.2% (P9).
+     - serious
+     - The partition is shaped for a planned 460 um strip and the columns
+       that the top derives, its width rounded to whole strap pitches and
+       its rows then rounded up, which gives 1,088.64 x 1,099.98 um at
+       51.9%. The top is 4,726.56 x 1,576.26 um (3.00:1) with a 461.16 um
+       strip, where its cells need 386.32 um at 45% and its 428 through
+       wires 179.76 um. The margin between the receiver row pieces is
+       blocked, since placement dropped logic there 1,100 um from its loads
+       (-4.9 ns in top-b8-place-1).
+     - The floorplan's strip and utilization checks. Runs top-b8-place-2
+       (overflow 24 on the placement estimate), top-b8-route-1 (no
+       overflow, no router violation, setup +0.402 ns) and route-6 (setup
+       +1.641 ns, hold +0.047 ns).
+   * - S3
+     - At BEAMS 4 the top's core_clk flops took eight chains of 1,002 flops,
+       over the 1,000 of the floorplan check, and at BEAMS 8 its 10,011 core
+       flops would take eight chains of 1,252.
+     - moderate
+     - Eleven core_clk chains of 911 flops, the last of 901 (commit
+       f0dc129). scan_in and scan_out are 37 bits, with [6m+5:6m] for
+       partition m, [34:24] for the top's core chains, 35 for its sample
+       chain (15 flops) and 36 for its fabric chain (297 flops).
+     - The chain lengths of the top's placement, held by make
+       floorplan-check-top, and the scan shift simulation through every
+       chain (make check-scan)
+   * - S4
+     - The partition's bench kills 15 of 30 mutants, against a bar of 26.
+       13 of the survivors sit in the matched filter's carry-save tree,
+       whose upper bits only full-scale sums reach.
+     - serious
+     - Open. Bench cases with full-scale samples are being written.
+     - The mutants check in the partition's whole sign-off run, and the
+       top's levels check, which needs that run's pass
+   * - S5
+     - The sequencer's if/else-if chains left the acknowledge flag, the
+       group and symbol counters, the window index and the first flag
+       without a value on some branches. The top's equivalence reference
+       then held five unknown constants, which let an unknown RTL value
+       stand for any value.
+     - moderate
+     - Each of them takes an explicit next value with its held value as
+       default (commit a6eef9f), so the reference has no unknown constant.
+     - The top's equivalence job (make equiv-top) on the netlist of the
+       current RTL
+   * - S6
+     - The top's sign-off configuration left the kit's extra DRC rules out
+       of its runs, because they take over an hour on the die, so the top's
+       DRC passed without them, where the requirements apply the kit's decks
+       unchanged.
+     - serious
+     - Open. The top's whole runs keep the extra rules, with the tools'
+       time limits raised eight times. A release run of over 10,000 cells
+       leaves them out by the sign-off command's own rule.
+     - The top's next whole sign-off run, with the extra rules
+   * - S7
+     - The routed top at BEAMS 8 misses hold by up to 0.056 ns on eight
+       scan-shift links (transport registers after the magnitude bank), and
+       the flow has no stage after routing to repair them without rebuilding
+       the layout.
+     - moderate
+     - Open. A scripted ECO stage on the routed database of each level,
+       with its own build folder, repairs the last hold misses.
+     - The ECO stage's run record, and hold at both corners in the top's
+       whole sign-off run after it
+   * - S8
+     - An IR analysis fed over every TopMetal1 strap, as the partition's
+       was (0.10% in route-5), assumes supply where the chip has none, since
+       the chip feeds the grid only where its TopMetal2 rails cross. The
+       top's figure (0.123% in top-route-11) also left out the partition's
+       drop, which adds to it.
+     - moderate
+     - Open. The top's analysis is fed only at the chip's TopMetal2
+       crossings, in the pattern that the integration notes state, and the
+       partition's drop is added to the top's for the 3% limit.
+     - make check-ir, on the IR reports of both levels' next whole runs

@@ -33,3 +33,7 @@ top-route-10,acq_top,final,345bf06,0.765,0.00,-0.004,295,0,780785,"netlist after
 top-route-11,acq_top,final,345bf06,0.719,0.00,0.026,8,0,769888,"receiver row pieces 15 um past their bus; 357 hold cells (0.46%); router 0 violations, 0 antenna nets; sign-off not run (tb/pending and signoff/pending both present)"
 route-5,acq_channel,signoff,b99e241,1.735,0.00,0.055,0,0,360166,"whole run with the frozen RTL and the current bench, recorded in runs/signoff.csv: 27 checks pass; mutants 15 of 30 open; power 60.9 mW, IR drop 0.10% (1.2 mV), fed over every TopMetal1 strap"
 top-route-11,acq_top,signoff,b99e241,0.393,0.00,0.003,8,0,769888,"whole run recorded in runs/signoff.csv: 27 checks pass (DRC without the extra rules, gatesim, LVS, IR drop 0.123%, power 277 mW); levels open on the partition's mutants"
+route-6,acq_channel,final,60b7275,1.641,0.00,0.047,0,0,361379,"partition shaped for a 460 um strip: 1088.64 x 1099.98 um, 51.9% at the start; router 0 violations, 0 antenna nets"
+top-b8-place-1,acq_top,place,f0dc129,-4.908,-73.70,,49,,,"BEAMS 8 (40,540 cells, 10,323 flops), die 4726.56 x 1576.26 um; before repair_timing; drop_event to drop_count through buffers that legalization dropped into the receiver rows 1,100 um south"
+top-b8-place-2,acq_top,place,60b7275,-3.997,-35.38,,24,,,"south margin blocked between the receiver rows; worst path is a scan link from the core reset synchronizer, timed in the flow at the core period"
+top-b8-route-1,acq_top,final,60b7275,0.402,0.00,-0.056,0,0,1119390,"1,153 hold cells after the tree (1.07%); eight scan-shift hold misses at the fast corner (transport registers after the magnitude bank) left for the ECO stage; router 0 violations, 0 antenna nets"

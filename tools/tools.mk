@@ -91,7 +91,7 @@ endef
 
 CHANNEL_CLOCKS = core_clk, sample_clk
 
-.PHONY: equiv-channel equiv-channel-placed equiv-top
+.PHONY: equiv-channel equiv-channel-placed equiv-channel-eco equiv-top
 
 # Synthesized partition against its RTL
 equiv-channel: $(CHANNEL_NETLIST)
@@ -103,6 +103,12 @@ CHANNEL_PLACED_NETLIST ?= build/acq_channel/place/acq_channel.v
 
 equiv-channel-placed: $(CHANNEL_PLACED_NETLIST)
 	$(call run_equivalence,acq_channel,build/acq_channel/equiv_placed,$<,build/acq_channel/synth/stages,$(CHANNEL_CLOCKS),{scan_en: 0},scan_out,$(CHANNEL_RTL_FILES))
+
+# Netlist after the ECO stage, compared as the placed one
+CHANNEL_ECO_NETLIST ?= build/acq_channel/eco/acq_channel.v
+
+equiv-channel-eco: $(CHANNEL_ECO_NETLIST)
+	$(call run_equivalence,acq_channel,build/acq_channel/equiv_eco,$<,build/acq_channel/synth/stages,$(CHANNEL_CLOCKS),{scan_en: 0},scan_out,$(CHANNEL_RTL_FILES))
 
 # Synthesized top against its RTL, the partition compared at its pins
 TOP_CLOCKS    = core_clk, sample_clk, fabric_clk

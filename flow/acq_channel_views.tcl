@@ -4,8 +4,8 @@
 
 source flow/open_design.tcl
 
-# Parasitics extracted from the final layout
-read_spef $build_dir/final/$level.spef
+# Parasitics extracted from the layout that the views describe
+read_spef [file rootname $::env(FLOW_FROM)].spef
 
 # The view is written without port drivers: write_timing_model would put
 # the clock port's driver into every arc, where the top has its own tree

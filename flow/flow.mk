@@ -16,6 +16,7 @@ PLACE_COMMON := flow/place.tcl flow/scan_stitch.tcl flow/report_placement.tcl
 CTS_COMMON   := flow/cts.tcl flow/clock_taps.tcl flow/report_timing.tcl
 ROUTE_COMMON := flow/route.tcl flow/report_timing.tcl
 FINAL_COMMON := flow/final.tcl flow/report_timing.tcl flow/merge_gds.py flow/picture.tcl
+ECO_COMMON   := flow/eco.tcl flow/report_timing.tcl flow/merge_gds.py flow/picture.tcl
 
 # Detailed routing runs on more threads, always the same number
 ROUTE_THREADS ?= 8
@@ -31,7 +32,7 @@ KIT_LAYOUTS     := --lef $(TECH_LEF) --lef $(STDCELL_LEF) --lef $(SRAM_LEF) \
                    --gds $(KIT_REF)/sg13g2_sram/gds/$(SRAM).gds
 LAYOUTS_acq_channel := $(KIT_LAYOUTS)
 LAYOUTS_acq_top     := $(KIT_LAYOUTS) --lef build/acq_channel/views/acq_channel.lef \
-                       --gds build/acq_channel/final/acq_channel.gds
+                       --gds build/acq_channel/eco/acq_channel.gds
 
 CHANNEL_CONSTRAINTS := constraints/environment.sdc constraints/acq_channel_func.sdc \
                        constraints/acq_channel_crossings.sdc
@@ -58,6 +59,14 @@ define run_stage
 	  -no_splash -threads $(or $(5),$(FLOW_THREADS)) -log $(3) -exit $(2)
 endef
 
+# GDS and picture of a stage's DEF: $(1) level, $(2) stage folder
+define gds_and_picture
+	$(PYTHON_EXE) flow/merge_gds.py --def $(2)/$(1).def --output $(2)/$(1).gds --top $(1) \
+	  --map $(LAYER_MAP) $(LAYOUTS_$(1))
+	QT_QPA_PLATFORM=offscreen FLOW_LEVEL=$(1) FLOW_DEF=$(2)/$(1).def FLOW_IMAGE=$(2)/$(1).png \
+	  FLOW_RESOLUTION=$(PICTURE_RESOLUTION_$(1)) $(OPENROAD) -no_splash -exit flow/picture.tcl
+endef
+
 # Grid and placement after a level's floorplan: $(1) level
 define grid_and_place
 build/$(1)/grid/inputs.sha256: build/$(1)/floorplan/inputs.sha256 flow/$(1)_grid.tcl FORCE
@@ -73,7 +82,8 @@ build/$(1)/place/$(1).odb: build/$(1)/place/inputs.sha256 build/$(1)/grid/$(1).o
 	$$(call run_stage,$(1),flow/place.tcl,$$(@D)/stage.log,FLOW_FROM=build/$(1)/grid/$(1).odb)
 endef
 
-# Clock trees, routing and the final layout after a level's placement: $(1) level
+# Clock trees, routing, the final layout and its ECO after a level's
+# placement: $(1) level
 define tree_and_route
 build/$(1)/cts/inputs.sha256: build/$(1)/place/inputs.sha256 $(CTS_COMMON) FORCE
 	$$(stage_digest)
@@ -92,10 +102,14 @@ build/$(1)/final/inputs.sha256: build/$(1)/route/inputs.sha256 $(FINAL_COMMON) F
 
 build/$(1)/final/$(1).odb: build/$(1)/final/inputs.sha256 build/$(1)/route/$(1).odb
 	$$(call run_stage,$(1),flow/final.tcl,$$(@D)/stage.log,FLOW_FROM=build/$(1)/route/$(1).odb FLOW_CORNERS="slow fast")
-	$(PYTHON_EXE) flow/merge_gds.py --def $$(@D)/$(1).def --output $$(@D)/$(1).gds --top $(1) \
-	  --map $(LAYER_MAP) $(LAYOUTS_$(1))
-	QT_QPA_PLATFORM=offscreen FLOW_LEVEL=$(1) FLOW_DEF=$$(@D)/$(1).def FLOW_IMAGE=$$(@D)/$(1).png \
-	  FLOW_RESOLUTION=$(PICTURE_RESOLUTION_$(1)) $(OPENROAD) -no_splash -exit flow/picture.tcl
+	$$(call gds_and_picture,$(1),$$(@D))
+
+build/$(1)/eco/inputs.sha256: build/$(1)/final/inputs.sha256 $(ECO_COMMON) FORCE
+	$$(stage_digest)
+
+build/$(1)/eco/$(1).odb: build/$(1)/eco/inputs.sha256 build/$(1)/final/$(1).odb
+	$$(call run_stage,$(1),flow/eco.tcl,$$(@D)/stage.log,FLOW_FROM=build/$(1)/final/$(1).odb FLOW_CORNERS="slow fast",$(ROUTE_THREADS))
+	$$(call gds_and_picture,$(1),$$(@D))
 endef
 
 .PHONY: FORCE
@@ -116,14 +130,14 @@ $(eval $(call grid_and_place,acq_channel))
 
 $(eval $(call tree_and_route,acq_channel))
 
-# Views for the top from the final layout, one corner a session
-$(CHANNEL_DIR)/views/inputs.sha256: $(CHANNEL_DIR)/final/inputs.sha256 flow/acq_channel_views.tcl FORCE
+# Views for the top from the layout after the ECO stage, one corner a session
+$(CHANNEL_DIR)/views/inputs.sha256: $(CHANNEL_DIR)/eco/inputs.sha256 flow/acq_channel_views.tcl FORCE
 	$(stage_digest)
 
-$(CHANNEL_DIR)/views/acq_channel.lef: $(CHANNEL_DIR)/views/inputs.sha256 $(CHANNEL_DIR)/final/acq_channel.odb
-	$(call run_stage,acq_channel,flow/acq_channel_views.tcl,$(@D)/slow.log,FLOW_FROM=$(CHANNEL_DIR)/final/acq_channel.odb FLOW_CORNER=slow)
-	$(call run_stage,acq_channel,flow/acq_channel_views.tcl,$(@D)/typ.log,FLOW_FROM=$(CHANNEL_DIR)/final/acq_channel.odb FLOW_CORNER=typ)
-	$(call run_stage,acq_channel,flow/acq_channel_views.tcl,$(@D)/fast.log,FLOW_FROM=$(CHANNEL_DIR)/final/acq_channel.odb FLOW_CORNER=fast)
+$(CHANNEL_DIR)/views/acq_channel.lef: $(CHANNEL_DIR)/views/inputs.sha256 $(CHANNEL_DIR)/eco/acq_channel.odb
+	$(call run_stage,acq_channel,flow/acq_channel_views.tcl,$(@D)/slow.log,FLOW_FROM=$(CHANNEL_DIR)/eco/acq_channel.odb FLOW_CORNER=slow)
+	$(call run_stage,acq_channel,flow/acq_channel_views.tcl,$(@D)/typ.log,FLOW_FROM=$(CHANNEL_DIR)/eco/acq_channel.odb FLOW_CORNER=typ)
+	$(call run_stage,acq_channel,flow/acq_channel_views.tcl,$(@D)/fast.log,FLOW_FROM=$(CHANNEL_DIR)/eco/acq_channel.odb FLOW_CORNER=fast)
 
 # ============================================================================
 # Top
@@ -150,7 +164,7 @@ $(TOP_DIR)/route/inputs.sha256: flow/acq_top_antennas.tcl
 
 .PHONY: place-channel cts-channel route-channel final-channel views-channel signoff-channel
 .PHONY: place-top cts-top route-top final-top signoff-top floorplan-check floorplan-check-top
-.PHONY: early-channel early-top picture-channel picture-top
+.PHONY: early-channel early-top picture-channel picture-top eco-channel eco-top
 
 place-channel: $(CHANNEL_DIR)/place/acq_channel.odb
 
@@ -161,6 +175,8 @@ route-channel: $(CHANNEL_DIR)/route/acq_channel.odb
 final-channel: $(CHANNEL_DIR)/final/acq_channel.odb
 
 views-channel: $(CHANNEL_DIR)/views/acq_channel.lef
+
+eco-channel: $(CHANNEL_DIR)/eco/acq_channel.odb
 
 # Whole sign-off of the partition; one such run at a time on this machine
 SIGNOFF_CORES ?= 8
@@ -176,8 +192,10 @@ route-top: $(TOP_DIR)/route/acq_top.odb
 
 final-top: $(TOP_DIR)/final/acq_top.odb
 
+eco-top: $(TOP_DIR)/eco/acq_top.odb
+
 # Whole sign-off of the top; its levels check needs the partition's own run
-signoff-top: $(TOP_DIR)/final/acq_top.odb
+signoff-top: $(TOP_DIR)/eco/acq_top.odb
 	signoff run signoff/acq_top.toml -j $(SIGNOFF_CORES)
 
 # Floorplan and scan targets of a placed level

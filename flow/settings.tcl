@@ -191,6 +191,15 @@ set sram_hold_margin  0.10
 set tree_hold_extra(acq_channel) 0.00
 set tree_hold_extra(acq_top)     0.03
 
+# The ECO stage times the extraction as sign-off does, so it keeps less
+# in hand for setup than the placement estimates need
+set eco_margin(setup) 0.10
+set eco_margin(hold)  0.05
+
+# Capacitance scale of each corner's extraction: the kit's rules are
+# nominal only, and sign-off takes max and min RC as these multiples
+set extraction_scale {slow 1.12 typ 1.00 fast 0.88}
+
 # Hold buffers stay under this share of the cell area
 set hold_share_limit 8.0
 

@@ -1,0 +1,373 @@
+# ============================================================================
+# eco.tcl : last timing and limit repair on a routed level
+# ============================================================================
+
+source flow/open_design.tcl
+source flow/report_timing.tcl
+
+set eco_dir $build_dir/eco
+file mkdir $eco_dir
+set summary_file $eco_dir/summary.txt
+set before_file $eco_dir/before.txt
+file delete $summary_file $before_file $eco_dir/violations.rpt $eco_dir/antennas.rpt
+
+# Margins of the earlier stages. A trial run may raise them to give the
+# repair work on a layout that already meets them.
+set eco_setup_margin $eco_margin(setup)
+set eco_hold_margin  $eco_margin(hold)
+set eco_design_margins {}
+if {[info exists ::env(FLOW_SETUP_MARGIN)]} {
+  set eco_setup_margin $::env(FLOW_SETUP_MARGIN)
+}
+if {[info exists ::env(FLOW_HOLD_MARGIN)]} {
+  set eco_hold_margin $::env(FLOW_HOLD_MARGIN)
+}
+if {[info exists ::env(FLOW_DESIGN_MARGINS)]} {
+  set eco_design_margins $::env(FLOW_DESIGN_MARGINS)
+}
+
+# ============================================================================
+# Procedures
+# ============================================================================
+
+# Extraction of the routed layout, one SPEF a corner, read by the timer.
+# The rules hold a single process model, so each corner's file is the
+# nominal one with its capacitance scaled as sign-off scales it; the top's
+# long nets lost up to 0.3 ns of setup at the slow corner to that scaling.
+proc read_extraction {eco_dir level corners} {
+  global platform_dir extraction_scale
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $eco_dir/$level.spef
+  set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
+  set scales [lmap corner $corners {string cat $corner = [dict get $extraction_scale $corner]}]
+  exec $python scripts/spef_corners.py {*}[concat {*}[lmap scale $scales {list --corner $scale}]] \
+    --output-dir $eco_dir $eco_dir/$level.spef
+  foreach corner $corners {
+    read_spef -corner $corner $eco_dir/${level}_$corner.spef
+  }
+}
+
+# Functional constraints, with the port budgets taken from the tree's
+# arrivals under the parasitics just read
+proc functional_view {} {
+  global sram_clock_pin_list
+  if {[llength $sram_clock_pin_list]} {
+    unset_clock_uncertainty -hold [get_pins $sram_clock_pin_list]
+  }
+  set ::clock_tree_built 1
+  uplevel #0 source flow/read_constraints.tcl
+  set_propagated_clock [all_clocks]
+}
+
+# Hold as the tree stage repairs it: scan ports free, so that the shift
+# paths count, and the SRAM inputs held to their own margin
+proc hold_view {} {
+  global sram_clock_pin_list sram_hold_margin eco_hold_margin
+  unset_case_analysis [get_ports {scan_mode scan_en}]
+  if {[llength $sram_clock_pin_list]} {
+    set extra [expr {max($sram_hold_margin, $eco_hold_margin) - $eco_hold_margin}]
+    set_clock_uncertainty -hold [expr {0.05 + $extra}] [get_pins $sram_clock_pin_list]
+  }
+}
+
+# Endpoints under a margin at one corner
+proc misses {side corner margin} {
+  llength [find_timing_paths -path_delay $side -scenes $corner -slack_max $margin -group_path_count 1000000 -endpoint_path_count 1]
+}
+
+# Worst and total negative slack of each check at each corner
+proc slack_figures {corners} {
+  set figures {}
+  foreach corner $corners {
+    foreach {check side} {setup -max hold -min} {
+      lappend figures $check $corner [worst_slack $side -scene $corner] [total_negative_slack $side -scene $corner]
+    }
+  }
+  return $figures
+}
+
+# Master and origin of an instance, and of every instance by name
+proc instance_state {inst} {
+  list [[$inst getMaster] getName] {*}[$inst getOrigin]
+}
+
+proc instance_snapshot {block} {
+  set snapshot {}
+  foreach inst [$block getInsts] {
+    dict set snapshot [$inst getName] [instance_state $inst]
+  }
+  return $snapshot
+}
+
+# Instances sized, added and removed since a snapshot, by name
+proc instance_changes {block snapshot} {
+  set sized {}
+  set added {}
+  set seen {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    dict set seen $name 1
+    if {![dict exists $snapshot $name]} {
+      lappend added $name
+    } elseif {[lindex [dict get $snapshot $name] 0] ne [[$inst getMaster] getName]} {
+      lappend sized $name
+    }
+  }
+  set removed [lmap name [dict keys $snapshot] {
+    if {[dict exists $seen $name]} continue
+    set name
+  }]
+  return [list $sized $added $removed]
+}
+
+# Pins of every signal net, as sorted names
+proc net_pins {block} {
+  set pins {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set names [lmap pin [$net getITerms] {
+      string cat [[$pin getInst] getName] / [[$pin getMTerm] getName]
+    }]
+    foreach port [$net getBTerms] {
+      lappend names [$port getName]
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
+# ============================================================================
+# Extracted timing before
+# ============================================================================
+
+# SRAM clock pins, for the hold view
+set sram_clock_pin_list {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $sram_master} {
+    foreach name $sram_clock_pins {
+      lappend sram_clock_pin_list "[$inst getName]/$name"
+    }
+  }
+}
+
+read_extraction $eco_dir $level $corners
+functional_view
+
+set before_slack [slack_figures $corners]
+report_stage_timing $before_file $corners
+set setup_before [misses max slow $eco_setup_margin]
+hold_view
+set hold_before [lmap corner $corners {misses min $corner $eco_hold_margin}]
+functional_view
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+remove_fillers
+set start [instance_snapshot $block]
+set start_pins [net_pins $block]
+
+set_routing_layers -signal $signal_layers -clock $signal_layers
+foreach {layer adjustment} $route_layer_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental -allow_congestion
+
+# Slew, load and fanout
+set snapshot [instance_snapshot $block]
+repair_design {*}$eco_design_margins
+set repairs(design) [instance_changes $block $snapshot]
+
+# Setup at the slow corner
+set snapshot [instance_snapshot $block]
+if {[misses max slow $eco_setup_margin]} {
+  repair_timing -setup -setup_margin $eco_setup_margin
+}
+set repairs(setup) [instance_changes $block $snapshot]
+
+# Hold at both corners. The repair also pads ends that meet the margin
+# narrowly, hundreds of cells on a layout that has no miss, so it runs only
+# where an end misses.
+set snapshot [instance_snapshot $block]
+hold_view
+if {[tcl::mathop::+ {*}[lmap corner $corners {misses min $corner $eco_hold_margin}]]} {
+  repair_timing -hold -hold_margin $eco_hold_margin
+}
+functional_view
+set repairs(hold) [instance_changes $block $snapshot]
+
+# Legalize only what the repair changed or moved: every other cell is
+# locked meanwhile, so that its wires stay as routed
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $start $name] && [dict get $start $name] eq [instance_state $inst]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# ============================================================================
+# Routing of the touched nets
+# ============================================================================
+
+# Nets whose pins changed, and every net of a cell that was sized or moved,
+# lose their wires and are routed again
+set touched {}
+foreach {name pins} [net_pins $block] {
+  if {![dict exists $start_pins $name] || [dict get $start_pins $name] ne $pins} {
+    dict set touched $name 1
+  }
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $start $name] && [dict get $start $name] eq [instance_state $inst]} {
+    continue
+  }
+  foreach pin [$inst getITerms] {
+    set net [$pin getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] 1
+    }
+  }
+}
+foreach name [dict keys $touched] {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental -congestion_report_file $eco_dir/congestion.rpt
+
+if {[dict size $touched]} {
+  repair_antennas $antenna_diode -ratio_margin $antenna_margin
+  check_placement
+  detailed_route \
+    -output_drc $eco_dir/violations.rpt \
+    -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+    -top_routing_layer [lindex [split $signal_layers -] 1] \
+    -verbose 1
+}
+
+set violations 0
+if {[file exists $eco_dir/violations.rpt]} {
+  set violations [regexp -all -line {^\s*violation type:} [exec cat $eco_dir/violations.rpt]]
+}
+set antenna_nets [check_antennas -report_file $eco_dir/antennas.rpt]
+
+# ============================================================================
+# Fill and checks
+# ============================================================================
+
+filler_placement $fill_cells
+global_connect
+check_placement
+
+source flow/supplies.tcl
+check_supplies $block
+
+# A net named like an instance is ambiguous in a parasitics file
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    error "net [$net getName] has the name of an instance"
+  }
+}
+
+# Layout files come before extraction, which drops the router's patches
+write_db $eco_dir/$level.odb
+write_def $eco_dir/$level.def
+write_verilog $eco_dir/$level.v
+
+# ============================================================================
+# Extracted timing after
+# ============================================================================
+
+read_extraction $eco_dir $level $corners
+functional_view
+
+set after_slack [slack_figures $corners]
+set setup_after [misses max slow $eco_setup_margin]
+hold_view
+set hold_after [lmap corner $corners {misses min $corner $eco_hold_margin}]
+functional_view
+
+# ============================================================================
+# Reports
+# ============================================================================
+
+# Cell and hold areas as the hold-share check counts them: delay cells and
+# the hold repair's buffers over the cells that are neither fill nor taps
+set dbu [$block getDbUnitsPerMicron]
+set cell_area 0.0
+set fill_area 0.0
+set hold_area 0.0
+set hold_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master getType] in {CORE_SPACER CORE_WELLTAP COVER}} {
+    set fill_area [expr {$fill_area + $area}]
+    continue
+  }
+  set cell_area [expr {$cell_area + $area}]
+  if {[string match *dlygate* [$master getName]] || [regexp {^hold\d+$} [$inst getName]]} {
+    set hold_area [expr {$hold_area + $area}]
+    incr hold_count
+  }
+}
+set hold_share [expr {100 * $hold_area / $cell_area}]
+
+set summary [open $summary_file w]
+puts $summary [format "%-34s %9d" instances [llength [$block getInsts]]]
+puts $summary [format "%-34s %9.0f um2" "cell area, fill left out" $cell_area]
+puts $summary [format "%-34s %9.0f um2" "fill area" $fill_area]
+puts $summary [format "%-34s %9d  %.0f um2, %.2f %% of cell area (limit %.1f %%)" "hold cells" $hold_count $hold_area $hold_share $hold_share_limit]
+puts $summary [format "%-34s %9d" "nets routed again" [dict size $touched]]
+puts $summary [format "%-34s %9d" "router violations" $violations]
+puts $summary [format "%-34s %9d" "antenna nets" $antenna_nets]
+puts $summary ""
+puts $summary [format "%-8s %7s %7s %7s" repair sized added removed]
+foreach phase {design setup hold} {
+  lassign $repairs($phase) sized added removed
+  puts $summary [format "%-8s %7d %7d %7d" $phase [llength $sized] [llength $added] [llength $removed]]
+}
+puts $summary ""
+puts $summary [format "%-6s %-6s %7s %8s %8s" check corner margin before after]
+puts $summary [format "%-6s %-6s %7.3f %8d %8d" setup slow $eco_setup_margin $setup_before $setup_after]
+foreach corner $corners before $hold_before after $hold_after {
+  puts $summary [format "%-6s %-6s %7.3f %8d %8d" hold $corner $eco_hold_margin $before $after]
+}
+puts $summary ""
+puts $summary [format "%-6s %-6s %13s %13s %13s %13s" check corner "worst before" "worst after" "total before" "total after"]
+foreach {check corner worst total} $before_slack {check_after corner_after worst_after total_after} $after_slack {
+  puts $summary [format "%-6s %-6s %10.3f ns %10.3f ns %10.3f ns %10.3f ns" $check $corner $worst $worst_after $total $total_after]
+}
+puts $summary ""
+close $summary
+report_stage_timing $summary_file $corners
+puts [exec cat $summary_file]
+
+foreach corner $corners {
+  report_checks -path_delay max -scenes $corner -group_path_count 3 -endpoint_path_count 1 -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $eco_dir/worst_setup_$corner.txt
+  report_checks -path_delay min -scenes $corner -group_path_count 3 -endpoint_path_count 1 -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $eco_dir/worst_hold_$corner.txt
+}
+
+# A route with violations or antenna faults stops the flow; its DEF stays for a look
+if {$violations > 0 || $antenna_nets > 0} {
+  error "detailed route leaves $violations violations and $antenna_nets antenna nets"
+}
+if {$hold_share >= $hold_share_limit} {
+  error "hold cells take [format %.2f $hold_share] % of the cell area"
+}

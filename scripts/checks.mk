@@ -126,7 +126,7 @@ check-reset-x:
 # Hold buffer share
 # ============================================================================
 
-HOLD_LAYOUTS     ?= build/acq_channel/final/acq_channel.def build/acq_top/final/acq_top.def
+HOLD_LAYOUTS     ?= build/acq_channel/eco/acq_channel.def build/acq_top/eco/acq_top.def
 HOLD_SHARE_LIMIT  = 8
 
 .PHONY: check-hold-share
@@ -170,8 +170,18 @@ check-latency: $(LATENCY_DIR)/Vacq_latency_tb
 # Static IR drop of both levels together
 # ============================================================================
 
+# Both levels are fed where the chip's TopMetal2 rails cross the TopMetal1
+# straps of the layout that each configuration names. The partition's run
+# takes the crossings that fall on its straps where the top places it.
+.PHONY: ir-sources
+
+ir-sources:
+	$(PYTHON_EXE) scripts/ir_sources.py --settings flow/settings.tcl --config signoff/acq_top.toml
+	$(PYTHON_EXE) scripts/ir_sources.py --settings flow/settings.tcl --config signoff/acq_channel.toml \
+	  --top-config signoff/acq_top.toml
+
 # The specification's 3% a rail, 1.5% of it in each level
-IR_REPORTS     ?= build/signoff/acq_channel/report.json build/signoff/acq_top/report.json
+IR_REPORTS     ?= build/signoff/acq_top/report.json build/signoff/acq_channel/report.json
 IR_LEVEL_LIMIT  = 1.5
 IR_TOTAL_LIMIT  = 3.0
 
@@ -179,33 +189,35 @@ IR_TOTAL_LIMIT  = 3.0
 
 check-ir:
 	$(call require,check-ir,$(IR_REPORTS))
-	$(call run_check,check-ir,$(CHECKS_DIR)/ir.log,$(PYTHON_EXE) scripts/check_ir_share.py \
+	$(call run_check,check-ir,$(CHECKS_DIR)/ir.log,$(PYTHON_EXE) scripts/check_ir_share.py --fed-at-sources \
 	  --level-limit $(IR_LEVEL_LIMIT) --total-limit $(IR_TOTAL_LIMIT) $(IR_REPORTS))
 
 # ============================================================================
 # Flat timing across the hierarchy
 # ============================================================================
 
-# With FLAT_FINAL=1 the final netlists and extracted parasitics of both
-# levels are required. With 0, the latest netlists found are timed as an
-# estimate, with whatever parasitics exist.
+# With FLAT_FINAL=1 the netlists after the ECO stage and the extracted
+# parasitics of each corner (% stands for the corner) of both levels are
+# required. With 0, the latest netlists found are timed as an estimate,
+# with whatever parasitics exist.
 FLAT_FINAL   ?= 1
 FLAT_DIR      = $(CHECKS_DIR)/flat
 FLAT_MODES    = func shift
 FLAT_CORNERS  = slow fast
 
 ifeq ($(FLAT_FINAL),1)
-FLAT_TOP_NETLIST     ?= build/acq_top/final/acq_top.v
-FLAT_CHANNEL_NETLIST ?= build/acq_channel/final/acq_channel.v
-FLAT_TOP_SPEF        ?= build/acq_top/final/acq_top.spef
-FLAT_CHANNEL_SPEF    ?= build/acq_channel/final/acq_channel.spef
+FLAT_TOP_NETLIST     ?= build/acq_top/eco/acq_top.v
+FLAT_CHANNEL_NETLIST ?= build/acq_channel/eco/acq_channel.v
+FLAT_TOP_SPEF        ?= build/acq_top/eco/acq_top_%.spef
+FLAT_CHANNEL_SPEF    ?= build/acq_channel/eco/acq_channel_%.spef
 else
-latest = $(firstword $(wildcard $(foreach stage,final route cts place,build/$(1)/$(stage)/$(1).v)))
+latest = $(firstword $(wildcard $(foreach stage,eco final route cts place,build/$(1)/$(stage)/$(1).v)))
 FLAT_TOP_NETLIST     ?= $(call latest,acq_top)
 FLAT_CHANNEL_NETLIST ?= $(call latest,acq_channel)
 FLAT_TOP_SPEF        ?= $(wildcard build/acq_top/final/acq_top.spef)
 FLAT_CHANNEL_SPEF    ?= $(wildcard build/acq_channel/final/acq_channel.spef)
 endif
+flat_spef = $(subst %,$(2),$(1))
 
 FLAT_ROWS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/$(mode)_$(corner).row))
 
@@ -214,7 +226,7 @@ FLAT_ROWS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT
 # One session a mode and corner; a session that stops leaves no row,
 # which fails the summary
 check-flat:
-	$(call require,check-flat,$(FLAT_TOP_NETLIST) $(FLAT_CHANNEL_NETLIST) $(if $(filter 1,$(FLAT_FINAL)),$(FLAT_TOP_SPEF) $(FLAT_CHANNEL_SPEF)))
+	$(call require,check-flat,$(FLAT_TOP_NETLIST) $(FLAT_CHANNEL_NETLIST) $(if $(filter 1,$(FLAT_FINAL)),$(foreach corner,$(FLAT_CORNERS),$(call flat_spef,$(FLAT_TOP_SPEF),$(corner)) $(call flat_spef,$(FLAT_CHANNEL_SPEF),$(corner)))))
 	@mkdir -p $(FLAT_DIR)
 	@rm -f $(FLAT_ROWS)
 	@for mode in $(FLAT_MODES); do \
@@ -222,7 +234,7 @@ check-flat:
 	    echo "flat timing, $$mode mode, $$corner corner"; \
 	    FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_FINAL=$(FLAT_FINAL) \
 	    FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_CHANNEL_NETLIST=$(FLAT_CHANNEL_NETLIST) \
-	    FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_CHANNEL_SPEF=$(FLAT_CHANNEL_SPEF) \
+	    FLAT_TOP_SPEF=$(call flat_spef,$(FLAT_TOP_SPEF),$$corner) FLAT_CHANNEL_SPEF=$(call flat_spef,$(FLAT_CHANNEL_SPEF),$$corner) \
 	    FLAT_ROW=$(FLAT_DIR)/$${mode}_$${corner}.row \
 	      timeout $(CHECK_SECONDS) $(STA) -no_splash -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$${mode}_$${corner}.log 2>&1 || \
 	      echo "  stopped: $$(grep -m1 -i error $(FLAT_DIR)/$${mode}_$${corner}.log)"; \

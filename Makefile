@@ -75,9 +75,13 @@ CHECK_CELLS_FILES = $(CHANNEL_NETLIST) $(TOP_NETLIST) \
                     $(wildcard build/acq_channel/place/acq_channel.v build/acq_channel/place/acq_channel.def) \
                     $(wildcard build/acq_channel/final/acq_channel.v build/acq_channel/final/acq_channel.def) \
                     $(wildcard build/acq_channel/final/acq_channel.gds) \
+                    $(wildcard build/acq_channel/eco/acq_channel.v build/acq_channel/eco/acq_channel.def) \
+                    $(wildcard build/acq_channel/eco/acq_channel.gds) \
                     $(wildcard build/acq_top/place/acq_top.v build/acq_top/place/acq_top.def) \
                     $(wildcard build/acq_top/final/acq_top.v build/acq_top/final/acq_top.def) \
-                    $(wildcard build/acq_top/final/acq_top.gds)
+                    $(wildcard build/acq_top/final/acq_top.gds) \
+                    $(wildcard build/acq_top/eco/acq_top.v build/acq_top/eco/acq_top.def) \
+                    $(wildcard build/acq_top/eco/acq_top.gds)
 
 .PHONY: check-cells
 check-cells: $(APPROVED_CELLS) $(CHANNEL_NETLIST) $(TOP_NETLIST)
@@ -154,32 +158,118 @@ ci-early: place-channel $(TOP_NETLIST)
 # Every level from its RTL to GDS, the sign-off command on each level
 # (the partition first, since the top's levels check reads its run) and
 # the project's own checks. Every step runs; the target fails if any did.
-.PHONY: signoff handoff
-signoff: views-channel final-top
+# The IR feed points of both levels follow the layout, so they are written
+# again before the runs.
+.PHONY: signoff handoff views-top
+signoff: views-channel eco-top
 	rm -f build/signoff.failed
+	$(MAKE) ir-sources || touch build/signoff.failed
 	signoff run signoff/acq_channel.toml -j $(SIGNOFF_CORES) || touch build/signoff.failed
 	signoff run signoff/acq_top.toml -j $(SIGNOFF_CORES) || touch build/signoff.failed
 	$(MAKE) check-own || touch build/signoff.failed
 	test ! -e build/signoff.failed
 
-HANDOFF_DIR = build/handoff
+# The folder of the layout that sign-off judges for a level: the top's
+# views and the hand-off are taken from it
+signed_layout = $(patsubst %/,%,$(dir $(shell $(PYTHON_EXE) -c 'import sys, tomllib; \
+  print(tomllib.load(open(sys.argv[1], "rb"))["files"]["def"])' signoff/$(1).toml)))
 
-handoff: views-channel final-top
-	mkdir -p $(HANDOFF_DIR)/acq_channel $(HANDOFF_DIR)/acq_top
-	cp build/acq_channel/final/acq_channel.gds build/acq_channel/final/acq_channel.v \
-	   build/acq_channel/final/acq_channel.spef build/acq_channel/views/acq_channel.lef \
-	   build/acq_channel/views/acq_channel_slow.lib build/acq_channel/views/acq_channel_typ.lib \
-	   build/acq_channel/views/acq_channel_fast.lib $(HANDOFF_DIR)/acq_channel/
-	cp constraints/environment.sdc constraints/acq_channel_*.sdc $(HANDOFF_DIR)/acq_channel/
-	cp build/acq_top/final/acq_top.gds build/acq_top/final/acq_top.v build/acq_top/final/acq_top.spef \
-	   $(HANDOFF_DIR)/acq_top/
-	cp constraints/environment.sdc constraints/acq_top_*.sdc $(HANDOFF_DIR)/acq_top/
+TOP_SIGNED := $(call signed_layout,acq_top)
+
+# ----------------------------------------------------------------------------
+# Views of the top
+# ----------------------------------------------------------------------------
+
+# One corner a session: with several loaded, every view gets the slow
+# corner's clock-to-output
+$(TOP_DIR)/views/inputs.sha256: $(TOP_SIGNED)/inputs.sha256 $(CHANNEL_DIR)/views/inputs.sha256 \
+                                flow/acq_top_views.tcl FORCE
+	$(stage_digest)
+
+$(TOP_DIR)/views/acq_top.lef: $(TOP_DIR)/views/inputs.sha256 $(TOP_SIGNED)/acq_top.odb $(CHANNEL_DIR)/views/acq_channel.lef
+	$(call run_stage,acq_top,flow/acq_top_views.tcl,$(@D)/slow.log,FLOW_FROM=$(TOP_SIGNED)/acq_top.odb FLOW_CORNER=slow)
+	$(call run_stage,acq_top,flow/acq_top_views.tcl,$(@D)/typ.log,FLOW_FROM=$(TOP_SIGNED)/acq_top.odb FLOW_CORNER=typ)
+	$(call run_stage,acq_top,flow/acq_top_views.tcl,$(@D)/fast.log,FLOW_FROM=$(TOP_SIGNED)/acq_top.odb FLOW_CORNER=fast)
+
+views-top: $(TOP_DIR)/views/acq_top.lef
+
+# ----------------------------------------------------------------------------
+# Hand-off
+# ----------------------------------------------------------------------------
+
+HANDOFF_DIR     ?= build/handoff
+HANDOFF_RUN     ?= $(shell date -u +%Y%m%d-%H%M%S)
+HANDOFF_ORIGINS  = $(HANDOFF_DIR)/records/origins.txt
+HANDOFF_CORNERS  = slow typ fast
+
+# The kit's extraction rules are nominal only. The slow and fast SPEF
+# scale the capacitance as sign-off's maximum and minimum RC corners do.
+SPEF_CORNERS = slow=1.12 typ=1.00 fast=0.88
+
+HANDOFF_SDC_acq_channel = constraints/acq_channel_func.sdc constraints/acq_channel_shift.sdc \
+                          constraints/environment.sdc constraints/acq_channel_crossings.sdc
+HANDOFF_SDC_acq_top     = constraints/acq_top_func.sdc constraints/acq_top_shift.sdc \
+                          constraints/environment.sdc constraints/acq_top_crossings.sdc \
+                          constraints/acq_top_scan_ports.sdc
+
+# Sourced by the SDC of every mode, and installed with the sign-off command
+SDC_HELPER = /opt/signoff/sdc.tcl
+
+# Copies with their sources recorded: $(1) folder in the hand-off, $(2) files
+define deliver
+	mkdir -p $(HANDOFF_DIR)/$(1)
+	for file in $(2); do \
+	  cp $$file $(HANDOFF_DIR)/$(1)/ && echo "$(1)/$$(basename $$file) $$file" >> $(HANDOFF_ORIGINS) || exit 1; \
+	done
+endef
+
+# One level: the signed-off layout and netlist, views, SPEF of each corner
+# and constraints
+define deliver_level
+	$(call deliver,$(1),$(addprefix $(call signed_layout,$(1))/$(1),.gds .def .v) \
+	  build/$(1)/views/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),build/$(1)/views/$(1)_$(corner).lib))
+	$(call deliver,$(1)/constraints,$(HANDOFF_SDC_$(1)))
+	$(PYTHON_EXE) scripts/spef_corners.py $(addprefix --corner ,$(SPEF_CORNERS)) \
+	  --output-dir $(HANDOFF_DIR)/$(1) $(call signed_layout,$(1))/$(1).spef
+	for corner in $(HANDOFF_CORNERS); do \
+	  echo "$(1)/$(1)_$$corner.spef $(call signed_layout,$(1))/$(1).spef" >> $(HANDOFF_ORIGINS); \
+	done
+endef
+
+# Layouts and netlists that the cell-list check reads
+HANDOFF_CHECKED = $(foreach level,acq_channel acq_top,$(addprefix $(HANDOFF_DIR)/$(level)/$(level),.v .def .gds))
+
+# The approved list is derived afresh from the kit and must equal the one
+# that synthesis and the layout used; every netlist, DEF and GDS of the
+# hand-off is then checked against it.
+handoff: views-channel views-top $(APPROVED_CELLS)
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)/records
+	$(call deliver_level,acq_channel)
+	$(call deliver_level,acq_top)
+	$(call deliver,checks,scripts/approved_cells.py scripts/check_cells.py)
+	$(PYTHON_EXE) scripts/approved_cells.py --output-dir $(HANDOFF_DIR)/checks $(CORNER_LIBS) \
+	  > $(HANDOFF_DIR)/records/approved_cells.log
+	cmp $(HANDOFF_DIR)/checks/approved_cells.txt $(APPROVED_CELLS)
+	$(PYTHON_EXE) scripts/check_cells.py --approved $(HANDOFF_DIR)/checks/approved_cells.txt $(CELL_MACROS) \
+	  $(HANDOFF_CHECKED) | tee $(HANDOFF_DIR)/records/cell_check.log
+	for file in approved_cells.txt dont_use.txt cell_verdicts.tsv; do \
+	  echo "checks/$$file handoff:scripts/approved_cells.py" >> $(HANDOFF_ORIGINS); \
+	done
+	echo "records/cell_check.log handoff:scripts/check_cells.py" >> $(HANDOFF_ORIGINS)
+	echo "records/approved_cells.log handoff:scripts/approved_cells.py" >> $(HANDOFF_ORIGINS)
+	$(PYTHON_EXE) scripts/handoff_manifest.py --handoff $(HANDOFF_DIR) --origins $(HANDOFF_ORIGINS) \
+	  --run handoff-$(HANDOFF_RUN) --external $(SDC_HELPER) \
+	  --note "cell list: checks/approved_cells.py derived the list from the kit's Liberty, and checks/check_cells.py passed on $(words $(HANDOFF_CHECKED)) files (every netlist, DEF and GDS here), see records/cell_check.log" \
+	  --note "SPEF: each corner's file is the final run's extraction with its capacitance scaled by this hand-off ($(SPEF_CORNERS))"
 
 .PHONY: help
 help:
 	@echo 'ci             the checks of continuous integration'
 	@echo 'signoff        every level to GDS, the sign-off command and the project checks'
-	@echo 'handoff        GDS, LEF, Liberty, netlists, SPEF and SDC of both levels in build/handoff'
+	@echo 'handoff        GDS, DEF, LEF, Liberty, netlists, SPEF and SDC of both levels, checked and listed in build/handoff'
+	@echo 'views-top      LEF and Liberty of the top at slow, typical and fast'
+	@echo 'ir-sources     IR feed points of both levels at the chip TopMetal2 crossings'
 	@echo 'lib            approved cell list and dont-use list in build/lib'
 	@echo 'synth-channel  synthesis of acq_channel'
 	@echo 'synth-top      synthesis of acq_top'
@@ -187,4 +277,5 @@ help:
 	@echo 'check-cells    cell-list check of netlists, DEF and GDS'
 	@echo 'equiv-channel  equivalence of the synthesized acq_channel with its RTL'
 	@echo 'equiv-channel-placed  equivalence of the placed, scan-stitched acq_channel'
+	@echo 'equiv-channel-eco  equivalence of the acq_channel netlist after its ECO'
 	@echo 'equiv-top      equivalence of the synthesized acq_top with its RTL'

@@ -9,65 +9,176 @@ Quailfinch-ACQ integration notes
 1 Design
 ========
 
-acq_top is a hard block of 4,646.88 x 1,549.80 um, 3:1 with the long edge
-south, as fixed at RTL freeze. The four receivers abut its
-south edge, antenna 0 at the west, and the ranging engine takes the result
-link at the east end of the same edge across a channel. The AHB-Lite fabric, the
-clocks, the resets, the interrupt and the scan ports enter on the west edge.
-Signals use Metal1 to Metal5, the block's grid uses Metal5 and TopMetal1,
-and TopMetal2 belongs to the chip.
+acq_top is a hard block, 3:1 with the long edge south, built with
+BEAMS = 8. The four receivers abut its south edge, antenna 0 at the west,
+and the ranging engine takes the result link at the east end of the same
+edge across a channel. The AHB-Lite fabric, the clocks, the resets, the
+interrupt and the scan ports enter on the west edge. The north and east
+edges carry no pins. Signals use Metal1 to Metal5, the block's grid uses
+Metal1, Metal5 and TopMetal1, and TopMetal2 belongs to the chip.
 
-The block is delivered as GDS, LEF, Liberty timing views, a netlist, SPEF and
-SDC for each level.
+Figures marked "to be measured" depend on the layout at BEAMS = 8 and are
+filled in from it. The outline is given in the following table.
 
-2 Clocks
+================================  ============================================================
+Item                              Value
+================================  ============================================================
+Die                               to be measured (3:1)
+Partition (four, in a row)        to be measured
+Channel between partitions        20.16 um
+Partition pitch                   partition width plus 20.16 um, to be measured
+Core inset from the die edge      3.84 um east and west, 3.78 um south and north
+================================  ============================================================
+
+The block is delivered as the hand-off of section 11.
+
+2 Pins
+======
+
+Signal pins stand only on the south and west edges, on the die boundary, as
+rectangles of 0.20 x 0.72 um on the south edge and 0.72 x 0.20 um on the
+west edge. The chip connects to them on the same layer from outside the
+die. The pins of each edge are given in the following table, in the order in
+which they are placed, each bus with its bits in ascending order. Their
+meanings and bit fields are given in the interface specification, sections 2
+to 5.
+
+=====  ==============================================  ========  ================  ==================================
+Edge   Pins, west to east or south to north            Layer     Pitch             First pin centre
+=====  ==============================================  ========  ================  ==================================
+South  rx0_data[23:0]                                  Metal4    1.44 um           x to be measured, the bus centred
+                                                                                   on partition 0's south edge
+South  rx1_data, rx2_data, rx3_data, likewise          Metal4    1.44 um           x to be measured, each centred on
+                                                                                   partition 1, 2 or 3
+South  result_valid, result_ready, result_detect,      Metal4    1.44 um           x to be measured, the run of 137
+       result_beam[3:0], result_lead[8:0],                                         pins centred under the east
+       result_peak[8:0], result_window[15:0],                                      column
+       result_antenna[95:0]
+West   core_clk, core_rst_n, sample_clk,               Metal3    to be measured    half a pitch above the core's
+       sample_rst_n, fabric_clk, fabric_rst_n, irq,                                south edge
+       ahb_hsel, ahb_htrans[1:0], ahb_hwrite,
+       ahb_hsize[2:0], ahb_hburst[2:0],
+       ahb_hprot[3:0], ahb_hready, ahb_haddr[11:0],
+       ahb_hwdata[31:0], ahb_hreadyout, ahb_hresp,
+       ahb_hrdata[31:0], scan_mode, scan_en,
+       scan_in[36:0], scan_out[36:0]
+=====  ==============================================  ========  ================  ==================================
+
+Each receiver bus lies directly below its partition's own rx_data pins, so
+the receiver that abuts a partition meets its bus in the same order, bit 0
+at the west. The result link keeps three Metal4 tracks a pin, two of them
+free between neighbours, for the ranging engine's wires across the
+channel. The 176 west pins share the core height at one pitch, which the
+floorplan rounds down to whole 0.42 um tracks.
+
+3 Port budgets
+==============
+
+Every delay counts from the mean arrival of the port's clock at the block's
+own registers, the reference that the block's SDC sets for each clock, so
+the chip meets a budget against the clock as it arrives at the block's
+registers, whose insertion delay section 4 gives. The budgets of the
+functional mode are given in the following table.
+
+=====================================  ===========  ========  ========  ======  ================
+Ports                                  Clock        Max       Min       Load    Driver
+=====================================  ===========  ========  ========  ======  ================
+rx<m>_data (inputs)                    sample_clk   3.2 ns    0.0 ns            sg13g2_buf_2
+result_* outputs                       core_clk     3.6 ns    0.0 ns    40 fF
+result_ready (input)                   core_clk     3.6 ns    0.0 ns            sg13g2_buf_2
+ahb_* inputs                           fabric_clk   7.5 ns    0.0 ns            sg13g2_buf_2
+ahb_hreadyout, ahb_hresp, ahb_hrdata,  fabric_clk   7.5 ns    0.0 ns    20 fF
+irq
+scan_in, scan_out (held still)         chain clock  0.5 ns    0.0 ns    20 fF   sg13g2_buf_2
+core_rst_n, sample_rst_n,              none         7.142 ns  none              sg13g2_buf_2
+fabric_rst_n
+core_clk, sample_clk, fabric_clk                                                sg13g2_buf_8
+=====================================  ===========  ========  ========  ======  ================
+
+The reset ports have no clock. Each is bounded by 7.142 ns from the port to
+its reset synchronizer, with the clock latency left out, and has no hold
+check.
+
+In scan shift every clock runs at 40 ns, and every port is timed against
+the clock of its interface or of its chain with 10.0 ns maximum and 0.0 ns
+minimum delay, the tester's strobe at a quarter of the period. Setup
+uncertainty is 0.21 ns and hold uncertainty 0.05 ns in both modes, with 5%
+on-chip variation.
+
+The minimum delays of 0.0 ns mean that the block meets hold at its ports
+with no help from outside: an input may change at the clock edge as seen
+at the block's registers, and an output does not change before that edge.
+The hold slack left at the ports is given in the following table.
+
+=====================  ==============  ==============  ==============
+Ports                  Corner          func            shift
+=====================  ==============  ==============  ==============
+rx<m>_data             fast            to be measured  to be measured
+result_ready           fast            to be measured  to be measured
+ahb_* inputs           fast            to be measured  to be measured
+scan_in                fast            to be measured  to be measured
+result_* outputs       fast            to be measured  to be measured
+ahb_* outputs, irq     fast            to be measured  to be measured
+scan_out               fast            to be measured  to be measured
+=====================  ==============  ==============  ==============
+
+4 Clocks
 ========
 
-core_clk (140 MHz), sample_clk (124.8 MHz, from the RF synthesizer) and
-fabric_clk (60 MHz) are asynchronous to each other, and the block needs no
-phase or frequency relation between them. Every crossing is synchronized
-inside the block. The chip's constraints must treat the three as
-asynchronous groups and must not time paths between them.
+core_clk (140 MHz, 7.142 ns), sample_clk (124.8 MHz, 8.012 ns, from the RF
+synthesizer) and fabric_clk (60 MHz, 16.666 ns) are asynchronous to each
+other, and the block needs no phase or frequency relation between them.
+Every crossing is synchronized inside the block. The chip's constraints must
+treat the three as asynchronous groups and must not time paths between
+them. In scan shift all three run at 25 MHz.
 
-The clock roots are in the block's west column, and the block's own trees
-reach the partitions. The Liberty view gives each clock's insertion delay
-to the port registers, so the chip's tree can be balanced against it.
-sample_clk must be the clock that launches the receiver buses, or a copy
-with known skew, because the receiver abuts with a 3.2 ns input delay.
+Each clock enters on the west edge and has its root buffer (sg13g2_buf_16)
+in the west column. Its tree is built with clusters of at most 8 sinks, the
+kit's fanout limit, and a skew bound of 0.15 ns, and runs along the north
+strip to the top's registers and to one tap above each partition's clock
+pin on the free span of the partition's north edge. Inside a partition its
+own tree continues, and its SRAM clock pins lead its registers by about
+0.8 ns. The top's tree is balanced against the partitions' insertion delay
+from their timing views. A partition's clock tap is hung up to three levels
+higher where the hold of that partition's inputs needs it. Clock gates are
+sg13g2_slgcp_1 with their test enable on scan_en.
 
-In scan shift all three clocks run at 25 MHz.
+The insertion delay of each clock, from its port to the block's own
+registers, is given in the following table. The Liberty view carries the
+same delays, so the chip's tree can be balanced against it. sample_clk must
+be the clock that launches the receiver buses, or a copy with known skew,
+because the receiver abuts with a 3.2 ns budget.
 
-3 Resets
+==========  ===============  ===============  ===============  ===============
+Clock       Slow, mean       Slow, range      Fast, mean       Fast, range
+==========  ===============  ===============  ===============  ===============
+core_clk    to be measured   to be measured   to be measured   to be measured
+sample_clk  to be measured   to be measured   to be measured   to be measured
+fabric_clk  to be measured   to be measured   to be measured   to be measured
+==========  ===============  ===============  ===============  ===============
+
+5 Resets
 ========
 
 The three resets (core_rst_n, sample_rst_n, fabric_rst_n) are active low and
-asynchronous. core_rst_n and sample_rst_n may be asserted at any time, alone
-or with the others, with or without their clocks running. fabric_rst_n may
-be asserted with the whole AHB layer in reset at any time, and alone only as
-section 4 gives. Each is released through a two-flop synchronizer, so a
-domain leaves reset a few of its own clock cycles after the port rises, and
-its clock must run for that.
-
-A reset of one domain does not disturb the others, and the effect of each
-reset alone is given in the specification. A fabric reset returns the
-registers to their reset values, so acquisition stays stopped until software
-writes the configuration and ENABLE again.
-
-4 AHB-Lite
-==========
-
-The block is an AHB-Lite slave with a 12-bit address window of 32-bit
-registers. Software must use word accesses, since ahb_hsize, ahb_hburst and
-ahb_hprot are not used. ahb_hresp is always OKAY.
+asynchronous. Each is released through a two-flop synchronizer, so a domain
+leaves reset a few of its own clock cycles after the port rises, and its
+clock must run for that. core_rst_n and sample_rst_n may be asserted at any
+time, alone or with the others, with or without their clocks running. A
+reset of one domain does not disturb the others, and the effect of each
+reset alone is given in the specification, section 7.3. A fabric reset
+returns the registers to their reset values, so acquisition stays stopped
+until software writes the configuration and ENABLE again.
 
 ahb_hreadyout comes from a flop. It is 0 while fabric_rst_n is low and for
 at most 5 fabric cycles after it rises, until the registers have left
 reset. This departs from the usual AHB-Lite practice of a slave driving
-HREADYOUT high in reset, and is deliberate. A write taken in that interval
-would be lost. The interconnect must therefore include ahb_hreadyout in the
-bus's common HREADY while the block's fabric reset is asserted and until
-ahb_hreadyout rises, and not only while the block is selected in a data
-phase. Where the block's fabric reset is the bus reset, this costs nothing.
+HREADYOUT high in reset, and is deliberate, because a write taken in that
+interval would be lost. The interconnect must therefore include
+ahb_hreadyout in the bus's common HREADY while the block's fabric reset is
+asserted and until ahb_hreadyout rises, and not only while the block is
+selected in a data phase. Where the block's fabric reset is the bus reset,
+this costs nothing.
 
 Because ahb_hreadyout then reaches every master and slave of the layer, its
 fall with an asynchronous reset would put an asynchronous edge on the
@@ -76,96 +187,187 @@ asserted synchronously to fabric_clk while the block is not addressed, or
 together with a reset of the whole AHB layer. Its release needs no such
 care, since ahb_hreadyout rises from a flop on fabric_clk.
 
-Configuration writes never wait, whether or not a transfer to the core is
-pending and whether or not the core is in reset. STATUS.CONFIG_PENDING shows
-when the core holds the last written values. Software must clear ENABLE
-around a change of CODE_POS, CODE_NEG or WINDOW, as the interface
-specification (section 6.3) gives. A read whose address phase follows a
-write takes one wait state and returns the new value. No other access
-waits.
+6 Interfaces
+============
 
-irq is a level interrupt on fabric_clk, set by a FIFO error or a dropped
-result when enabled in CTRL, and cleared by writing 1 to the STATUS bit.
+The block is an AHB-Lite slave with a 12-bit address window of 32-bit
+registers. Software must use word accesses, since ahb_hsize, ahb_hburst and
+ahb_hprot are not used, and ahb_hresp is always OKAY. Configuration writes
+never wait. A read whose address phase follows a write takes one wait
+state, and no other access waits. Software must clear ENABLE around a
+change of CODE_POS, CODE_NEG or WINDOW, as the interface specification
+(section 6.3) gives. irq is a level interrupt on fabric_clk, set by a FIFO
+error or a dropped result when enabled in CTRL, and cleared by writing 1 to
+the STATUS bit.
 
-5 Result link
-=============
-
-The result link is a valid and ready interface on core_clk. Its outputs come
-straight from flops beside the pins, with an output delay budget of 3.6 ns,
-and result_ready has an input delay budget of 3.6 ns, so the ranging engine
-must register both ends across the channel. result_ready reaches only the
-link's valid flags, since a finished result waits one cycle in a skid
-register before it is loaded onto the output registers.
-
-The latency from the FIFO read to the beam magnitude is a constant 10 core
-cycles, and one result leaves per window, at most 160 core cycles after the
-window's last read. A result that finds the previous one still held is
-dropped and counted, so the ranging engine should keep result_ready high or
-take each result within one window. The result timing is given in the
-interface specification.
-
-The block is built with BEAMS = 4. The array gain that this gives up
-between beams, against BEAMS = 8, is stated in the specification,
-section 4.4.
-
-6 Receiver buses
-================
+The result link is a valid and ready interface on core_clk. Its outputs
+come from flops beside the pins and result_ready reaches only the link's
+valid flags, so the ranging engine must register both ends across the
+channel. One result leaves per window, at most 160 core cycles after the
+window's last read, and the latency from the FIFO read to the beam
+magnitude is a constant 10 core cycles. A result that finds the previous
+one still held is dropped and counted, so the ranging engine should keep
+result_ready high or take each result within one window.
 
 Each rx<m>_data carries four samples of 3-bit I and Q on every sample_clk
-edge, with no valid signal, and enters its own partition at the middle of
-that partition's south edge. The input delay budget is 3.2 ns. The four
-buses must carry samples of the same instants on each edge, since the block
-does not align the antennas itself.
+edge, with no valid signal. The four buses must carry samples of the same
+instants on each edge, since the block does not align the antennas itself.
 
-7 Power
-=======
+7 Supplies
+==========
 
-The block's supply pins are the vertical TopMetal1 straps of its grid,
-exposed on a fixed pitch and offset. The partitions sit on that pitch, so
-the pattern runs on across the whole block and the chip's TopMetal2 rails
-can land on any strap. The block draws no TopMetal2.
-
-The static IR-drop limit is 3% per rail for the block, shared as 1.5% in a
-partition and 1.5% at the top. Both analyses feed the grid where the
-chip's TopMetal2 rails cross the straps. The assumed rails and the strap
-pattern are given in the following table. The strap figures are those of
-the power grid scripts. The rail pitch is pending until the first IR-drop
-run with assumed rails.
+The block has one supply pair, VDD and VSS at 1.2 V. Its supply pins are
+the vertical TopMetal1 straps of its grid, which run over the whole height
+of the die. The partitions sit on the strap pitch, so the pattern runs on
+across the whole block. The block draws no TopMetal2. The straps are given
+in the following table.
 
 ================================  ============================================================
 Item                              Value
 ================================  ============================================================
-TopMetal2 rail direction          horizontal, crossing every TopMetal1 strap
-TopMetal2 rail pitch              pending (from the first IR-drop run)
-TopMetal1 strap pitch             77.76 um from VDD to VDD, VSS halfway, 14 pitches in the
-                                  partition pitch of 1,088.64 um
 TopMetal1 strap width             3.00 um
-TopMetal1 strap offset            first VDD strap centred 10.00 um from the west edge of a
-                                  partition's core, continued at the same pitch across the top
+TopMetal1 strap pitch             partition pitch / 14 from VDD to VDD, VSS halfway between,
+                                  to be measured
+First VDD strap                   centred 10.00 um east of the west edge of partition 0's
+                                  core, the pattern continued at the same pitch across the die
 ================================  ============================================================
 
-A vectorless estimate of the partition at 20% activity (50 mW at the typical
-corner, fed over every TopMetal1 strap) gave 0.42% drop on VDD and 0.46% on
-VSS. It is an estimate, and the analysis with the workload's activity has
-not yet been run.
+The block expects the chip's TopMetal2 rails in the pattern of the
+following table, in the block's coordinates. Both levels' IR analyses are
+fed only where these rails cross the straps of their own net, and the
+chip must provide at least these rails, each joined to every strap of its
+net that it crosses.
 
-The chip must place TopMetal2 rails at the assumed pitch or closer, or have
-the block's IR drop analysed again with the real rails.
+================================  ============================================================
+Item                              Value
+================================  ============================================================
+Direction                         horizontal, crossing every TopMetal1 strap
+Width                             20.00 um
+Pitch                             100.00 um for each supply
+VDD rail centres                  25.00 um + k x 100.00 um above the block's south edge
+VSS rail centres                  75.00 um + k x 100.00 um above the block's south edge
+Crossing                          one column of TopVia2 along the strap, 10 cuts of 0.90 um
+================================  ============================================================
 
-8 Scan
+The rails are sized for the block's current at BEAMS = 8, about 0.55 W or
+0.46 A at 1.2 V (twice the 277 mW measured at BEAMS = 4). Each supply then
+has 15 or 16 rails across the die and about 900 crossings, or about 0.5 mA
+a crossing. A rail that carried all of its share from one end would take
+31 mA, a tenth of the 320 mA that TopMetal2's DC limit of 16 mA/um allows at
+20 um. The width stays under the 30 um at which the kit requires slits, and
+the rails take 40% of TopMetal2 over the block, within its density window of
+25% to 70%. A rail wider than 5 um needs 5 um of space to any TopMetal2 wire
+that runs beside it for more than 50 um. A rail fed at both ends drops
+about 13 mV (1.1%) along the block's width, which belongs to the chip's own
+share of the supply.
+
+The static IR-drop limit is 3% a rail for the block, shared as 1.5% in a
+partition and 1.5% at the top. The partition's run is fed at the crossings
+that fall on its own straps where the top places it, because its straps
+are reached only there. The drops of both levels at the workload's power
+(277 mW for the block at BEAMS = 4, 61 mW of it in each partition) are
+given in the following table, with the earlier feed over every strap for
+comparison.
+
+========================  ==============  ==============  ==============  ==============
+Level and feed            VDD, BEAMS 4    VSS, BEAMS 4    VDD, BEAMS 8    VSS, BEAMS 8
+========================  ==============  ==============  ==============  ==============
+Top, at the crossings     0.085%          0.126%          to be measured  to be measured
+Partition, crossings      0.102%          0.092%          to be measured  to be measured
+Both levels               0.187%          0.218%          to be measured  to be measured
+Top, every strap          0.084%          0.123%
+Partition, every strap    0.100%          0.089%
+========================  ==============  ==============  ==============  ==============
+
+The chip must place TopMetal2 rails at this pattern or closer, or have the
+block's IR drop analysed again with the real rails. make ir-sources writes
+the feed points from the layout, and make check-ir adds the levels' drops
+by rail.
+
+8 Routing
+=========
+
+The chip must not route over the block on Metal1 to TopMetal1. The block's
+LEF closes every layer that the block uses over the whole die, TopMetal1
+included, where only the supply straps stand. TopMetal2 is open to the
+chip, apart from the rails of section 7 and the spacing to them. The
+receivers abut the south edge, and the result link's wires leave it at its
+east end. Inside the block the channels between partitions carry no logic,
+and no top wire crosses a partition.
+
+9 Scan
 ======
 
-The block is full scan with 34 chains on scan_in[33:0] and scan_out[33:0],
-each of about 1,000 flops at most and each on one clock. scan_in[6m+5:6m]
-and scan_out[6m+5:6m] serve partition m, with five core_clk chains on
-[6m+4:6m] and one sample_clk chain on 6m+5. Bits [31:24] are the top's eight
-core_clk chains, bit 32 its sample_clk chain and bit 33 its fabric_clk
-chain. The chains have no lockup latches, so the tester shifts each clock
-domain's chains on that domain's clock.
+The block is full scan with 37 chains on scan_in[36:0] and scan_out[36:0],
+each on one clock. The chains are given in the following table.
 
-In shift mode, scan_mode and scan_en are both 1. scan_mode holds every
-reset inactive at every consumer, the inputs of the three reset
-synchronizers included, so chain data never resets flops and the tester may
-hold the reset ports low. The clock gates have their test enable on
-scan_en, so every gated flop shifts. scan_in and scan_out are timed with
-10 ns input and output delays at 40 ns.
+===========  ==========  ================================  ==========================
+Bits         Clock       Chains                            Flops
+===========  ==========  ================================  ==========================
+[6m+4:6m]    core_clk    partition m's five core chains    697 each
+6m+5         sample_clk  partition m's sample chain        431
+[34:24]      core_clk    the top's eleven core chains      about 910 each
+35           sample_clk  the top's sample chain            15
+36           fabric_clk  the top's fabric chain            297
+===========  ==========  ================================  ==========================
+
+Shift needs scan_mode and scan_en both 1. scan_mode holds every reset
+inactive at every consumer, the inputs of the three reset synchronizers
+included, so chain data never resets flops and the tester may hold the
+reset ports low. The clock gates take their test enable from scan_en, so
+every gated flop shifts. The chains have no lockup latches, so the tester
+shifts each clock domain's chains on that domain's clock, at 40 ns, with
+inputs applied within 10 ns of the rising edge and outputs strobed in the
+last 10 ns of the period. A full load takes as many cycles as the longest
+chain, about 910. Only shift is a signed-off test mode. A capture cycle,
+with scan_en at 0 and scan_mode still 1, is not timed by the block's
+sign-off.
+
+10 Partition views
+==================
+
+The partition acq_channel is hardened once and placed four times. Its views
+can be reused where the same RTL is placed again. Its LEF closes Metal1 to
+Metal5 over the whole partition and leaves TopMetal1 open apart from its
+supply pins, since the level above must draw its own straps over them, on
+the same pitch and offset, from its south edge to its north edge. Its
+Liberty views are written one corner a session, from its constraints
+without port drivers. Its pins, all on Metal4 at 1.44 um, are rx_data in the
+middle of the south edge and every other pin on the free span of the north
+edge beside the SRAM stack. The budgets that its views were closed to are
+given in the following table.
+
+=================  ======  ===========  ===========  ========================================
+Ports              Mode    Input        Output       Note
+=================  ======  ===========  ===========  ========================================
+rx_data            func    3.5 ns                    the top's 3.2 ns and 0.3 ns of wire
+core_clk ports     func    3.571 ns     3.571 ns     half a core period each side
+sample_clk ports   func    4.006 ns     4.006 ns     half a sample period each side
+every port         shift   20.0 ns      20.0 ns      half the shift period
+=================  ======  ===========  ===========  ========================================
+
+Every minimum delay is 0.0 ns, and every delay counts from the mean clock
+arrival at the partition's own registers.
+
+Its IR share of 1.5% holds only where the rails of section 7 cross its
+straps as they do in this block, with the partition's south edge
+11.34 um above the block's.
+
+11 Hand-off
+===========
+
+make handoff writes build/handoff from the layout of each level that
+sign-off judges. For each level it holds the GDS, the DEF, the LEF, Liberty
+views at the slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast (1.32 V,
+-40 C) corners, the final netlist, SPEF at the slow, typical and fast
+extraction corners, and the SDC of each mode (func, shift) with the files
+that they source. The kit's extraction rules are nominal
+only, so the slow and fast SPEF have the capacitance scaled by 1.12 and
+0.88, as sign-off's maximum and minimum RC corners are. The SDC also sources
+/opt/signoff/sdc.tcl, which is installed with the sign-off command and is
+not delivered. The hand-off also holds the restricted-library script
+(approved_cells.py) and the cell-list check (check_cells.py). The list is
+derived afresh from the kit and must equal the one that the layout used,
+and every netlist, DEF and GDS of the hand-off is checked against it.
+manifest.tsv lists every file with its size, sha256, and the commit and run
+that made it.

@@ -36,7 +36,7 @@ if {[info exists ::env(FLOW_DESIGN_MARGINS)]} {
 # long nets lost up to 0.3 ns of setup at the slow corner to that scaling.
 proc read_extraction {eco_dir level corners} {
   global platform_dir extraction_scale
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  extract_layout
   write_spef $eco_dir/$level.spef
   set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
   set scales [lmap corner $corners {string cat $corner = [dict get $extraction_scale $corner]}]

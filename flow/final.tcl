@@ -42,7 +42,7 @@ write_verilog $final_dir/$level.v
 # Extracted timing
 # ============================================================================
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_layout
 write_spef $final_dir/$level.spef
 read_spef $final_dir/$level.spef
 set ::clock_tree_built 1

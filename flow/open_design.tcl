@@ -70,6 +70,32 @@ set block [ord::get_db_block]
 
 source $platform_dir/setRC.tcl
 
+# The platform's RC script gives the estimates a tenth of the technology
+# LEF's via resistance. Sign-off extracts with the LEF's values, and the
+# top's deep clock tree came out up to 0.35 ns slower there than the flow
+# had it, so the estimates take the LEF's values (in kilohms) too.
+dict for {layer ohms} $via_resistance {
+  if {$layer ne "Cont"} {
+    set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+  }
+}
+
+# Extraction of the routed layout, which reads each via's resistance from
+# the database in ohms, where the estimates keep theirs in kilohms
+proc extract_layout {} {
+  global platform_dir via_resistance
+  set tech [ord::get_db_tech]
+  set estimate {}
+  dict for {layer ohms} $via_resistance {
+    dict set estimate $layer [[$tech findLayer $layer] getResistance]
+    [$tech findLayer $layer] setResistance $ohms
+  }
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  dict for {layer ohms} $estimate {
+    [$tech findLayer $layer] setResistance $ohms
+  }
+}
+
 set dont_use_handle [open $dont_use_file]
 set_dont_use [split [string trim [read $dont_use_handle]] "\n"]
 close $dont_use_handle

@@ -22,6 +22,9 @@ set sram_corner(slow) slow_1p08V_125C
 set sram_corner(typ)  typ_1p20V_25C
 set sram_corner(fast) fast_1p32V_m55C
 
+# Via resistance in ohms, as the technology LEF gives it
+set via_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+
 set site         CoreSite
 set site_width   0.48
 set row_height   3.78

@@ -37,3 +37,6 @@ route-6,acq_channel,final,60b7275,1.641,0.00,0.047,0,0,361379,"partition shaped 
 top-b8-place-1,acq_top,place,f0dc129,-4.908,-73.70,,49,,,"BEAMS 8 (40,540 cells, 10,323 flops), die 4726.56 x 1576.26 um; before repair_timing; drop_event to drop_count through buffers that legalization dropped into the receiver rows 1,100 um south"
 top-b8-place-2,acq_top,place,60b7275,-3.997,-35.38,,24,,,"south margin blocked between the receiver rows; worst path is a scan link from the core reset synchronizer, timed in the flow at the core period"
 top-b8-route-1,acq_top,final,60b7275,0.402,0.00,-0.056,0,0,1119390,"1,153 hold cells after the tree (1.07%); eight scan-shift hold misses at the fast corner (transport registers after the magnitude bank) left for the ECO stage; router 0 violations, 0 antenna nets"
+top-b8-route-2,acq_top,eco,7023216,0.179,0.00,0.059,0,0,1106189,"first ECO stage: 24 fast hold misses under 0.05 ns repaired with 1,266 cells (2.47%); sign-off timing still found 19 partition-to-transport hold misses (-0.023 ns): the flow's extraction had the vias at a ten-thousandth of the LEF's resistance"
+top-b8-route-3,acq_top,eco,7023216+,0.151,0.00,0.084,0,0,1147436,"vias at the LEF's resistance in estimates and extraction: 2,425 hold cells after the tree and 3,176 in the ECO stage (6.00% in all); sign-off timing setup +0.208 ns, hold +0.106 ns, 42 of 42 slack items pass"
+route-7,acq_channel,eco,7023216+,1.578,0.00,0.093,0,0,363330,"vias at the LEF's resistance; 376 hold cells (1.53%)"

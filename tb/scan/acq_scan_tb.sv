@@ -8,7 +8,7 @@ module acq_scan_tb;
 
 `ifdef SCAN_TOP
   localparam string LEVEL  = "acq_top";
-  localparam int    CHAINS = 34;
+  localparam int    CHAINS = 37;
 `else
   localparam string LEVEL  = "acq_channel";
   localparam int    CHAINS = 6;

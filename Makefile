@@ -142,7 +142,7 @@ CI_CORES ?= 12
 
 ci-function:
 	signoff run signoff/acq_top.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_DIR)/acq_top_function
-	signoff run signoff/acq_channel.toml --only lock,design,bench -j $(CI_CORES) --out $(CI_DIR)/acq_channel_function
+	signoff run signoff/acq_channel.toml --only lock,design,bench,mutants -j $(CI_CORES) --out $(CI_DIR)/acq_channel_function
 
 ci-layout: place-channel
 	$(MAKE) floorplan-check equiv-channel-placed check-cells

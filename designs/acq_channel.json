@@ -73,7 +73,9 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_channel0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=reset_sample",
+      "+test=restart_overflow"
     ]
   },
   "spec": "doc/specification.rst",

@@ -22,7 +22,10 @@ bit-exact with the specification's arithmetic. The model writes every test
 case under tests/cases/, and the testbench reads the cases with $readmemh.
 
 Beside the testbench, the project's own checks cover what neither the
-testbench nor the sign-off command measures (section 5).
+testbench nor the sign-off command measures (section 5). The testbench and
+the benches of the reset and latency checks share one declaration of
+acq_top's port signals and instance, with scan_in and scan_out at their 37
+bits.
 
 2 Testbench
 ===========
@@ -67,8 +70,8 @@ every run are the following:
 * ahb_hreadyout is 0 while fabric_rst_n is low, and ahb_hresp is always 0.
 * irq rises only where the run expects it. Where a run clears its STATUS
   bit or sets its enable, irq must follow one fabric cycle later.
-* ID reads 0x514601 in bits [31:8] with BEAMS from 4 to 12, and every beam
-  that a case expects is below the ID's BEAMS.
+* ID reads 0x514601 in bits [31:8], and its BEAMS is 8, the count for which
+  the cases are written.
 * At the end of the run CONFIG_PENDING clears, STATUS shows RUNNING without
   FIFO_ERROR or RESULT_DROP, RESULT_COUNT and DROP_COUNT agree with the
   results seen and the drops made, and irq is 0. A FIFO written while full
@@ -98,13 +101,15 @@ the plusarg +test=NAME, and threshold runs with +seed=3.
      - Covers
      - Findings
    * - workload
-     - workload
+     - workload, full_positive, full_negative, full_lane0 to full_lane3
      - Sustained acquisition with result_ready high over 130 windows. Prints
        FIGURE sample_rate_msps, the sustained rate per antenna, which must
        reach 499.2 and lie within 0.02% of the beat rate, and the times that
        bound the switching activity for the power analysis. Then the floor
        and scale are stepped around the peak's best magnitude, so
-       result_detect shows the magnitude and the window sum.
+       result_detect shows the magnitude and the window sum. Last, the six
+       full-scale cases of section 4 run one after another, each started
+       from a stop, with two windows checked in each.
      - R1
    * - window1
      - window1
@@ -204,37 +209,71 @@ the plusarg +test=NAME, and threshold runs with +seed=3.
        slow fabric clock ends the run.
      - C2
 
-The twelve runs passed in the sign-off command's bench check on the RTL as
-it stood before the fix of finding P1, which removed the wait states of
-configuration writes. The checks of configuration writes in window16,
-reset_core, reset_sample, reset_fabric and config_change are those of that
-fix, and the runs are to be repeated on the RTL that holds it.
+The twelve runs pass in the sign-off command's bench check of the top at
+BEAMS = 8 (lock, design and bench), on the RTL with the sequencer's counters
+written with explicit next values. The workload run printed FIGURE
+sample_rate_msps 499.25. The partition's bench check runs the workload run
+alone, which holds the full-scale cases.
 
 4 Test cases
 ============
 
-The cases are generated for BEAMS = 4. Their intended results at offset 0
+The cases are generated for BEAMS = 8. Their intended results at offset 0
 are given in the following table, as detect, peak, leading edge and beam
 for entry 0 and for entry 1. The case generator checks these values every
 time it writes the cases.
 
-=========  ==  =====  =====  ====  ===============  ===============  ==========================================
-Case       W   Floor  Scale  Span  Entry 0          Entry 1          Purpose
-=========  ==  =====  =====  ====  ===============  ===============  ==========================================
-workload   4   150    80     32    1, 201, 196, 1   1, 201, 196, 1   clear detection
-window1    1   20     58     24    1, 3, 0, 3       1, 3, 1, 3       first path and peak in group 0
-window16   16  200    48     40    1, 306, 300, 1   1, 306, 300, 1   weak signal over 16 symbols
-wrap       2   90     40     20    1, 3, 491, 1     1, 3, 491, 1     first path before the phase wrap
-nodetect   4   20000  0      64    0, 171, 171, 3   0, 171, 171, 3   noise only under a high floor
-change_a   3   100    48     16    1, 100, 96, 3    1, 100, 96, 3    configuration before a change
-change_b   6   150    64     48    1, 350, 341, 0   1, 350, 341, 0   configuration after a change
-threshold  4   60     64     32    1, 432, 416, 2   1, 432, 427, 2   scaled mean decides (143 against 60)
-=========  ==  =====  =====  ====  ===============  ===============  ==========================================
+=============  ==  =====  =====  ====  ===============  ===============  ==========================================
+Case           W   Floor  Scale  Span  Entry 0          Entry 1          Purpose
+=============  ==  =====  =====  ====  ===============  ===============  ==========================================
+workload       4   150    80     32    1, 201, 196, 2   1, 201, 196, 2   clear detection
+window1        1   20     58     24    1, 3, 0, 6       1, 3, 1, 6       first path and peak in group 0
+window16       16  200    48     40    1, 306, 300, 3   1, 306, 300, 3   weak signal over 16 symbols
+wrap           2   90     40     20    1, 3, 491, 1     1, 3, 491, 1     first path before the phase wrap
+nodetect       4   20000  0      64    0, 171, 171, 7   0, 171, 171, 7   noise only under a high floor
+change_a       3   100    48     16    1, 100, 96, 5    1, 100, 96, 5    configuration before a change
+change_b       6   150    64     48    1, 350, 341, 7   1, 350, 341, 7   configuration after a change
+threshold      4   60     64     32    1, 432, 416, 4   1, 432, 427, 4   scaled mean decides (152 against 60)
+full_positive  16  11904  206    30    1, 0, 468, 0     0, 0, 0, 0       sums of +1,984, threshold above 2^17
+full_negative  16  11904  52     30    1, 3, 471, 0     0, 3, 3, 0       sums of -1,984, threshold above 2^15
+full_lane0     16  2000   128    40    1, 100, 100, 2   1, 100, 100, 2   full-scale terms, peak in lane 0
+full_lane1     16  2000   128    40    1, 217, 217, 4   1, 217, 217, 4   full-scale terms, peak in lane 1
+full_lane2     16  2000   128    40    1, 334, 334, 6   1, 334, 334, 6   full-scale terms, peak in lane 2
+full_lane3     16  2000   128    40    1, 451, 451, 0   1, 451, 451, 0   full-scale terms, peak in lane 3
+=============  ==  =====  =====  ====  ===============  ===============  ==========================================
 
 change_a and change_b use different codes and window lengths. In threshold,
 the scaled mean lifts the threshold above a weak path at phase 420 and the
 noise before it, so the leading edge moves from 416 to 427 after the first
 window.
+
+In the six full-scale cases every sample is -4 or 3. In full_positive the
+code is -1 at every element and every beat is the same. Lane 0 holds -4 on I
+and Q at every antenna, so each rail sums to 16 x 124 = 1,984 and the
+magnitude is 11,904, the largest that the beam bank can give at BEAMS = 8.
+The other lanes hold 3 on some rails (-1,488) and give smaller magnitudes.
+The first window's threshold is the floor, equal to that magnitude, so lane
+0 is flagged at equality. The second window's threshold is 131,461, which is
+389 above 2^17, so nothing is flagged, while a compare narrower than 18 bits
+would flag lane 0. full_negative is the same with the code +1 at every
+element, the -4 samples in lane 3 (sums of -1,984) and a second threshold of
+33,184, which is 416 above 2^15.
+
+Every phase of a lane has the same sums in these two cases, so the peak is
+the lowest phase of the strongest lane by the rule for equal best
+magnitudes, whatever beat the first read takes. The model writes a case
+with a tie at the peak only where every beat of the waveform is the same.
+The testbench learns no first-read beat from such a start, so it checks
+their fields but not their loading times.
+
+The four full_lane cases use a length-31 m-sequence with every element
+non-zero, and full_lane3 writes element 8 with both its CODE_POS and
+CODE_NEG bits set, which makes it 0. In every symbol of the window each tap
+of the peak phase adds to its rail's sign with probability 0.8 and
+subtracts otherwise, so the sums at the peak (about 1,000 in magnitude)
+come from sixteen different sets of terms. The peak lies in a different
+lane in each case, and the antennas' signs step by 90, 180, 270 and 0
+degrees (beams 2, 4, 6 and 0).
 
 5 Project checks
 ================
@@ -247,7 +286,8 @@ fail once on a bad input before it is relied on.
 Check                              Purpose
 =================================  ====================================================================
 python3 model/test_model.py        model against hand-computed values (weights, rounding, magnitude,
-                                   cyclic search, ties, beat fields, code autocorrelation)
+                                   half-bin beam, full-scale sums and magnitude, threshold above
+                                   2^17, cyclic search, ties, beat fields, code autocorrelation)
 python3 model/cases.py             rewrites every case and refuses one whose intent or peak fails
 python3 model/acq_model.py CASES   recomputes every entry of the given case files from their waveform
 python3 model/beam_weights.py      rewrites rtl/acq_beam_weights.sv
@@ -274,14 +314,17 @@ The results so far are given in the following table.
 =================  ============================================================================
 Check              Result
 =================  ============================================================================
-model self-test    passes. It was seen to fail when one expected rounding value was changed
-                   (round_shift(-385) expected as -1 instead of -2).
+model self-test    passes (23 tests). It was seen to fail when one expected rounding value
+                   was changed (round_shift(-385) expected as -1 instead of -2), and when the
+                   full-scale magnitude was expected as 11,903.
 check-scan         the partition's six chains shift at their lengths (3,916 flops). At the top
                    the run found chains 24, 32 and 33 broken, because the three reset
                    synchronizers took the raw port resets. Their inputs now take scan_mode
                    too, and the run is to be repeated on a top placed from that RTL.
-check-reset-x      passes
-check-latency      passes with 10 core cycles, constant
+check-reset-x      passes at BEAMS = 8 (no unknown in 445 core samples, with a result). It was
+                   seen to fail with core_rst_n left unknown (2,846 unknown samples).
+check-latency      passes at BEAMS = 8 with 10 core cycles, constant over 744 reads, 33 of
+                   them after a stall. It was seen to fail with a limit of 9 cycles.
 check-channels     passes with 20.16 um between partitions
 check-cells        passes on both synthesized netlists and on the partition's final netlist,
                    DEF and GDS
@@ -296,11 +339,34 @@ floorplan-check    runs in continuous integration on the placed partition
 ======================
 
 The sign-off command measures code coverage of the bench runs and runs
-mutants of the RTL against them. Coverage stands at 99.5% of lines and
-99.2% of branches. The bench kills 25 of 30 mutants over all modules,
-against a bar of 26, so the mutant score is open and stands in the bench's
-pending list. The five survivors and the reason why no legal short run at
-the ports can show them are given in the following table.
+mutants of the RTL against them. The figures at BEAMS = 8 come from the
+function checks of each level (lock, design, bench, coverage at the top,
+and mutants) and are given in the following table.
+
+===========  ==================================  ======================================
+Level        Coverage                            Mutants caught (bar)
+===========  ==================================  ======================================
+Top          99.55% of lines (667 of 670),       27 of 30 over all modules (26), 19 of
+             99.23% of branches (259 of 261)     20 in control logic (14)
+Partition    not run                             30 of 30 over its modules (26), 18 of
+                                                 20 in control logic (14)
+===========  ==================================  ======================================
+
+The lines not covered are the default item of the AHB register decode and
+a stop of the sequencer in START, before the first read.
+
+The partition's fifteen former survivors lay in the matched filter's
+carry-save tree, the code port and the SRAM read data, and needed full
+scale on the lanes that the workload's peak does not use. The full-scale
+cases catch all of them. In the workload run four of them fail first in a
+full-scale case and the other ten at the workload's scale step, where the
+window sum's threshold lands exactly on the peak's best magnitude at
+BEAMS = 8. With the full-scale starts moved ahead of the workload's
+windows, in a copy of the bench, each of the fifteen fails in a full-scale
+case.
+
+The top's three survivors and the reason why no legal short run at the
+ports can show them are given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -312,24 +378,25 @@ the ports can show them are given in the following table.
      - The bit first rises after 32,768 windows, about 33 ms of simulated
        time.
    * - read_repeat in the AHB registers without its reset
-     - Each loses only its asynchronous reset. Every reset reaches these
-       flops through a synchronized release, and before the release they
-       clock in a 0 that their own domain's reset holds at their inputs,
-       so they leave reset at 0 in either case.
-   * - input_valid in the beam bank without its reset
-     - As for read_repeat.
-   * - The configuration sender's changed flag kept for one cycle only (the
-       term 'changed and not load' removed)
-     - The term was redundant while a configuration write committed only
-       with no transfer pending, because the transfer's load always followed
-       the write before the flag was needed again. Since the fix of finding
-       P1, a write can commit during a pending transfer and is sent only
-       through this term, so the back-to-back writes of the register map and
-       config_change are expected to catch it. The score is to be measured
-       again.
+     - It loses only its asynchronous reset. Every reset reaches this flop
+       through a synchronized release, and before the release it clocks in
+       a 0 that its own domain's reset holds at its input, so it leaves
+       reset at 0 in either case.
    * - A rotated-back flag of a flag map inverted
      - Such flags are never read. A search reads each group once, and every
        window writes all 124 groups of its map before the search.
+
+In control logic the top's survivor is scan_mode inverted at one
+partition's core reset distribution flop, so that partition alone never
+sees a core reset in functional mode. The runs' core resets last 23 cycles
+or more, long enough for its pipeline to drain, and the restart flushes
+the FIFO read side, so the ports show nothing. A core reset of one or two
+cycles in the middle of a stream could show it, and no run has one. The
+partition's two survivors in control logic are its sample reset retiming
+flop held released, where a stopped sample_run still holds the write side
+at 0, and the level term of fifo_error held at 0. The partition's run list
+has no overflow, and in the top's overflow run the synchronized write error
+rises as well.
 
 7 Not yet run
 =============

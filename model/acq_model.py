@@ -17,7 +17,7 @@ TAPS = 31
 SPREADING = 16
 OLDEST_TAP = 480
 LEAD_SPAN_MAX = 495
-BEAMS_DEFAULT = 4
+BEAMS_DEFAULT = 8
 
 
 # ============================================================================
@@ -69,15 +69,16 @@ class Config:
         return self.symbols * GROUPS
 
 
+# An x is an element 0 written with both its CODE_POS and CODE_NEG bits set
 def code_from_text(text):
-    if len(text) != TAPS or set(text) - set("+-0"):
-        raise ValueError(f"code must be {TAPS} characters of + - 0: {text!r}")
+    if len(text) != TAPS or set(text) - set("+-0x"):
+        raise ValueError(f"code must be {TAPS} characters of + - 0 x: {text!r}")
     positive = 0
     negative = 0
     for index, symbol in enumerate(text):
-        if symbol == "+":
+        if symbol in "+x":
             positive |= 1 << index
-        if symbol == "-":
+        if symbol in "-x":
             negative |= 1 << index
     return positive, negative
 
@@ -322,8 +323,12 @@ HEADER_LINES = 8
 
 
 def case_lines(config, waveform, results):
+    # Where every beat of the waveform is the same, every phase of a lane has
+    # the same sums, so a tie within the peak's lane gives the same result at
+    # any offset and is allowed there alone.
+    uniform = all(len(set(beats)) == 1 for beats in waveform)
     for result in results:
-        if result.peak_ties():
+        if result.peak_ties() and not uniform:
             raise ValueError(
                 f"window {result.window}: best magnitude {result.peak_magnitude} "
                 f"at the peak also occurs at {result.peak_ties()} other phases")

@@ -25,6 +25,20 @@ CODES = [
     "0+00-0-0++0000--+00-+0++-++0+00",
 ]
 
+# Full-scale codes: a length-31 m-sequence, every element non-zero (periodic
+# autocorrelation 31, and -1 at every other lag), the same with element 8
+# written with both its bits set, and the two constant codes.
+FULL_CODE = "-++++-++-+--++-----+++--+---+-+"
+FULL_CODE_BOTH = FULL_CODE[:8] + "x" + FULL_CODE[9:]
+ALL_MINUS = "-" * acq_model.TAPS
+ALL_PLUS = "+" * acq_model.TAPS
+
+# Constant lane samples: each rail sums to 16 x 124 = 1,984 or 16 x 93 = 1,488
+LOW = (-4, -4)
+HIGH = (3, 3)
+TURN_UP = [(-4, -4), (3, -4), (3, 3), (-4, 3)]
+TURN_DOWN = [(-4, -4), (-4, 3), (3, 3), (3, -4)]
+
 
 @dataclasses.dataclass
 class Case:
@@ -34,10 +48,7 @@ class Case:
     floor: int
     scale: int
     lead_span: int
-    paths: list
-    antenna_step_degrees: float
-    noise_sigma: float
-    seed: int
+    signal: object
     expected: dict
 
     def config(self):
@@ -47,6 +58,9 @@ class Case:
 
 
 Path = signals.Path
+Multipath = signals.Multipath
+FullScale = signals.FullScale
+Uniform = signals.Uniform
 
 # Intended values of each entry at offset 0
 CASES = [
@@ -57,11 +71,10 @@ CASES = [
         floor=150,
         scale=80,
         lead_span=32,
-        paths=[Path(196, 0.9), Path(201, 2.0, 40.0)],
-        antenna_step_degrees=90.0,
-        noise_sigma=1.0,
-        seed=1001,
-        expected={"detect": [1, 1], "peak": [201, 201], "lead": [196, 196], "beam": [1, 1]},
+        signal=Multipath(paths=[Path(196, 0.9), Path(201, 2.0, 40.0)],
+                         antenna_step_degrees=90.0, noise_sigma=1.0,
+                         seed=1001),
+        expected={"detect": [1, 1], "peak": [201, 201], "lead": [196, 196], "beam": [2, 2]},
     ),
     Case(
         name="window1",
@@ -70,12 +83,11 @@ CASES = [
         floor=20,
         scale=58,
         lead_span=24,
-        paths=[Path(0, 0.5), Path(1, 1.2), Path(3, 2.4, -60.0)],
-        antenna_step_degrees=-90.0,
-        noise_sigma=0.7,
-        seed=1002,
-        expected={"detect": [1, 1], "peak": [3, 3], "lead": [0, 1], "beam": [3, 3],
-                  "threshold": [20, 46]},
+        signal=Multipath(paths=[Path(0, 0.5), Path(1, 1.2), Path(3, 2.4, -60.0)],
+                         antenna_step_degrees=-90.0, noise_sigma=0.7,
+                         seed=1002),
+        expected={"detect": [1, 1], "peak": [3, 3], "lead": [0, 1], "beam": [6, 6],
+                  "threshold": [20, 49]},
     ),
     Case(
         name="window16",
@@ -84,11 +96,10 @@ CASES = [
         floor=200,
         scale=48,
         lead_span=40,
-        paths=[Path(300, 0.25), Path(306, 0.45, 120.0)],
-        antenna_step_degrees=135.0,
-        noise_sigma=1.0,
-        seed=1003,
-        expected={"detect": [1, 1], "peak": [306, 306], "lead": [300, 300], "beam": [1, 1]},
+        signal=Multipath(paths=[Path(300, 0.25), Path(306, 0.45, 120.0)],
+                         antenna_step_degrees=135.0, noise_sigma=1.0,
+                         seed=1003),
+        expected={"detect": [1, 1], "peak": [306, 306], "lead": [300, 300], "beam": [3, 3]},
     ),
     Case(
         name="wrap",
@@ -97,10 +108,9 @@ CASES = [
         floor=90,
         scale=40,
         lead_span=20,
-        paths=[Path(491, 1.0), Path(3, 2.2, 75.0)],
-        antenna_step_degrees=45.0,
-        noise_sigma=0.8,
-        seed=1004,
+        signal=Multipath(paths=[Path(491, 1.0), Path(3, 2.2, 75.0)],
+                         antenna_step_degrees=45.0, noise_sigma=0.8,
+                         seed=1004),
         expected={"detect": [1, 1], "peak": [3, 3], "lead": [491, 491], "beam": [1, 1]},
     ),
     Case(
@@ -110,10 +120,9 @@ CASES = [
         floor=20000,
         scale=0,
         lead_span=64,
-        paths=[],
-        antenna_step_degrees=0.0,
-        noise_sigma=1.0,
-        seed=1005,
+        signal=Multipath(paths=[],
+                         antenna_step_degrees=0.0, noise_sigma=1.0,
+                         seed=1005),
         expected={"detect": [0, 0], "peak": [171, 171], "lead": [171, 171]},
     ),
     Case(
@@ -123,11 +132,10 @@ CASES = [
         floor=100,
         scale=48,
         lead_span=16,
-        paths=[Path(96, 0.9), Path(100, 2.0, 10.0)],
-        antenna_step_degrees=225.0,
-        noise_sigma=0.9,
-        seed=1006,
-        expected={"detect": [1, 1], "peak": [100, 100], "lead": [96, 96], "beam": [3, 3]},
+        signal=Multipath(paths=[Path(96, 0.9), Path(100, 2.0, 10.0)],
+                         antenna_step_degrees=225.0, noise_sigma=0.9,
+                         seed=1006),
+        expected={"detect": [1, 1], "peak": [100, 100], "lead": [96, 96], "beam": [5, 5]},
     ),
     Case(
         name="change_b",
@@ -136,11 +144,10 @@ CASES = [
         floor=150,
         scale=64,
         lead_span=48,
-        paths=[Path(341, 0.7), Path(350, 1.8, 200.0)],
-        antenna_step_degrees=315.0,
-        noise_sigma=0.9,
-        seed=1007,
-        expected={"detect": [1, 1], "peak": [350, 350], "lead": [341, 341], "beam": [0, 0]},
+        signal=Multipath(paths=[Path(341, 0.7), Path(350, 1.8, 200.0)],
+                         antenna_step_degrees=315.0, noise_sigma=0.9,
+                         seed=1007),
+        expected={"detect": [1, 1], "peak": [350, 350], "lead": [341, 341], "beam": [7, 7]},
     ),
     Case(
         name="threshold",
@@ -149,20 +156,80 @@ CASES = [
         floor=60,
         scale=64,
         lead_span=32,
-        paths=[Path(420, 0.35), Path(427, 0.9), Path(432, 2.0, 150.0)],
-        antenna_step_degrees=180.0,
-        noise_sigma=1.0,
-        seed=1008,
-        expected={"detect": [1, 1], "peak": [432, 432], "lead": [416, 427], "beam": [2, 2],
-                  "threshold": [60, 143]},
+        signal=Multipath(paths=[Path(420, 0.35), Path(427, 0.9), Path(432, 2.0, 150.0)],
+                         antenna_step_degrees=180.0, noise_sigma=1.0,
+                         seed=1008),
+        expected={"detect": [1, 1], "peak": [432, 432], "lead": [416, 427], "beam": [4, 4],
+                  "threshold": [60, 152]},
+    ),
+    Case(
+        name="full_positive",
+        code=ALL_MINUS,
+        length=15,
+        floor=11904,
+        scale=206,
+        lead_span=30,
+        signal=Uniform(lanes=[[LOW, (3, -4), TURN_UP[antenna], HIGH] for antenna in range(4)]),
+        expected={"detect": [1, 0], "peak": [0, 0], "lead": [468, 0], "beam": [0, 0],
+                  "threshold": [11904, None]},
+    ),
+    Case(
+        name="full_negative",
+        code=ALL_PLUS,
+        length=15,
+        floor=11904,
+        scale=52,
+        lead_span=30,
+        signal=Uniform(lanes=[[HIGH, (-4, 3), TURN_DOWN[antenna], LOW] for antenna in range(4)]),
+        expected={"detect": [1, 0], "peak": [3, 3], "lead": [471, 3], "beam": [0, 0],
+                  "threshold": [11904, None]},
+    ),
+    Case(
+        name="full_lane0",
+        code=FULL_CODE,
+        length=15,
+        floor=2000,
+        scale=128,
+        lead_span=40,
+        signal=FullScale(peak=100, antenna_step_degrees=90.0, match=0.8, seed=1011),
+        expected={"detect": [1, 1], "peak": [100, 100], "lead": [100, 100], "beam": [2, 2]},
+    ),
+    Case(
+        name="full_lane1",
+        code=FULL_CODE,
+        length=15,
+        floor=2000,
+        scale=128,
+        lead_span=40,
+        signal=FullScale(peak=217, antenna_step_degrees=180.0, match=0.8, seed=1012),
+        expected={"detect": [1, 1], "peak": [217, 217], "lead": [217, 217], "beam": [4, 4]},
+    ),
+    Case(
+        name="full_lane2",
+        code=FULL_CODE,
+        length=15,
+        floor=2000,
+        scale=128,
+        lead_span=40,
+        signal=FullScale(peak=334, antenna_step_degrees=270.0, match=0.8, seed=1013),
+        expected={"detect": [1, 1], "peak": [334, 334], "lead": [334, 334], "beam": [6, 6]},
+    ),
+    Case(
+        name="full_lane3",
+        code=FULL_CODE_BOTH,
+        length=15,
+        floor=2000,
+        scale=128,
+        lead_span=40,
+        signal=FullScale(peak=451, antenna_step_degrees=0.0, match=0.8, seed=1014),
+        expected={"detect": [1, 1], "peak": [451, 451], "lead": [451, 451], "beam": [0, 0]},
     ),
 ]
 
 
 def build(case, beams):
     config = case.config()
-    waveform = signals.waveform(config, case.paths, case.antenna_step_degrees,
-                                case.noise_sigma, case.seed)
+    waveform = case.signal.waveform(config)
     results = acq_model.run(config, waveform, beams)
     return config, waveform, results
 

@@ -56,16 +56,38 @@ class ArithmeticTest(unittest.TestCase):
         self.assertEqual(acq_model.beam_sums(antennas, 4, 1), (400, 0))
         self.assertEqual(acq_model.beam_magnitudes(antennas, 4), [0, 400, 0, 0])
 
+    def test_half_bin_beam(self):
+        # A 45 degree step: 256 x 100 twice and 2 x 181 x 71 twice, so Re = 102,604
+        antennas = [(100, 0), (71, 71), (0, 100), (-71, 71)]
+        self.assertEqual(acq_model.beam_sums(antennas, 8, 1), (401, 0))
+        self.assertEqual(acq_model.best_beam(acq_model.beam_magnitudes(antennas, 8)), (1, 401))
+
+    def test_full_scale_magnitude(self):
+        # Re = Im = 4 x 256 x 1,984, so re16 = im16 = 7,936 and mag = 7,936 + 3,968
+        self.assertEqual(acq_model.beam_sums([(1984, 1984)] * 4, 8, 0), (7936, 7936))
+        self.assertEqual(acq_model.beam_sums([(-1984, -1984)] * 4, 8, 0), (-7936, -7936))
+        self.assertEqual(acq_model.beam_magnitudes([(1984, 1984)] * 4, 8)[0], 11904)
+        self.assertEqual(acq_model.beam_magnitudes([(-1984, -1984)] * 4, 8)[0], 11904)
+
     def test_threshold(self):
         config = acq_model.Config(0, 0, 0, 100, 64, 0)
         self.assertEqual(acq_model.threshold_value(config, None), 100)
         self.assertEqual(acq_model.threshold_value(config, 19515), 152)
         self.assertEqual(acq_model.threshold_value(config, 12000), 100)
 
+    def test_threshold_above_15_bits(self):
+        # 5,227,840 x 206 / 8192 = 131,461.8, which is 389 above 2^17
+        config = acq_model.Config(0, 0, 0, 11904, 206, 0)
+        self.assertEqual(acq_model.threshold_value(config, 5227840), 131461)
+
     def test_beat_fields(self):
         beat = acq_model.pack_beat([(-4, 3), (0, 0), (0, 0), (1, -1)])
         self.assertEqual(beat, 0xE4001C)
         self.assertEqual(acq_model.unpack_beat(beat), [(-4, 3), (0, 0), (0, 0), (1, -1)])
+
+    def test_code_with_both_bits(self):
+        self.assertEqual(acq_model.code_from_text("x" + "0" * 30), (1, 1))
+        self.assertEqual(acq_model.code_elements(1, 1)[0], 0)
 
     def test_antenna_word(self):
         word = acq_model.antenna_word([(1, -1), (0, 0), (0, 0), (-2048, 2047)])
@@ -95,7 +117,7 @@ class DetectorTest(unittest.TestCase):
         result = acq_model.detect_window(config, sums, 8, 0, None)
         self.assertEqual(result.peak, 7)
         self.assertEqual(result.peak_ties(), 1)
-        waveform = [[0] * acq_model.GROUPS for antenna in range(acq_model.ANTENNAS)]
+        waveform = [[1] + [0] * (acq_model.GROUPS - 1) for antenna in range(acq_model.ANTENNAS)]
         with self.assertRaises(ValueError):
             acq_model.case_lines(config, waveform, [result])
 
@@ -109,6 +131,47 @@ class MatchedFilterTest(unittest.TestCase):
                                for index in range(acq_model.TAPS))
                            for lag in range(acq_model.TAPS)]
             self.assertEqual(correlation, [16] + [0] * 30)
+
+    def test_full_code_is_an_m_sequence(self):
+        elements = acq_model.code_elements(*acq_model.code_from_text(cases.FULL_CODE))
+        self.assertNotIn(0, elements)
+        correlation = [sum(elements[index] * elements[(index + lag) % acq_model.TAPS]
+                           for index in range(acq_model.TAPS))
+                       for lag in range(acq_model.TAPS)]
+        self.assertEqual(correlation, [31] + [-1] * 30)
+
+    def test_full_scale_sums(self):
+        # Constant -4 samples: 31 x 4 = 124 a symbol, 16 x 124 = 1,984 a window
+        samples = [-4] * acq_model.PHASES
+        plus = acq_model.code_elements(*acq_model.code_from_text(cases.ALL_PLUS))
+        minus = acq_model.code_elements(*acq_model.code_from_text(cases.ALL_MINUS))
+        self.assertEqual(acq_model.matched_filter(samples, 0, minus), 124)
+        self.assertEqual(acq_model.matched_filter(samples, 0, plus), -124)
+        config = acq_model.Config(0, (1 << 31) - 1, 15, 0, 0, 0)
+        waveform = [[acq_model.pack_beat([(-4, 3)] * 4)] * config.beats] * acq_model.ANTENNAS
+        result = acq_model.run(config, waveform, windows=1)[0]
+        self.assertEqual(result.antenna, [(1984, -1488)] * 4)
+        self.assertEqual(result.peak, 0)
+
+    def test_full_scale_samples(self):
+        for case in cases.CASES:
+            if isinstance(case.signal, (cases.FullScale, cases.Uniform)):
+                config = case.config()
+                for beats in case.signal.waveform(config):
+                    values = {value for beat in beats
+                              for pair in acq_model.unpack_beat(beat) for value in pair}
+                    self.assertEqual(values, {-4, 3}, case.name)
+
+    def test_uniform_tie_keeps_its_result(self):
+        case = next(case for case in cases.CASES if case.name == "full_negative")
+        config = case.config()
+        waveform = case.signal.waveform(config)
+        base = acq_model.run(config, waveform)
+        turned = acq_model.run(config, waveform, first_beat=37)
+        self.assertGreater(base[0].peak_ties(), 0)
+        self.assertEqual([(r.detect, r.lead, r.peak, r.beam, r.antenna_word) for r in base],
+                         [(r.detect, r.lead, r.peak, r.beam, r.antenna_word) for r in turned])
+        self.assertTrue(acq_model.case_lines(config, waveform, base))
 
     def test_clean_code_peaks_at_its_phase(self):
         elements = acq_model.code_elements(*acq_model.code_from_text(cases.CODES[0]))

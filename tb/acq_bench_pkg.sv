@@ -45,9 +45,10 @@ package acq_bench_pkg;
   localparam logic [11:0] ADDRESS_DROP_COUNT   = 12'h028;
 
   // ID[7:0] is BEAMS, which the cases follow
-  localparam logic [23:0] ID_PREFIX = 24'h51_4601;
-  localparam int          BEAMS_MIN = 4;
-  localparam int          BEAMS_MAX = 12;
+  localparam logic [23:0] ID_PREFIX  = 24'h51_4601;
+  localparam int          BEAMS_MIN  = 4;
+  localparam int          BEAMS_MAX  = 12;
+  localparam int          CASE_BEAMS = 8;
 
   localparam logic [31:0] MASK_CTRL      = 32'h0000_0007;
   localparam logic [31:0] MASK_CODE      = 32'h7FFF_FFFF;

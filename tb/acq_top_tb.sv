@@ -8,16 +8,11 @@ module acq_top_tb;
 
   import acq_bench_pkg::*;
 
-  // ==========================================================================
-  // Clocks and resets
-  // ==========================================================================
+`include "tb/acq_top_dut.svh"
 
-  logic core_clk = 1'b0;
-  logic sample_clk = 1'b0;
-  logic fabric_clk = 1'b0;
-  logic core_rst_n = 1'b0;
-  logic sample_rst_n = 1'b0;
-  logic fabric_rst_n = 1'b0;
+  // ==========================================================================
+  // Clocks and stimulus at time 0
+  // ==========================================================================
 
   real core_period_ns = CORE_PERIOD_NS;
   real sample_period_ns = SAMPLE_PERIOD_NS;
@@ -47,42 +42,27 @@ module acq_top_tb;
     end
   end
 
-  // ==========================================================================
-  // Device under test
-  // ==========================================================================
-
-  logic [23:0] rx0_data = '0;
-  logic [23:0] rx1_data = '0;
-  logic [23:0] rx2_data = '0;
-  logic [23:0] rx3_data = '0;
-
-  logic        result_ready = 1'b1;
-  wire         result_valid;
-  wire         result_detect;
-  wire  [8:0]  result_lead;
-  wire  [8:0]  result_peak;
-  wire  [3:0]  result_beam;
-  wire  [95:0] result_antenna;
-  wire  [15:0] result_window;
-
-  logic        ahb_hsel = 1'b0;
-  logic        ahb_hwrite = 1'b0;
-  wire         ahb_hready;
-  logic [11:0] ahb_haddr = '0;
-  logic [1:0]  ahb_htrans = HTRANS_IDLE;
-  logic [2:0]  ahb_hsize = 3'b010;
-  logic [2:0]  ahb_hburst = '0;
-  logic [3:0]  ahb_hprot = '0;
-  logic [31:0] ahb_hwdata = '0;
-  wire         ahb_hreadyout;
-  wire         ahb_hresp;
-  wire  [31:0] ahb_hrdata;
-  wire         irq;
-
-  logic        scan_en = 1'b0;
-  logic        scan_mode = 1'b1;
-  logic [31:0] scan_in = '0;
-  wire  [31:0] scan_out;
+  initial begin
+    core_rst_n = 1'b0;
+    sample_rst_n = 1'b0;
+    fabric_rst_n = 1'b0;
+    rx0_data = '0;
+    rx1_data = '0;
+    rx2_data = '0;
+    rx3_data = '0;
+    result_ready = 1'b1;
+    ahb_hsel = 1'b0;
+    ahb_hwrite = 1'b0;
+    ahb_haddr = '0;
+    ahb_htrans = HTRANS_IDLE;
+    ahb_hsize = 3'b010;
+    ahb_hburst = '0;
+    ahb_hprot = '0;
+    ahb_hwdata = '0;
+    scan_en = 1'b0;
+    scan_mode = 1'b1;
+    scan_in = '0;
+  end
 
   // Every reset stage ORs scan_mode into its asynchronous reset, and the
   // reset ports are low from time 0 with no falling edge. Dropping scan_mode
@@ -97,44 +77,6 @@ module acq_top_tb;
   logic foreign_ready = 1'b1;
 
   assign ahb_hready = ahb_hreadyout & foreign_ready;
-
-  acq_top dut (
-    .core_clk       (core_clk),
-    .sample_clk     (sample_clk),
-    .fabric_clk     (fabric_clk),
-    .core_rst_n     (core_rst_n),
-    .sample_rst_n   (sample_rst_n),
-    .fabric_rst_n   (fabric_rst_n),
-    .rx0_data       (rx0_data),
-    .rx1_data       (rx1_data),
-    .rx2_data       (rx2_data),
-    .rx3_data       (rx3_data),
-    .result_valid   (result_valid),
-    .result_ready   (result_ready),
-    .result_detect  (result_detect),
-    .result_lead    (result_lead),
-    .result_peak    (result_peak),
-    .result_beam    (result_beam),
-    .result_antenna (result_antenna),
-    .result_window  (result_window),
-    .ahb_hsel       (ahb_hsel),
-    .ahb_hwrite     (ahb_hwrite),
-    .ahb_hready     (ahb_hready),
-    .ahb_haddr      (ahb_haddr),
-    .ahb_htrans     (ahb_htrans),
-    .ahb_hsize      (ahb_hsize),
-    .ahb_hburst     (ahb_hburst),
-    .ahb_hprot      (ahb_hprot),
-    .ahb_hwdata     (ahb_hwdata),
-    .ahb_hreadyout  (ahb_hreadyout),
-    .ahb_hresp      (ahb_hresp),
-    .ahb_hrdata     (ahb_hrdata),
-    .irq            (irq),
-    .scan_en        (scan_en),
-    .scan_mode      (scan_mode),
-    .scan_in        (scan_in),
-    .scan_out       (scan_out)
-  );
 
   // ==========================================================================
   // Verdict
@@ -179,6 +121,7 @@ module acq_top_tb;
   int          case_scale [2];
   int          case_span [2];
   int          case_beats [2] = '{0, 0};
+  logic        case_uniform [2] = '{1'b0, 1'b0};
 
   int          entry_detect [2][ENTRIES];
   int          entry_lead [2][ENTRIES];
@@ -224,6 +167,17 @@ module acq_top_tb;
     if (int'(case_line(slot, 7)) != ENTRIES)
       fail($sformatf("%s: %0d entries, the bench reads %0d", name, int'(case_line(slot, 7)),
                      ENTRIES));
+
+    // Where every beat is the same, every phase of a lane has the same sums,
+    // so the peak is the lowest phase of its lane whatever beat is read first
+    case_uniform[slot] = 1'b1;
+    for (int antenna = 0; antenna < ANTENNAS; antenna++) begin
+      for (int index = 1; index < case_beats[slot]; index++) begin
+        if (case_line(slot, HEADER_LINES + antenna * case_beats[slot] + index) !=
+            case_line(slot, HEADER_LINES + antenna * case_beats[slot]))
+          case_uniform[slot] = 1'b0;
+      end
+    end
 
     // Expected entries
     base = HEADER_LINES + ANTENNAS * case_beats[slot];
@@ -292,7 +246,7 @@ module acq_top_tb;
       rx2_data = playback_beat(play_slot, 2, play_index);
       rx3_data = playback_beat(play_slot, 3, play_index);
       play_index++;
-      if (play_index == case_beats[play_slot]) play_index = 0;
+      if (play_index >= case_beats[play_slot]) play_index = 0;
       played_count++;
     end
   end
@@ -353,6 +307,7 @@ module acq_top_tb;
   // waveform beat of the first read modulo one symbol (the rotation). When the
   // bench knows that the start began within one symbol after start_hint, the
   // first read's beat number q0 follows, and with it every window's beats.
+  // The peak of a uniform case shows no rotation, so its q0 stays unknown.
   localparam int EPOCHS = 16;
 
   logic   restart_allowed = 1'b0;
@@ -515,16 +470,16 @@ module acq_top_tb;
     end
     start_residue = modulo(longint'(start_rotation) - jump_index[active] + jump_q[active],
                            GROUPS);
-    start_q0_known = hint >= 0;
+    start_q0_known = hint >= 0 && !case_uniform[start_slot];
     start_q0 = hint + modulo(start_residue - hint, GROUPS);
     start_latency_min = 1 << 30;
     start_latency_max = -1;
-    remark = "";
+    remark = $sformatf(", first read at waveform beat %0d modulo %0d", start_rotation, GROUPS);
     if (start_q0_known)
-      remark = $sformatf(", beat number %0d, %0d beats after the start was due", start_q0,
-                         start_q0 - hint);
-    note($sformatf("start %0d: case %s, first read at waveform beat %0d modulo %0d%s",
-                   start_serial, case_name[start_slot], start_rotation, GROUPS, remark));
+      remark = $sformatf("%s, beat number %0d, %0d beats after the start was due", remark,
+                         start_q0, start_q0 - hint);
+    if (case_uniform[start_slot]) remark = ", every beat alike, first read not known";
+    note($sformatf("start %0d: case %s%s", start_serial, case_name[start_slot], remark));
   endtask
 
   task automatic process_result(input logic detect, input int lead, input int peak,
@@ -1171,6 +1126,9 @@ module acq_top_tb;
     ahb_read(ADDRESS_ID, id_value);
     if (id_value[31:8] != ID_PREFIX || id_value[7:0] < BEAMS_MIN || id_value[7:0] > BEAMS_MAX)
       fail($sformatf("ID %h", id_value));
+    if (id_value[7:0] != CASE_BEAMS)
+      fail($sformatf("ID gives %0d beams, the cases are written for %0d", id_value[7:0],
+                     CASE_BEAMS));
     for (int slot = 0; slot < 2; slot++) begin
       for (int entry = 0; entry < ENTRIES; entry++) begin
         if (case_beats[slot] != 0 && entry_beam[slot][entry] >= id_value[7:0])
@@ -1342,6 +1300,23 @@ module acq_top_tb;
     log_results = 1'b1;
     magnitude_steps(0);
     expect_clean_status(0, "workload");
+    full_scale_starts();
+  endtask
+
+  // Full-scale cases, each started from a stop
+  task automatic full_scale_starts();
+    string names [6];
+    names = '{"full_positive", "full_negative", "full_lane0", "full_lane1", "full_lane2",
+              "full_lane3"};
+    foreach (names[index]) begin
+      stop_acquisition();
+      load_case(1, names[index]);
+      arm_jump(played_count + 4, 1, 0);
+      wait_played(jump_due + 1);
+      start_case(1, INTERRUPTS);
+      wait_started(2);
+      expect_clean_status(0, names[index]);
+    end
   endtask
 
   // Back-to-back one-symbol windows with the first path in group 0
@@ -1802,7 +1777,7 @@ module acq_top_tb;
     if (test_name == "slow_clocks") fabric_period_ns = FABRIC_LOCK_RATIO * core_period_ns;
     note($sformatf("test %s, core period %0.3f ns", test_name, core_period_ns));
 
-    watchdog_ns = test_name == "workload" ? 700_000.0 : 200_000.0;
+    watchdog_ns = test_name == "workload" ? 1_000_000.0 : 200_000.0;
     fork
       begin
         #(watchdog_ns);

@@ -16,16 +16,11 @@ module acq_latency_tb;
   localparam real SLOW_SAMPLE_PERIOD_NS = 11.3;
   localparam real SAMPLE_STOP_NS        = 400.0;
 
-  // ==========================================================================
-  // Clocks and resets
-  // ==========================================================================
+`include "tb/acq_top_dut.svh"
 
-  logic core_clk     = 1'b0;
-  logic sample_clk   = 1'b0;
-  logic fabric_clk   = 1'b0;
-  logic core_rst_n   = 1'b0;
-  logic sample_rst_n = 1'b0;
-  logic fabric_rst_n = 1'b0;
+  // ==========================================================================
+  // Clocks and stimulus
+  // ==========================================================================
 
   real  sample_period_ns = SAMPLE_PERIOD_NS;
   logic sample_running   = 1'b1;
@@ -56,64 +51,37 @@ module acq_latency_tb;
     end
   end
 
-  // ==========================================================================
-  // Device under test
-  // ==========================================================================
-
-  logic [95:0] rx_data = '0;
-
-  wire         ahb_hsel;
-  wire         ahb_hwrite;
-  wire  [11:0] ahb_haddr;
-  wire  [1:0]  ahb_htrans;
-  wire  [31:0] ahb_hwdata;
-  wire         ahb_hreadyout;
-  wire  [31:0] ahb_hrdata;
+  // Every reset stage ORs scan_mode into its asynchronous reset. Dropping
+  // scan_mode before any clock rises gives each stage a falling edge, so a
+  // flop that starts at 1 resets at once and not at its first clock edge.
+  initial begin
+    core_rst_n   = 1'b0;
+    sample_rst_n = 1'b0;
+    fabric_rst_n = 1'b0;
+    rx0_data     = '0;
+    rx1_data     = '0;
+    rx2_data     = '0;
+    rx3_data     = '0;
+    scan_mode    = 1'b1;
+    #(SCAN_MODE_DROP_NS);
+    scan_mode    = 1'b0;
+  end
 
   always @(posedge sample_clk) begin
     #(DRIVE_DELAY_NS);
-    for (int word = 0; word < 3; word++) begin
-      rx_data[32 * word +: 32] = $urandom;
-    end
+    rx0_data = 24'($urandom);
+    rx1_data = 24'($urandom);
+    rx2_data = 24'($urandom);
+    rx3_data = 24'($urandom);
   end
 
-  acq_top u_dut (
-    .core_clk       (core_clk),
-    .sample_clk     (sample_clk),
-    .fabric_clk     (fabric_clk),
-    .core_rst_n     (core_rst_n),
-    .sample_rst_n   (sample_rst_n),
-    .fabric_rst_n   (fabric_rst_n),
-    .rx0_data       (rx_data[23:0]),
-    .rx1_data       (rx_data[47:24]),
-    .rx2_data       (rx_data[71:48]),
-    .rx3_data       (rx_data[95:72]),
-    .result_valid   (),
-    .result_ready   (1'b1),
-    .result_detect  (),
-    .result_lead    (),
-    .result_peak    (),
-    .result_beam    (),
-    .result_antenna (),
-    .result_window  (),
-    .ahb_hsel       (ahb_hsel),
-    .ahb_hwrite     (ahb_hwrite),
-    .ahb_hready     (ahb_hreadyout),
-    .ahb_haddr      (ahb_haddr),
-    .ahb_htrans     (ahb_htrans),
-    .ahb_hsize      (3'b010),
-    .ahb_hburst     (3'b000),
-    .ahb_hprot      (4'b0011),
-    .ahb_hwdata     (ahb_hwdata),
-    .ahb_hreadyout  (ahb_hreadyout),
-    .ahb_hresp      (),
-    .ahb_hrdata     (ahb_hrdata),
-    .irq            (),
-    .scan_en        (1'b0),
-    .scan_mode      (1'b0),
-    .scan_in        (34'd0),
-    .scan_out       ()
-  );
+  assign result_ready = 1'b1;
+  assign ahb_hready   = ahb_hreadyout;
+  assign ahb_hsize    = 3'b010;
+  assign ahb_hburst   = 3'b000;
+  assign ahb_hprot    = 4'b0011;
+  assign scan_en      = 1'b0;
+  assign scan_in      = '0;
 
   acq_ahb_master u_master (
     .clk       (fabric_clk),
@@ -158,26 +126,26 @@ module acq_latency_tb;
     longint latency;
 
     cycle++;
-    strobe = u_dut.u_channel0.port_strobe;
+    strobe = dut.u_channel0.port_strobe;
 
-    if ({u_dut.u_channel3.port_strobe, u_dut.u_channel2.port_strobe,
-         u_dut.u_channel1.port_strobe} != {3{strobe}}) begin
+    if ({dut.u_channel3.port_strobe, dut.u_channel2.port_strobe,
+         dut.u_channel1.port_strobe} != {3{strobe}}) begin
       report_error("partitions read in different cycles");
     end
 
-    if (strobe && u_dut.u_channel0.port_enable && u_dut.u_channel0.port_stream) begin
+    if (strobe && dut.u_channel0.port_enable && dut.u_channel0.port_stream) begin
       read_cycle.push_back(cycle);
-      read_group.push_back(int'(u_dut.u_channel0.port_group));
+      read_group.push_back(int'(dut.u_channel0.port_group));
       read_after_stall.push_back(!strobe_previous);
     end
     strobe_previous = strobe;
 
-    if (u_dut.magnitude_valid) begin
+    if (dut.magnitude_valid) begin
       if (read_cycle.size() == 0) begin
         report_error("beam magnitude without a streamed read");
       end else begin
         latency = cycle - read_cycle.pop_front();
-        if (int'(u_dut.magnitude_group) != read_group.pop_front()) begin
+        if (int'(dut.magnitude_group) != read_group.pop_front()) begin
           report_error("beam magnitude of another group than the read");
         end
         if (read_after_stall.pop_front()) begin

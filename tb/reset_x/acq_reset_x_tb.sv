@@ -12,16 +12,11 @@ module acq_reset_x_tb;
   localparam real TIMEOUT_NS = 20000.0;
   localparam int  REPORTED   = 10;
 
-  // ==========================================================================
-  // Clocks and resets
-  // ==========================================================================
+`include "tb/acq_top_dut.svh"
 
-  logic core_clk     = 1'b0;
-  logic sample_clk   = 1'b0;
-  logic fabric_clk   = 1'b0;
-  logic core_rst_n;
-  logic sample_rst_n;
-  logic fabric_rst_n;
+  // ==========================================================================
+  // Clocks and stimulus
+  // ==========================================================================
 
   initial begin
     #(CORE_PHASE_NS);
@@ -47,79 +42,31 @@ module acq_reset_x_tb;
     end
   end
 
-  // ==========================================================================
-  // Device under test
-  // ==========================================================================
-
-  logic [95:0] rx_data = '0;
-
   // The link is not taken until its first result has been held a while
-  logic        result_ready = 1'b0;
-
-  wire         result_valid;
-  wire         result_detect;
-  wire  [8:0]  result_lead;
-  wire  [8:0]  result_peak;
-  wire  [3:0]  result_beam;
-  wire  [95:0] result_antenna;
-  wire  [15:0] result_window;
-
-  wire         ahb_hsel;
-  wire         ahb_hwrite;
-  wire  [11:0] ahb_haddr;
-  wire  [1:0]  ahb_htrans;
-  wire  [31:0] ahb_hwdata;
-  wire         ahb_hreadyout;
-  wire         ahb_hresp;
-  wire  [31:0] ahb_hrdata;
-  wire         irq;
-  wire  [33:0] scan_out;
+  initial begin
+    result_ready = 1'b0;
+    rx0_data = '0;
+    rx1_data = '0;
+    rx2_data = '0;
+    rx3_data = '0;
+  end
 
   // Receiver beats, known values on every sample edge
   always @(posedge sample_clk) begin
     #(DRIVE_DELAY_NS);
-    for (int word = 0; word < 3; word++) begin
-      rx_data[32 * word +: 32] = $urandom;
-    end
+    rx0_data = 24'($urandom);
+    rx1_data = 24'($urandom);
+    rx2_data = 24'($urandom);
+    rx3_data = 24'($urandom);
   end
 
-  acq_top u_dut (
-    .core_clk       (core_clk),
-    .sample_clk     (sample_clk),
-    .fabric_clk     (fabric_clk),
-    .core_rst_n     (core_rst_n),
-    .sample_rst_n   (sample_rst_n),
-    .fabric_rst_n   (fabric_rst_n),
-    .rx0_data       (rx_data[23:0]),
-    .rx1_data       (rx_data[47:24]),
-    .rx2_data       (rx_data[71:48]),
-    .rx3_data       (rx_data[95:72]),
-    .result_valid   (result_valid),
-    .result_ready   (result_ready),
-    .result_detect  (result_detect),
-    .result_lead    (result_lead),
-    .result_peak    (result_peak),
-    .result_beam    (result_beam),
-    .result_antenna (result_antenna),
-    .result_window  (result_window),
-    .ahb_hsel       (ahb_hsel),
-    .ahb_hwrite     (ahb_hwrite),
-    .ahb_hready     (ahb_hreadyout),
-    .ahb_haddr      (ahb_haddr),
-    .ahb_htrans     (ahb_htrans),
-    .ahb_hsize      (3'b010),
-    .ahb_hburst     (3'b000),
-    .ahb_hprot      (4'b0011),
-    .ahb_hwdata     (ahb_hwdata),
-    .ahb_hreadyout  (ahb_hreadyout),
-    .ahb_hresp      (ahb_hresp),
-    .ahb_hrdata     (ahb_hrdata),
-    .irq            (irq),
-    .scan_en        (1'b0),
-    .scan_mode      (1'b0),
-    .scan_in        (34'd0),
-    .scan_out       (scan_out)
-  );
+  assign ahb_hready = ahb_hreadyout;
+  assign ahb_hsize  = 3'b010;
+  assign ahb_hburst = 3'b000;
+  assign ahb_hprot  = 4'b0011;
+  assign scan_en    = 1'b0;
+  assign scan_mode  = 1'b0;
+  assign scan_in    = '0;
 
   // The bus's common HREADY is the block's own
   acq_ahb_master u_master (
@@ -154,17 +101,17 @@ module acq_reset_x_tb;
   always @(negedge core_clk) begin
     if (checking) begin
       samples++;
-      if ($isunknown(u_dut.fifo_ready)) report_unknown("fifo_ready");
-      if ($isunknown(u_dut.fifo_idle)) report_unknown("fifo_idle");
-      if ($isunknown(u_dut.fifo_error)) report_unknown("fifo_error");
-      if ($isunknown(u_dut.stream_valid)) report_unknown("stream_valid");
+      if ($isunknown(dut.fifo_ready)) report_unknown("fifo_ready");
+      if ($isunknown(dut.fifo_idle)) report_unknown("fifo_idle");
+      if ($isunknown(dut.fifo_error)) report_unknown("fifo_error");
+      if ($isunknown(dut.stream_valid)) report_unknown("stream_valid");
       if ($isunknown(result_valid)) report_unknown("result_valid");
 
       for (int channel = 0; channel < 4; channel++) begin
-        if (u_dut.stream_valid[channel] === 1'b1) begin
+        if (dut.stream_valid[channel] === 1'b1) begin
           streamed++;
-          if ($isunknown(u_dut.stream_group[channel])) report_unknown("stream_group while valid");
-          if ($isunknown(u_dut.stream_data[channel])) report_unknown("stream_data while valid");
+          if ($isunknown(dut.stream_group[channel])) report_unknown("stream_group while valid");
+          if ($isunknown(dut.stream_data[channel])) report_unknown("stream_data while valid");
         end
       end
 

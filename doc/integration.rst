@@ -17,16 +17,17 @@ interrupt and the scan ports enter on the west edge. The north and east
 edges carry no pins. Signals use Metal1 to Metal5, the block's grid uses
 Metal1, Metal5 and TopMetal1, and TopMetal2 belongs to the chip.
 
-Figures marked "to be measured" depend on the layout at BEAMS = 8 and are
-filled in from it. The outline is given in the following table.
+The outline is given in the following table, as the DEF of run
+top-b8-route-4 and the partition's DEF and LEF of run route-8 place it.
 
 ================================  ============================================================
 Item                              Value
 ================================  ============================================================
-Die                               to be measured (3:1)
-Partition (four, in a row)        to be measured
+Die                               4,726.56 x 1,576.26 um (7.45 mm2), 3.00:1
+Partition (four, in a row)        1,088.64 x 1,099.98 um (1.197 mm2)
 Channel between partitions        20.16 um
-Partition pitch                   partition width plus 20.16 um, to be measured
+Partition pitch                   1,108.80 um (partition width plus 20.16 um)
+Partition m, south-west corner    x = 106.08 + m x 1,108.80 um, y = 11.34 um
 Core inset from the die edge      3.84 um east and west, 3.78 um south and north
 ================================  ============================================================
 
@@ -38,24 +39,26 @@ The block is delivered as the hand-off of section 11.
 Signal pins stand only on the south and west edges, on the die boundary, as
 rectangles of 0.20 x 0.72 um on the south edge and 0.72 x 0.20 um on the
 west edge. The chip connects to them on the same layer from outside the
-die. The pins of each edge are given in the following table, in the order in
-which they are placed, each bus with its bits in ascending order. Their
-meanings and bit fields are given in the interface specification, sections 2
-to 5.
+die. The pins of each edge in the DEF of run top-b8-route-4 are given in the
+following table, in the order in which they are placed, each bus with its
+bits in ascending order. Their meanings and bit fields are given in the
+interface specification, sections 2 to 5.
 
 =====  ==============================================  ========  ================  ==================================
 Edge   Pins, west to east or south to north            Layer     Pitch             First pin centre
 =====  ==============================================  ========  ================  ==================================
-South  rx0_data[23:0]                                  Metal4    1.44 um           x to be measured, the bus centred
-                                                                                   on partition 0's south edge
-South  rx1_data, rx2_data, rx3_data, likewise          Metal4    1.44 um           x to be measured, each centred on
+South  rx0_data[23:0]                                  Metal4    1.44 um           x = 634.08 um, the bus centred on
+                                                                                   partition 0's south edge
+South  rx1_data, rx2_data, rx3_data, likewise          Metal4    1.44 um           x = 1,742.88, 2,851.68 and
+                                                                                   3,960.48 um, each bus centred on
                                                                                    partition 1, 2 or 3
-South  result_valid, result_ready, result_detect,      Metal4    1.44 um           x to be measured, the run of 137
-       result_beam[3:0], result_lead[8:0],                                         pins centred under the east
-       result_peak[8:0], result_window[15:0],                                      column
+South  result_valid, result_ready, result_detect,      Metal4    1.44 um           x = 4,524.00 um, the run of 137
+       result_beam[3:0], result_lead[8:0],                                         pins (to x = 4,719.84 um)
+       result_peak[8:0], result_window[15:0],                                      centred under the east column
        result_antenna[95:0]
-West   core_clk, core_rst_n, sample_clk,               Metal3    to be measured    half a pitch above the core's
-       sample_rst_n, fabric_clk, fabric_rst_n, irq,                                south edge
+West   core_clk, core_rst_n, sample_clk,               Metal3    8.82 um           y = 8.40 um, the Metal3 track next
+       sample_rst_n, fabric_clk, fabric_rst_n, irq,                                above half a pitch over the core's
+                                                                                   south edge
        ahb_hsel, ahb_htrans[1:0], ahb_hwrite,
        ahb_hsize[2:0], ahb_hburst[2:0],
        ahb_hprot[3:0], ahb_hready, ahb_haddr[11:0],
@@ -143,19 +146,22 @@ from their timing views. A partition's clock tap is hung up to three levels
 higher where the hold of that partition's inputs needs it. Clock gates are
 sg13g2_slgcp_1 with their test enable on scan_en.
 
-The insertion delay of each clock, from its port to the block's own
-registers, is given in the following table. The Liberty view carries the
+The insertion delay of each clock, from its port to the top's own
+registers (10,011 on core_clk, 15 on sample_clk and 297 on fabric_clk, clock
+gates left out), is given in the following table. The figures are the mean
+and range of the rising-edge arrival in the ECO stage's timing of run
+top-b8-route-4, on its extracted parasitics. The Liberty view carries the
 same delays, so the chip's tree can be balanced against it. sample_clk must
 be the clock that launches the receiver buses, or a copy with known skew,
 because the receiver abuts with a 3.2 ns budget.
 
-==========  ===============  ===============  ===============  ===============
-Clock       Slow, mean       Slow, range      Fast, mean       Fast, range
-==========  ===============  ===============  ===============  ===============
-core_clk    to be measured   to be measured   to be measured   to be measured
-sample_clk  to be measured   to be measured   to be measured   to be measured
-fabric_clk  to be measured   to be measured   to be measured   to be measured
-==========  ===============  ===============  ===============  ===============
+==========  ==========  ==================  ==========  ==================
+Clock       Slow, mean  Slow, range         Fast, mean  Fast, range
+==========  ==========  ==================  ==========  ==================
+core_clk    3.862 ns    3.680 to 4.129 ns   1.747 ns    1.634 to 1.873 ns
+sample_clk  2.672 ns    2.648 to 2.691 ns   1.337 ns    1.322 to 1.358 ns
+fabric_clk  1.268 ns    1.241 to 1.289 ns   0.561 ns    0.542 to 0.571 ns
+==========  ==========  ==================  ==========  ==================
 
 5 Resets
 ========
@@ -219,17 +225,20 @@ instants on each edge, since the block does not align the antennas itself.
 The block has one supply pair, VDD and VSS at 1.2 V. Its supply pins are
 the vertical TopMetal1 straps of its grid, which run over the whole height
 of the die. The partitions sit on the strap pitch, so the pattern runs on
-across the whole block. The block draws no TopMetal2. The straps are given
-in the following table.
+across the whole block. The block draws no TopMetal2. The straps in the DEF
+of run top-b8-route-4 are given in the following table.
 
 ================================  ============================================================
 Item                              Value
 ================================  ============================================================
 TopMetal1 strap width             3.00 um
-TopMetal1 strap pitch             partition pitch / 14 from VDD to VDD, VSS halfway between,
-                                  to be measured
+TopMetal1 strap pitch             79.20 um (partition pitch / 14) from VDD to VDD, VSS
+                                  halfway between
 First VDD strap                   centred 10.00 um east of the west edge of partition 0's
-                                  core, the pattern continued at the same pitch across the die
+                                  core (x = 118.96 um), the pattern continued at the same
+                                  pitch across the die
+Straps across the die             60 VDD (x = 39.76 to 4,712.56 um) and 59 VSS
+                                  (x = 79.36 to 4,672.96 um)
 ================================  ============================================================
 
 The block expects the chip's TopMetal2 rails in the pattern of the
@@ -249,17 +258,17 @@ VSS rail centres                  75.00 um + k x 100.00 um above the block's sou
 Crossing                          one column of TopVia2 along the strap, 10 cuts of 0.90 um
 ================================  ============================================================
 
-The rails are sized for the block's current at BEAMS = 8, about 0.55 W or
-0.46 A at 1.2 V (twice the 277 mW measured at BEAMS = 4). Each supply then
-has 15 or 16 rails across the die and about 900 crossings, or about 0.5 mA
-a crossing. A rail that carried all of its share from one end would take
-31 mA, a tenth of the 320 mA that TopMetal2's DC limit of 16 mA/um allows at
-20 um. The width stays under the 30 um at which the kit requires slits, and
-the rails take 40% of TopMetal2 over the block, within its density window of
-25% to 70%. A rail wider than 5 um needs 5 um of space to any TopMetal2 wire
-that runs beside it for more than 50 um. A rail fed at both ends drops
-about 13 mV (1.1%) along the block's width, which belongs to the chip's own
-share of the supply.
+The rails are sized for an estimate of the block's current at BEAMS = 8,
+about 0.55 W or 0.46 A at 1.2 V (twice the 277 mW measured at BEAMS = 4).
+Each supply then has 15 or 16 rails across the die and about 900 crossings,
+or about 0.5 mA a crossing. A rail that carried all of its share from one
+end would take 31 mA, a tenth of the 320 mA that TopMetal2's DC limit of
+16 mA/um allows at 20 um. The width stays under the 30 um at which the kit
+requires slits, and the rails take 40% of TopMetal2 over the block, within
+its density window of 25% to 70%. A rail wider than 5 um needs 5 um of space
+to any TopMetal2 wire that runs beside it for more than 50 um. A rail fed at
+both ends drops about 13 mV (1.1%) along the block's width, which belongs to
+the chip's own share of the supply.
 
 The static IR-drop limit is 3% a rail for the block, shared as 1.5% in a
 partition and 1.5% at the top. The partition's run is fed at the crossings

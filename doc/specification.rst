@@ -904,6 +904,123 @@ stream registers on their valid flags, the beam bank on the stream valid
 flag, and register banks on their write enables. Every enable is a flop
 output in the gated clock's own domain.
 
+10.5 Known risks
+----------------
+
+The requirements name four risks of the physical design. The figures that
+close them are given in the following table, from the layouts of runs
+route-8 (partition) and top-b8-route-4 (top), both built at commit 0a44362.
+Setup is timed at the slow corner and hold at the fast corner, on the
+extracted parasitics of the ECO stage.
+
+=====================================  ===================================================  ===================
+Risk                                   Closing figures                                      Run
+=====================================  ===================================================  ===================
+Ternary adder trees beside the SRAM    +1.712 ns into the trees, +1.433 ns worst in the     route-8
+strips                                 partition, no global-route track over capacity
+Four streams converging on the strip   10 core cycles from FIFO read to beam magnitude,     make check-latency,
+within the latency bound               constant (bound 14), +1.958 ns from partition to     top-b8-route-4
+                                       strip, +0.187 ns worst at the top
+Result link to the south edge through  +0.646 ns inside the link, +1.618 ns at its          top-b8-route-4
+capped channels                        outputs, no wire in a channel
+Hold repair without the short delay    hold cells at 1.53% of cell area in the partition    route-8,
+cells                                  and 4.81% at the top (limit 8%)                      top-b8-route-4
+=====================================  ===================================================  ===================
+
+A partition has eight adder trees, one for each rail (four lanes, I and Q),
+and each sums 31 three-bit terms. A tree has eight levels of 3:2 carry-save
+adders and an 8-bit carry-propagate adder. Five levels lie between the delay
+line and the stage register (cycle R+2 of section 2.2), and the other three,
+with the bias and the adder, between the stage register and the sum register
+(R+3). Without four-input cells the compressors are built of
+two- and three-input cells, and the longest path into the stage register
+passes 20 cells after the code register. The partition's worst path and the
+worst paths of the trees in run route-8 are given in the following table.
+
+===============================  ==================  =============================================  ==========
+Path                             Start               End                                            Slack
+===============================  ==================  =============================================  ==========
+worst of the partition           input code_neg[14]  port_code_neg[14]                              +1.433 ns
+code register into a tree        port_code_pos[1]    u_filter.g_rail[1].u_sum.stage_sum_first[1]    +1.712 ns
+delay line into a tree           u_delay_line.       u_filter.g_rail[3].u_sum.stage_sum_first[2]    +2.423 ns
+                                 beat[4][11]
+stage register to sum register   u_filter.           u_filter.g_rail[1].u_sum.sum[7]                +2.435 ns
+                                 bias_low[2]
+===============================  ==================  =============================================  ==========
+
+The first row is from the ECO stage's report of the worst paths and the
+others were timed on the same layout and parasitics. The trees' wires are
+tightest where they meet the SRAM stack. The route stage of run route-8
+needs no global-route track over capacity, and 13 tracks over the reserve
+kept for pin access, all on gcell edges with free tracks. Its tightest area,
+(676.8, 748.8) to (705.6, 777.6) um at the east end of the pin channel
+between SRAMs 0 and 1, is at 116% of what detailed routing can fill. Its
+congestion report lists ten gcells along the stack's east edge, each at most
+two tracks over the reserve, whose nets are those of the trees, the delay
+line and the SRAM read data. Usage is highest on Metal2, at 20.52% of the
+capacity left by the reserve. Detailed routing ends with no violation, and
+the ECO stage reports no congestion.
+
+The latency from FIFO read to beam magnitude is 10 core cycles, constant
+over 744 reads of which 33 follow a stall, against the bound of 14
+(make check-latency on the RTL of commit 0a44362). Each stream reaches the
+beam bank through the transport register and the input register of
+section 2.2 (R+5 and R+6), with no stage added for the distance, so four
+cycles of the bound stay unused. The stream paths and the top's worst path
+in run top-b8-route-4 are given in the following table.
+
+=======================================  ======================================================  ==========
+Path                                     Worst start and end                                     Slack
+=======================================  ======================================================  ==========
+partition to transport register, setup   u_channel0/stream_data[55] to g_transport[0].u_data.q   +1.958 ns
+transport register to beam bank input    g_transport[3].u_data.q[14] to u_beam_bank.u_input.q    +3.794 ns
+partition to transport register, hold    u_channel0 to g_transport[0].u_data.q[85]               +0.184 ns
+read strobe to the partitions            to u_channel3/read_strobe                               +0.579 ns
+worst of the top                         u_sequencer.code_pos[26] to u_channel3/code_pos[26]     +0.187 ns
+=======================================  ======================================================  ==========
+
+The last row is from the ECO stage's report of the worst paths and the
+others were timed on the same layout and parasitics. The top's worst path
+is not a stream but a code bit on its way from the sequencer to the
+farthest partition.
+
+The result link takes none of the 20.16 um channels between the partitions.
+Its output registers stand at the south end of the east column
+(section 10.1), and the 137 nets of its pins stay inside that column, below
+y = 138.18 um, on 18,268 um of wire (14,628 um on Metal4, 2,881 um on
+Metal2, 665 um on Metal3 and 95 um on Metal5). None of the 1,009 nets of the
+link's cells and ports has wire in a channel or over a partition. The link's
+timing in run top-b8-route-4 is given in the following table.
+
+=============================================  ==========  ==========
+Path                                           Check       Slack
+=============================================  ==========  ==========
+skid register to output registers, along the   setup       +0.646 ns
+strip and down the east column (skid_lead[3]
+to result_lead[3])
+output registers to result_* (result_lead[0])  setup       +1.618 ns
+output registers to result_*                   hold        +0.275 ns
+result_ready to the link's flags               setup       +0.794 ns
+result_ready to the link's flags               hold        +0.259 ns
+=============================================  ==========  ==========
+
+The approved list keeps sg13g2_dlygate4sd3_1 as the only delay cell
+(section 9), so hold is repaired with it and with buffers, and neither
+level's DEF holds sg13g2_dlygate4sd1_1 or sg13g2_dlygate4sd2_1. Hold cells
+are counted as the ECO stage counts them, as every delay cell and every
+buffer that hold repair added. They are given by master in the following
+table, from the DEF and summary of each level's ECO stage.
+
+=========  ==============  =============  ======  ======  ======  ===========  ======
+Level      Run             dlygate4sd3_1  buf_2   buf_4   Cells   Area         Share
+=========  ==============  =============  ======  ======  ======  ===========  ======
+Partition  route-8         298            78      0       376     5,574 um2    1.53%
+Top        top-b8-route-4  1,543          3,250   42      4,835   55,290 um2   4.81%
+=========  ==============  =============  ======  ======  ======  ===========  ======
+
+Both levels stay under the limit of 8% of cell area, with hold at the fast
+corner of +0.094 ns in the partition and +0.092 ns at the top.
+
 11 Budgets
 ==========
 
@@ -939,8 +1056,8 @@ The other budgets are given in the following table.
 =================================  ======================================================================
 Quantity                           Budget
 =================================  ======================================================================
-hold buffers                       under 8% of cell area at each level (0.52% in the routed partition,
-                                   1.07% in the routed top)
+hold buffers                       under 8% of cell area at each level (1.53% in the partition of run
+                                   route-8, 4.81% at the top of run top-b8-route-4)
 static IR drop                     1.5% in a partition, 1.5% at the top, 3% together
 partition starting utilization     at most 52% (51.9% in the current floorplan)
 channel between partitions         25 um at most, 20.16 um in the floorplan

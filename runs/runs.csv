@@ -40,3 +40,5 @@ top-b8-route-1,acq_top,final,60b7275,0.402,0.00,-0.056,0,0,1119390,"1,153 hold c
 top-b8-route-2,acq_top,eco,7023216,0.179,0.00,0.059,0,0,1106189,"first ECO stage: 24 fast hold misses under 0.05 ns repaired with 1,266 cells (2.47%); sign-off timing still found 19 partition-to-transport hold misses (-0.023 ns): the flow's extraction had the vias at a ten-thousandth of the LEF's resistance"
 top-b8-route-3,acq_top,eco,7023216+,0.151,0.00,0.084,0,0,1147436,"vias at the LEF's resistance in estimates and extraction: 2,425 hold cells after the tree and 3,176 in the ECO stage (6.00% in all); sign-off timing setup +0.208 ns, hold +0.106 ns, 42 of 42 slack items pass"
 route-7,acq_channel,eco,7023216+,1.578,0.00,0.093,0,0,363330,"vias at the LEF's resistance; 376 hold cells (1.53%)"
+route-8,acq_channel,eco,0a44362,1.433,0.00,0.094,0,0,363330,"rebuilt from an empty build: the same cells and area as route-7 (376 hold cells, 1.53%); router 0 violations, 0 antenna nets"
+top-b8-route-4,acq_top,eco,0a44362,0.187,0.00,0.092,0,0,1148737,"rebuilt from an empty build with the flow of 3bbc4f9: 1,809 hold cells at the final stage and 2,995 added by the ECO stage for 352 fast hold misses, 4,835 in all (4.81%); router 0 violations, 0 antenna nets"

@@ -10,8 +10,8 @@ Quailfinch-ACQ verification plan
 ========
 
 The block is verified at the top level by one self-checking testbench,
-written from the specification and the interface specification by someone
-other than the RTL's author. The partitions are tested where they stand,
+written from the specification and the interface specification, apart
+from the RTL. The partitions are tested where they stand,
 inside acq_top. The testbench drives the four receiver buses from the test
 cases, drives the AHB-Lite port as a bus master, and takes results from the
 result link. It looks only at the ports. The sign-off command runs it on the
@@ -148,7 +148,13 @@ the plusarg +test=NAME, and threshold runs with +seed=3.
        reset gives its result, any other is abandoned, and the bench
        accepts either near the boundary. No error or drop is recorded, and
        acquisition restarts by itself once the sample side runs, with a
-       beat in the first cycle after the reset ends.
+       beat in the first cycle after the reset ends. A fifth reset comes in
+       the middle of a window with the sample clock stopped, since a reset
+       must act without its clock. The write sides then reset at once, so
+       the core flushes and starts again, and 40 fabric cycles later STATUS
+       must show RUNNING without FIFO_ERROR while the clock is still
+       stopped. The reset is released before the clock runs again, and
+       acquisition restarts once it does.
      - R7, C1, P1, P6
    * - reset_fabric
      - workload
@@ -212,8 +218,9 @@ the plusarg +test=NAME, and threshold runs with +seed=3.
 The twelve runs pass in the sign-off command's bench check of the top at
 BEAMS = 8 (lock, design and bench), on the RTL with the sequencer's counters
 written with explicit next values. The workload run printed FIGURE
-sample_rate_msps 499.25. The partition's bench check runs the workload run
-alone, which holds the full-scale cases.
+sample_rate_msps 499.25. The partition's bench check runs workload,
+reset_sample and restart_overflow, which hold the full-scale cases, the
+sample resets and the overflow.
 
 4 Test cases
 ============
@@ -348,9 +355,12 @@ Level        Coverage                            Mutants caught (bar)
 ===========  ==================================  ======================================
 Top          99.55% of lines (667 of 670),       27 of 30 over all modules (26), 19 of
              99.23% of branches (259 of 261)     20 in control logic (14)
-Partition    not run                             30 of 30 over its modules (26), 18 of
+Partition    not run                             30 of 30 over its modules (26), 19 of
                                                  20 in control logic (14)
 ===========  ==================================  ======================================
+
+The top's row comes from the bench before the fifth reset of reset_sample
+was added, and the partition's row from the bench with it.
 
 The lines not covered are the default item of the AHB register decode and
 a stop of the sequencer in START, before the first read.
@@ -391,12 +401,39 @@ partition's core reset distribution flop, so that partition alone never
 sees a core reset in functional mode. The runs' core resets last 23 cycles
 or more, long enough for its pipeline to drain, and the restart flushes
 the FIFO read side, so the ports show nothing. A core reset of one or two
-cycles in the middle of a stream could show it, and no run has one. The
-partition's two survivors in control logic are its sample reset retiming
-flop held released, where a stopped sample_run still holds the write side
-at 0, and the level term of fifo_error held at 0. The partition's run list
-has no overflow, and in the top's overflow run the synchronized write error
-rises as well.
+cycles in the middle of a stream could show it, and no run has one.
+
+The partition's sample reset retiming flop held released survived the four
+resets of reset_sample with the clock running, because the stopped
+sample_run then clears the write side one or two sample cycles later. The
+fifth reset of that run, with the sample clock stopped, catches it. The
+write side then keeps its pointer, the FIFO never reads idle, and STATUS
+shows RUNNING at 0 where it must be 1.
+
+The partition's survivor in control logic and the reason why no legal run
+at the ports can show it are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Survivor
+     - Reason
+   * - The level term of fifo_error (level above 16) held at 0
+     - Writes stop at a full FIFO and reads stay below the synchronized write
+       pointer, so the level rises above 16 only when one pointer has
+       returned to 0 and the other not yet. The read pointer returns first
+       in FLUSH, in STOPPED and after a core reset. The write pointer returns
+       first in a sample reset, which the sequencer sees through
+       run_acknowledge at least one cycle before the level (specification,
+       section 7.3). The sequencer therefore sees the term only outside
+       START, FILL and RUN, where a FIFO error records no event, and the term
+       falls in the cycle in which fifo_idle rises, so it never delays a
+       start. An overflow raises
+       the synchronized write error while the level stays at 16 or below.
+       The term could act alone only if the core missed the fall of
+       run_acknowledge, with the core clock stopped through a whole sample
+       reset, for which the specification states no outcome.
 
 7 Not yet run
 =============

@@ -26,11 +26,15 @@ module acq_top_tb;
     end
   end
 
+  // The receiver may stop its clock, which then stays low until it runs again
+  logic sample_clock_stopped = 1'b0;
+
   initial begin
     #(SAMPLE_PHASE_NS);
     forever begin
       sample_clk = ~sample_clk;
       #(sample_period_ns / 2.0);
+      if (!sample_clk) wait (!sample_clock_stopped);
     end
   end
 
@@ -1466,6 +1470,26 @@ module acq_top_tb;
       wait_started(2);
       expect_clean_status(0, "after a sample reset");
     end
+
+    // Reset with the sample clock stopped in mid-window. The write sides
+    // reset without a clock edge, so the core flushes, starts again and waits
+    // for the sample side, and STATUS shows it running once a snapshot has
+    // passed. The domain leaves reset only when its clock runs again.
+    point = next_symbol_point(60, 40);
+    wait_played(point);
+    sample_clock_stopped = 1'b1;
+    wait_ns(200.0);
+    expect_start(0);
+    sample_rst_n = 1'b0;
+    fabric_cycles(40);
+    expect_status(STATUS_RUNNING | STATUS_FIFO_ERROR, STATUS_RUNNING,
+                  "sample reset with the sample clock stopped");
+    #(2.2);
+    sample_rst_n = 1'b1;
+    wait_ns(150.0);
+    sample_clock_stopped = 1'b0;
+    wait_started(2);
+    expect_clean_status(0, "after a sample reset without its clock");
   endtask
 
   task automatic run_reset_fabric();

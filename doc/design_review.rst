@@ -371,9 +371,12 @@ under way, and its last column names the check that will cover it.
        13 of the survivors sit in the matched filter's carry-save tree,
        whose upper bits only full-scale sums reach.
      - serious
-     - Open. Bench cases with full-scale samples are being written.
-     - The mutants check in the partition's whole sign-off run, and the
-       top's levels check, which needs that run's pass
+     - Six full-scale cases from the reference model drive the samples to
+       both ends of their range and the matched-filter and coherent sums to
+       their extremes (commit 543f4ac). The partition's bench adds the
+       sample-reset and overflow runs, and its mutants run in CI.
+     - The mutants check of the partition's whole run at commit 543f4ac:
+       30 of 30 caught, SIGNOFF PASS (runs/signoff.csv)
    * - S5
      - The sequencer's if/else-if chains left the acknowledge flag, the
        group and symbol counters, the window index and the first flag
@@ -401,8 +404,11 @@ under way, and its last column names the check that will cover it.
        the flow has no stage after routing to repair them without rebuilding
        the layout.
      - moderate
-     - Open. A scripted ECO stage on the routed database of each level,
-       with its own build folder, repairs the last hold misses.
+     - A scripted ECO stage on the routed database of each level, with its
+       own build folder (commit 7023216), sizes, buffers and adds hold cells
+       with incremental routing, and its netlist goes through the cell-list
+       check and the equivalence proof. In top-b8-route-4 it repaired 352
+       fast hold misses with 2,995 cells.
      - The ECO stage's run record, and hold at both corners in the top's
        whole sign-off run after it
    * - S8

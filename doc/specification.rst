@@ -565,10 +565,10 @@ read data goes straight into a register beside the macro. The macro clock
 pins are tapped about 0.8 ns ahead of the register leaves, which the 0.48 ns
 enable setup allows. This covers most of the input hold (about 0.85 ns on the
 address, 0.91 to 1.03 ns on the write data), and dlygate4sd3_1 cells on the
-write data cover the rest. In the routed partition the macros are 0.81 to
-0.87 ns ahead at the slow corner, hold at the SRAM inputs is +0.19 ns at the
-slow corner and +0.08 ns at the fast one, and the read path has +1.69 ns at
-the slow corner. These figures rest on the kit's Liberty views of the macro.
+write data cover the rest. In the partition of run route-8 the macros are
+0.77 to 0.89 ns ahead at the slow corner and 0.32 to 0.35 ns at the fast
+one, and the SRAM paths meet setup and hold at both corners. These figures
+rest on the kit's Liberty views of the macro.
 
 7 Clocks, resets and modes
 ==========================
@@ -843,8 +843,8 @@ Inside a partition the clock tree uses sink clusters of at most 8, the
 kit's fanout limit, and a skew bound of 0.15 ns. The SRAM clock pins are
 taken off the tree and fed from its first net through two buffers, so that
 they lead the register leaves by about 0.8 ns (section 6). In the routed
-partition the clock latency at the slow corner is 1.36 ns on core_clk and
-0.94 ns on sample_clk.
+partition of run route-8 the mean clock latency at the slow corner is
+1.42 ns on core_clk and 0.82 ns on sample_clk.
 
 10.3 Power grid
 ---------------

@@ -117,3 +117,35 @@ close $row
 
 report_checks -path_delay max -sort_by_slack -group_path_count 3 -format full_clock_expanded -digits 3
 report_checks -path_delay min -sort_by_slack -group_path_count 3 -format full_clock_expanded -digits 3
+
+# ============================================================================
+# Hold at the ports
+# ============================================================================
+
+# Worst hold slack from each group of inputs and to each group of outputs,
+# for the integration notes
+set port_groups {
+  rx_data        from {rx0_data* rx1_data* rx2_data* rx3_data*}
+  result_ready   from {result_ready}
+  ahb_inputs     from {ahb_hsel ahb_hwrite ahb_hready ahb_haddr* ahb_htrans* ahb_hsize* ahb_hburst* ahb_hprot* ahb_hwdata*}
+  scan_in        from {scan_in*}
+  result_outputs to   {result_valid result_detect result_lead* result_peak* result_beam* result_antenna* result_window*}
+  ahb_outputs    to   {ahb_hreadyout ahb_hresp ahb_hrdata* irq}
+  scan_out       to   {scan_out*}
+}
+
+set port_file [open [file rootname $row_file].ports w]
+foreach {group direction patterns} $port_groups {
+  set ports [get_ports $patterns]
+  set paths [find_timing_paths -$direction $ports -path_delay min -group_path_count 1]
+  if {[llength $paths] == 0} {
+    puts $port_file [format "%-6s %-5s %-15s %9s" $mode $corner $group untimed]
+    continue
+  }
+  set worst [[lindex $paths 0] slack]
+  foreach path $paths {
+    set worst [expr {min($worst, [$path slack])}]
+  }
+  puts $port_file [format "%-6s %-5s %-15s %9.3f" $mode $corner $group [sta::time_sta_ui $worst]]
+}
+close $port_file

@@ -136,9 +136,9 @@ the plusarg +test=NAME, and threshold runs with +seed=3.
        result_ready changes in the last cycle of the reset, the counters
        restart at 0, the configuration comes back without software, and
        acquisition restarts with a fill symbol and the floor. A
-       configuration write during a second core reset takes no wait state,
-       CONFIG_PENDING stays 1 for as long as the reset lasts, and the
-       written value reaches the core after the release.
+       configuration write during a second core reset takes no wait state, CONFIG_PENDING stays 1 for as long as the
+       reset lasts, and the written value reaches the core after the
+       release.
      - R3, R6, C1, P1, P2
    * - reset_sample
      - window1
@@ -359,8 +359,9 @@ Partition    not run                             30 of 30 over its modules (26),
                                                  20 in control logic (14)
 ===========  ==================================  ======================================
 
-The top's row comes from the bench before the fifth reset of reset_sample
-was added, and the partition's row from the bench with it.
+The top's row comes from its function checks on the bench before the
+fifth reset of reset_sample was added, and the partition's row from the
+current bench.
 
 The lines not covered are the default item of the AHB register decode and
 a stop of the sequencer in START, before the first read.
@@ -375,8 +376,9 @@ BEAMS = 8. With the full-scale starts moved ahead of the workload's
 windows, in a copy of the bench, each of the fifteen fails in a full-scale
 case.
 
-The top's three survivors and the reason why no legal short run at the
-ports can show them are given in the following table.
+The top's four survivors and the reason why no legal short run at the
+ports can show them are given in the following table. The last is in
+control logic.
 
 .. list-table::
    :header-rows: 1
@@ -386,22 +388,36 @@ ports can show them are given in the following table.
      - Reason
    * - result_window[15] held at 0 in the result link
      - The bit first rises after 32,768 windows, about 33 ms of simulated
-       time.
+       time even with one-symbol windows. No register sets the window
+       index, which restarts at 0 with every start. The workload run
+       simulates 797 us in 3 to 7 s, so such a run would take two to five
+       minutes against the budget of 6 s a run.
    * - read_repeat in the AHB registers without its reset
-     - It loses only its asynchronous reset. Every reset reaches this flop
-       through a synchronized release, and before the release it clocks in
-       a 0 that its own domain's reset holds at its input, so it leaves
-       reset at 0 in either case.
+     - It loses only its asynchronous reset. Its input is 0 while the
+       registers are in reset, because no transfer is accepted there, and
+       the registers leave reset only through the synchronizer and the
+       retiming flop of the fabric domain, whose release needs fabric clock
+       edges. The flop therefore holds 0 at every release, with or without
+       its reset.
    * - A rotated-back flag of a flag map inverted
-     - Such flags are never read. A search reads each group once, and every
-       window writes all 124 groups of its map before the search.
-
-In control logic the top's survivor is scan_mode inverted at one
-partition's core reset distribution flop, so that partition alone never
-sees a core reset in functional mode. The runs' core resets last 23 cycles
-or more, long enough for its pipeline to drain, and the restart flushes
-the FIFO read side, so the ports show nothing. A core reset of one or two
-cycles in the middle of a stream could show it, and no run has one.
+     - Such flags are never read. A search reads each group once, at the
+       end of its ring, and a flag rotated back reaches that end only after
+       all 62 rotations, when the search is over. Every window then writes
+       all 124 groups of its map, which pushes out every flag rotated back,
+       before that map is searched again.
+   * - scan_mode inverted at partition 2's core reset distribution flop
+     - That partition then never sees a core reset in functional mode, and
+       nothing at the ports shows it. One cycle after the reset asserts,
+       its port registers hold the sequencer's reset values (no read,
+       flush), so its read pointer returns to 0 and its pipeline empties
+       within five cycles. Any restart comes later, since it waits for the
+       fabric's resend of ENABLE and for the sample side to stop. The
+       stream words that the partition sends after the release are not
+       used, because the top takes the stream's valid flag and group from
+       partition 0. A core reset shorter than a core cycle in the middle of
+       a stream shows the mutant only through the RTL's assertion that the
+       four partitions stream in the same cycles, and the sign-off
+       command's mutants run without assertions.
 
 The partition's sample reset retiming flop held released survived the four
 resets of reset_sample with the clock running, because the stopped

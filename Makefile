@@ -156,8 +156,9 @@ ci-early: place-channel $(TOP_NETLIST)
 # ============================================================================
 
 # Every level from its RTL to GDS, the sign-off command on each level
-# (the partition first, since the top's levels check reads its run) and
-# the project's own checks. Every step runs; the target fails if any did.
+# (the partition first, since the top's levels check reads its run), the
+# project's own checks and the cell-list check of every netlist, DEF and
+# GDS that the build made. Every step runs; the target fails if any did.
 # The IR feed points of both levels follow the layout, so they are written
 # again before the runs.
 .PHONY: signoff handoff views-top
@@ -167,6 +168,7 @@ signoff: views-channel eco-top
 	signoff run signoff/acq_channel.toml -j $(SIGNOFF_CORES) || touch build/signoff.failed
 	signoff run signoff/acq_top.toml -j $(SIGNOFF_CORES) || touch build/signoff.failed
 	$(MAKE) check-own || touch build/signoff.failed
+	$(MAKE) check-cells || touch build/signoff.failed
 	test ! -e build/signoff.failed
 
 # The folder of the layout that sign-off judges for a level: the top's

@@ -307,8 +307,8 @@ following table.
 
 The move to BEAMS 8, with the outline derived again, was reviewed the same
 way, against the requirements and the specification alone. The findings,
-named S1 to S8, are given in the following table. A fix marked open is
-under way, and its last column names the check that will cover it.
+named S1 to S8, are given in the following table, each with the check or
+run that covers its fix.
 
 .. list-table::
    :header-rows: 1
@@ -394,10 +394,11 @@ under way, and its last column names the check that will cover it.
        DRC passed without them, where the requirements apply the kit's decks
        unchanged.
      - serious
-     - Open. The top's whole runs keep the extra rules, with the tools'
-       time limits raised eight times. A release run of over 10,000 cells
-       leaves them out by the sign-off command's own rule.
-     - The top's next whole sign-off run, with the extra rules
+     - The top's whole runs keep the extra rules, with the tools' time
+       limits raised eight times. A release run of over 10,000 cells leaves
+       them out by the sign-off command's own rule.
+     - The top's whole run at commit a22214f: DRC with the extra rules, 862
+       rules, no marker, in 10,103 s; SIGNOFF PASS
    * - S7
      - The routed top at BEAMS 8 misses hold by up to 0.056 ns on eight
        scan-shift links (transport registers after the magnitude bank), and
@@ -418,7 +419,9 @@ under way, and its last column names the check that will cover it.
        top's figure (0.123% in top-route-11) also left out the partition's
        drop, which adds to it.
      - moderate
-     - Open. The top's analysis is fed only at the chip's TopMetal2
-       crossings, in the pattern that the integration notes state, and the
-       partition's drop is added to the top's for the 3% limit.
-     - make check-ir, on the IR reports of both levels' next whole runs
+     - The top's analysis is fed only at the chip's TopMetal2 crossings, in
+       the pattern that the integration notes state, and the partition's
+       drop is added to the top's for the 3% limit (commit 7f4a771).
+     - make check-ir on the whole runs at commits 543f4ac (partition) and
+       a22214f (top): 0.207% on VDD
+       and 0.261% on VSS for both levels together

@@ -282,16 +282,18 @@ The static IR-drop limit is 3% a rail for the block, shared as 1.5% in a
 partition and 1.5% at the top. The partition's run is fed at the crossings
 that fall on its own straps where the top places it, because its straps
 are reached only there. The drops of both levels at the workload's power
-(277 mW for the block at BEAMS = 4, 61 mW of it in each partition) are
-given in the following table, with the earlier feed over every strap for
-comparison.
+are given in the following table, with the earlier feed over every strap
+for comparison. At BEAMS = 4 the block drew 277 mW, 61 mW of it in each
+partition. At BEAMS = 8 it draws 289 mW, 61.0 mW of it in each partition,
+in the whole sign-off runs at commits 543f4ac (partition) and a22214f
+(top), which gave the BEAMS 8 columns, and make check-ir adds the two levels.
 
 ========================  ==============  ==============  ==============  ==============
 Level and feed            VDD, BEAMS 4    VSS, BEAMS 4    VDD, BEAMS 8    VSS, BEAMS 8
 ========================  ==============  ==============  ==============  ==============
-Top, at the crossings     0.085%          0.126%          to be measured  to be measured
-Partition, crossings      0.102%          0.092%          to be measured  to be measured
-Both levels               0.187%          0.218%          to be measured  to be measured
+Top, at the crossings     0.085%          0.126%          0.119%          0.155%
+Partition, crossings      0.102%          0.092%          0.088%          0.106%
+Both levels               0.187%          0.218%          0.207%          0.261%
 Top, every strap          0.084%          0.123%
 Partition, every strap    0.100%          0.089%
 ========================  ==============  ==============  ==============  ==============

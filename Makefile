@@ -159,14 +159,15 @@ ci-early: place-channel $(TOP_NETLIST)
 # (the partition first, since the top's levels check reads its run), the
 # project's own checks and the cell-list check of every netlist, DEF and
 # GDS that the build made. Every step runs; the target fails if any did.
+# SIGNOFF_FLAGS=--release holds both levels to the release bars.
 # The IR feed points of both levels follow the layout, so they are written
 # again before the runs.
 .PHONY: signoff handoff views-top
 signoff: views-channel eco-top
 	rm -f build/signoff.failed
 	$(MAKE) ir-sources || touch build/signoff.failed
-	signoff run signoff/acq_channel.toml -j $(SIGNOFF_CORES) || touch build/signoff.failed
-	signoff run signoff/acq_top.toml -j $(SIGNOFF_CORES) || touch build/signoff.failed
+	signoff run signoff/acq_channel.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || touch build/signoff.failed
+	signoff run signoff/acq_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || touch build/signoff.failed
 	$(MAKE) check-own || touch build/signoff.failed
 	$(MAKE) check-cells || touch build/signoff.failed
 	test ! -e build/signoff.failed

@@ -232,7 +232,7 @@ instants on each edge, since the block does not align the antennas itself.
 
 The block has one supply pair, VDD and VSS at 1.2 V. Its supply pins are
 the vertical TopMetal1 straps of its grid, which run over the whole height
-of the die. The partitions sit on the strap pitch, so the pattern runs on
+of the die, and the LEF gives each strap as a pin shape over that height. The partitions sit on the strap pitch, so the pattern runs on
 across the whole block. The block draws no TopMetal2. The straps in the DEF
 of run top-b8-route-4 are given in the following table.
 

@@ -57,5 +57,30 @@ write_timing_model -library_name ${level}_$corner -cell_name $level $build_dir/v
 # is closed to the chip, TopMetal1 included, where only the supply straps
 # stand. TopMetal2 carries nothing of the block and stays open.
 if {$corner eq "slow"} {
+
+  # The grid made the supply pins before the straps across the partitions
+  # were drawn again over the die's full height. Those straps join the pins
+  # here, so that the chip can reach them wherever its rails cross.
+  set tm1 [[$block getTech] findLayer TopMetal1]
+  set die_height [[$block getDieArea] dy]
+  foreach net_name {VDD VSS} {
+    set bpin [lindex [[$block findBTerm $net_name] getBPins] 0]
+    set pin_boxes {}
+    foreach box [$bpin getBoxes] {
+      lappend pin_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set straps 0
+    foreach wire [[$block findNet $net_name] getSWires] {
+      foreach piece [$wire getWires] {
+        set corners [list [$piece xMin] [$piece yMin] [$piece xMax] [$piece yMax]]
+        if {![$piece isVia] && [$piece getTechLayer] eq $tm1 && [$piece getDY] == $die_height && $corners ni $pin_boxes} {
+          odb::dbBox_create $bpin $tm1 {*}$corners
+          incr straps
+        }
+      }
+    }
+    puts "$net_name: $straps full-height TopMetal1 straps in the pin"
+  }
+
   write_abstract_lef -bloat_occupied_layers $build_dir/views/$level.lef
 }

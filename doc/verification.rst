@@ -359,9 +359,8 @@ Partition    not run                             30 of 30 over its modules (26),
                                                  20 in control logic (14)
 ===========  ==================================  ======================================
 
-The top's row comes from its function checks on the bench before the
-fifth reset of reset_sample was added, and the partition's row from the
-current bench.
+Both rows come from the release run of each level (doc/release.rst), on
+the current bench.
 
 The lines not covered are the default item of the AHB register decode and
 a stop of the sequencer in START, before the first read.
@@ -451,13 +450,11 @@ at the ports can show it are given in the following table.
        run_acknowledge, with the core clock stopped through a whole sample
        reset, for which the specification states no outcome.
 
-7 Not yet run
-=============
+7 Runs on the layouts
+=====================
 
-The following are not yet run or not yet recorded:
-
-* the bench runs on the top's netlists, and the power and IR-drop analyses
-  with the workload's activity at either level,
-* the top's clock tree, routing and sign-off, and with them check-hold-share,
-  check-ir and check-flat on final layouts,
-* check-scan and floorplan-check-top on a top placed from the current RTL.
+In the release run (doc/release.rst) the sign-off command ran the bench on
+the netlists of both levels (gate simulation) and the power and IR-drop
+analyses with the workload's activity, and the project's checks of
+section 5 ran on the final layouts of both levels. Every one of them
+passed.

@@ -44,3 +44,5 @@ route-8,acq_channel,eco,0a44362,1.433,0.00,0.094,0,0,363330,"rebuilt from an emp
 top-b8-route-4,acq_top,eco,0a44362,0.187,0.00,0.092,0,0,1148737,"rebuilt from an empty build with the flow of 3bbc4f9: 1,809 hold cells at the final stage and 2,995 added by the ECO stage for 352 fast hold misses, 4,835 in all (4.81%); router 0 violations, 0 antenna nets"
 route-8,acq_channel,signoff,543f4ac,1.471,0.00,0.107,0,0,363330,"whole run recorded in runs/signoff.csv: SIGNOFF PASS, 29 checks pass (mutants 30 of 30, power 61.0 mW, IR drop 0.088% VDD and 0.106% VSS at the TopMetal2 crossings)"
 top-b8-route-4,acq_top,signoff,a22214f,0.234,0.00,0.124,0,0,1148737,"whole run in a clean clone, recorded in runs/signoff.csv: SIGNOFF PASS, 29 checks pass; DRC with the kit's extra rules, 862 rules and no marker in 10,103 s; power 289 mW; IR drop 0.119% VDD and 0.155% VSS; lock not compared in that clone"
+release-1.0,acq_channel,signoff,adf88d0,1.471,0.00,0.107,0,0,363330,"release run from a fresh clone with an empty build (make signoff SIGNOFF_FLAGS=--release): SIGNOFF PASS, 30 checks pass including lock and record; the layout equals route-8 byte for byte"
+release-1.0,acq_top,signoff,adf88d0,0.234,0.00,0.124,0,0,1148737,"release run from the same clone: SIGNOFF PASS, 31 checks pass including lock, levels and record; DRC with the main deck (590 rules, no marker); make check-own 7 of 7 and make check-cells on 18 files pass; make handoff at 8488965 wrote 37 files"

@@ -56,7 +56,8 @@ recorded in runs/signoff.csv.
 3 Figures
 =========
 
-The figures of the release runs are given in the following table.
+The check lines of both release runs are in runs/release_signoff.rst. The
+figures of the release runs are given in the following table.
 
 =====================================  ==================  ==================
 Figure                                 acq_channel         acq_top

@@ -12,9 +12,8 @@ Release run, sign-off excerpts
 These are the check lines that the sign-off command printed in the release
 run of release 1.0 (doc/release.rst): make signoff with the release flag,
 in a fresh clone of commit adf88d0 with an empty build folder, copied from
-the run's log. The notes
-under each check are left out, and the open ones are listed in the release
-notes, section 5.
+the run's log. The notes under each check are left out, and the
+limitations that they name are listed in the release notes, section 5.
 
 2 acq_channel
 =============

@@ -184,8 +184,9 @@ ignore writes.
 ======  ============  ======  =======  ===================================================================
 Offset  Name          Access  Reset    Bits
 ======  ============  ======  =======  ===================================================================
-0x000   ID            RO      fixed    [31:16] 0x5146, [15:8] 0x01, [7:0] BEAMS (0x51460104 at BEAMS 4)
-0x004   CTRL          RW      0        [0] ENABLE, [1] IRQ_FIFO_ENABLE, [2] IRQ_DROP_ENABLE
+0x000   ID            RO      fixed    [31:16] 0x5146, [15:8] revision 0x02, [7:0] BEAMS (0x51460208)
+0x004   CTRL          RW      0        [0] ENABLE, [1] IRQ_FIFO_ENABLE, [2] IRQ_DROP_ENABLE,
+                                       [3] IRQ_DETECT_ENABLE
 0x008   CODE_POS      RW      0        [30:0] code element i is +1 where bit i is 1
 0x00C   CODE_NEG      RW      0        [30:0] code element i is -1 where bit i is 1
 0x010   WINDOW        RW      0        [3:0] LENGTH, the window's symbols minus one
@@ -193,7 +194,7 @@ Offset  Name          Access  Reset    Bits
 0x018   THR_SCALE     RW      0        [7:0] threshold scale, sixteenths of the mean
 0x01C   LEAD_SPAN     RW      0        [8:0] leading-edge span in phases, values above 495 act as 495
 0x020   STATUS        mixed   0        [0] RUNNING (RO), [1] FIFO_ERROR (W1C), [2] RESULT_DROP (W1C),
-                                       [3] CONFIG_PENDING (RO)
+                                       [3] CONFIG_PENDING (RO), [4] DETECTED (W1C)
 0x024   RESULT_COUNT  RO      0        [15:0] results loaded onto the link since the core reset, wrapping
 0x028   DROP_COUNT    RO      0        [15:0] results dropped since the core reset, wrapping
 ======  ============  ======  =======  ===================================================================
@@ -214,6 +215,7 @@ RESULT_DROP     set by a drop event, cleared by writing 1
 CONFIG_PENDING  1 from the end of a configuration write, or from the fabric's reset release, until the
                 core holds the last written values and the handshake is idle. Also 1 while a resend to
                 the core is due after a core reset, and so for as long as the core is held in reset.
+DETECTED        set by a detection event, cleared by writing 1
 ==============  ======================================================================================
 
 RUNNING, RESULT_COUNT and DROP_COUNT are copies from the core's status
@@ -222,8 +224,21 @@ fabric reset alone, RESULT_COUNT and DROP_COUNT read 0 until the first
 snapshot arrives, and then the core's counts, which a fabric reset does not
 clear.
 
+A window that ends with result_detect = 1 sends a detection event, whether
+its result is loaded onto the link or dropped. The event leaves the core one
+cycle after the window's result enters the skid register, in the same cycle
+as a drop event, and crosses to the fabric in the next status snapshot, like
+the FIFO error and drop events (section 6.4). Firmware can therefore learn
+of a detected preamble from DETECTED or the interrupt without polling
+RESULT_COUNT. The result itself is read from the result link.
+
 irq is registered. It is (FIFO_ERROR and IRQ_FIFO_ENABLE) or (RESULT_DROP
-and IRQ_DROP_ENABLE), one fabric cycle after either term changes.
+and IRQ_DROP_ENABLE) or (DETECTED and IRQ_DETECT_ENABLE), one fabric cycle
+after any term changes. Enabling an interrupt while its STATUS bit is
+already set raises irq one fabric cycle after the CTRL write takes effect.
+
+Release 1.0 has revision 0x01 in ID, no IRQ_DETECT_ENABLE and no DETECTED,
+and those bits read 0 there. Release 1.1 adds them.
 
 6.3 Configuration transfer
 --------------------------
@@ -259,6 +274,43 @@ still taken at a window boundary, but it may apply half a code (the new
 CODE_POS with the old CODE_NEG, for example) for one restart, whose results
 then come from the mixed code. THR_FLOOR, THR_SCALE and LEAD_SPAN may be
 changed while enabled.
+
+6.4 Status events
+-----------------
+
+The core sends status snapshots one after another, each within about 20
+fabric cycles while both domains run. An event (FIFO error, result drop,
+detection) is held in the core from the cycle it occurs until a snapshot is
+loaded, and that snapshot carries it. The fabric sets the STATUS bit in the
+cycle after it captures the snapshot. No event is lost while both domains
+run, however close together the events come: events that wait for the same
+snapshot set the bit once. An event that occurs after a snapshot is loaded
+waits for the next one, so a W1C write that clears a bit never hides a later
+event.
+
+The effect of a reset of one domain alone on DETECTED, and on the other
+sticky bits alike, is given in the following table.
+
+======  ================================================================================
+Reset   Effect on the sticky bits
+======  ================================================================================
+core    The STATUS bits keep their values. An event is kept only if the fabric's
+        request synchronizer has seen the request of a snapshot that carries it
+        before core_rst_n falls, which takes up to about 25 fabric cycles after the
+        event. For an event in that span the order is free. Acquisition starts
+        again after the reset, and later detections set DETECTED.
+sample  No effect. A window that completes despite the reset (section 3.2 of the
+        specification) sends its events as usual.
+fabric  The STATUS bits and CTRL return to 0. The core keeps its held events, and a
+        snapshot that the reset interrupted is captured again after the fabric
+        leaves reset, so DETECTED can be set a few cycles after the reset by a
+        detection from before it. Until then, and in the first access after the
+        reset, it reads 0.
+======  ================================================================================
+
+After a core reset alone or a sample reset alone, the fabric's registers
+are not reset, and an access in the first cycle after the reset ends
+returns them unchanged.
 
 7 Concurrent requests
 =====================
@@ -317,6 +369,15 @@ Core reset and a transfer on the result link in     The held result is lost. Whe
 the same cycle                                      depends on result_valid at that edge, so the order is free.
 Event in the core while the fabric is in reset      The core keeps the event until a snapshot holding it is
                                                     acknowledged, so the bit is set after the fabric leaves reset.
+Detection in the cycle in which a W1C write to      The event wins, as for every STATUS bit, and DETECTED stays
+DETECTED takes effect                               set. This holds for the fabric cycle in which the snapshot is
+                                                    captured.
+Detections in consecutive windows while a           The second waits in the core with the first until a snapshot
+snapshot is in flight                               is loaded. Both are carried, so DETECTED is set at least once
+                                                    after each of them, and once for both where they share a
+                                                    snapshot.
+IRQ_DETECT_ENABLE written to 1 while DETECTED is    irq rises one fabric cycle after the write takes effect and
+already 1                                           stays until DETECTED is cleared or the enable is written 0.
 SRAM read and write of one address                  Cannot happen. A group is written 3 cycles after its read and
                                                     read again 124 reads later (specification, Memories).
 FIFO write and read of one entry                    Cannot happen. The read side reads only entries below the

@@ -126,12 +126,19 @@ include tools/checks.mk
 include scripts/checks.mk
 
 # ============================================================================
+# Release 1.1
+# ============================================================================
+
+-include eco/eco.mk
+
+# ============================================================================
 # Continuous integration
 # ============================================================================
 
-# The function checks of both levels, the partition through global
-# placement with its equivalence, and the early constraint checks of both
-# levels: the top's on its synthesized netlist, which CI does not place.
+# The function checks of both levels and of release 1.1's patched RTL, the
+# partition through global placement with its equivalence, and the early
+# constraint checks of both levels: the top's on its synthesized netlist,
+# which CI does not place.
 CI_DIR = build/ci
 
 .PHONY: ci ci-function ci-layout ci-early
@@ -143,6 +150,8 @@ CI_CORES ?= 12
 ci-function:
 	signoff run signoff/acq_top.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_DIR)/acq_top_function
 	signoff run signoff/acq_channel.toml --only lock,design,bench,mutants -j $(CI_CORES) --out $(CI_DIR)/acq_channel_function
+	$(MAKE) source-irq
+	signoff run signoff/acq_top_irq.toml --only lock,design,bench -j $(CI_CORES) --out $(CI_DIR)/acq_top_irq_function
 
 ci-layout: place-channel
 	$(MAKE) floorplan-check equiv-channel-placed check-cells

@@ -425,3 +425,103 @@ run that covers its fix.
      - make check-ir on the whole runs at commits 543f4ac (partition) and
        a22214f (top): 0.207% on VDD
        and 0.261% on VSS for both levels together
+
+4 Detection interrupt of release 1.1
+====================================
+
+The detection interrupt that release 1.1 adds as an ECO crosses the status
+crossing, so it was reviewed as the plan was. The review had the
+requirements, the specification, the interface specification and the RTL
+patch, and worked cases through them in zero-delay simulations of the status
+crossing, the registers and the configuration crossing at 140 and 60 MHz
+with random clock phases. The detection event, its hold in the core, the
+read-back of CTRL[3] and STATUS[4], the revision 0x02 and the one-cycle irq
+held, and no detection was lost while both domains ran. The findings, with
+their fixes, are given in the following table. None needed a change of the
+RTL patch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 9 28 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A detection placed in the cycle of a W1C write to DETECTED reaches
+       the fabric 5.7 to 11.9 fabric cycles later, so the read behind the
+       write returns 0 and the bit is set again afterwards. The text
+       decided only the internal capture cycle, which no port shows.
+     - moderate
+     - The interface specification, section 7, states the outcome against
+       the result's load onto the link: set again within 16 fabric cycles
+       for a result loaded at most 4 cycles before the write, cleared for
+       one over 16 cycles before, the order free in between.
+     - Bench test irq_clear_race
+   * - E2
+     - Detections in consecutive windows cannot meet a busy crossing while
+       both domains run, since results are at least 53 fabric cycles apart
+       and a snapshot takes about 9, so the case could not be built from the
+       text.
+     - moderate
+     - Section 6.4 says detections wait together only while the fabric is
+       held in reset or its clock is slow or stopped, and gives the outcome:
+       DETECTED set once within 20 fabric cycles, cleared for good by a W1C.
+     - Bench test irq_held_fabric
+   * - E3
+     - A core_rst_n pulse shorter than about 22 ns lets the core load a new
+       snapshot while the fabric still captures the old one: 40 of 720
+       simulated detections were lost, and pulses of 14.5 to 18.5 ns changed
+       the snapshot inside the capture cycle. Release 1.0 has the same
+       hazard for its counters and events.
+     - moderate
+     - core_rst_n must stay low for at least 100 ns, stated in the
+       integration notes (section 5) and the specification (section 8). The
+       RTL is unchanged, so that release 1.0 and 1.1 behave alike.
+     - Not simulated in the bench, whose resets are longer; reset width is
+       a rule for chip integration
+   * - E4
+     - The first STATUS read after a fabric reset returns 0x00000008
+       (CONFIG_PENDING), while the register map gave 0 and the new text said
+       that every STATUS bit returns to 0.
+     - moderate
+     - The register map gives STATUS a reset value of 0x8, and section 6.4
+       names the bits that return to 0.
+     - Bench test irq_reset_fabric (first access after the reset)
+   * - E5
+     - A fabric reset in mid-traffic can capture a snapshot again after the
+       reset, so a detection from 4 to 13 fabric cycles before the reset
+       can set DETECTED both before and after it; the text did not decide
+       this, and a detection held through the reset arrived 14.5 to 15.8
+       cycles after release, not a few.
+     - moderate
+     - Section 6.4 gives the spans: no second delivery for a result loaded
+       over 16 fabric cycles before the reset, delivery by 20 cycles after
+       release for a later one, the order free in between.
+     - Bench test irq_reset_fabric
+   * - E6
+     - The figures "about 20" and "about 25 fabric cycles" were not bounds
+       that a bench can check, and counted from an internal event. The
+       worst case measured from the event to DETECTED was 11.9 cycles.
+     - minor
+     - Section 6.4 bounds DETECTED at 16 fabric cycles after the result's
+       load onto the link.
+     - Bench tests of section 6 of the verification plan
+   * - E7
+     - After a sample or core reset, the first access was said to return
+       the registers unchanged, but STATUS and the counters can change then,
+       from a window that completes despite a sample reset or from RUNNING.
+     - minor
+     - Section 6.4 limits the statement to CTRL to LEAD_SPAN and says that
+       the snapshot copies follow the snapshots.
+     - Bench tests irq_reset_core and irq_reset_sample
+   * - E8
+     - The specification's section 8 listed the event bits without the
+       detection, and said that an event is cleared in the core only on the
+       acknowledge, where the RTL clears it on the snapshot's load.
+     - minor
+     - Section 8 lists the detection and describes the hold as the RTL has
+       it.
+     - Review of the text only

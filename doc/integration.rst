@@ -178,7 +178,10 @@ The three resets (core_rst_n, sample_rst_n, fabric_rst_n) are active low and
 asynchronous. Each is released through a two-flop synchronizer, so a domain
 leaves reset a few of its own clock cycles after the port rises, and its
 clock must run for that. core_rst_n and sample_rst_n may be asserted at any
-time, alone or with the others, with or without their clocks running. A
+time, alone or with the others, with or without their clocks running.
+core_rst_n must stay low for at least 100 ns, because a shorter pulse can
+change the core's status snapshot while the fabric captures it
+(specification, section 8). A
 reset of one domain does not disturb the others, and the effect of each
 reset alone is given in the specification, section 7.3. A fabric reset
 returns the registers to their reset values, so acquisition stays stopped

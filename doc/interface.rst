@@ -193,7 +193,7 @@ Offset  Name          Access  Reset    Bits
 0x014   THR_FLOOR     RW      0        [14:0] threshold floor
 0x018   THR_SCALE     RW      0        [7:0] threshold scale, sixteenths of the mean
 0x01C   LEAD_SPAN     RW      0        [8:0] leading-edge span in phases, values above 495 act as 495
-0x020   STATUS        mixed   0        [0] RUNNING (RO), [1] FIFO_ERROR (W1C), [2] RESULT_DROP (W1C),
+0x020   STATUS        mixed   0x8      [0] RUNNING (RO), [1] FIFO_ERROR (W1C), [2] RESULT_DROP (W1C),
                                        [3] CONFIG_PENDING (RO), [4] DETECTED (W1C)
 0x024   RESULT_COUNT  RO      0        [15:0] results loaded onto the link since the core reset, wrapping
 0x028   DROP_COUNT    RO      0        [15:0] results dropped since the core reset, wrapping
@@ -278,15 +278,22 @@ changed while enabled.
 6.4 Status events
 -----------------
 
-The core sends status snapshots one after another, each within about 20
-fabric cycles while both domains run. An event (FIFO error, result drop,
-detection) is held in the core from the cycle it occurs until a snapshot is
-loaded, and that snapshot carries it. The fabric sets the STATUS bit in the
-cycle after it captures the snapshot. No event is lost while both domains
-run, however close together the events come: events that wait for the same
-snapshot set the bit once. An event that occurs after a snapshot is loaded
-waits for the next one, so a W1C write that clears a bit never hides a later
-event.
+The core sends status snapshots one after another, about 9 fabric cycles
+apart while both domains run. An event (FIFO error, result drop, detection)
+is held in the core from the cycle it occurs until a snapshot is loaded, and
+that snapshot carries it. The fabric sets the STATUS bit in the cycle after
+it captures the snapshot. A detection sets DETECTED at most 16 fabric cycles
+after its result is loaded onto the link (result_valid rises), or after the
+cycle in which a dropped result would have been loaded. No event is lost
+while both domains run.
+
+Results finish at least 124 core cycles (53 fabric cycles) apart, so at
+60 MHz each detection has reached DETECTED before the next window ends.
+Detections wait together in the core only while the fabric is held in
+reset or its clock is slower or stopped. They then share one snapshot and
+set DETECTED once, within 20 fabric cycles after the fabric runs again. An
+event that occurs after a snapshot is loaded waits for the next one, so a
+W1C write never hides an event that its snapshot did not yet carry.
 
 The effect of a reset of one domain alone on DETECTED, and on the other
 sticky bits alike, is given in the following table.
@@ -294,23 +301,30 @@ sticky bits alike, is given in the following table.
 ======  ================================================================================
 Reset   Effect on the sticky bits
 ======  ================================================================================
-core    The STATUS bits keep their values. An event is kept only if the fabric's
-        request synchronizer has seen the request of a snapshot that carries it
-        before core_rst_n falls, which takes up to about 25 fabric cycles after the
-        event. For an event in that span the order is free. Acquisition starts
-        again after the reset, and later detections set DETECTED.
+core    The STATUS bits keep their values. A detection whose result was loaded (or
+        dropped) more than 16 fabric cycles before core_rst_n falls has set
+        DETECTED. One closer to the reset may be lost, since the reset clears the
+        request of a snapshot that the fabric has not yet seen, and the order is
+        free. Acquisition starts again after the reset, and later detections set
+        DETECTED. core_rst_n must stay low for at least 100 ns (integration notes,
+        section 5).
 sample  No effect. A window that completes despite the reset (section 3.2 of the
         specification) sends its events as usual.
-fabric  The STATUS bits and CTRL return to 0. The core keeps its held events, and a
-        snapshot that the reset interrupted is captured again after the fabric
-        leaves reset, so DETECTED can be set a few cycles after the reset by a
-        detection from before it. Until then, and in the first access after the
-        reset, it reads 0.
+fabric  CTRL, FIFO_ERROR, RESULT_DROP and DETECTED return to 0, and CONFIG_PENDING
+        is 1 until the reset values reach the core. The first access after the
+        reset reads DETECTED = 0. The core keeps its held events, and a snapshot
+        whose capture the reset interrupted is captured again after the fabric
+        leaves reset. A detection whose result was loaded more than 16 fabric
+        cycles before fabric_rst_n falls does not set DETECTED again. One that
+        comes later sets it by 20 fabric cycles after fabric_rst_n rises. In
+        between the order is free, so a detection can be seen both before and
+        after the reset.
 ======  ================================================================================
 
 After a core reset alone or a sample reset alone, the fabric's registers
 are not reset, and an access in the first cycle after the reset ends
-returns them unchanged.
+returns the values of CTRL to LEAD_SPAN unchanged. STATUS, RESULT_COUNT and
+DROP_COUNT follow the snapshots as usual, so they can change at any access.
 
 7 Concurrent requests
 =====================
@@ -369,13 +383,18 @@ Core reset and a transfer on the result link in     The held result is lost. Whe
 the same cycle                                      depends on result_valid at that edge, so the order is free.
 Event in the core while the fabric is in reset      The core keeps the event until a snapshot holding it is
                                                     acknowledged, so the bit is set after the fabric leaves reset.
-Detection in the cycle in which a W1C write to      The event wins, as for every STATUS bit, and DETECTED stays
-DETECTED takes effect                               set. This holds for the fabric cycle in which the snapshot is
-                                                    captured.
-Detections in consecutive windows while a           The second waits in the core with the first until a snapshot
-snapshot is in flight                               is loaded. Both are carried, so DETECTED is set at least once
-                                                    after each of them, and once for both where they share a
-                                                    snapshot.
+W1C write to DETECTED near a detection             A detection whose result was loaded at most 4 fabric cycles
+                                                    before the write takes effect, or later, sets DETECTED again
+                                                    by 16 fabric cycles after the write, though the read directly
+                                                    behind the write may return 0. One loaded more than 16 fabric
+                                                    cycles before is cleared. In between the order is free. In the
+                                                    fabric cycle that captures the snapshot the event wins, as for
+                                                    every STATUS bit.
+Detections in consecutive windows while the         Only while the fabric is held in reset or its clock is slow
+status crossing is busy                             or stopped (section 6.4). The detections share one snapshot,
+                                                    DETECTED is 0 at the first access after the fabric runs
+                                                    again and is set once within 20 fabric cycles. A W1C write
+                                                    then clears it for good.
 IRQ_DETECT_ENABLE written to 1 while DETECTED is    irq rises one fabric cycle after the write takes effect and
 already 1                                           stays until DETECTED is cleared or the enable is written 0.
 SRAM read and write of one address                  Cannot happen. A group is written 3 cycles after its read and

@@ -705,9 +705,16 @@ not tear the fabric's capture of a snapshot. The reset values follow in a
 transfer of their own after the fabric leaves reset.
 
 The core sends status snapshots one after another. An event bit (FIFO error,
-result drop) is cleared in the core only when the snapshot holding it has
-been acknowledged, so no event is lost across a crossing. The fabric sets
-its sticky bits from the event bits and never by comparing counters.
+result drop, detection) is held in the core until a snapshot is loaded, and
+the snapshot keeps it until the next load, which follows the acknowledge,
+so no event is lost across the crossing while both domains run. The fabric
+sets its sticky bits from the event bits and never by comparing counters.
+
+A core reset loads a new snapshot about 5 core cycles after it ends. The
+fabric can still be capturing the old one up to 3 fabric cycles (50 ns)
+after core_rst_n fell, so a shorter reset pulse could change the snapshot
+under the capture. core_rst_n must therefore stay low for at least 100 ns,
+which the integration notes state for the chip.
 
 9 Approved cells
 ================

@@ -235,16 +235,24 @@ define deliver
 	done
 endef
 
+# Layout and views of each level: the signed-off layout and the views
+# written from it, unless a later release names others
+HANDOFF_LAYOUT_acq_channel ?= $(call signed_layout,acq_channel)
+HANDOFF_LAYOUT_acq_top     ?= $(call signed_layout,acq_top)
+HANDOFF_VIEWS_acq_channel  ?= build/acq_channel/views
+HANDOFF_VIEWS_acq_top      ?= build/acq_top/views
+HANDOFF_VIEW_TARGETS       ?= views-channel views-top
+
 # One level: the signed-off layout and netlist, views, SPEF of each corner
 # and constraints
 define deliver_level
-	$(call deliver,$(1),$(addprefix $(call signed_layout,$(1))/$(1),.gds .def .v) \
-	  build/$(1)/views/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),build/$(1)/views/$(1)_$(corner).lib))
+	$(call deliver,$(1),$(addprefix $(HANDOFF_LAYOUT_$(1))/$(1),.gds .def .v) \
+	  $(HANDOFF_VIEWS_$(1))/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_VIEWS_$(1))/$(1)_$(corner).lib))
 	$(call deliver,$(1)/constraints,$(HANDOFF_SDC_$(1)))
 	$(PYTHON_EXE) scripts/spef_corners.py $(addprefix --corner ,$(SPEF_CORNERS)) \
-	  --output-dir $(HANDOFF_DIR)/$(1) $(call signed_layout,$(1))/$(1).spef
+	  --output-dir $(HANDOFF_DIR)/$(1) $(HANDOFF_LAYOUT_$(1))/$(1).spef
 	for corner in $(HANDOFF_CORNERS); do \
-	  echo "$(1)/$(1)_$$corner.spef $(call signed_layout,$(1))/$(1).spef" >> $(HANDOFF_ORIGINS); \
+	  echo "$(1)/$(1)_$$corner.spef $(HANDOFF_LAYOUT_$(1))/$(1).spef" >> $(HANDOFF_ORIGINS); \
 	done
 endef
 
@@ -254,7 +262,7 @@ HANDOFF_CHECKED = $(foreach level,acq_channel acq_top,$(addprefix $(HANDOFF_DIR)
 # The approved list is derived afresh from the kit and must equal the one
 # that synthesis and the layout used; every netlist, DEF and GDS of the
 # hand-off is then checked against it.
-handoff: views-channel views-top $(APPROVED_CELLS)
+handoff: $(HANDOFF_VIEW_TARGETS) $(APPROVED_CELLS)
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)/records
 	$(call deliver_level,acq_channel)

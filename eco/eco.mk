@@ -85,10 +85,17 @@ $(IRQ_VIEWS)/acq_top.lef: $(IRQ_LAYOUT)/acq_top.odb flow/acq_top_views.tcl $(CHA
 	$(call run_rooted_stage,flow/acq_top_views.tcl,build/acq_top/views/typ.log,FLOW_FROM=build/acq_top/eco/acq_top.odb FLOW_CORNER=typ)
 	$(call run_rooted_stage,flow/acq_top_views.tcl,build/acq_top/views/fast.log,FLOW_FROM=build/acq_top/eco/acq_top.odb FLOW_CORNER=fast)
 
-.PHONY: change-irq eco-irq views-irq
+# Where the new cells went: the die and each group of them closer
+$(IRQ_DIR)/pictures/irq_cells_die.png: $(IRQ_LAYOUT)/acq_top.odb eco/irq_picture.py
+	mkdir -p $(@D)
+	$(PYTHON_EXE) eco/irq_picture.py --gds $(IRQ_LAYOUT)/acq_top.gds --lef $(STDCELL_LEF) \
+	  --summary $(IRQ_DIR)/change/summary.txt --output-dir $(@D)
+
+.PHONY: change-irq eco-irq views-irq picture-irq
 change-irq: $(IRQ_DIR)/change/acq_top.odb
 eco-irq: $(IRQ_LAYOUT)/acq_top.odb
 views-irq: $(IRQ_VIEWS)/acq_top.lef
+picture-irq: $(IRQ_DIR)/pictures/irq_cells_die.png
 
 # ============================================================================
 # Sign-off
@@ -134,5 +141,6 @@ IRQ_HANDOFF_DIR ?= $(IRQ_DIR)/handoff
 
 .PHONY: handoff-irq
 handoff-irq: views-channel views-irq $(APPROVED_CELLS)
-	$(MAKE) handoff HANDOFF_DIR=$(IRQ_HANDOFF_DIR) TOP_SIGNED=$(IRQ_LAYOUT) \
-	  TOP_VIEWS_DIR=$(IRQ_VIEWS) HANDOFF_RUN=irq-$(HANDOFF_RUN)
+	$(MAKE) handoff HANDOFF_DIR=$(IRQ_HANDOFF_DIR) HANDOFF_VIEW_TARGETS= \
+	  HANDOFF_LAYOUT_acq_top=$(IRQ_LAYOUT) HANDOFF_VIEWS_acq_top=$(IRQ_VIEWS) \
+	  HANDOFF_RUN=irq-$(HANDOFF_RUN)

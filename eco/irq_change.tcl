@@ -92,8 +92,9 @@ proc tree_nets {net} {
 }
 
 # The net of a tree nearest to a point whose loads stay within the limit,
-# measured to the mean place of its loads; with leaves set, only nets that
-# drive something other than buffers
+# measured to the mean place of its loads. With leaves set, only nets whose
+# loads are all flops: a clock net that also drives buffers or clock gates
+# sits higher in the tree and reaches its flops early.
 proc nearest_branch {net x y {leaves 1}} {
   global fanout_limit
   set best NULL
@@ -102,11 +103,11 @@ proc nearest_branch {net x y {leaves 1}} {
     if {[loads $candidate] >= $fanout_limit} {
       continue
     }
-    set sinks [lmap pin [$candidate getITerms] {
-      if {![$pin isInputSignal] || [string match sg13g2_buf_* [[[$pin getInst] getMaster] getName]]} continue
+    set others [lmap pin [$candidate getITerms] {
+      if {![$pin isInputSignal] || [string match sg13g2_sdfrbp* [[[$pin getInst] getMaster] getName]]} continue
       set pin
     }]
-    if {$leaves && [llength $sinks] == 0} {
+    if {$leaves && [llength $others]} {
       continue
     }
     set xs {}
@@ -264,11 +265,13 @@ add_flop {u_status_cdc.detect_pending$_DFF_PP0_} u_status_cdc.detect_pending \
   [net u_status_cdc.detect_pending_next] {u_status_cdc.drop_pending$_DFF_PP0_}
 attach [instance eco_detect_bit] B [net u_status_cdc.detect_pending]
 
-# Top bit of the snapshot, on the snapshot's gated clock and without reset
-set twin {u_status_cdc.u_snapshot.q[34]$_SDFF_PP1_}
+# Top bit of the snapshot, on the snapshot's gated clock and without reset.
+# Names keep the escaped brackets of the netlist that the database was read
+# from, as the snapshot's other bits have them.
+set twin {u_status_cdc.u_snapshot.q\[34\]$_SDFF_PP1_}
 lassign [[instance $twin] getOrigin] x y
 set tied [nearest_branch [[[instance $twin] findITerm RESET_B] getNet] $x $y 0]
-add_flop {u_status_cdc.u_snapshot.q[35]$_DFF_P_} {u_status_cdc.u_snapshot.q[35]} \
+add_flop {u_status_cdc.u_snapshot.q\[35\]$_DFF_P_} {u_status_cdc.u_snapshot.q\[35\]} \
   [net u_status_cdc.detect_bit] $twin $tied
 
 # ============================================================================
@@ -287,7 +290,7 @@ attach $cell X [add_net u_ahb_regs.detected_keep]
 
 set cell [add_cell sg13g2_a21o_1 eco_detected_next]
 attach $cell A1 [net $capture]
-attach $cell A2 [net {u_status_cdc.u_snapshot.q[35]}]
+attach $cell A2 [net {u_status_cdc.u_snapshot.q\[35\]}]
 attach $cell B1 [net u_ahb_regs.detected_keep]
 attach $cell X [add_net u_ahb_regs.detected_next]
 add_flop {u_ahb_regs.detected_flag$_DFF_PP0_} u_ahb_regs.detected_flag \
@@ -320,20 +323,20 @@ attach [instance {u_ahb_regs.irq$_DFF_PP0_}] D [net u_ahb_regs.irq_next]
 set cell [add_cell sg13g2_a21o_1 eco_read_value_3]
 attach $cell A1 $read_control
 attach $cell A2 [net u_ahb_regs.irq_detect_enable]
-attach $cell X [add_net {u_ahb_regs.patched_read_value[3]}]
+attach $cell X [add_net u_ahb_regs.patched_read_value_3]
 set value_loads [lmap pin [$value(3) getITerms] {if {[$pin isOutputSignal]} continue; set pin}]
 foreach pin $value_loads {
-  attach [$pin getInst] [[$pin getMTerm] getName] [net {u_ahb_regs.patched_read_value[3]}]
+  attach [$pin getInst] [[$pin getMTerm] getName] [net u_ahb_regs.patched_read_value_3]
 }
 attach $cell B1 $value(3)
 
 set cell [add_cell sg13g2_a21o_1 eco_read_value_4]
 attach $cell A1 $read_status
 attach $cell A2 [net u_ahb_regs.detected_flag]
-attach $cell X [add_net {u_ahb_regs.patched_read_value[4]}]
+attach $cell X [add_net u_ahb_regs.patched_read_value_4]
 set value_loads [lmap pin [$value(4) getITerms] {if {[$pin isOutputSignal]} continue; set pin}]
 foreach pin $value_loads {
-  attach [$pin getInst] [[$pin getMTerm] getName] [net {u_ahb_regs.patched_read_value[4]}]
+  attach [$pin getInst] [[$pin getMTerm] getName] [net u_ahb_regs.patched_read_value_4]
 }
 attach $cell B1 $value(4)
 
@@ -341,19 +344,19 @@ attach $cell B1 $value(4)
 # bit 9 set while ID is selected
 set cell [add_cell sg13g2_and2_1 eco_read_value_8]
 attach $cell B $read_other_id
-attach $cell X [add_net {u_ahb_regs.patched_read_value[8]}]
+attach $cell X [add_net u_ahb_regs.patched_read_value_8]
 set value_loads [lmap pin [$value(8) getITerms] {if {[$pin isOutputSignal]} continue; set pin}]
 foreach pin $value_loads {
-  attach [$pin getInst] [[$pin getMTerm] getName] [net {u_ahb_regs.patched_read_value[8]}]
+  attach [$pin getInst] [[$pin getMTerm] getName] [net u_ahb_regs.patched_read_value_8]
 }
 attach $cell A $value(8)
 
 set cell [add_cell sg13g2_nand2b_1 eco_read_value_9]
 attach $cell B $read_other_id
-attach $cell Y [add_net {u_ahb_regs.patched_read_value[9]}]
+attach $cell Y [add_net u_ahb_regs.patched_read_value_9]
 set value_loads [lmap pin [$value(9) getITerms] {if {[$pin isOutputSignal]} continue; set pin}]
 foreach pin $value_loads {
-  attach [$pin getInst] [[$pin getMTerm] getName] [net {u_ahb_regs.patched_read_value[9]}]
+  attach [$pin getInst] [[$pin getMTerm] getName] [net u_ahb_regs.patched_read_value_9]
 }
 attach $cell A_N $value(9)
 
@@ -370,7 +373,7 @@ set anchors {
   eco_detect_bit                                {u_status_cdc.drop_pending$_DFF_PP0_}
   eco_detect_pending_next                       {u_status_cdc.drop_pending$_DFF_PP0_}
   {u_status_cdc.detect_pending$_DFF_PP0_}       {u_status_cdc.drop_pending$_DFF_PP0_}
-  {u_status_cdc.u_snapshot.q[35]$_DFF_P_}       {u_status_cdc.u_snapshot.q[34]$_SDFF_PP1_}
+  {u_status_cdc.u_snapshot.q\[35\]$_DFF_P_}       {u_status_cdc.u_snapshot.q\[34\]$_SDFF_PP1_}
   eco_detected_clear_n                          {u_ahb_regs.drop_flag$_DFF_PP0_}
   eco_detected_keep                             {u_ahb_regs.drop_flag$_DFF_PP0_}
   eco_detected_next                             {u_ahb_regs.drop_flag$_DFF_PP0_}

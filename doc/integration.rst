@@ -393,3 +393,22 @@ derived afresh from the kit and must equal the one that the layout used,
 and every netlist, DEF and GDS of the hand-off is checked against it.
 manifest.tsv lists every file with its size, sha256, and the commit and run
 that made it.
+
+12 Release 1.1
+==============
+
+Release 1.1 adds the detection interrupt (CTRL[3] IRQ_DETECT_ENABLE,
+STATUS[4] DETECTED, a third irq term and the revision 0x02 in ID, interface
+specification, sections 6.2 and 6.4) as an ECO of the top. Nothing at the
+pins changes: the ports, the pin shapes and their order, the outline and
+the supply straps are those of release 1.0, as the ECO's sign-off shows
+(its frozen check), and the LEF's pins and obstructions are unchanged. The
+antenna figures of ten AHB pins in the LEF differ, since their nets were
+routed again around the new cells. The partitions are release 1.0's,
+untouched.
+
+Chip integration must therefore take again the top's netlist, Liberty
+views, SPEF and GDS, and the LEF for its antenna figures. make handoff-irq
+writes them to build/irq/handoff in the layout of the hand-off above, with
+release 1.0's partition beside them. Firmware that reads ID sees revision
+0x02, and may enable the detection interrupt in CTRL[3].

@@ -92,9 +92,10 @@ proc tree_nets {net} {
 }
 
 # The net of a tree nearest to a point whose loads stay within the limit,
-# measured to the mean place of its loads. With leaves set, only nets whose
-# loads are all flops: a clock net that also drives buffers or clock gates
-# sits higher in the tree and reaches its flops early.
+# measured to its driver and to the mean place of its loads, so that the
+# new load adds neither a long wire nor a detour. With leaves set, only
+# nets whose loads are all flops: a clock net that also drives buffers or
+# clock gates sits higher in the tree and reaches its flops early.
 proc nearest_branch {net x y {leaves 1}} {
   global fanout_limit
   set best NULL
@@ -122,9 +123,14 @@ proc nearest_branch {net x y {leaves 1}} {
     if {![llength $xs]} {
       continue
     }
+    set source [driver $candidate]
+    if {$source eq "NULL"} {
+      continue
+    }
+    lassign [$source getOrigin] dx dy
     set sx [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
     set sy [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-    set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+    set distance [expr {abs($sx - $x) + abs($sy - $y) + abs($dx - $x) + abs($dy - $y)}]
     if {$best eq "NULL" || $distance < $best_distance} {
       set best $candidate
       set best_distance $distance

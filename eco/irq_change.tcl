@@ -91,11 +91,13 @@ proc tree_nets {net} {
   return $found
 }
 
-# The net of a tree nearest to a point whose loads stay within the limit,
-# measured to its driver and to the mean place of its loads, so that the
-# new load adds neither a long wire nor a detour. With leaves set, only
-# nets whose loads are all flops: a clock net that also drives buffers or
-# clock gates sits higher in the tree and reaches its flops early.
+# The net of a tree nearest to a point whose loads stay within the limit.
+# With leaves set, only nets whose loads are all flops, since a clock net
+# that also drives buffers or clock gates sits higher in the tree and
+# reaches its flops early, and the distance is to the net's driver, beside
+# which the new flop is then placed. Otherwise the distance is to the
+# driver and to the mean place of the loads, so that the new load adds
+# neither a long wire nor a detour.
 proc nearest_branch {net x y {leaves 1}} {
   global fanout_limit
   set best NULL
@@ -130,7 +132,10 @@ proc nearest_branch {net x y {leaves 1}} {
     lassign [$source getOrigin] dx dy
     set sx [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
     set sy [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-    set distance [expr {abs($sx - $x) + abs($sy - $y) + abs($dx - $x) + abs($dy - $y)}]
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {!$leaves} {
+      set distance [expr {$distance + abs($sx - $x) + abs($sy - $y)}]
+    }
     if {$best eq "NULL" || $distance < $best_distance} {
       set best $candidate
       set best_distance $distance
@@ -177,16 +182,23 @@ proc attach {inst pin net} {
   dict set touched_nets [$net getName] 1
 }
 
-# Scan flop with its clock, reset and scan enable taken from the nearest
-# branches of a register's trees, and put into that register's chain just
+# Scan flop on the clock leaf nearest to the register that it mirrors,
+# placed beside that leaf's driver, with its reset and scan enable from
+# the nearest branches there, and put into the register's chain just
 # ahead of it
+set flop_places {}
+
 proc add_flop {name q_name d_net twin_name {reset_net ""}} {
+  global flop_places
   set twin [instance $twin_name]
   lassign [$twin getOrigin] x y
   set flop [add_cell sg13g2_sdfrbpq_1 $name]
   attach $flop D $d_net
   attach $flop Q [add_net $q_name]
-  attach $flop CLK [nearest_branch [[$twin findITerm CLK] getNet] $x $y]
+  set leaf [nearest_branch [[$twin findITerm CLK] getNet] $x $y]
+  attach $flop CLK $leaf
+  lassign [[driver $leaf] getOrigin] x y
+  dict set flop_places $name [list $x $y]
   if {$reset_net eq ""} {
     set reset_net [nearest_branch [[$twin findITerm RESET_B] getNet] $x $y 0]
   }
@@ -370,22 +382,17 @@ attach $cell A_N $value(9)
 # Placement
 # ============================================================================
 
-# Each new cell starts on the start cell that it serves, a flop on the
-# register it mirrors and a gate on the cell it feeds, and legalization
-# then moves only the new cells into the nearest free sites
+# Each new flop starts beside its clock leaf's driver, and each gate on
+# the start cell that it serves. Legalization then moves only the new
+# cells into the nearest free sites.
 set anchors {
   eco_detect_event_next                         {u_result_link.drop_event$_DFF_PP0_}
-  {u_result_link.detect_event$_DFF_PP0_}        {u_result_link.drop_event$_DFF_PP0_}
   eco_detect_bit                                {u_status_cdc.drop_pending$_DFF_PP0_}
   eco_detect_pending_next                       {u_status_cdc.drop_pending$_DFF_PP0_}
-  {u_status_cdc.detect_pending$_DFF_PP0_}       {u_status_cdc.drop_pending$_DFF_PP0_}
-  {u_status_cdc.u_snapshot.q\[35\]$_DFF_P_}       {u_status_cdc.u_snapshot.q\[34\]$_SDFF_PP1_}
   eco_detected_clear_n                          {u_ahb_regs.drop_flag$_DFF_PP0_}
   eco_detected_keep                             {u_ahb_regs.drop_flag$_DFF_PP0_}
   eco_detected_next                             {u_ahb_regs.drop_flag$_DFF_PP0_}
-  {u_ahb_regs.detected_flag$_DFF_PP0_}          {u_ahb_regs.drop_flag$_DFF_PP0_}
   eco_detect_enable_next                        {u_ahb_regs.irq_drop_enable$_DFFE_PP0P_}
-  {u_ahb_regs.irq_detect_enable$_DFFE_PP0P_}    {u_ahb_regs.irq_drop_enable$_DFFE_PP0P_}
   eco_irq_next                                  {u_ahb_regs.irq$_DFF_PP0_}
   eco_read_value_3                              _58996_
   eco_read_value_4                              _59006_
@@ -394,10 +401,13 @@ set anchors {
 }
 foreach inst $added_cells {
   set name [$inst getName]
-  if {![dict exists $anchors $name]} {
+  if {[dict exists $flop_places $name]} {
+    $inst setLocation {*}[dict get $flop_places $name]
+  } elseif {[dict exists $anchors $name]} {
+    $inst setLocation {*}[[instance [dict get $anchors $name]] getOrigin]
+  } else {
     error "$name has no anchor"
   }
-  $inst setLocation {*}[[instance [dict get $anchors $name]] getOrigin]
   $inst setPlacementStatus PLACED
 }
 

@@ -459,7 +459,7 @@ RTL patch.
        the result's load onto the link: set again within 16 fabric cycles
        for a result loaded at most 4 cycles before the write, cleared for
        one over 16 cycles before, the order free in between.
-     - Bench test irq_clear_race
+     - Bench run window1, its W1C burst (verification plan, section 8)
    * - E2
      - Detections in consecutive windows cannot meet a busy crossing while
        both domains run, since results are at least 53 fabric cycles apart
@@ -469,7 +469,8 @@ RTL patch.
      - Section 6.4 says detections wait together only while the fabric is
        held in reset or its clock is slow or stopped, and gives the outcome:
        DETECTED set once within 20 fabric cycles, cleared for good by a W1C.
-     - Bench test irq_held_fabric
+     - Bench run slow_clocks with the fabric at 250 ns (verification plan,
+       section 8)
    * - E3
      - A core_rst_n pulse shorter than about 22 ns lets the core load a new
        snapshot while the fabric still captures the old one: 40 of 720
@@ -489,7 +490,7 @@ RTL patch.
      - moderate
      - The register map gives STATUS a reset value of 0x8, and section 6.4
        names the bits that return to 0.
-     - Bench test irq_reset_fabric (first access after the reset)
+     - Bench run reset_fabric, its first access after the reset
    * - E5
      - A fabric reset in mid-traffic can capture a snapshot again after the
        reset, so a detection from 4 to 13 fabric cycles before the reset
@@ -500,7 +501,7 @@ RTL patch.
      - Section 6.4 gives the spans: no second delivery for a result loaded
        over 16 fabric cycles before the reset, delivery by 20 cycles after
        release for a later one, the order free in between.
-     - Bench test irq_reset_fabric
+     - Bench run reset_fabric
    * - E6
      - The figures "about 20" and "about 25 fabric cycles" were not bounds
        that a bench can check, and counted from an internal event. The
@@ -508,7 +509,8 @@ RTL patch.
      - minor
      - Section 6.4 bounds DETECTED at 16 fabric cycles after the result's
        load onto the link.
-     - Bench tests of section 6 of the verification plan
+     - The DETECTED model of every bench run, which allows 45 fabric
+       cycles, looser than the bound (verification plan, section 8)
    * - E7
      - After a sample or core reset, the first access was said to return
        the registers unchanged, but STATUS and the counters can change then,
@@ -516,7 +518,8 @@ RTL patch.
      - minor
      - Section 6.4 limits the statement to CTRL to LEAD_SPAN and says that
        the snapshot copies follow the snapshots.
-     - Bench tests irq_reset_core and irq_reset_sample
+     - Bench runs reset_core and reset_sample, their first accesses after
+       the reset
    * - E8
      - The specification's section 8 listed the event bits without the
        detection, and said that an event is cleared in the core only on the

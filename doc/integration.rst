@@ -214,8 +214,8 @@ never wait. A read whose address phase follows a write takes one wait
 state, and no other access waits. Software must clear ENABLE around a
 change of CODE_POS, CODE_NEG or WINDOW, as the interface specification
 (section 6.3) gives. irq is a level interrupt on fabric_clk, set by a FIFO
-error or a dropped result when enabled in CTRL, and cleared by writing 1 to
-the STATUS bit.
+error or a dropped result when enabled in CTRL, and in release 1.1 also by
+a detection, and cleared by writing 1 to the STATUS bit.
 
 The result link is a valid and ready interface on core_clk. Its outputs
 come from flops beside the pins and result_ready reaches only the link's

@@ -387,9 +387,9 @@ W1C write to DETECTED near a detection             A detection whose result was 
                                                     before the write takes effect, or later, sets DETECTED again
                                                     by 16 fabric cycles after the write, though the read directly
                                                     behind the write may return 0. One loaded more than 16 fabric
-                                                    cycles before is cleared. In between the order is free. In the
-                                                    fabric cycle that captures the snapshot the event wins, as for
-                                                    every STATUS bit.
+                                                    cycles before is cleared. In between the order is free. A W1C
+                                                    write that takes effect at the same edge as the captured
+                                                    event loses to it, as for every STATUS bit.
 Detections in consecutive windows while the         Only while the fabric is held in reset or its clock is slow
 status crossing is busy                             or stopped (section 6.4). The detections share one snapshot,
                                                     DETECTED is 0 at the first access after the fabric runs

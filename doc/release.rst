@@ -1,10 +1,10 @@
 .. ============================================================================
-.. release.rst : release 1.0 of the acquisition front end
+.. release.rst : releases 1.0 and 1.1 of the acquisition front end
 .. ============================================================================
 
-===========================
-Quailfinch-ACQ release 1.0
-===========================
+============================
+Quailfinch-ACQ release notes
+============================
 
 1 Release
 =========

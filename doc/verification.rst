@@ -458,3 +458,111 @@ the netlists of both levels (gate simulation) and the power and IR-drop
 analyses with the workload's activity, and the project's checks of
 section 5 ran on the final layouts of both levels. Every one of them
 passed.
+
+8 Release 1.1
+=============
+
+Release 1.1 adds the detection interrupt as an ECO (interface
+specification, sections 6.2 and 6.4). Its bench is the bench above with the
+changes of eco/irq.patch, which make applies to a copy of tb/ beside the
+patched RTL, and the sign-off configuration signoff/acq_top_irq.toml runs
+it. The sign-off command allows at most twelve runs, and the bench already
+has twelve, so the new cases are added as phases of the existing runs.
+Sections 1 to 7 describe the bench of release 1.0, which is unchanged in
+tb/.
+
+Every run of the patched bench keeps a model of DETECTED from what the
+ports show: each result with result_detect = 1 taken from the link, each
+dropped window whose case detects, each W1C write and each reset. The
+model gives 1, 0 or either, where the interface specification leaves the
+order free, and the end of each run compares STATUS with it and clears the
+bit. ID must read 0x514602 in bits [31:8], and the register-map test and
+every configuration read-back cover CTRL[3]. The cases of the change are
+given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 60 25
+
+   * - Run
+     - Phase added
+     - Case
+   * - window1
+     - 45 W1C writes of DETECTED back to back from just after a detection,
+       so that the snapshot is captured in a cycle with a W1C. irq must
+       rise once and stay high for one cycle, and no write may wait.
+     - detection against a W1C write (review E1)
+   * - ready_low
+     - Dropped results set DETECTED while the link still holds the old
+       result, with irq low while no interrupt is enabled. A W1C of bit 4
+       leaves RESULT_DROP set and one of bits 1 and 2 leaves DETECTED set.
+       IRQ_DETECT_ENABLE written while DETECTED is set raises irq one
+       fabric cycle after the write, irq stays across windows, and falls
+       when the enable is written 0 or one cycle after a W1C. A handler
+       clears DETECTED on every irq, and the irq rises must equal the
+       detections on the link and in dropped windows (6 = 4 + 2). Windows
+       without a detection, loaded or dropped, leave DETECTED at 0.
+     - the enable written while set; a dropped result; the reference count
+   * - slow_clocks
+     - The fabric runs at a 250 ns period, so a snapshot's round trip
+       outlasts a window, and a handler clears DETECTED on each irq. Each
+       detection must be followed by an irq rise, there must be no more
+       rises than detections, and fewer here, which shows that detections
+       shared a snapshot (11 detections gave 6 rises). The last detection
+       before a stop must still raise irq.
+     - detections while the crossing is busy (review E2)
+   * - reset_core
+     - A core reset just after a detection, with DETECTED set. DETECTED,
+       CTRL and irq keep their values, the first access after the reset
+       takes no wait state and reads them, and a detection after the
+       restart sets DETECTED again. The status read after the reset
+       requires DETECTED still 1.
+     - core reset alone; first access after it (review E7)
+   * - reset_sample
+     - A sample reset 20 beats after a window's last beat, whose result
+       must still come and set DETECTED, then a second in the middle of a
+       window with DETECTED set, which leaves it and irq unchanged. The
+       first access after each reset takes no wait state and reads the old
+       values.
+     - sample reset alone; first access after it (review E7)
+   * - reset_fabric
+     - A fabric reset on the fabric edge just after a detection, before its
+       snapshot can cross. irq is 0 in the reset, the first access waits 1
+       to 5 cycles and reads STATUS and CTRL as the map gives, the
+       detection held in the core then sets DETECTED, and IRQ_DETECT_ENABLE
+       written again raises irq one cycle later.
+     - fabric reset alone; first access after it (review E4, E5)
+   * - restart_overflow
+     - A W1C of DETECTED must leave FIFO_ERROR set.
+     - W1C of one bit alone
+
+The patched bench passed 17 of 17 bench items in a sign-off run of the
+configuration's design and bench checks, every run printing BENCH PASS
+(0.1 to 3.5 s each), and again with random initial values under three
+seeds. Its coverage was 99.56% of lines and 99.23% of branches, and 27 of
+30 mutants (bar 85%) and 19 of 20 in control logic (bar 70%) were caught,
+the same survivors as in release 1.0 (section 6). The command's draw held
+no mutant of the new logic, so 23 mutants of it were made by hand in a
+scratch copy of the RTL: the ID revision, the read-back of CTRL[3] and
+STATUS[4], the clear of DETECTED, the irq term, detect_event,
+detect_pending, the snapshot's bit 35 and their resets. 21 of the 23 were
+caught. The two survivors are detect_pending and detect_event without
+their reset. They keep an event from just before a core reset, for which
+the interface specification leaves the order free, so no port can show
+them.
+
+The bench's weaknesses are the following:
+
+* The bench allows 45 fabric cycles for an event to reach DETECTED, where
+  the interface specification bounds it at 16 after the result's load, so
+  a late DETECTED within that span would pass. On the slow fabric clock a
+  lost detection could also be hidden by a later one's irq rise, and only
+  the last detection of the slow_clocks phase is checked alone.
+* A core_rst_n pulse shorter than 100 ns, which the integration notes
+  forbid (review E3), is not simulated.
+* release 1.0's reset_fabric run asserts fabric_rst_n two cycles into a
+  configuration burst to the block, while the integration notes (section
+  5) require a fabric reset of the block alone to come while it is not
+  addressed. The run passes, and its outcome is the one the specification
+  gives, but it tests a use that the chip must not make. The new phase of
+  release 1.1 follows the rule.

@@ -90,8 +90,9 @@ irq-4     leaves whose loads are all      clock slew 327 ps (limit 150) at the d
           flops, chosen by their loads    on a leaf whose driver stood 670 um away; 216 nets
                                           routed again
 irq-5     flops beside the driver of the  every layout and timing check passes; 21 cells added,
-          nearest register leaf           one start buffer sized in place (max_length7265, buf_4
-                                          to buf_8); 245 nets routed again
+          nearest register leaf           one start buffer sized in place by the ECO stage; 245
+                                          nets routed again; setup +0.186 ns, hold +0.091 ns in
+                                          the ECO stage's report
 ========  ==============================  ==========================================================
 
 In irq-2 the ECO stage of release 1.0 showed why the change repairs its own
@@ -99,9 +100,11 @@ paths: its hold repair runs only where an end misses, but once started it
 pads every end that meets the margin narrowly. The change script therefore
 repairs slew, setup and hold of the change with every start cell marked
 dont-touch, gives a delay cell only to a pin of the change that misses the
-hold margin, and leaves the ECO stage a layout with no miss. The ECO stage
-still runs unchanged after it, extracts and times both corners, and would
-repair anything the change had broken.
+hold margin, and leaves the ECO stage a layout with no timing miss. The
+ECO stage still runs unchanged after it, extracts and times both corners,
+and repairs what is left. In irq-5 that was one slew or load miss, for
+which it sized one start buffer in place (max_length7265, buf_4 to buf_8)
+and routed its 2 nets again.
 
 The new cells of irq-5 stand as given in the following table. The
 detection event's flop stands beside its clock leaf's driver, 670 um west

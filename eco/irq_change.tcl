@@ -336,47 +336,33 @@ attach [instance {u_ahb_regs.irq$_DFF_PP0_}] D [net u_ahb_regs.irq_next]
 # Read data
 # ============================================================================
 
-# Bit 3 of CTRL and bit 4 of STATUS read 0 before the change, so each new
-# term is ORed into the bit's value ahead of its load mux
-set cell [add_cell sg13g2_a21o_1 eco_read_value_3]
-attach $cell A1 $read_control
-attach $cell A2 [net u_ahb_regs.irq_detect_enable]
-attach $cell X [add_net u_ahb_regs.patched_read_value_3]
-set value_loads [lmap pin [$value(3) getITerms] {if {[$pin isOutputSignal]} continue; set pin}]
-foreach pin $value_loads {
-  attach [$pin getInst] [[$pin getMTerm] getName] [net u_ahb_regs.patched_read_value_3]
+# A read value patched ahead of its load mux: the new cell takes the given
+# inputs, drives the value's loads, and takes the old value last
+proc patch_read_value {bit master output inputs value_pin} {
+  global value
+  set cell [add_cell $master eco_read_value_$bit]
+  foreach {pin net} $inputs {
+    attach $cell $pin $net
+  }
+  set patched [add_net u_ahb_regs.patched_read_value_$bit]
+  attach $cell $output $patched
+  foreach pin [$value($bit) getITerms] {
+    if {![$pin isOutputSignal]} {
+      attach [$pin getInst] [[$pin getMTerm] getName] $patched
+    }
+  }
+  attach $cell $value_pin $value($bit)
 }
-attach $cell B1 $value(3)
 
-set cell [add_cell sg13g2_a21o_1 eco_read_value_4]
-attach $cell A1 $read_status
-attach $cell A2 [net u_ahb_regs.detected_flag]
-attach $cell X [add_net u_ahb_regs.patched_read_value_4]
-set value_loads [lmap pin [$value(4) getITerms] {if {[$pin isOutputSignal]} continue; set pin}]
-foreach pin $value_loads {
-  attach [$pin getInst] [[$pin getMTerm] getName] [net u_ahb_regs.patched_read_value_4]
-}
-attach $cell B1 $value(4)
+# Bit 3 of CTRL and bit 4 of STATUS read 0 before the change, so each new
+# term is ORed into the bit's value
+patch_read_value 3 sg13g2_a21o_1 X [list A1 $read_control A2 [net u_ahb_regs.irq_detect_enable]] B1
+patch_read_value 4 sg13g2_a21o_1 X [list A1 $read_status A2 [net u_ahb_regs.detected_flag]] B1
 
 # The revision in ID[15:8] goes from 0x01 to 0x02: bit 8 is cleared and
 # bit 9 set while ID is selected
-set cell [add_cell sg13g2_and2_1 eco_read_value_8]
-attach $cell B $read_other_id
-attach $cell X [add_net u_ahb_regs.patched_read_value_8]
-set value_loads [lmap pin [$value(8) getITerms] {if {[$pin isOutputSignal]} continue; set pin}]
-foreach pin $value_loads {
-  attach [$pin getInst] [[$pin getMTerm] getName] [net u_ahb_regs.patched_read_value_8]
-}
-attach $cell A $value(8)
-
-set cell [add_cell sg13g2_nand2b_1 eco_read_value_9]
-attach $cell B $read_other_id
-attach $cell Y [add_net u_ahb_regs.patched_read_value_9]
-set value_loads [lmap pin [$value(9) getITerms] {if {[$pin isOutputSignal]} continue; set pin}]
-foreach pin $value_loads {
-  attach [$pin getInst] [[$pin getMTerm] getName] [net u_ahb_regs.patched_read_value_9]
-}
-attach $cell A_N $value(9)
+patch_read_value 8 sg13g2_and2_1 X [list B $read_other_id] A
+patch_read_value 9 sg13g2_nand2b_1 Y [list B $read_other_id] A_N
 
 # ============================================================================
 # Placement

@@ -147,6 +147,24 @@ proc nearest_branch {net x y {leaves 1}} {
   return $best
 }
 
+# Legalization of the new cells with the given placed cells locked, so
+# that only new cells move
+proc legalize_new {held} {
+  set locked {}
+  foreach inst $held {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+  global_connect
+}
+
 # New cells and nets, and every net whose pins change
 set added_cells {}
 set touched_nets {}
@@ -397,19 +415,7 @@ foreach inst $added_cells {
   $inst setPlacementStatus PLACED
 }
 
-set locked {}
-foreach inst $start_cells {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement
-global_connect
+legalize_new $start_cells
 
 # ============================================================================
 # Routing of the touched nets
@@ -511,7 +517,7 @@ foreach {pin slack} $hold_pins {
 # New cells into free sites, start cells held
 set repair_cells {}
 set hold_cells {}
-set locked {}
+set held {}
 foreach inst [$block getInsts] {
   if {![dict exists $before [$inst getName]]} {
     lappend repair_cells $inst
@@ -519,17 +525,11 @@ foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "sg13g2_dlygate4sd3_1"} {
       lappend hold_cells $inst
     }
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  } else {
+    lappend held $inst
   }
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement
-global_connect
+legalize_new $held
 
 set touched_nets {}
 foreach inst $repair_cells {

@@ -315,10 +315,10 @@ fabric  CTRL, FIFO_ERROR, RESULT_DROP and DETECTED return to 0, and CONFIG_PENDI
         reset reads DETECTED = 0. The core keeps its held events, and a snapshot
         whose capture the reset interrupted is captured again after the fabric
         leaves reset. A detection whose result was loaded more than 16 fabric
-        cycles before fabric_rst_n falls does not set DETECTED again. One that
-        comes later sets it by 20 fabric cycles after fabric_rst_n rises. In
-        between the order is free, so a detection can be seen both before and
-        after the reset.
+        cycles before fabric_rst_n falls does not set DETECTED again. One loaded
+        after fabric_rst_n falls sets it by 20 fabric cycles after fabric_rst_n
+        rises. For one loaded within the 16 cycles before the fall the order is
+        free, so it can be seen both before and after the reset.
 ======  ================================================================================
 
 After a core reset alone or a sample reset alone, the fabric's registers

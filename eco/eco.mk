@@ -80,7 +80,10 @@ $(IRQ_LAYOUT)/acq_top.odb: $(IRQ_LAYOUT)/inputs.sha256 $(IRQ_DIR)/change/acq_top
 	$(call gds_and_picture,acq_top,$(@D))
 
 # Views for the hand-off, one corner a session
-$(IRQ_VIEWS)/acq_top.lef: $(IRQ_LAYOUT)/acq_top.odb flow/acq_top_views.tcl $(CHANNEL_DIR)/views/acq_channel.lef $(IRQ_ROOT)/.links
+$(IRQ_VIEWS)/inputs.sha256: $(IRQ_LAYOUT)/inputs.sha256 $(CHANNEL_DIR)/views/inputs.sha256 flow/acq_top_views.tcl FORCE
+	$(stage_digest)
+
+$(IRQ_VIEWS)/acq_top.lef: $(IRQ_VIEWS)/inputs.sha256 $(IRQ_LAYOUT)/acq_top.odb $(CHANNEL_DIR)/views/acq_channel.lef $(IRQ_ROOT)/.links
 	$(call run_rooted_stage,flow/acq_top_views.tcl,build/acq_top/views/slow.log,FLOW_FROM=build/acq_top/eco/acq_top.odb FLOW_CORNER=slow)
 	$(call run_rooted_stage,flow/acq_top_views.tcl,build/acq_top/views/typ.log,FLOW_FROM=build/acq_top/eco/acq_top.odb FLOW_CORNER=typ)
 	$(call run_rooted_stage,flow/acq_top_views.tcl,build/acq_top/views/fast.log,FLOW_FROM=build/acq_top/eco/acq_top.odb FLOW_CORNER=fast)

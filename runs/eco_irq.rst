@@ -108,7 +108,8 @@ and routed its 2 nets again.
 
 The new cells of irq-5 stand as given in the following table. The
 detection event's flop stands beside its clock leaf's driver, 670 um west
-of the result link, since every register leaf nearer had its eight loads.
+of the result link, since every clock leaf nearer had its eight loads or
+also drove clock gates.
 
 ==================================================  =================  ===================
 Cells                                               Place              Serve

@@ -31,3 +31,19 @@ acq_top,setup_slack_ns,0.233703
 acq_top,synth_cells,40523
 acq_top,timed_endpoints,42660
 acq_top,wire_length_um,4.74492e+06
+acq_top_irq,bench_power_from_ns,10232.2
+acq_top_irq,bench_power_to_ns,526849
+acq_top_irq,bench_sample_rate_msps,499.25
+acq_top_irq,cell_area_um2,1.14924e+06
+acq_top_irq,core_area_um2,7.40251e+06
+acq_top_irq,die_area_um2,7.45029e+06
+acq_top_irq,excepted_endpoints,580
+acq_top_irq,exceptions,16
+acq_top_irq,hold_slack_ns,0.123227
+acq_top_irq,max_delays_ns,7.142
+acq_top_irq,period_ns,7.142
+acq_top_irq,power_mw,289.16
+acq_top_irq,setup_slack_ns,0.233537
+acq_top_irq,synth_cells,40619
+acq_top_irq,timed_endpoints,42684
+acq_top_irq,wire_length_um,4.75817e+06

@@ -383,7 +383,7 @@ Core reset and a transfer on the result link in     The held result is lost. Whe
 the same cycle                                      depends on result_valid at that edge, so the order is free.
 Event in the core while the fabric is in reset      The core keeps the event until a snapshot holding it is
                                                     acknowledged, so the bit is set after the fabric leaves reset.
-W1C write to DETECTED near a detection             A detection whose result was loaded at most 4 fabric cycles
+W1C write to DETECTED near a detection              A detection whose result was loaded at most 4 fabric cycles
                                                     before the write takes effect, or later, sets DETECTED again
                                                     by 16 fabric cycles after the write, though the read directly
                                                     behind the write may return 0. One loaded more than 16 fabric

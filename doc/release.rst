@@ -163,3 +163,129 @@ in the following table.
        input and hold buffers were placed in the north strip. rx0_data[4]
        is the top's worst sample_clk setup path, at +0.998 ns in the ECO
        stage of run top-b8-route-4. The channels hold no cells.
+
+6 Release 1.1
+=============
+
+6.1 Change
+----------
+
+Release 1.1 adds an interrupt on detection, so that the anchor's firmware
+learns of a detected preamble without polling RESULT_COUNT: CTRL[3]
+IRQ_DETECT_ENABLE, STATUS[4] DETECTED (write 1 to clear), a third term of
+irq, and the revision 0x02 in ID[15:8] (interface specification, sections
+6.2, 6.4 and 7). It is an ECO of release 1.0's routed top. The partitions
+are release 1.0's, untouched, and so are the pins, the outline and the
+supply straps. The design review's fourth table holds the review of the
+change (doc/design_review.rst, section 4), and the verification plan's
+section 8 its bench.
+
+The frozen RTL and scripts of release 1.0 are unchanged, so make signoff
+still rebuilds release 1.0. The RTL and bench change is eco/irq.patch,
+which make applies to a copy. eco/irq_change.tcl adds the change to
+release 1.0's routed and signed-off top, and the ECO stage of release 1.0
+then runs on it unchanged. runs/eco_irq.rst records the change, its
+estimate, the layout runs, the new cells' places and a picture of them.
+The release run below names the commit of release 1.1.
+
+6.2 Sign-off runs
+-----------------
+
+The sign-off runs of release 1.1 are given in the following table.
+
+========================================================  ==========================================================
+Run                                                       Result
+========================================================  ==========================================================
+make signoff SIGNOFF_FLAGS=--release, fresh clone of      release 1.0 again: SIGNOFF PASS acq_channel (30 checks)
+commit e95214e with an empty build                        and acq_top (31 checks); make check-own 7 of 7; make
+                                                          check-cells on 18 files; figures equal to the README's
+make signoff-irq SIGNOFF_FLAGS=--record, the same clone   the ECO's whole run: SIGNOFF PASS, 31 checks, DRC
+                                                          with the kit's extra rules (9,062 s); recorded in
+                                                          runs/signoff.csv
+brought to commit 12dccdd
+make signoff-irq SIGNOFF_FLAGS=--release, the same        the ECO's release run: @RELEASE@
+clone brought to commit @RELCOMMIT@
+========================================================  ==========================================================
+
+make signoff-irq builds the ECO's layout from release 1.0's top, which the
+clone's make signoff had built, writes the IR feed points, runs the sign-off
+command on signoff/acq_top_irq.toml, and then the project's own checks on
+the ECO layout and the patched RTL (make check-own-irq) and the cell-list
+check on the patched synthesis and the ECO's netlists, DEFs and GDS (make
+check-cells-irq). The ECO's layout in the clone equals the one built in
+the working tree byte for byte (its DEF and GDS).
+
+6.3 Figures
+-----------
+
+The figures of release 1.1's top are given in the following table, with
+release 1.0's for comparison.
+
+=====================================  ==================  ==================
+Figure                                 release 1.0         release 1.1
+=====================================  ==================  ==================
+setup slack, slow corner               +0.234 ns           +0.234 ns
+hold slack, fast corner                +0.124 ns           +0.123 ns
+timed endpoints                        42,660              42,684
+cell area                              1,148,737 um2       1,149,236 um2
+wire length                            4.745 m             4.758 m
+power, workload, typical corner        289 mW (block)      289 mW (block)
+static IR drop, worst rail             0.155% (VSS)        0.155% (VSS)
+DRC markers, main deck and extra       0                   0
+rules
+mutants caught, all and control        27 of 30, 19 of 20  27 of 30, 19 of 20
+line and branch coverage               99.55%, 99.23%      99.56%, 99.23%
+bench sample rate per antenna          499.25 Msps         499.25 Msps
+cells added, moved, removed, resized   none                21, 0, 0, 1
+nets rerouted                          none                245 (bound 300)
+=====================================  ==================  ==================
+
+The release 1.1 figures are those of the whole run, which the release run
+matched within the record check's 2%. The project's own checks on the ECO
+layout and the patched RTL are in the release run's line above.
+
+6.4 Deliverables
+----------------
+
+make handoff-irq writes release 1.1's deliverables to build/irq/handoff, in
+the layout of section 4: the top's GDS, DEF, LEF, Liberty at three corners,
+netlist, SPEF at three corners and SDC from the ECO's layout, release
+1.0's partition beside them, the cell-list scripts and records, and the
+manifest. The top's LEF has the pins and obstructions of release 1.0; the
+antenna figures of ten AHB pins differ, since their nets were routed again.
+Chip integration takes again the top's netlist, Liberty, SPEF, GDS and LEF
+(integration notes, section 12).
+
+6.5 Open items
+--------------
+
+Release 1.1 keeps release 1.0's open items and limitations (section 5)
+and adds the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Figure and reason
+   * - Bound on rerouted nets
+     - The first bound, 100, counted only the nets whose pins change, and
+       was missed in the trial runs (216 and 245 nets), since the detailed
+       router also routes again the neighbours that it moves aside. The
+       estimate was remade before the whole run and the bound is 300
+       (runs/eco_irq.rst, section 2).
+   * - Core reset width
+     - A core_rst_n pulse under about 22 ns can change the status snapshot
+       under the fabric's capture, as in release 1.0. The integration notes
+       require at least 100 ns. The RTL is unchanged and the bench does not
+       simulate a shorter pulse (design review, E3).
+   * - Bench bounds
+     - The bench allows 45 fabric cycles for DETECTED where the interface
+       specification gives 16, and the two mutants of the new logic that
+       survive (detect_event and detect_pending without reset) act only in
+       a span that the specification leaves free (verification plan,
+       section 8).
+   * - Hand-made mutants
+     - The sign-off command's draw of 30 mutants held none of the new
+       logic. 21 of 23 hand-made mutants of it were caught, in runs outside
+       the sign-off command.

@@ -129,3 +129,52 @@ the irq term and the 4 read-value gates             1,123 to 1,221 um
 
 The picture shows the west column around the AHB registers and the status
 crossing in run irq-5, with the new cells marked in red (make picture-irq).
+
+4. Sign-off
+===========
+
+The ECO's whole sign-off run (make signoff-irq with --record) ran in the
+fresh clone in which make signoff had just rebuilt release 1.0, at commit
+12dccdd, on a layout equal byte for byte to irq-5. It ended SIGNOFF PASS
+with 31 checks, the kit's extra DRC rules included (9,062 s), and its
+figures are recorded in runs/signoff.csv under acq_top_irq. The check
+lines of its frozen check and goals were the following::
+
+    PASS  frozen       5 of 5 items passed, 482 s
+    PASS  drc          3 of 3 items passed, 9062 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        4 of 4 items passed, 0 s
+    SIGNOFF PASS acq_top_irq: 31 passed; not applicable: rebuilt, faults, record
+
+The frozen check's figures are given in the following table. Ports, pins,
+pin order, outline and the placement of every start cell showed no change.
+
+=================  =====  =============================================================
+Figure             Value  Note
+=================  =====  =============================================================
+cells_added        21     17 of the patch and 4 buffers on the detection event's net
+cells_removed      0
+cells_moved        0      fill taken out and placed again is not counted as moved
+cells_resized      1      max_length7265, buf_4 to buf_8, sized in place by the ECO stage
+nets_rerouted      245    52 nets of the change, 4 of the repair, 189 neighbours
+=================  =====  =============================================================
+
+Timing and the other main figures before and after the change are given in
+the following table. Before is release 1.0's top in the release run from
+the same clone, after is the ECO's whole run.
+
+===========================================  ============  ============
+Figure                                       Release 1.0   Release 1.1
+===========================================  ============  ============
+setup slack, slow corner                     +0.234 ns     +0.234 ns
+hold slack, fast corner                      +0.124 ns     +0.123 ns
+timed endpoints                              42,660        42,684
+cell area                                    1,148,737     1,149,236
+                                             um2           um2
+wire length                                  4.745 m       4.758 m
+power, workload, typical corner              289.12 mW     289.16 mW
+static IR drop, worst rail                   0.155%        0.155%
+DRC markers, main deck and extra rules       0             0
+mutants caught, all and control              27 of 30,     27 of 30,
+                                             19 of 20      19 of 20
+===========================================  ============  ============

@@ -48,3 +48,6 @@ release-1.0,acq_channel,signoff,adf88d0,1.471,0.00,0.107,0,0,363330,"release run
 release-1.0,acq_top,signoff,adf88d0,0.234,0.00,0.124,0,0,1148737,"release run from the same clone: SIGNOFF PASS, 31 checks pass including lock, levels and record; DRC with the main deck (590 rules, no marker); make check-own 7 of 7 and make check-cells on 18 files pass; make handoff at 8488965 wrote 37 files"
 irq-2,acq_top,eco,9ad01c3,0.180,0.00,0.093,0,0,1153296,"release 1.1 ECO, repair left to the ECO stage: 1 hold miss (0.013 ns) and 3 setup misses of the change made it add 367 hold cells and size 87 (390 cells added); not kept"
 irq-5,acq_top,eco,70d1a4d,0.186,0.00,0.091,0,0,1149236,"release 1.1 ECO: 21 cells added (17 of the patch, 4 buffers), the ECO stage sized one buffer; sign-off's layout and timing checks pass (--only), 245 nets routed again"
+irq-5,acq_top,signoff,12dccdd,0.234,0.00,0.123,0,0,1149236,"release 1.1 whole run in the fresh clone that rebuilt release 1.0, recorded in runs/signoff.csv: SIGNOFF PASS, 31 checks; DRC with the kit's extra rules in 9,062 s; frozen: 21 cells added, 0 moved, 0 removed, 1 resized, 245 nets rerouted; power 289 mW"
+release-1.0,acq_channel,signoff,e95214e,1.471,0.00,0.107,0,0,363330,"release 1.0 again from a fresh clone with an empty build (make signoff SIGNOFF_FLAGS=--release): SIGNOFF PASS, 30 checks including lock and record"
+release-1.0,acq_top,signoff,e95214e,0.234,0.00,0.124,0,0,1148737,"release 1.0 again from the same clone: SIGNOFF PASS, 31 checks; make check-own 7 of 7 and make check-cells on 18 files pass"

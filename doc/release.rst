@@ -203,8 +203,11 @@ make signoff-irq SIGNOFF_FLAGS=--record, the same clone   the ECO's whole run: S
                                                           with the kit's extra rules (9,062 s); recorded in
                                                           runs/signoff.csv
 brought to commit 12dccdd
-make signoff-irq SIGNOFF_FLAGS=--release, the same        the ECO's release run: @RELEASE@
-clone brought to commit @RELCOMMIT@
+make signoff-irq SIGNOFF_FLAGS=--release, the same        the ECO's release run: SIGNOFF PASS, 32 checks
+clone brought to commit 086ac73                           including lock, levels and record; DRC with the main
+                                                          deck; make check-own-irq 7 of 7; make check-cells-irq
+                                                          on the patched synthesis and the ECO's netlists, DEFs
+                                                          and GDS
 ========================================================  ==========================================================
 
 make signoff-irq builds the ECO's layout from release 1.0's top, which the
@@ -241,8 +244,20 @@ nets rerouted                          none                245 (bound 300)
 =====================================  ==================  ==================
 
 The release 1.1 figures are those of the whole run, which the release run
-matched within the record check's 2%. The project's own checks on the ECO
-layout and the patched RTL are in the release run's line above.
+matched within the record check's 2%. The project's own checks in the
+release run gave: every chain shifts at its new length (25,992 flops at the
+top, 5 more than release 1.0); no unknown value after reset with the patched
+RTL; a constant latency of 10 core cycles; hold cells at 4.81% of the top's
+cell area; channels of 20.16 um; IR drop of both levels together 0.261% on
+VSS; and flat timing with the four partitions in both modes, setup
++0.216 ns and hold +0.038 ns. The cell-list check passed on 6 files: the
+patched synthesis, and the netlists and DEFs of the change and of the ECO
+stage, and its GDS.
+
+Release 1.1 is commit 086ac73 with the documents that follow it, which
+change no file that a build reads. A release run of a layout over 10,000
+cells leaves the kit's extra DRC rules out by the sign-off command's rule;
+the whole run checked them on the same layout, byte for byte.
 
 6.4 Deliverables
 ----------------

@@ -126,19 +126,47 @@ include tools/checks.mk
 include scripts/checks.mk
 
 # ============================================================================
-# Release 1.1
+# Earlier releases
 # ============================================================================
 
--include eco/eco.mk
+# Each earlier release is rebuilt from its release commit, archived into a
+# root of its own under build/releases with its own build folder. Release
+# 1.1's top is release 1.0's with the interrupt added as an ECO, so its
+# root rebuilds release 1.0 on the way.
+RELEASES           = 1.0 1.1
+RELEASE_COMMIT_1.0 = adf88d0
+RELEASE_COMMIT_1.1 = 086ac73
+RELEASE_LAYOUT_1.0 = eco-top views-channel
+RELEASE_LAYOUT_1.1 = eco-irq views-channel
+RELEASE_SIGNOFF_1.0 = signoff
+RELEASE_SIGNOFF_1.1 = signoff-irq
+RELEASE_DIGESTS    = runs/release_digests.csv
+
+build/releases/%/Makefile:
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	git archive $(RELEASE_COMMIT_$*) | tar -x -C $(@D)
+
+.PHONY: $(addprefix layout-,$(RELEASES)) $(addprefix signoff-,$(RELEASES)) check-releases
+
+$(addprefix layout-,$(RELEASES)): layout-%: build/releases/%/Makefile
+	$(MAKE) -C build/releases/$* $(RELEASE_LAYOUT_$*)
+
+$(addprefix signoff-,$(RELEASES)): signoff-%: layout-%
+	$(MAKE) -C build/releases/$* $(RELEASE_SIGNOFF_$*)
+
+# Final DEF and GDS of both levels of each release against the digests
+# recorded before the main tree moved on
+check-releases: $(addprefix layout-,$(RELEASES))
+	awk -F, 'NR > 1 {print $$5 "  build/releases/" $$1 "/" $$4}' $(RELEASE_DIGESTS) | sha256sum --check --strict
 
 # ============================================================================
 # Continuous integration
 # ============================================================================
 
-# The function checks of both levels and of release 1.1's patched RTL, the
-# partition through global placement with its equivalence, and the early
-# constraint checks of both levels: the top's on its synthesized netlist,
-# which CI does not place.
+# The function checks of both levels, the partition through global
+# placement with its equivalence, and the early constraint checks of both
+# levels: the top's on its synthesized netlist, which CI does not place.
 CI_DIR = build/ci
 
 .PHONY: ci ci-function ci-layout ci-early
@@ -150,8 +178,6 @@ CI_CORES ?= 12
 ci-function:
 	signoff run signoff/acq_top.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_DIR)/acq_top_function
 	signoff run signoff/acq_channel.toml --only lock,design,bench,mutants -j $(CI_CORES) --out $(CI_DIR)/acq_channel_function
-	$(MAKE) source-irq
-	signoff run signoff/acq_top_irq.toml --only lock,design,bench -j $(CI_CORES) --out $(CI_DIR)/acq_top_irq_function
 
 ci-layout: place-channel
 	$(MAKE) floorplan-check equiv-channel-placed check-cells
@@ -299,3 +325,6 @@ help:
 	@echo 'equiv-channel-placed  equivalence of the placed, scan-stitched acq_channel'
 	@echo 'equiv-channel-eco  equivalence of the acq_channel netlist after its ECO'
 	@echo 'equiv-top      equivalence of the synthesized acq_top with its RTL'
+	@echo 'layout-1.0, layout-1.1    an earlier release's layouts, rebuilt from its release commit'
+	@echo 'signoff-1.0, signoff-1.1  an earlier release's sign-off, in its own root'
+	@echo 'check-releases            both earlier releases rebuilt and compared with their recorded digests'

@@ -32,6 +32,7 @@ module acq_ahb_regs #(
   input  logic        status_running,
   input  logic        status_fifo_error_event,
   input  logic        status_drop_event,
+  input  logic        status_detect_event,
   input  logic [15:0] status_result_count,
   input  logic [15:0] status_drop_count
 );
@@ -49,7 +50,7 @@ module acq_ahb_regs #(
   localparam logic [9:0] ADDRESS_RESULT_COUNT = 10'd9;
   localparam logic [9:0] ADDRESS_DROP_COUNT   = 10'd10;
 
-  localparam logic [31:0] ID_VALUE = {16'h5146, 8'h01, 8'(BEAMS)};
+  localparam logic [31:0] ID_VALUE = {16'h5146, 8'h02, 8'(BEAMS)};
 
   logic        bus_ready;
   logic        accept;
@@ -68,8 +69,10 @@ module acq_ahb_regs #(
   logic [31:0] read_value;
   logic        irq_fifo_enable;
   logic        irq_drop_enable;
+  logic        irq_detect_enable;
   logic        fifo_error_flag;
   logic        drop_flag;
+  logic        detected_flag;
   logic        status_write;
 
   // --------------------------------------------------------------------------
@@ -131,21 +134,23 @@ module acq_ahb_regs #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      enable          <= 1'b0;
-      irq_fifo_enable <= 1'b0;
-      irq_drop_enable <= 1'b0;
-      code_pos        <= '0;
-      code_neg        <= '0;
-      window_length   <= '0;
-      threshold_floor <= '0;
-      threshold_scale <= '0;
-      lead_span       <= '0;
+      enable            <= 1'b0;
+      irq_fifo_enable   <= 1'b0;
+      irq_drop_enable   <= 1'b0;
+      irq_detect_enable <= 1'b0;
+      code_pos          <= '0;
+      code_neg          <= '0;
+      window_length     <= '0;
+      threshold_floor   <= '0;
+      threshold_scale   <= '0;
+      lead_span         <= '0;
     end else if (config_written) begin
       case (data_address)
         ADDRESS_CTRL: begin
-          enable          <= ahb_hwdata[0];
-          irq_fifo_enable <= ahb_hwdata[1];
-          irq_drop_enable <= ahb_hwdata[2];
+          enable            <= ahb_hwdata[0];
+          irq_fifo_enable   <= ahb_hwdata[1];
+          irq_drop_enable   <= ahb_hwdata[2];
+          irq_detect_enable <= ahb_hwdata[3];
         end
         ADDRESS_CODE_POS: begin
           code_pos <= ahb_hwdata[30:0];
@@ -176,9 +181,11 @@ module acq_ahb_regs #(
     if (!rst_n) begin
       fifo_error_flag <= 1'b0;
       drop_flag       <= 1'b0;
+      detected_flag   <= 1'b0;
     end else begin
       fifo_error_flag <= (fifo_error_flag & ~(status_write & ahb_hwdata[1])) | status_fifo_error_event;
       drop_flag       <= (drop_flag & ~(status_write & ahb_hwdata[2])) | status_drop_event;
+      detected_flag   <= (detected_flag & ~(status_write & ahb_hwdata[4])) | status_detect_event;
     end
   end
 
@@ -186,7 +193,7 @@ module acq_ahb_regs #(
     if (!rst_n) begin
       irq <= 1'b0;
     end else begin
-      irq <= (fifo_error_flag & irq_fifo_enable) | (drop_flag & irq_drop_enable);
+      irq <= (fifo_error_flag & irq_fifo_enable) | (drop_flag & irq_drop_enable) | (detected_flag & irq_detect_enable);
     end
   end
 
@@ -200,14 +207,14 @@ module acq_ahb_regs #(
   always_comb begin
     case (read_select)
       ADDRESS_ID:           read_value = ID_VALUE;
-      ADDRESS_CTRL:         read_value = {29'd0, irq_drop_enable, irq_fifo_enable, enable};
+      ADDRESS_CTRL:         read_value = {28'd0, irq_detect_enable, irq_drop_enable, irq_fifo_enable, enable};
       ADDRESS_CODE_POS:     read_value = {1'b0, code_pos};
       ADDRESS_CODE_NEG:     read_value = {1'b0, code_neg};
       ADDRESS_WINDOW:       read_value = {28'd0, window_length};
       ADDRESS_THR_FLOOR:    read_value = {17'd0, threshold_floor};
       ADDRESS_THR_SCALE:    read_value = {24'd0, threshold_scale};
       ADDRESS_LEAD_SPAN:    read_value = {23'd0, lead_span};
-      ADDRESS_STATUS:       read_value = {28'd0, config_pending, drop_flag, fifo_error_flag, status_running};
+      ADDRESS_STATUS:       read_value = {27'd0, detected_flag, config_pending, drop_flag, fifo_error_flag, status_running};
       ADDRESS_RESULT_COUNT: read_value = {16'd0, status_result_count};
       ADDRESS_DROP_COUNT:   read_value = {16'd0, status_drop_count};
       default:              read_value = '0;

@@ -25,7 +25,8 @@ module acq_result_link (
 
   output logic [15:0] result_count,
   output logic [15:0] drop_count,
-  output logic        drop_event
+  output logic        drop_event,
+  output logic        detect_event
 );
 
   logic        accept;
@@ -97,14 +98,17 @@ module acq_result_link (
     end
   end
 
-  // Counters
+  // Counters and events
+  // A detection counts whether its result is loaded or dropped
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      loaded     <= 1'b0;
-      drop_event <= 1'b0;
+      loaded       <= 1'b0;
+      drop_event   <= 1'b0;
+      detect_event <= 1'b0;
     end else begin
-      loaded     <= load;
-      drop_event <= drop;
+      loaded       <= load;
+      drop_event   <= drop;
+      detect_event <= finished & finished_detect;
     end
   end
 

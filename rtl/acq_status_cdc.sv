@@ -10,6 +10,7 @@ module acq_status_cdc (
   input  logic        running,
   input  logic        fifo_error_event,
   input  logic        drop_event,
+  input  logic        detect_event,
   input  logic [15:0] result_count,
   input  logic [15:0] drop_count,
 
@@ -18,16 +19,19 @@ module acq_status_cdc (
   output logic        status_running,
   output logic        status_fifo_error_event,
   output logic        status_drop_event,
+  output logic        status_detect_event,
   output logic [15:0] status_result_count,
   output logic [15:0] status_drop_count
 );
 
-  localparam int WIDTH = 35;
+  localparam int WIDTH = 36;
 
   logic             fifo_error_pending;
   logic             drop_pending;
+  logic             detect_pending;
   logic             fifo_error_bit;
   logic             drop_bit;
+  logic             detect_bit;
   logic             load;
   logic             request;
   logic             busy;
@@ -36,6 +40,7 @@ module acq_status_cdc (
   logic             running_held;
   logic             fifo_error_held;
   logic             drop_held;
+  logic             detect_held;
   logic [15:0]      result_count_held;
   logic [15:0]      drop_count_held;
 
@@ -45,15 +50,18 @@ module acq_status_cdc (
 
   assign fifo_error_bit = fifo_error_pending | fifo_error_event;
   assign drop_bit       = drop_pending | drop_event;
+  assign detect_bit     = detect_pending | detect_event;
 
   // Events move into the snapshot, which holds them until acknowledged
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       fifo_error_pending <= 1'b0;
       drop_pending       <= 1'b0;
+      detect_pending     <= 1'b0;
     end else begin
       fifo_error_pending <= fifo_error_bit & ~load;
       drop_pending       <= drop_bit & ~load;
+      detect_pending     <= detect_bit & ~load;
     end
   end
 
@@ -68,7 +76,8 @@ module acq_status_cdc (
     .busy        (busy)
   );
 
-  // Not reset, so a core reset never changes data under a capture
+  // Not reset, so a core reset never changes data under a capture. The
+  // detection bit is the top bit, so the older bits keep their places.
   acq_gated_register #(
     .WIDTH (WIDTH)
   ) u_snapshot (
@@ -76,8 +85,8 @@ module acq_status_cdc (
     .rst_n       (1'b1),
     .enable      (load),
     .test_enable (test_enable),
-    .d           ({running, fifo_error_bit, drop_bit, result_count, drop_count}),
-    .q           ({running_held, fifo_error_held, drop_held, result_count_held, drop_count_held})
+    .d           ({detect_bit, running, fifo_error_bit, drop_bit, result_count, drop_count}),
+    .q           ({detect_held, running_held, fifo_error_held, drop_held, result_count_held, drop_count_held})
   );
 
   // --------------------------------------------------------------------------
@@ -105,5 +114,6 @@ module acq_status_cdc (
 
   assign status_fifo_error_event = capture & fifo_error_held;
   assign status_drop_event       = capture & drop_held;
+  assign status_detect_event     = capture & detect_held;
 
 endmodule

@@ -104,6 +104,7 @@ module acq_top #(
   logic [15:0]                 result_count;
   logic [15:0]                 drop_count;
   logic                        drop_event;
+  logic                        detect_event;
 
   logic                        config_written;
   logic                        config_pending;
@@ -124,6 +125,7 @@ module acq_top #(
   logic                        status_running;
   logic                        status_fifo_error_event;
   logic                        status_drop_event;
+  logic                        status_detect_event;
   logic [15:0]                 status_result_count;
   logic [15:0]                 status_drop_count;
 
@@ -471,7 +473,8 @@ module acq_top #(
     .result_window    (result_window),
     .result_count     (result_count),
     .drop_count       (drop_count),
-    .drop_event       (drop_event)
+    .drop_event       (drop_event),
+    .detect_event     (detect_event)
   );
 
   // ==========================================================================
@@ -505,6 +508,7 @@ module acq_top #(
     .status_running          (status_running),
     .status_fifo_error_event (status_fifo_error_event),
     .status_drop_event       (status_drop_event),
+    .status_detect_event     (status_detect_event),
     .status_result_count     (status_result_count),
     .status_drop_count       (status_drop_count)
   );
@@ -540,6 +544,7 @@ module acq_top #(
     .running                 (running),
     .fifo_error_event        (fifo_error_event),
     .drop_event              (drop_event),
+    .detect_event            (detect_event),
     .result_count            (result_count),
     .drop_count              (drop_count),
     .fabric_clk              (fabric_clk),
@@ -547,6 +552,7 @@ module acq_top #(
     .status_running          (status_running),
     .status_fifo_error_event (status_fifo_error_event),
     .status_drop_event       (status_drop_event),
+    .status_detect_event     (status_detect_event),
     .status_result_count     (status_result_count),
     .status_drop_count       (status_drop_count)
   );

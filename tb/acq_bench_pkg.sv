@@ -45,26 +45,28 @@ package acq_bench_pkg;
   localparam logic [11:0] ADDRESS_DROP_COUNT   = 12'h028;
 
   // ID[7:0] is BEAMS, which the cases follow
-  localparam logic [23:0] ID_PREFIX  = 24'h51_4601;
+  localparam logic [23:0] ID_PREFIX  = 24'h51_4602;
   localparam int          BEAMS_MIN  = 4;
   localparam int          BEAMS_MAX  = 12;
   localparam int          CASE_BEAMS = 8;
 
-  localparam logic [31:0] MASK_CTRL      = 32'h0000_0007;
+  localparam logic [31:0] MASK_CTRL      = 32'h0000_000F;
   localparam logic [31:0] MASK_CODE      = 32'h7FFF_FFFF;
   localparam logic [31:0] MASK_WINDOW    = 32'h0000_000F;
   localparam logic [31:0] MASK_THR_FLOOR = 32'h0000_7FFF;
   localparam logic [31:0] MASK_THR_SCALE = 32'h0000_00FF;
   localparam logic [31:0] MASK_LEAD_SPAN = 32'h0000_01FF;
 
-  localparam logic [31:0] CTRL_ENABLE   = 32'h1;
-  localparam logic [31:0] CTRL_IRQ_FIFO = 32'h2;
-  localparam logic [31:0] CTRL_IRQ_DROP = 32'h4;
+  localparam logic [31:0] CTRL_ENABLE     = 32'h1;
+  localparam logic [31:0] CTRL_IRQ_FIFO   = 32'h2;
+  localparam logic [31:0] CTRL_IRQ_DROP   = 32'h4;
+  localparam logic [31:0] CTRL_IRQ_DETECT = 32'h8;
 
   localparam logic [31:0] STATUS_RUNNING        = 32'h1;
   localparam logic [31:0] STATUS_FIFO_ERROR     = 32'h2;
   localparam logic [31:0] STATUS_RESULT_DROP    = 32'h4;
   localparam logic [31:0] STATUS_CONFIG_PENDING = 32'h8;
+  localparam logic [31:0] STATUS_DETECTED       = 32'h10;
 
   localparam logic [1:0] HTRANS_IDLE   = 2'b00;
   localparam logic [1:0] HTRANS_BUSY   = 2'b01;
@@ -92,6 +94,23 @@ package acq_bench_pkg;
   // A result is loaded within this many core cycles of its window's last read
   localparam int RESULT_CYCLES = 160;
   localparam int FIFO_BEATS    = 16;
+
+  // ==========================================================================
+  // Detection events
+  // ==========================================================================
+
+  // An event waits for at most one snapshot and crosses in the next, each
+  // within about 20 fabric cycles, and then sets DETECTED and irq
+  localparam int DETECT_CYCLES = 45;
+
+  // A core reset may lose an event this many fabric cycles old (about 25)
+  localparam int CORE_RESET_LOSS_CYCLES = 30;
+
+  // Results finish at least a symbol of reads apart
+  localparam int RESULT_SPACING_CYCLES = 122;
+
+  // A snapshot round trip then outlasts a one-symbol window
+  localparam real BUSY_FABRIC_PERIOD_NS = 250.0;
 
   function automatic int modulo(input longint value, input int divisor);
     longint remainder;

@@ -116,20 +116,3 @@ TOP_REF_WORDS = $(if $(CHANNEL_VIEW_LIB),--lib $(CHANNEL_VIEW_LIB),--blackbox ac
 
 equiv-top: $(TOP_NETLIST)
 	$(call run_equivalence,acq_top,build/acq_top/equiv,$<,build/acq_top/synth/stages,$(TOP_CLOCKS),{},,$(RTL_FILES),$(TOP_REF_WORDS),$(CHANNEL_VIEW_LIB))
-
-# ============================================================================
-# Release 1.1
-# ============================================================================
-
-# The patched RTL of the detection interrupt ECO, synthesized as the top
-# was, for the sign-off comparison of the ECO netlist
-IRQ_NETLIST = build/irq/synth/acq_top.v
-IRQ_SYNTH_WORDS = reset=core_rst_n reset=sample_rst_n reset=fabric_rst_n $(addprefix rtl=,$(IRQ_RTL_FILES)) \
-                  $(if $(CHANNEL_VIEW_LIB),liberty=$(CHANNEL_VIEW_LIB) lef=$(CHANNEL_VIEW_LEF),blackbox=acq_channel)
-
-.PHONY: synth-irq
-
-synth-irq: $(IRQ_NETLIST)
-
-$(IRQ_NETLIST): build/irq/src/design.json $(TOP_SDC) $(DONT_USE_CELLS_FILE) tools/synth.tcl $(CHANNEL_VIEW_LIB)
-	$(call run_synthesis,acq_top,$(@D),$(TOP_SDC),$(IRQ_SYNTH_WORDS))

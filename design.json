@@ -9,6 +9,7 @@
     "rtl/acq_carry_save.sv",
     "rtl/acq_channel.sv",
     "rtl/acq_clock_gate.sv",
+    "rtl/acq_code_copy.sv",
     "rtl/acq_config_cdc.sv",
     "rtl/acq_delay_line.sv",
     "rtl/acq_detector.sv",

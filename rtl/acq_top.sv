@@ -65,6 +65,8 @@ module acq_top #(
   logic                        fifo_flush;
   logic [30:0]                 code_pos;
   logic [30:0]                 code_neg;
+  logic [30:0]                 channel_code_pos [4];
+  logic [30:0]                 channel_code_neg [4];
   logic [3:0]                  fifo_ready;
   logic [3:0]                  fifo_idle;
   logic [3:0]                  fifo_error;
@@ -241,6 +243,42 @@ module acq_top #(
   );
 
   // ==========================================================================
+  // Code masks, one copy beside each partition
+  // ==========================================================================
+
+  acq_code_copy u_code_copy0 (
+    .clk         (core_clk),
+    .code_pos_in (code_pos),
+    .code_neg_in (code_neg),
+    .code_pos    (channel_code_pos[0]),
+    .code_neg    (channel_code_neg[0])
+  );
+
+  acq_code_copy u_code_copy1 (
+    .clk         (core_clk),
+    .code_pos_in (code_pos),
+    .code_neg_in (code_neg),
+    .code_pos    (channel_code_pos[1]),
+    .code_neg    (channel_code_neg[1])
+  );
+
+  acq_code_copy u_code_copy2 (
+    .clk         (core_clk),
+    .code_pos_in (code_pos),
+    .code_neg_in (code_neg),
+    .code_pos    (channel_code_pos[2]),
+    .code_neg    (channel_code_neg[2])
+  );
+
+  acq_code_copy u_code_copy3 (
+    .clk         (core_clk),
+    .code_pos_in (code_pos),
+    .code_neg_in (code_neg),
+    .code_pos    (channel_code_pos[3]),
+    .code_neg    (channel_code_neg[3])
+  );
+
+  // ==========================================================================
   // Partitions, antenna 0 at the west
   // ==========================================================================
 
@@ -260,8 +298,8 @@ module acq_top #(
     .acc_first    (acc_first),
     .acc_stream   (acc_stream),
     .fifo_flush   (fifo_flush),
-    .code_pos     (code_pos),
-    .code_neg     (code_neg),
+    .code_pos     (channel_code_pos[0]),
+    .code_neg     (channel_code_neg[0]),
     .fifo_ready   (fifo_ready[0]),
     .fifo_idle    (fifo_idle[0]),
     .fifo_error   (fifo_error[0]),
@@ -287,8 +325,8 @@ module acq_top #(
     .acc_first    (acc_first),
     .acc_stream   (acc_stream),
     .fifo_flush   (fifo_flush),
-    .code_pos     (code_pos),
-    .code_neg     (code_neg),
+    .code_pos     (channel_code_pos[1]),
+    .code_neg     (channel_code_neg[1]),
     .fifo_ready   (fifo_ready[1]),
     .fifo_idle    (fifo_idle[1]),
     .fifo_error   (fifo_error[1]),
@@ -314,8 +352,8 @@ module acq_top #(
     .acc_first    (acc_first),
     .acc_stream   (acc_stream),
     .fifo_flush   (fifo_flush),
-    .code_pos     (code_pos),
-    .code_neg     (code_neg),
+    .code_pos     (channel_code_pos[2]),
+    .code_neg     (channel_code_neg[2]),
     .fifo_ready   (fifo_ready[2]),
     .fifo_idle    (fifo_idle[2]),
     .fifo_error   (fifo_error[2]),
@@ -341,8 +379,8 @@ module acq_top #(
     .acc_first    (acc_first),
     .acc_stream   (acc_stream),
     .fifo_flush   (fifo_flush),
-    .code_pos     (code_pos),
-    .code_neg     (code_neg),
+    .code_pos     (channel_code_pos[3]),
+    .code_neg     (channel_code_neg[3]),
     .fifo_ready   (fifo_ready[3]),
     .fifo_idle    (fifo_idle[3]),
     .fifo_error   (fifo_error[3]),

@@ -45,10 +45,20 @@ def main():
     parser = argparse.ArgumentParser(description='Hold buffer share of each layout.')
     parser.add_argument('--lef', action='append', required=True, help='cell, macro and block LEF')
     parser.add_argument('--limit', type=float, required=True, help='share in percent, exclusive')
+    parser.add_argument('--goal', action='append', default=[], metavar='DESIGN=PERCENT',
+                        help='bar of this release for one design, inclusive')
     parser.add_argument('layouts', nargs='+', help='placed or routed DEF')
     arguments = parser.parse_args()
 
     failed = False
+    goals = {}
+    for goal in arguments.goal:
+        design, _, percent = goal.partition('=')
+        try:
+            goals[design] = float(percent)
+        except ValueError:
+            print(f'check-hold-share: FAIL (goal {goal} is not DESIGN=PERCENT)')
+            return 1
     try:
         masters = read_lef_masters(arguments.lef)
     except InputError as error:
@@ -64,9 +74,14 @@ def main():
             continue
         percent = 100.0 * hold_area / cell_area
         verdict = 'PASS' if percent < arguments.limit else 'FAIL'
+        bar = f'limit under {arguments.limit:g}%'
+        if design in goals:
+            bar += f', goal at most {goals[design]:g}%'
+            if percent > goals[design]:
+                verdict = 'FAIL'
         failed |= verdict == 'FAIL'
         print(f'check-hold-share {design}: {verdict} ({percent:.2f}% of {cell_area:.0f} um2 '
-              f'in {hold_cells} hold cells, limit under {arguments.limit:g}%; {path})')
+              f'in {hold_cells} hold cells, {bar}; {path})')
     return 1 if failed else 0
 
 

@@ -129,12 +129,15 @@ check-reset-x:
 HOLD_LAYOUTS     ?= build/acq_channel/eco/acq_channel.def build/acq_top/eco/acq_top.def
 HOLD_SHARE_LIMIT  = 8
 
+# Release 1.2's own bars (runs/release_1_2.rst, section 1)
+HOLD_SHARE_GOALS  = acq_top=2.0 acq_channel=1.53
+
 .PHONY: check-hold-share
 
 check-hold-share:
 	$(call require,check-hold-share,$(HOLD_LAYOUTS) $(CHANNEL_VIEW_LEF_FILE))
 	$(call run_check,check-hold-share,$(CHECKS_DIR)/hold_share.log,$(PYTHON_EXE) scripts/check_hold_share.py \
-	  --limit $(HOLD_SHARE_LIMIT) --lef $(STDCELL_LEF) --lef $(SRAM_LEF) --lef $(CHANNEL_VIEW_LEF_FILE) $(HOLD_LAYOUTS))
+	  --limit $(HOLD_SHARE_LIMIT) $(addprefix --goal ,$(HOLD_SHARE_GOALS)) --lef $(STDCELL_LEF) --lef $(SRAM_LEF) --lef $(CHANNEL_VIEW_LEF_FILE) $(HOLD_LAYOUTS))
 
 # ============================================================================
 # Channels between partitions
@@ -244,10 +247,82 @@ check-flat:
 	  --summary $(FLAT_DIR)/summary.txt $(FLAT_ROWS))
 
 # ============================================================================
+# Receiver bus routes
+# ============================================================================
+
+RX_WIRES_LAYOUT ?= build/acq_top/eco/acq_top.def
+
+# A wire may pass an edge of its partition by the partition's core inset
+# (partition_inset_x), where the rows beside the partition are cut
+RX_WIRES_TOLERANCE = 2.88
+
+.PHONY: check-rx-wires
+
+check-rx-wires:
+	$(call require,check-rx-wires,$(RX_WIRES_LAYOUT) $(CHANNEL_VIEW_LEF_FILE) $(STDCELL_LEF) $(SRAM_LEF))
+	$(call run_check,check-rx-wires,$(CHECKS_DIR)/rx_wires.log,$(PYTHON_EXE) scripts/check_rx_wires.py \
+	  --block acq_channel --count 4 --bits 24 --tolerance $(RX_WIRES_TOLERANCE) \
+	  --lef $(STDCELL_LEF) --lef $(SRAM_LEF) --lef $(CHANNEL_VIEW_LEF_FILE) $(RX_WIRES_LAYOUT))
+
+# ============================================================================
+# Detection to STATUS.DETECTED
+# ============================================================================
+
+DETECT_DIR   = $(CHECKS_DIR)/detect
+DETECT_BENCH = tb/acq_bench_pkg.sv tb/reset_x/acq_ahb_master.sv tests/detect/acq_detect_tb.sv
+DETECT_FILES = $(SRAM_MODELS) $(CELL_MODELS) $(RTL_FILES) $(DETECT_BENCH)
+
+# One run for each pair of fabric and sample clock phases, in ns
+DETECT_RUNS          = 1 2 3 4 5 6 7 8
+DETECT_FABRIC_PHASES = 0.577 2.660 4.744 6.827 8.910 10.994 13.077 15.160
+DETECT_SAMPLE_PHASES = 2.718 5.721 0.712 3.715 6.718 1.709 4.712 7.715
+
+$(DETECT_DIR)/Vacq_detect_tb: $(DETECT_FILES)
+	$(call build_bench,check-detect,$(@D),acq_detect_tb,--assert $(DETECT_FILES))
+
+.PHONY: check-detect
+
+check-detect: $(addprefix check-detect-run-,$(DETECT_RUNS))
+
+check-detect-run-%: $(DETECT_DIR)/Vacq_detect_tb
+	$(call run_check,check-detect,$(DETECT_DIR)/run_$*.log,$< $(BENCH_RUN_WORDS) +verilator+seed+$* \
+	  +fabric_phase=$(word $*,$(DETECT_FABRIC_PHASES)) +sample_phase=$(word $*,$(DETECT_SAMPLE_PHASES)))
+
+# ============================================================================
+# Detection check on a faulty copy
+# ============================================================================
+
+# The copy holds the detection event back in the result link for
+# DETECT_FAULT_HOLD core cycles, about 7 fabric cycles. check-detect-fault
+# must print a FAIL line and stop with an error.
+DETECT_FAULT_RTL   = $(DETECT_DIR)/fault_rtl
+DETECT_FAULT_HOLD  = 16
+DETECT_FAULT_FILES = $(SRAM_MODELS) $(CELL_MODELS) $(patsubst rtl/%,$(DETECT_FAULT_RTL)/%,$(RTL_FILES)) \
+                     $(DETECT_BENCH)
+
+$(DETECT_FAULT_RTL)/acq_result_link.sv: $(RTL_FILES)
+	@mkdir -p $(@D)
+	@cp $(RTL_FILES) $(@D)/
+	@sed -i -e "s/^\( *\)logic        loaded;/&\n\1logic [$(DETECT_FAULT_HOLD)-1:0] detect_delay;/" \
+	  -e "s/^\( *\)detect_event <= 1'b0;/&\n\1detect_delay <= '0;/" \
+	  -e "s/^\( *\)detect_event <= finished & finished_detect;/\1detect_delay <= {detect_delay[$(DETECT_FAULT_HOLD)-2:0], finished \& finished_detect};\n\1detect_event <= detect_delay[$(DETECT_FAULT_HOLD)-1];/" $@
+	@grep -q 'detect_event <= detect_delay' $@ || \
+	  { echo "check-detect: FAIL (no fault placed in $@)"; rm -f $@; exit 1; }
+
+$(DETECT_DIR)/fault/Vacq_detect_tb: $(DETECT_FAULT_RTL)/acq_result_link.sv $(DETECT_FILES)
+	$(call build_bench,check-detect,$(@D),acq_detect_tb,--assert $(DETECT_FAULT_FILES))
+
+.PHONY: check-detect-fault
+
+check-detect-fault: $(DETECT_DIR)/fault/Vacq_detect_tb
+	$(call run_check,check-detect,$(DETECT_DIR)/fault.log,$< $(BENCH_RUN_WORDS) +verilator+seed+1)
+
+# ============================================================================
 # All of them
 # ============================================================================
 
-OWN_CHECKS = check-scan check-reset-x check-hold-share check-channels check-latency check-ir check-flat
+OWN_CHECKS = check-scan check-reset-x check-hold-share check-channels check-latency check-ir check-flat \
+             check-rx-wires check-detect
 
 .PHONY: check-own
 

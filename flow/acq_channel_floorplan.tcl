@@ -27,28 +27,28 @@ foreach inst [$block getInsts] {
 }
 set core_target [expr {($cell_area + $macro_area) / $start_utilization}]
 
-# Shape that fills the top's row: the four partitions, three channels and
-# two columns span the top's width, which is three times its height,
-#   4 w + extra_x = 3 (h + extra_y),  so  w = 0.75 h + b,
-# and the core (w - 2 inset_x) (h - 2 inset_y) = A, the target area:
-#   0.75 h^2 + (c - 0.75 d) h - (c d + A) = 0,  c = b - 2 inset_x,  d = 2 inset_y
-set extra_x [expr {3 * $channel_width + $west_column + $east_column + 2 * $top_inset_x}]
-set extra_y [expr {$south_rows * $row_height + $strip_height + 2 * $top_inset_y}]
-set b [expr {(3 * $extra_y - $extra_x) / 4}]
-set c [expr {$b - 2 * $partition_inset_x}]
-set d [expr {2 * $partition_inset_y}]
-set linear [expr {$c - 0.75 * $d}]
-set height [expr {(-$linear + sqrt($linear * $linear + 3 * ($c * $d + $core_target))) / 1.5}]
-set width [expr {0.75 * $height + $b}]
-
-# Width so that partition and channel hold a whole number of TopMetal1
-# strap pitches, each a whole number of sites; then enough whole rows for
-# the target area, so that the utilization is at most the starting one
+# Shape for the top's row: the widest partition whose row, with the
+# channels and columns, gives a 3:1 die within the die limit. Partition and
+# channel hold a whole number of TopMetal1 strap pitches, each a whole
+# number of sites; the height is then enough whole rows for the target
+# area, so that the utilization is at most the starting one.
 set pitch_unit [expr {$straps_per_partition * $site_width}]
-set width [expr {round(($width + $channel_width) / $pitch_unit) * $pitch_unit - $channel_width}]
-set core_width [expr {$width - 2 * $partition_inset_x}]
-set rows [expr {int(ceil($core_target / $core_width / $row_height))}]
-set height [expr {$rows * $row_height + 2 * $partition_inset_y}]
+set extra_x [expr {3 * $channel_width + $west_column + $east_column + 2 * $top_inset_x}]
+set units [expr {int(($die_limit / 3.0) ** 0.5 * 3.0 / 4 / $pitch_unit) + 1}]
+while {$units > 0} {
+  set width [expr {$units * $pitch_unit - $channel_width}]
+  set core_width [expr {$width - 2 * $partition_inset_x}]
+  set rows [expr {int(ceil($core_target / $core_width / $row_height))}]
+  set height [expr {$rows * $row_height + 2 * $partition_inset_y}]
+  set die_width [expr {4 * $width + $extra_x}]
+  set top_rows [expr {round(($die_width / $top_aspect - 2 * $top_inset_y) / $row_height)}]
+  set die_height [expr {$top_rows * $row_height + 2 * $top_inset_y}]
+  if {$die_width * $die_height <= $die_limit} {
+    break
+  }
+  incr units -1
+}
+set strip_height [expr {$die_height - 2 * $top_inset_y - $south_rows * $row_height - $height}]
 
 set core [list $partition_inset_x $partition_inset_y [expr {$width - $partition_inset_x}] [expr {$height - $partition_inset_y}]]
 initialize_floorplan -die_area [list 0 0 $width $height] -core_area $core -site $site
@@ -60,6 +60,8 @@ set outline [open $build_dir/floorplan/outline.txt w]
 puts $outline [format "%-26s %12.0f um2" "standard cells" $cell_area]
 puts $outline [format "%-26s %12.0f um2" "SRAMs" $macro_area]
 puts $outline [format "%-26s %12.0f um2" "core at [expr {$start_utilization * 100}]%" $core_target]
+puts $outline [format "%-26s %12.2f x %.2f um" "top die" $die_width $die_height]
+puts $outline [format "%-26s %12.0f um2" "top die area" [expr {$die_width * $die_height}]]
 puts $outline [format "%-26s %12.2f um" "north strip of the top" $strip_height]
 puts $outline [format "%-26s %12.2f x %.2f um" "die" $width $height]
 puts $outline [format "%-26s %12.2f um" "strap pitch" [expr {($width + $channel_width) / $straps_per_partition}]]

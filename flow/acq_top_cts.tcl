@@ -105,3 +105,33 @@ foreach partition $partitions {
     }
   }
 }
+
+# ============================================================================
+# Receiver hold cells
+# ============================================================================
+
+# The margin's lower row under each partition is blocked outside its bus
+# until hold repair. Opened here, it takes the bus's hold cells beside
+# their nets, where legalization would otherwise find the nearest free
+# site in the north strip, a partition's height away.
+proc open_receiver_rows {block} {
+  set spans {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend spans [list [[$inst getBBox] xMin] [[$inst getBBox] xMax] [[$inst getBBox] yMin]]
+    }
+  }
+  set opened 0
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    foreach span $spans {
+      lassign $span west east south
+      if {[$box xMin] >= $west && [$box xMax] <= $east && [$box yMax] <= $south} {
+        odb::dbBlockage_destroy $blockage
+        incr opened
+        break
+      }
+    }
+  }
+  puts "receiver row parts opened: $opened"
+}

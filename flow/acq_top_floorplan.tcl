@@ -84,12 +84,12 @@ set result_bits [port_bits $block {
 set east_column [expr {ceil((([llength $result_bits] - 1) * $pin_pitch_result + 2 * $partition_inset_x) / $site_width) * $site_width}]
 
 # West column: the AHB-Lite registers and the reset synchronizers, at the
-# column density over the height of the partition row. The west pins are
-# spread over the whole edge, so the wires of those beside the row climb
-# the column to the strip. They get under a third of the vertical tracks of
-# Metal2 and Metal4, because the AHB-Lite buses fan out to every register
-# of the column on the same tracks. The wider of the two sets the column.
-# The planned strip height gives the share of the edge beside the row.
+# column density over the height of the partition row, and the wires of the
+# west pins beside the row, which climb the column to the strip. They get
+# under a third of the vertical tracks of Metal2 and Metal4, because the
+# AHB-Lite buses fan out to every register of the column on the same
+# tracks. The column keeps its planned width, so the pins are later spread
+# over as much of the edge as leaves no more climbing wires than it holds.
 set west_bits [port_bits $block {
   core_clk core_rst_n sample_clk sample_rst_n fabric_clk fabric_rst_n irq
   ahb_hsel ahb_htrans ahb_hwrite ahb_hsize ahb_hburst ahb_hprot ahb_hready
@@ -106,9 +106,10 @@ foreach inst [region_members $block [dict get $top_regions west] 0] {
 set row_height_top [expr {$partition_height + $south_rows * $row_height}]
 set west_cells [expr {$west_area / $west_density / $row_height_top}]
 set west_pitch [expr {double([[[$block getTech] findLayer Metal2] getPitch]) / $dbu}]
-set climbing [expr {round([llength $west_bits] * $row_height_top / ($row_height_top + $strip_height))}]
-set west_wires [expr {$climbing * $west_pitch / 2 / $west_share}]
-set west_column [expr {ceil((max($west_cells, $west_wires) + $partition_inset_x) / $site_width) * $site_width}]
+set climbing [expr {int(($west_column - $partition_inset_x) * 2 * $west_share / $west_pitch)}]
+if {$west_cells + $partition_inset_x > $west_column} {
+  error [format "the west column of %.2f um is under the %.2f um that its cells need" $west_column [expr {$west_cells + $partition_inset_x}]]
+}
 
 # Width from the row of partitions, channels and columns; height a third.
 # The partitions and the 3:1 outline fix the north strip: it is what the
@@ -157,10 +158,11 @@ puts $outline [format "%-34s %12.2f x %.2f um" "partition" $partition_width $par
 puts $outline [format "%-34s %12.0f um2" "top cells" $cell_area]
 puts $outline [format "%-34s %12.0f um2" "west column cells" $west_area]
 puts $outline [format "%-34s %12.2f um" "west column for its cells" $west_cells]
-puts $outline [format "%-34s %12.2f um" "west column for $climbing pin wires" $west_wires]
+puts $outline [format "%-34s %12d" "west pin wires the column holds" $climbing]
 puts $outline [format "%-34s %12.2f um" "west column" $west_column]
 puts $outline [format "%-34s %12.2f um" "east column" $east_column]
 puts $outline [format "%-34s %12.2f x %.2f um" "die" $width $height]
+puts $outline [format "%-34s %12.0f um2" "die area" [expr {$width * $height}]]
 puts $outline [format "%-34s %12.2f um" "north strip" $strip]
 puts $outline [format "%-34s %12.2f um" "strip for cells at [expr {$strip_density * 100}]%" $cell_height]
 puts $outline [format "%-34s %12d" "wires along the strip" $through_wires]
@@ -205,13 +207,14 @@ foreach row [$block getRows] {
   }
 }
 
-# Each receiver bus keeps a piece of the margin's lower row under its pins,
-# whose rails stay clear of the partition, for the buses' port buffers: a
-# port meets a buffer of the top's own, not the partition's pin. The piece
-# holds the bus's 24 buffers and little more, so that no other logic is
-# drawn into the margin.
-set rx_reach 15.0
+# Each receiver bus keeps the margin's lower row under its partition,
+# whose rails stay clear of the partition, for the bus's port buffers and
+# hold cells: a port meets a buffer of the top's own, not the partition's
+# pin. Only the part below the bus is open to placement, so that no other
+# logic is drawn into the margin. The rest is blocked until hold repair.
+set rx_reach 40.0
 set site_dbu [expr {round($site_width * $dbu)}]
+set inset_dbu [expr {round($partition_inset_x * $dbu)}]
 foreach partition $partitions {
   set pin_x {}
   foreach pin [$channel_master getMTerms] {
@@ -220,11 +223,23 @@ foreach partition $partitions {
       lappend pin_x [$pin_box xMin] [$pin_box xMax]
     }
   }
-  set origin [expr {[[$partition getBBox] xMin] + [tcl::mathfunc::min {*}$pin_x] - round($rx_reach * $dbu)}]
-  set origin [expr {$origin / $site_dbu * $site_dbu}]
-  set sites [expr {([tcl::mathfunc::max {*}$pin_x] - [tcl::mathfunc::min {*}$pin_x] + 2 * round($rx_reach * $dbu)) / $site_dbu + 1}]
-  odb::dbRow_create $block "receiver_row_[lsearch $partitions $partition]" [$edge_row getSite] $origin [[$block getCoreArea] yMin] \
+  set box [$partition getBBox]
+  set origin [expr {([$box xMin] + $inset_dbu + $site_dbu - 1) / $site_dbu * $site_dbu}]
+  set sites [expr {([$box xMax] - $inset_dbu - $origin) / $site_dbu}]
+  set row_name "receiver_row_[lsearch $partitions $partition]"
+  odb::dbRow_create $block $row_name [$edge_row getSite] $origin [[$block getCoreArea] yMin] \
     [$edge_row getOrient] HORIZONTAL $sites $site_dbu
+  set open_west [expr {[$box xMin] + [tcl::mathfunc::min {*}$pin_x] - round($rx_reach * $dbu)}]
+  set open_east [expr {[$box xMin] + [tcl::mathfunc::max {*}$pin_x] + round($rx_reach * $dbu)}]
+  set row_top [expr {[[$block getCoreArea] yMin] + round($row_height * $dbu)}]
+  odb::dbBlockage_create $block $origin [[$block getCoreArea] yMin] $open_west $row_top
+  odb::dbBlockage_create $block $open_east [[$block getCoreArea] yMin] [expr {$origin + $sites * $site_dbu}] $row_top
+
+  # The open part is fenced for the bus's port buffers, which placement
+  # adds to it; repair buffers of other long nets stay out
+  set region [odb::dbRegion_create $block receiver[lsearch $partitions $partition]]
+  odb::dbBox_create $region $open_west [[$block getCoreArea] yMin] $open_east $row_top
+  $region setRegionType EXCLUSIVE
 }
 
 # The margin has no other rows, but global placement sees free core there
@@ -302,6 +317,37 @@ foreach {name patterns} $top_regions {
 }
 puts [format "result link region: %.2f um of the east column" $east_height]
 
+# Each partition's copy of the code masks stands above the partition's code
+# pins, in as many rows as it needs at the region density
+set copy_density 0.5
+foreach partition $partitions {
+  set index [lsearch $partitions $partition]
+  set pin_x {}
+  foreach pin [$channel_master getMTerms] {
+    if {[string match code_* [$pin getName]]} {
+      set pin_box [[lindex [$pin getMPins] 0] getBBox]
+      lappend pin_x [$pin_box xMin] [$pin_box xMax]
+    }
+  }
+  set members [region_members $block [list u_code_copy$index.*] 0]
+  set copy_area 0.0
+  foreach inst $members {
+    set master [$inst getMaster]
+    set copy_area [expr {$copy_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+  set west [expr {[[$partition getBBox] xMin] + [tcl::mathfunc::min {*}$pin_x]}]
+  set east [expr {[[$partition getBBox] xMin] + [tcl::mathfunc::max {*}$pin_x]}]
+  set copy_rows [expr {int(ceil($copy_area / $copy_density / (double($east - $west) / $dbu) / $row_height))}]
+  set copy_south [expr {[[$partition getBBox] yMax] + round($row_height * $dbu)}]
+  set region [odb::dbRegion_create $block code$index]
+  odb::dbBox_create $region $west $copy_south $east [expr {$copy_south + round($copy_rows * $row_height * $dbu)}]
+  $region setRegionType INCLUSIVE
+  foreach inst $members {
+    $region addInst $inst
+  }
+  puts [format "region code%d: %d instances in %d rows over %.2f um" $index [llength $members] $copy_rows [expr {double($east - $west) / $dbu}]]
+}
+
 # ============================================================================
 # Pins
 # ============================================================================
@@ -322,10 +368,20 @@ set x [expr {$width - $top_inset_x - $east_column / 2 - ([llength $result_bits] 
 set x [expr {round($x / $site_width) * $site_width}]
 place_pin_run $result_bits $pin_layer_vertical $x 0 x $pin_pitch_result
 
-# Clocks, resets, AHB-Lite, interrupt and scan up the west edge
+# Clocks, resets, AHB-Lite, interrupt and scan up the west edge, ending at
+# its north end. They are spread over the whole edge, or over as much of
+# it as leaves beside the partition row no more pins than the west column
+# has tracks for.
 set track [expr {$row_height / 9}]
-set pitch [expr {floor($core_height / [llength $west_bits] / $track) * $track}]
-place_pin_run $west_bits $pin_layer_horizontal 0 [expr {$top_inset_y + $pitch / 2}] y $pitch
+set beside_strip [expr {$core_height - $row_height_top}]
+set span $core_height
+if {[llength $west_bits] > $climbing} {
+  set span [expr {min($core_height, $beside_strip / (1.0 - double($climbing) / [llength $west_bits]))}]
+}
+set pitch [expr {floor($span / [llength $west_bits] / $track) * $track}]
+set y [expr {$height - $top_inset_y - [llength $west_bits] * $pitch + $pitch / 2}]
+place_pin_run $west_bits $pin_layer_horizontal 0 $y y $pitch
+puts [format "west pins: %d at %.2f um from %.2f um" [llength $west_bits] $pitch $y]
 
 # ============================================================================
 # Result

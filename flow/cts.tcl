@@ -69,11 +69,16 @@ detailed_placement
 # ============================================================================
 
 # The scan ports are left free here, so that shift paths along the chains
-# get hold repair too; the SRAM inputs keep a larger hold margin.
+# get hold repair too; the inputs of SRAMs and partitions keep a larger
+# hold margin.
 set sram_clock_pin_list {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $sram_master} {
     foreach name $sram_clock_pins {
+      lappend sram_clock_pin_list "[$inst getName]/$name"
+    }
+  } elseif {[[$inst getMaster] isBlock]} {
+    foreach name $partition_clock_pins {
       lappend sram_clock_pin_list "[$inst getName]/$name"
     }
   }
@@ -81,6 +86,10 @@ foreach inst [$block getInsts] {
 unset_case_analysis [get_ports {scan_mode scan_en}]
 if {[llength $sram_clock_pin_list]} {
   set_clock_uncertainty -hold [expr {0.05 + $sram_hold_margin - $hold_margin}] [get_pins $sram_clock_pin_list]
+}
+
+if {$level eq "acq_top"} {
+  open_receiver_rows $block
 }
 
 set before_hold {}

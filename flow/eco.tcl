@@ -142,11 +142,15 @@ proc net_pins {block} {
 # Extracted timing before
 # ============================================================================
 
-# SRAM clock pins, for the hold view
+# Clock pins of SRAMs and partitions, for the hold view
 set sram_clock_pin_list {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $sram_master} {
     foreach name $sram_clock_pins {
+      lappend sram_clock_pin_list "[$inst getName]/$name"
+    }
+  } elseif {[[$inst getMaster] isBlock]} {
+    foreach name $partition_clock_pins {
       lappend sram_clock_pin_list "[$inst getName]/$name"
     }
   }

@@ -12,7 +12,7 @@ TOP_DIR     := build/acq_top
 
 FLOW_COMMON  := flow/settings.tcl flow/open_design.tcl flow/read_constraints.tcl flow/supplies.tcl
 FLOOR_COMMON := flow/scan_swap.tcl flow/tracks.tcl flow/pins.tcl
-PLACE_COMMON := flow/place.tcl flow/scan_stitch.tcl flow/report_placement.tcl
+PLACE_COMMON := flow/place.tcl flow/scan_stitch.tcl flow/report_placement.tcl flow/acq_top_place.tcl
 CTS_COMMON   := flow/cts.tcl flow/clock_taps.tcl flow/report_timing.tcl
 ROUTE_COMMON := flow/route.tcl flow/report_timing.tcl
 FINAL_COMMON := flow/final.tcl flow/report_timing.tcl flow/merge_gds.py flow/picture.tcl
@@ -223,3 +223,23 @@ picture-channel: $(CHANNEL_DIR)/place/acq_channel.odb
 
 picture-top: $(TOP_DIR)/place/acq_top.odb
 	$(call picture,acq_top)
+
+# Module pictures of the routed layouts: each cell coloured by its module
+CHANNEL_MODULE_DEF     = build/acq_channel/eco/acq_channel.def
+CHANNEL_MODULE_PICTURE = build/acq_channel/eco/acq_channel_modules.png
+TOP_MODULE_DEF         = build/acq_top/eco/acq_top.def
+TOP_MODULE_PICTURE     = build/acq_top/eco/acq_top_modules.png
+
+# The pictures read the DEF as it stands and never start the flow, so a
+# missing DEF fails in the script
+.PHONY: picture-modules-channel picture-modules-top
+
+picture-modules-channel:
+	$(PYTHON_EXE) scripts/module_picture.py --def $(CHANNEL_MODULE_DEF) \
+	  --lef $(TECH_LEF) --lef $(STDCELL_LEF) --lef $(SRAM_LEF) \
+	  --output $(CHANNEL_MODULE_PICTURE)
+
+picture-modules-top:
+	$(PYTHON_EXE) scripts/module_picture.py --def $(TOP_MODULE_DEF) \
+	  --lef $(TECH_LEF) --lef $(STDCELL_LEF) --lef $(SRAM_LEF) --lef $(CHANNEL_VIEW_LEF_FILE) \
+	  --output $(TOP_MODULE_PICTURE)

@@ -30,6 +30,9 @@ source flow/scan_stitch.tcl
 
 estimate_parasitics -placement
 buffer_ports
+if {$level eq "acq_top"} {
+  source flow/acq_top_place.tcl
+}
 repair_design
 detailed_placement
 check_placement

@@ -23,7 +23,33 @@ foreach {clock bits} $chains($level) {
     set x [expr {$row % 2 ? -[$box xCenter] : [$box xCenter]}]
     lappend placed [list $row $x $flop]
   }
-  set order [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $placed]] {lindex $entry 2}]
+  set serpentine [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $placed]] {lindex $entry 2}]
+
+  # Within each tile of the die, taken in a serpentine order of tile rows,
+  # the flops of one clock net follow each other, in the order in which the
+  # serpentine first meets the nets. A shift link between two gated
+  # branches, or between a branch and the free clock, sees their skew,
+  # which hold repair would otherwise pad at thousands of links; the tiles
+  # keep the links between nets short.
+  set tile [expr {round($chain_tile * $dbu)}]
+  set runs [dict create]
+  foreach flop $serpentine {
+    set box [$flop getBBox]
+    set tile_row [expr {[$box yCenter] / $tile}]
+    set tile_column [expr {[$box xCenter] / $tile}]
+    if {$tile_row % 2} {
+      set tile_column [expr {-$tile_column}]
+    }
+    set net [[[$flop findITerm CLK] getNet] getName]
+    dict lappend runs [list $tile_row $tile_column $net] $flop
+  }
+
+  # The sort is stable, so the runs of a tile keep their first meeting
+  set order {}
+  foreach run [lsort -integer -index 0 [lsort -integer -index 1 [dict keys $runs]]] {
+    lappend order {*}[dict get $runs $run]
+  }
+  puts [format "%s: %d flops in %d runs of one clock net and tile" $clock [llength $order] [dict size $runs]]
 
   set length [expr {int(ceil(double([llength $order]) / [llength $bits]))}]
   if {$length > $chain_limit} {
@@ -34,10 +60,18 @@ foreach {clock bits} $chains($level) {
     set chain [lrange $order 0 [expr {$length - 1}]]
     set order [lrange $order $length end]
 
-    # A synchronizer's first stage never ends a chain
+    # A synchronizer's first stage never ends a chain: the last flop that is
+    # none moves to the end
     set last [expr {[llength $chain] - 1}]
-    if {[string match *.meta\$* [[lindex $chain end] getName]]} {
-      set chain [lreplace $chain $last-1 $last [lindex $chain $last] [lindex $chain $last-1]]
+    set index $last
+    while {$index >= 0 && [string match *.meta\$* [[lindex $chain $index] getName]]} {
+      incr index -1
+    }
+    if {$index < 0} {
+      error "chain $bit holds only synchronizer first stages"
+    }
+    if {$index != $last} {
+      set chain [concat [lreplace $chain $index $index] [list [lindex $chain $index]]]
     }
 
     # scan_in, flop to flop, scan_out

@@ -56,15 +56,14 @@ set sram_halo_x  2.88
 set sram_halo_y  3.78
 
 # Top row as planned when the partition is shaped: the columns that the
-# top's floorplan derives from its netlist and pins, the channels between
-# partitions and a north strip for the top at BEAMS 8 (10,323 scan flops,
-# 0.97 mm2 of cells, near 40% of the strip and columns at the start). The
-# partition's outline follows from these.
-set west_column    103.20
+# top's floorplan takes, the channels between partitions and the die limit
+# of release 1.2. The partition's outline follows from these, and the north
+# strip is what the 3:1 die leaves above the partition row.
+set west_column    102.24
 set east_column    201.60
 set channel_width  20.16
 set channel_limit  25.0
-set strip_height   460.00
+set die_limit      6800000
 set top_inset_x    3.84
 set top_inset_y    3.78
 
@@ -89,8 +88,9 @@ set middle_region_size {200.0 100.0}
 # Outline of the top, long edge south
 set top_aspect 3.0
 
-# Strip density when sizing it from the top's own cells
-set strip_density 0.45
+# Highest density at which the strip and the columns may take the top's own
+# cells at the start; the die limit, not this, sets the strip
+set strip_density 0.55
 
 # ============================================================================
 # Pins
@@ -140,8 +140,10 @@ set chain_limit 1000
 set chains(acq_channel) {core_clk {0 1 2 3 4} sample_clk {5}}
 set chains(acq_top)     {core_clk {24 25 26 27 28 29 30 31 32 33 34} sample_clk {35} fabric_clk {36}}
 
-# Band height of the serpentine order
+# Band height of the serpentine order, and the tile inside which the flops
+# of one clock net follow each other
 set chain_band 40.0
+set chain_tile 200.0
 
 # ============================================================================
 # Placement
@@ -149,7 +151,7 @@ set chain_band 40.0
 
 set signal_layers Metal2-Metal5
 set top_signal_layer Metal5
-set place_density(acq_channel) 0.60
+set place_density(acq_channel) 0.50
 set place_density(acq_top)     0.55
 
 # Global-route resources kept for Metal2 pin access and the crowded lower layers
@@ -188,6 +190,11 @@ set setup_margin      0.05
 set hold_margin       0.05
 set sram_hold_margin  0.10
 
+# The partitions' inputs at the top keep the SRAM's hold margin: flat timing
+# of release 1.0 found its receiver inputs 0.098 ns shorter in hold than the
+# partition's timing view gave
+set partition_clock_pins {core_clk sample_clk}
+
 # Hold margin added after the tree. The top repairs hold there alone, on the
 # placement's estimate, which the extraction then finds up to 0.05 ns
 # shorter at the fast corner; 0.07 ns more took 2,490 hold cells.
@@ -195,9 +202,14 @@ set tree_hold_extra(acq_channel) 0.00
 set tree_hold_extra(acq_top)     0.03
 
 # The ECO stage times the extraction as sign-off does, so it keeps less
-# in hand for setup than the placement estimates need
+# in hand for setup than the placement estimates need. Its hold repair pads
+# every end that meets a margin of 0 or more narrowly: at 0.05 ns, 352
+# failing ends of the top took 2,995 cells. Just under 0 it repairs only
+# the ends that fail, over the 50 ps of hold uncertainty in the
+# constraints; sign-off has found hold 0.013 to 0.03 ns better than this
+# stage's extraction.
 set eco_margin(setup) 0.10
-set eco_margin(hold)  0.05
+set eco_margin(hold) -0.001
 
 # Capacitance scale of each corner's extraction: the kit's rules are
 # nominal only, and sign-off takes max and min RC as these multiples

@@ -528,3 +528,104 @@ RTL patch.
      - Section 8 lists the detection and describes the hold as the RTL has
        it.
      - Review of the text only
+
+5 Area derivative of release 1.2
+================================
+
+Release 1.2 shapes the partitions for a die of at most 6.8 mm2 and lays
+out both levels again (run record of release 1.2, sections 1 to 3). The
+derivation was reviewed before the layout runs that the record keeps. The
+review had the requirements, the specification and integration notes of
+release 1.1, the derivation, the settings and the floorplan, grid, tree,
+scan and ECO scripts of both levels, and the code mask copy with its use in
+the top. It recomputed the outline, the strip, the top's utilization, the
+west pin spread, the TopMetal1 pitch and the TopMetal2 feed points, traced
+the sequencer cycle by cycle from a start to the first accumulated read,
+and read the outputs of one partition layout and two trial top layouts. It
+ran the project's receiver-wire, hold-share and feed-point scripts on
+copies of their DEF files, and no layout, sign-off or simulation. The code
+mask copy was found correct: the masks change only on a start and reach the
+partition's input register 3 cycles later, while the first read waits for
+FIFOs that are empty at every start, and the fill symbol is never
+accumulated or streamed. The outline, the strap pitch, the feed points and
+the west pin order gave no fault. The findings, with their fixes, are
+given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 9 28 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - With the margin row open for 113 um under each bus and no fence,
+       placement put 37 cells of other nets there (the irq output buffer,
+       three reset port buffers, u_result_link.drop_event, 27 repair
+       buffers), and the port buffer of rx3_data[23] was legalized to
+       (4308.96, 136.08), east of u_channel3. The receiver-wire check failed
+       on that layout (7.68 um outside, 150.7 um of wire).
+     - serious
+     - The open part under each bus is an exclusive fence, and the bus's
+       port buffers are added to it below their own pins after they are
+       inserted (flow/acq_top_place.tcl).
+     - make check-rx-wires on every top layout (run record, section 4)
+   * - A2
+     - The strip check counts 1,851,900 um2 of own area at 55%, but region
+       boxes and the removed edge row take 246,774 um2, most of it the west
+       column, whose own cells fill 6.85%. Placement sees 58.9% and raises
+       its density target to 0.59. A trial top ended at +0.048 ns of setup
+       in the beam bank, against the goal of +0.234 ns.
+     - moderate
+     - Not changed: the die limit is a target of the release and the west
+       column is kept for the pin wires. The top's setup is judged against
+       its goal at sign-off, and a miss is listed with its cause.
+     - Setup goal of the top's sign-off (run record, section 5)
+   * - A3
+     - The ECO stage's hold margin of 0.01 ns did not hold the 2.0% goal:
+       in a trial top, 170 ends failed hold before repair and the stage
+       added 1,363 cells (2.88% in all).
+     - moderate
+     - The repair pads every end that meets a margin of 0 or more
+       narrowly. The ECO stage's margin is -0.001 ns, so that only failing
+       ends are repaired, over the constraints' 50 ps: on the same layout
+       it added 187 cells (1.66% in all).
+     - make check-hold-share with the release's bars; hold at sign-off
+   * - A4
+     - Sign-off gained 0.03 ns of hold over the ECO stage at the top but
+       only 0.013 ns in the partition, and flat timing of release 1.0 found
+       the receiver inputs 0.098 ns shorter in hold than the top saw through
+       the partition's timing view. A partition input left at the ECO
+       stage's margin could fail flat timing.
+     - moderate
+     - The clock pins of the partitions keep the SRAMs' extra 0.10 ns of
+       hold uncertainty in the tree and ECO stages' hold repair.
+     - make check-flat, both modes, fast corner
+   * - A5
+     - Stitching each clock net's flops in one serpentine over the whole
+       die gave the top's 11 core chains 547 mm of links, 198 of them over
+       500 um and up to 4,860 um, against about 202 mm in release 1.0.
+     - minor
+     - Chains follow the clock nets only within tiles of 200 um, taken in
+       a serpentine order, so a link between nets stays inside a tile or
+       crosses to the next.
+     - Chain runs printed by the scan stitch; make check-scan
+   * - A6
+     - The rule that keeps a synchronizer's first stage off a chain's end
+       swapped only the last two flops, and the order holds adjacent first
+       stages (three in a row in a partition chain).
+     - minor
+     - The last flop of the chain that is no first stage moves to its
+       end.
+     - The crossings check of sign-off
+   * - A7
+     - Figures of the derivation were not those of the release 1.2
+       floorplan (the top's cells at 52.5% instead of 53.3%, the pins'
+       span), and a wider west column is limited by the strip check, not by
+       the die limit.
+     - minor
+     - The derivation takes its figures from the outline reports of the
+       floorplans.
+     - Run record of release 1.2, section 2

@@ -45,6 +45,7 @@
       "rtl/acq_ahb_regs.sv",
       "rtl/acq_beam_bank.sv",
       "rtl/acq_best_beam.sv",
+      "rtl/acq_code_copy.sv",
       "rtl/acq_config_cdc.sv",
       "rtl/acq_detector.sv",
       "rtl/acq_first_max.sv",

@@ -25,6 +25,7 @@ module acq_sequencer (
   output logic        fifo_flush,
   output logic [30:0] code_pos,
   output logic [30:0] code_neg,
+  output logic        code_load,
 
   output logic        run_request,
   input  logic        run_acknowledge,
@@ -218,6 +219,15 @@ module acq_sequencer (
       code_pos <= config_code_pos;
       code_neg <= config_code_neg;
       length   <= config_length;
+    end
+  end
+
+  // The copies beside the partitions load the new masks a cycle later
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      code_load <= 1'b0;
+    end else begin
+      code_load <= start;
     end
   end
 

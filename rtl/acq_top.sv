@@ -65,6 +65,7 @@ module acq_top #(
   logic                        fifo_flush;
   logic [30:0]                 code_pos;
   logic [30:0]                 code_neg;
+  logic                        code_load;
   logic [30:0]                 channel_code_pos [4];
   logic [30:0]                 channel_code_neg [4];
   logic [3:0]                  fifo_ready;
@@ -231,6 +232,7 @@ module acq_top #(
     .fifo_flush       (fifo_flush),
     .code_pos         (code_pos),
     .code_neg         (code_neg),
+    .code_load        (code_load),
     .run_request      (run_request),
     .run_acknowledge  (run_acknowledge),
     .window_first     (window_first),
@@ -248,6 +250,8 @@ module acq_top #(
 
   acq_code_copy u_code_copy0 (
     .clk         (core_clk),
+    .load        (code_load),
+    .test_enable (scan_en),
     .code_pos_in (code_pos),
     .code_neg_in (code_neg),
     .code_pos    (channel_code_pos[0]),
@@ -256,6 +260,8 @@ module acq_top #(
 
   acq_code_copy u_code_copy1 (
     .clk         (core_clk),
+    .load        (code_load),
+    .test_enable (scan_en),
     .code_pos_in (code_pos),
     .code_neg_in (code_neg),
     .code_pos    (channel_code_pos[1]),
@@ -264,6 +270,8 @@ module acq_top #(
 
   acq_code_copy u_code_copy2 (
     .clk         (core_clk),
+    .load        (code_load),
+    .test_enable (scan_en),
     .code_pos_in (code_pos),
     .code_neg_in (code_neg),
     .code_pos    (channel_code_pos[2]),
@@ -272,6 +280,8 @@ module acq_top #(
 
   acq_code_copy u_code_copy3 (
     .clk         (core_clk),
+    .load        (code_load),
+    .test_enable (scan_en),
     .code_pos_in (code_pos),
     .code_neg_in (code_neg),
     .code_pos    (channel_code_pos[3]),

@@ -36,7 +36,7 @@ and are recorded in section 2.
 
 The RTL changes after the freeze are given in the following table. The
 first two follow findings of the review of the move to BEAMS 8 (design
-review, section 3), and the last two are release 1.2's.
+review, section 3), and the last three are release 1.2's.
 
 =========  ==================================================  ===============================================
 Commit     Change                                              Reason
@@ -52,12 +52,15 @@ f0dc129    BEAMS 8 as the RTL's default; eleven core_clk       review finding S1
 3d00f19    release 1.1's detection interrupt rolled into the   release 1.2 builds release 1.1's function from
            main tree: ID 0x51460208, CTRL[3], STATUS[4], the   the RTL; the ECO's patch, applied in place
            status crossing's event bit                         (release notes, section 6)
-(release   a register copy of the code masks beside each       the code masks from u_sequencer were the top's
-1.2)       partition (acq_code_copy, u_code_copy0 to           worst setup paths in release 1.0 and 1.1
+bfe9f6b    a register copy of the code masks beside each       the code masks from u_sequencer were the top's
+           partition (acq_code_copy, u_code_copy0 to           worst setup paths in release 1.0 and 1.1
            u_code_copy3), 248 flops                            (code_neg[30] to u_channel3, +0.234 ns at
                                                                sign-off); the masks change only on leaving
                                                                STOPPED, and the fill symbol after every start
                                                                hides the extra cycle
+(release   the copies on a gated clock, loaded by the          the top's own power on the workload rose from
+1.2)       sequencer's code_load flag a cycle after each       45.00 to 45.56 mW with the 248 copies clocked
+           start                                               every cycle (power check of trial top-5)
 =========  ==================================================  ===============================================
 
 At BEAMS 8 the current RTL synthesizes to 40,393 top cells (40,027 without

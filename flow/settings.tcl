@@ -151,7 +151,14 @@ set chain_tile 200.0
 
 set signal_layers Metal2-Metal5
 set top_signal_layer Metal5
-set place_density(acq_channel) 0.50
+
+# The partition's logic fills about 38% of the area beside its SRAMs. At
+# 0.60 it clumped east of the FIFO and left the south-west empty; at 0.50
+# it reached every corner but its longer delay-line and tree wires took
+# 61.7 mW on the workload. At 0.58 the FIFO stands by the receiver pins,
+# the delay line and filter above it and the outputs by the north pins,
+# at 60.6 mW.
+set place_density(acq_channel) 0.58
 set place_density(acq_top)     0.55
 
 # Global-route resources kept for Metal2 pin access and the crowded lower layers
@@ -183,10 +190,12 @@ set sram_clock_pins  {A_CLK B_CLK}
 # Timing repair
 # ============================================================================
 
-# Margins at the slow corner for setup, at both corners for hold. The SRAM
-# inputs keep 0.10 ns more hold in hand, which hold into the kit's SRAMs
-# has needed to pass at sign-off.
-set setup_margin      0.05
+# Margins at the slow corner for setup, at both corners for hold. The top's
+# extracted setup has come out 0.26 ns under the tree stage's estimate, so
+# the tree stage keeps 0.20 ns in hand. The SRAM inputs keep 0.10 ns more
+# hold in hand, which hold into the kit's SRAMs has needed to pass at
+# sign-off.
+set setup_margin      0.20
 set hold_margin       0.05
 set sram_hold_margin  0.10
 
@@ -201,14 +210,14 @@ set partition_clock_pins {core_clk sample_clk}
 set tree_hold_extra(acq_channel) 0.00
 set tree_hold_extra(acq_top)     0.03
 
-# The ECO stage times the extraction as sign-off does, so it keeps less
-# in hand for setup than the placement estimates need. Its hold repair pads
-# every end that meets a margin of 0 or more narrowly: at 0.05 ns, 352
-# failing ends of the top took 2,995 cells. Just under 0 it repairs only
-# the ends that fail, over the 50 ps of hold uncertainty in the
-# constraints; sign-off has found hold 0.013 to 0.03 ns better than this
-# stage's extraction.
-set eco_margin(setup) 0.10
+# The ECO stage times the extraction as sign-off does. Its setup margin
+# covers the top's goal of +0.234 ns, which sign-off has found up to
+# 0.05 ns better than this stage. Its hold repair pads every end that
+# meets a margin of 0 or more narrowly: at 0.05 ns, 352 failing ends of
+# the top took 2,995 cells. Just under 0 it repairs only the ends that
+# fail, over the 50 ps of hold uncertainty in the constraints; sign-off has
+# found hold 0.013 to 0.03 ns better than this stage's extraction.
+set eco_margin(setup) 0.25
 set eco_margin(hold) -0.001
 
 # Capacitance scale of each corner's extraction: the kit's rules are

@@ -136,8 +136,8 @@ include scripts/checks.mk
 RELEASES           = 1.0 1.1
 RELEASE_COMMIT_1.0 = adf88d0
 RELEASE_COMMIT_1.1 = 086ac73
-RELEASE_LAYOUT_1.0 = eco-top views-channel
-RELEASE_LAYOUT_1.1 = eco-irq views-channel
+RELEASE_LAYOUT_1.0 = eco-top
+RELEASE_LAYOUT_1.1 = eco-irq
 RELEASE_SIGNOFF_1.0 = signoff
 RELEASE_SIGNOFF_1.1 = signoff-irq
 RELEASE_DIGESTS    = runs/release_digests.csv
@@ -149,7 +149,11 @@ build/releases/%/Makefile:
 
 .PHONY: $(addprefix layout-,$(RELEASES)) $(addprefix signoff-,$(RELEASES)) check-releases
 
+# The partition's views come first, in a make of their own: the top's
+# synthesis reads the partition's Liberty only if it exists by then, as it
+# did in each release run, and takes a black box otherwise
 $(addprefix layout-,$(RELEASES)): layout-%: build/releases/%/Makefile
+	$(MAKE) -C build/releases/$* views-channel
 	$(MAKE) -C build/releases/$* $(RELEASE_LAYOUT_$*)
 
 $(addprefix signoff-,$(RELEASES)): signoff-%: layout-%

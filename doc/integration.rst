@@ -17,17 +17,17 @@ interrupt and the scan ports enter on the west edge. The north and east
 edges carry no pins. Signals use Metal1 to Metal5, the block's grid uses
 Metal1, Metal5 and TopMetal1, and TopMetal2 belongs to the chip.
 
-The outline is given in the following table, as the DEF of run
-top-b8-route-4 and the partition's DEF and LEF of run route-8 place it.
+The outline is given in the following table, as the floorplans of both
+levels derive it (specification, section 10.1).
 
 ================================  ============================================================
 Item                              Value
 ================================  ============================================================
-Die                               4,726.56 x 1,576.26 um (7.45 mm2), 3.00:1
-Partition (four, in a row)        1,088.64 x 1,099.98 um (1.197 mm2)
+Die                               4,511.52 x 1,504.44 um (6.79 mm2), 3.00:1
+Partition (four, in a row)        1,034.88 x 1,156.68 um (1.197 mm2)
 Channel between partitions        20.16 um
-Partition pitch                   1,108.80 um (partition width plus 20.16 um)
-Partition m, south-west corner    x = 106.08 + m x 1,108.80 um, y = 11.34 um
+Partition pitch                   1,055.04 um (partition width plus 20.16 um)
+Partition m, south-west corner    x = 106.08 + m x 1,055.04 um, y = 11.34 um
 Core inset from the die edge      3.84 um east and west, 3.78 um south and north
 ================================  ============================================================
 
@@ -39,26 +39,26 @@ The block is delivered as the hand-off of section 11.
 Signal pins stand only on the south and west edges, on the die boundary, as
 rectangles of 0.20 x 0.72 um on the south edge and 0.72 x 0.20 um on the
 west edge. The chip connects to them on the same layer from outside the
-die. The pins of each edge in the DEF of run top-b8-route-4 are given in the
-following table, in the order in which they are placed, each bus with its
-bits in ascending order. Their meanings and bit fields are given in the
-interface specification, sections 2 to 5.
+die. The pins of each edge, which the top's floorplan places and no later
+stage moves, are given in the following table, in the order in which they
+are placed, each bus with its bits in ascending order. Their meanings and
+bit fields are given in the interface specification, sections 2 to 5.
 
 =====  ==============================================  ========  ================  ==================================
 Edge   Pins, west to east or south to north            Layer     Pitch             First pin centre
 =====  ==============================================  ========  ================  ==================================
-South  rx0_data[23:0]                                  Metal4    1.44 um           x = 634.08 um, the bus centred on
-                                                                                   partition 0's south edge
-South  rx1_data, rx2_data, rx3_data, likewise          Metal4    1.44 um           x = 1,742.88, 2,851.68 and
-                                                                                   3,960.48 um, each bus centred on
+South  rx0_data[23:0]                                  Metal4    1.44 um           x = 607.20 um, the bus below
+                                                                                   partition 0's rx_data pins
+South  rx1_data, rx2_data, rx3_data, likewise          Metal4    1.44 um           x = 1,662.24, 2,717.28 and
+                                                                                   3,772.32 um, each bus below
                                                                                    partition 1, 2 or 3
-South  result_valid, result_ready, result_detect,      Metal4    1.44 um           x = 4,524.00 um, the run of 137
-       result_beam[3:0], result_lead[8:0],                                         pins (to x = 4,719.84 um)
+South  result_valid, result_ready, result_detect,      Metal4    1.44 um           x = 4,308.96 um, the run of 137
+       result_beam[3:0], result_lead[8:0],                                         pins (to x = 4,504.80 um)
        result_peak[8:0], result_window[15:0],                                      centred under the east column
        result_antenna[95:0]
-West   core_clk, core_rst_n, sample_clk,               Metal3    8.82 um           y = 8.40 um, the Metal3 track next
-       sample_rst_n, fabric_clk, fabric_rst_n, irq,                                above half a pitch over the core's
-                                                                                   south edge
+West   core_clk, core_rst_n, sample_clk,               Metal3    6.30 um           y = 395.22 um, the run of 176
+       sample_rst_n, fabric_clk, fabric_rst_n, irq,                                pins ending at y = 1,497.72 um,
+                                                                                   near the north end
        ahb_hsel, ahb_htrans[1:0], ahb_hwrite,
        ahb_hsize[2:0], ahb_hburst[2:0],
        ahb_hprot[3:0], ahb_hready, ahb_haddr[11:0],
@@ -67,12 +67,15 @@ West   core_clk, core_rst_n, sample_clk,               Metal3    8.82 um        
        scan_in[36:0], scan_out[36:0]
 =====  ==============================================  ========  ================  ==================================
 
-Each receiver bus lies directly below its partition's own rx_data pins, so
-the receiver that abuts a partition meets its bus in the same order, bit 0
-at the west. The result link keeps three Metal4 tracks a pin, two of them
-free between neighbours, for the ranging engine's wires across the
-channel. The 176 west pins share the core height at one pitch, which the
-floorplan rounds down to whole 0.42 um tracks.
+Each receiver bus lies directly below its partition's own rx_data pins, in
+the middle of the partition's south edge, so the receiver that abuts a
+partition meets its bus in the same order, bit 0 at the west. The result
+link keeps three Metal4 tracks a pin, two of them free between neighbours,
+for the ranging engine's wires across the channel. The 176 west pins take
+the upper part of the west edge at a pitch of 15 Metal3 tracks, so that at
+most 124 of them, as many wires as the west column's tracks carry to the
+north strip, stand beside the partition row (123 do). The edge below the
+first pin carries none.
 
 3 Port budgets
 ==============
@@ -111,27 +114,12 @@ on-chip variation.
 The minimum delays of 0.0 ns mean that the block meets hold at its ports
 with no help from outside: an input may change at the clock edge as seen
 at the block's registers, and an output does not change before that edge.
-The hold slack left at the ports is given in the following table. It is
-the worst hold slack from each group of inputs and to each group of
-outputs at the fast corner, timed by make check-flat with both levels'
-netlists and extracted parasitics of runs route-8 and top-b8-route-4.
-
-=====================  ==============  ==============  ==============
-Ports                  Corner          func            shift
-=====================  ==============  ==============  ==============
-rx<m>_data             fast            +0.038 ns       +0.038 ns
-result_ready           fast            +0.215 ns       +0.215 ns
-ahb_* inputs           fast            +0.254 ns       +0.254 ns
-scan_in                fast            +0.098 ns       +0.098 ns
-result_* outputs       fast            +0.319 ns       +0.319 ns
-ahb_* outputs, irq     fast            +0.258 ns       +0.258 ns
-scan_out               fast            +0.314 ns       +0.314 ns
-=====================  ==============  ==============  ==============
-
-The two modes give the same hold slack, since both hold every port to a
-minimum delay of 0.0 ns and the trees are the same. The receiver buses
-have the least, because they run from the pins straight into the
-partitions' input registers (u_fifo.rx_beat).
+make check-flat times the hold slack left at the ports, from each group of
+inputs and to each group of outputs at the fast corner in both modes, with
+both levels' netlists and extracted parasitics. Its figures for release
+1.2 are given in the release notes for release 1.2. Of all the ports, the
+receiver buses are the closest to hold, because they run from their port
+buffers straight into the partitions' input registers (u_fifo.rx_beat).
 
 4 Clocks
 ========
@@ -154,22 +142,14 @@ from their timing views. A partition's clock tap is hung up to three levels
 higher where the hold of that partition's inputs needs it. Clock gates are
 sg13g2_slgcp_1 with their test enable on scan_en.
 
-The insertion delay of each clock, from its port to the top's own
-registers (10,011 on core_clk, 15 on sample_clk and 297 on fabric_clk, clock
-gates left out), is given in the following table. The figures are the mean
-and range of the rising-edge arrival in the ECO stage's timing of run
-top-b8-route-4, on its extracted parasitics. The Liberty view carries the
-same delays, so the chip's tree can be balanced against it. sample_clk must
-be the clock that launches the receiver buses, or a copy with known skew,
-because the receiver abuts with a 3.2 ns budget.
-
-==========  ==========  ==================  ==========  ==================
-Clock       Slow, mean  Slow, range         Fast, mean  Fast, range
-==========  ==========  ==================  ==========  ==================
-core_clk    3.862 ns    3.680 to 4.129 ns   1.747 ns    1.634 to 1.873 ns
-sample_clk  2.672 ns    2.648 to 2.691 ns   1.337 ns    1.322 to 1.358 ns
-fabric_clk  1.268 ns    1.241 to 1.289 ns   0.561 ns    0.542 to 0.571 ns
-==========  ==========  ==================  ==========  ==================
+The insertion delay of each clock runs from its port to the top's own
+registers (10,263 on core_clk, 15 on sample_clk and 299 on fabric_clk,
+clock gates left out). The Liberty view carries it, so the chip's tree can
+be balanced against that view. The mean and range of the rising-edge
+arrival at the slow and fast corners, on the extracted parasitics of the
+ECO stage, are given for release 1.2 in the release notes for release 1.2.
+sample_clk must be the clock that launches the receiver buses, or a copy
+with known skew, because the receiver abuts with a 3.2 ns budget.
 
 5 Resets
 ========
@@ -214,8 +194,8 @@ never wait. A read whose address phase follows a write takes one wait
 state, and no other access waits. Software must clear ENABLE around a
 change of CODE_POS, CODE_NEG or WINDOW, as the interface specification
 (section 6.3) gives. irq is a level interrupt on fabric_clk, set by a FIFO
-error or a dropped result when enabled in CTRL, and in release 1.1 also by
-a detection, and cleared by writing 1 to the STATUS bit.
+error, a dropped result or a detection, each when enabled in CTRL, and
+cleared by writing 1 to the STATUS bit.
 
 The result link is a valid and ready interface on core_clk. Its outputs
 come from flops beside the pins and result_ready reaches only the link's
@@ -235,21 +215,22 @@ instants on each edge, since the block does not align the antennas itself.
 
 The block has one supply pair, VDD and VSS at 1.2 V. Its supply pins are
 the vertical TopMetal1 straps of its grid, which run over the whole height
-of the die, and the LEF gives each strap as a pin shape over that height. The partitions sit on the strap pitch, so the pattern runs on
-across the whole block. The block draws no TopMetal2. The straps in the DEF
-of run top-b8-route-4 are given in the following table.
+of the die, and the LEF gives each strap as a pin shape over that height.
+The partitions sit on the strap pitch, so the pattern runs on across the
+whole block. The block draws no TopMetal2. The straps are given in the
+following table.
 
 ================================  ============================================================
 Item                              Value
 ================================  ============================================================
 TopMetal1 strap width             3.00 um
-TopMetal1 strap pitch             79.20 um (partition pitch / 14) from VDD to VDD, VSS
+TopMetal1 strap pitch             75.36 um (partition pitch / 14) from VDD to VDD, VSS
                                   halfway between
 First VDD strap                   centred 10.00 um east of the west edge of partition 0's
                                   core (x = 118.96 um), the pattern continued at the same
                                   pitch across the die
-Straps across the die             60 VDD (x = 39.76 to 4,712.56 um) and 59 VSS
-                                  (x = 79.36 to 4,672.96 um)
+Straps across the die             60 VDD (x = 43.60 to 4,489.84 um) and 59 VSS
+                                  (x = 81.28 to 4,452.16 um)
 ================================  ============================================================
 
 The block expects the chip's TopMetal2 rails in the pattern of the
@@ -269,42 +250,33 @@ VSS rail centres                  75.00 um + k x 100.00 um above the block's sou
 Crossing                          one column of TopVia2 along the strap, 10 cuts of 0.90 um
 ================================  ============================================================
 
-The rails are sized for an estimate of the block's current at BEAMS = 8,
-about 0.55 W or 0.46 A at 1.2 V (twice the 277 mW measured at BEAMS = 4).
-Each supply then has 15 or 16 rails across the die and about 900 crossings,
-or about 0.5 mA a crossing. A rail that carried all of its share from one
-end would take 31 mA, a tenth of the 320 mA that TopMetal2's DC limit of
-16 mA/um allows at 20 um. The width stays under the 30 um at which the kit
-requires slits, and the rails take 40% of TopMetal2 over the block, within
-its density window of 25% to 70%. A rail wider than 5 um needs 5 um of space
-to any TopMetal2 wire that runs beside it for more than 50 um. A rail fed at
-both ends drops about 13 mV (1.1%) along the block's width, which belongs to
-the chip's own share of the supply.
+Over the die this gives 15 VDD rails (y = 25.00 to 1,425.00 um) and 15 VSS
+rails (y = 75.00 to 1,475.00 um), which cross the straps at 900 VDD feed
+points on 60 straps and 885 VSS feed points on 59 straps. Over each
+partition, 12 VDD and 11 VSS rails cross its 14 straps of each net at 168
+and 154 feed points.
+
+The rails are sized for an estimate of the block's current of about 0.55 W
+or 0.46 A at 1.2 V, near twice the block's power goal of 289.16 mW on the
+workload. That is about 0.5 mA a crossing. A rail that carried all of its
+share from one end would take 31 mA, a tenth of the 320 mA that
+TopMetal2's DC limit of 16 mA/um allows at 20 um. The width stays under
+the 30 um at which the kit requires slits, and the rails take 40% of
+TopMetal2 over the block, within its density window of 25% to 70%. A rail
+wider than 5 um needs 5 um of space to any TopMetal2 wire that runs beside
+it for more than 50 um. A rail fed at both ends drops about 12 mV (1.0%)
+along the block's width, which belongs to the chip's own share of the
+supply.
 
 The static IR-drop limit is 3% a rail for the block, shared as 1.5% in a
 partition and 1.5% at the top. The partition's run is fed at the crossings
 that fall on its own straps where the top places it, because its straps
-are reached only there. The drops of both levels at the workload's power
-are given in the following table, with the earlier feed over every strap
-for comparison. At BEAMS = 4 the block drew 277 mW, 61 mW of it in each
-partition. At BEAMS = 8 it draws 289 mW, 61.0 mW of it in each partition,
-in the whole sign-off runs at commits 543f4ac (partition) and a22214f
-(top), which gave the BEAMS 8 columns, and make check-ir adds the two levels.
-
-========================  ==============  ==============  ==============  ==============
-Level and feed            VDD, BEAMS 4    VSS, BEAMS 4    VDD, BEAMS 8    VSS, BEAMS 8
-========================  ==============  ==============  ==============  ==============
-Top, at the crossings     0.085%          0.126%          0.119%          0.155%
-Partition, crossings      0.102%          0.092%          0.088%          0.106%
-Both levels               0.187%          0.218%          0.207%          0.261%
-Top, every strap          0.084%          0.123%
-Partition, every strap    0.100%          0.089%
-========================  ==============  ==============  ==============  ==============
-
-The chip must place TopMetal2 rails at this pattern or closer, or have the
-block's IR drop analysed again with the real rails. make ir-sources writes
-the feed points from the layout, and make check-ir adds the levels' drops
-by rail.
+are reached only there. make ir-sources writes the feed points of both
+levels from the layout, and make check-ir adds the two levels' drops by
+rail. The drops of release 1.2's layouts at the workload's power are given
+in the release notes for release 1.2. The chip must place TopMetal2 rails
+at this pattern or closer, or have the block's IR drop analysed again with
+the real rails.
 
 8 Routing
 =========
@@ -315,7 +287,8 @@ included, where only the supply straps stand. TopMetal2 is open to the
 chip, apart from the rails of section 7 and the spacing to them. The
 receivers abut the south edge, and the result link's wires leave it at its
 east end. Inside the block the channels between partitions carry no logic,
-and no top wire crosses a partition.
+and no top wire crosses a partition. No receiver wire leaves its
+partition's span or rises above the partition's north edge.
 
 9 Scan
 ======
@@ -328,9 +301,9 @@ Bits         Clock       Chains                            Flops
 ===========  ==========  ================================  ==========================
 [6m+4:6m]    core_clk    partition m's five core chains    697 each
 6m+5         sample_clk  partition m's sample chain        431
-[34:24]      core_clk    the top's eleven core chains      about 910 each
+[34:24]      core_clk    the top's eleven core chains      933 each
 35           sample_clk  the top's sample chain            15
-36           fabric_clk  the top's fabric chain            297
+36           fabric_clk  the top's fabric chain            299
 ===========  ==========  ================================  ==========================
 
 Shift needs scan_mode and scan_en both 1. scan_mode holds every reset
@@ -341,7 +314,7 @@ every gated flop shifts. The chains have no lockup latches, so the tester
 shifts each clock domain's chains on that domain's clock, at 40 ns, with
 inputs applied within 10 ns of the rising edge and outputs strobed in the
 last 10 ns of the period. A full load takes as many cycles as the longest
-chain, about 910. Only shift is a signed-off test mode. A capture cycle,
+chain, 933. Only shift is a signed-off test mode. A capture cycle,
 with scan_en at 0 and scan_mode still 1, is not timed by the block's
 sign-off.
 
@@ -412,3 +385,41 @@ views, SPEF and GDS, and the LEF for its antenna figures. make handoff-irq
 writes them to build/irq/handoff in the layout of the hand-off above, with
 release 1.0's partition beside them. Firmware that reads ID sees revision
 0x02, and may enable the detection interrupt in CTRL[3].
+
+13 Release 1.2
+==============
+
+Release 1.2 is an area derivative of release 1.1. Its function and
+register map are release 1.1's, detection interrupt included (ID
+0x51460208), and so are its ports and their order along each edge, which
+the top's sign-off compares with release 1.1's. Both levels are laid out
+again from the RTL on the smaller outline of section 1. The RTL adds a
+copy of the code masks beside each partition, which changes nothing at the
+pins. The figures that move are given in the following table, with those
+of releases 1.0 and 1.1 for comparison.
+
+================================  ==============================  ==============================
+Figure                            Releases 1.0 and 1.1            Release 1.2
+================================  ==============================  ==============================
+Die                               4,726.56 x 1,576.26 um          4,511.52 x 1,504.44 um
+                                  (7.45 mm2)                      (6.79 mm2)
+Partition                         1,088.64 x 1,099.98 um          1,034.88 x 1,156.68 um
+Partition pitch                   1,108.80 um                     1,055.04 um
+First pin of rx0 to rx3           x = 634.08, 1,742.88,           x = 607.20, 1,662.24,
+                                  2,851.68 and 3,960.48 um        2,717.28 and 3,772.32 um
+Result pins                       x = 4,524.00 to 4,719.84 um     x = 4,308.96 to 4,504.80 um
+West pins                         8.82 um from y = 8.40 um        6.30 um from y = 395.22 um
+TopMetal1 strap pitch             79.20 um                        75.36 um
+First VDD and VSS strap           x = 39.76 and 79.36 um          x = 43.60 and 81.28 um
+================================  ==============================  ==============================
+
+Chip integration must therefore take again the outline, the pin positions
+and the supply straps, which the LEF holds, and the netlist, Liberty
+views, SPEF and GDS of both levels. make handoff writes them as section 11
+gives. The chip's TopMetal2 rails keep the pattern of section 7 in the
+block's coordinates, which gives each supply 15 rails over the lower die.
+Firmware sees the same ID and registers as in release 1.1. The timing, IR
+drop and power figures of release 1.2 are given in the release notes for
+release 1.2. make layout-1.0 and make layout-1.1 rebuild the earlier
+releases from their release commits, each in a folder of its own under
+build/releases.

@@ -44,9 +44,10 @@ The requirements size the whole block at about 80,000 cells, with 16,000
 cells per partition and 18,000 at the top as estimates of the levels. The
 planned size of each level is the count of its first synthesis, at
 BEAMS = 8 for the top. The function was neither padded nor cut to meet any
-of these figures. The synthesis of the current RTL (commit f0dc129) gives
-the top 40,393 cells (40,027 without buffers and ties) with 10,323 flops,
-of which 10,011 are on core_clk, 15 on sample_clk and 297 on fabric_clk.
+of these figures. The synthesis of the current RTL, with the detection
+interrupt and the code mask copies of section 10.1, gives the top 40,695
+cells (40,359 without buffers and ties) with 10,577 flops, of which 10,263
+are on core_clk, 15 on sample_clk and 299 on fabric_clk.
 
 The partitions are the instances u_channel0 to u_channel3. Antenna m is
 u_channel<m> and its receiver bus is rx<m>_data, with antenna 0 at the west.
@@ -85,7 +86,7 @@ Top        acq_top, acq_reset_sync, acq_run_bridge, acq_sequencer, acq_beam_bank
            acq_beam_weights (generated package), acq_magnitude, acq_detector, acq_best_beam,
            acq_first_max, acq_threshold, acq_peak_tracker, acq_lead_search, acq_flag_map,
            acq_result_link, acq_ahb_regs, acq_config_cdc, acq_status_cdc,
-           acq_handshake_sender, acq_handshake_receiver, acq_gated_register
+           acq_handshake_sender, acq_handshake_receiver, acq_gated_register, acq_code_copy
 =========  ==================================================================================
 
 The ports, registers and protocols are specified in the interface
@@ -565,10 +566,10 @@ read data goes straight into a register beside the macro. The macro clock
 pins are tapped about 0.8 ns ahead of the register leaves, which the 0.48 ns
 enable setup allows. This covers most of the input hold (about 0.85 ns on the
 address, 0.91 to 1.03 ns on the write data), and dlygate4sd3_1 cells on the
-write data cover the rest. In the partition of run route-8 the macros are
-0.77 to 0.89 ns ahead at the slow corner and 0.32 to 0.35 ns at the fast
-one, and the SRAM paths meet setup and hold at both corners. These figures
-rest on the kit's Liberty views of the macro.
+write data cover the rest. In release 1.0's partition (run route-8) the
+macros were 0.77 to 0.89 ns ahead at the slow corner and 0.32 to 0.35 ns at
+the fast one, and the SRAM paths met setup and hold at both corners. These
+figures rest on the kit's Liberty views of the macro.
 
 7 Clocks, resets and modes
 ==========================
@@ -747,31 +748,37 @@ check reads every netlist and GDS and fails on any other cell.
 
 The die is 3:1 with the long edge south. The four partitions stand in a row
 along the south edge, antenna 0 at the west, with channels of 20.16 um (the
-limit is 25 um) that carry no top logic. The top's own logic is in three
-regions. The sizes in the following table are those of the outline that
-the floorplan scripts derive from the netlists at BEAMS = 8.
+limit is 25 um) that carry no top logic. The top's own logic stands in the
+regions of the following table, whose sizes are those of the outline that
+the floorplan scripts derive from the netlists at BEAMS = 8 and the die
+limit of 6,800,000 um2.
 
 =============  ==================================  =============================================================
 Region         Size                                Contents
 =============  ==================================  =============================================================
-Partition      1,088.64 x 1,099.98 um (each)       SRAM stack in the north part, delay line and matched filter in
-                                                   the middle, FIFO at the south edge, top-facing pins on the
-                                                   north edge
+Partition      1,034.88 x 1,156.68 um (each)       SRAM stack in the north-west corner, FIFO by the receiver
+                                                   pins at the south edge, delay line and matched filter above
+                                                   it, accumulator in the stack's pin channels, outputs by the
+                                                   top-facing pins on the north edge
 Channel        20.16 um wide (three)               no cells
-North strip    full width x 461.16 um              stream transport registers, sequencer, beam bank, detector,
+North strip    full width x 332.64 um              stream transport registers, sequencer, beam bank, detector,
                                                    the core reset's retiming flop at the middle
+Code copies    88.04 um x 24 rows (four)           each partition's copy of the code masks (62 flops and a clock
+                                                   gate), in the strip just above the partition's code pins
 West column    102.24 um wide                      reset synchronizers, AHB registers, fabric reset retiming
                                                    flop, clock roots, scan ports
 East column    201.60 um wide                      result link output registers and the logic that feeds them
                                                    alone, result pins at the east end of the south edge
-South margin   two rows (7.56 um) below the row    receiver port buffers, each bus's in a row piece under it,
-                                                   the rest blocked
-Die            4,726.56 x 1,576.26 um (7.45 mm2)   3.00:1
+South margin   two rows (7.56 um) below the row    each receiver bus's port buffers in a fence below its pins,
+                                                   and its hold cells and antenna diodes in the rest of the
+                                                   lower row under its partition
+Die            4,511.52 x 1,504.44 um (6.79 mm2)   3.00:1
 =============  ==================================  =============================================================
 
-The routed partition is shown in the following picture, with its SRAM stack
-in the north-west corner and its top-facing pins on the north edge's free
-span.
+Release 1.0's routed partition is shown in the following picture, with its
+SRAM stack in the north-west corner and its top-facing pins on the north
+edge's free span. The partition of this outline keeps that arrangement and
+is narrower and taller.
 
 .. image:: images/acq_channel.png
    :width: 320
@@ -781,58 +788,91 @@ A partition is sized at a starting utilization of 52% at most, counted as
 standard cells and macros over the core, on the netlist with scan flops as
 it enters floorplanning. Its cells take 325,471 um2 with scan flops and its
 three SRAMs 288,800 um2, so the core needs (325,471 + 288,800) / 0.52 =
-1,181,290 um2. The partition is shaped so that the row of four partitions,
-three channels and two columns spans three times the top's height, for a
-planned north strip of 460 um, the south margin and the columns that the
-top derives (west 103.20 um as planned, east 201.60 um). This gives about
-1,087.7 x 1,099.4 um. The width is then rounded to the nearest one at which
-a partition and a channel hold exactly 14 TopMetal1 strap pitches of whole
-sites, and the rows are rounded up so that the starting utilization is at
-most 52%. The result is 1,088.64 x 1,099.98 um (289 rows, 1.197 mm2), with
-a strap pitch of 79.20 um and a starting utilization of 51.9%. The SRAM
-stack needs about 500 um of the height with its pin channels. The macros
-are oriented so that each pin edge faces its accumulator logic, and the
-top-facing pins, clocks included, use the free span of the north edge
-beside the stack.
+1,181,290 um2.
 
-The die width is the sum of the four partitions, the three channels, the
-two columns and a core inset of 3.84 um at each side, which gives
-4,726.56 um. The west column is 102.24 um wide, because the wires of the
-124 west pins beside the partition row climb it to the strip on under a
-third of the Metal2 and Metal4 tracks, which takes 99.20 um (its cells
-alone would need 25.89 um at 35%, and a column of 62.88 um overflowed
-global routing by 2,973 tracks). The east column is 201.60 um wide, because
-it holds the 137 result pins at 1.44 um, three Metal4 tracks (at 0.96 um
-the link region overflowed by 873 tracks), with the link's output registers
-beside them. The height is a third of the width on whole rows, 1,576.26 um
-(3.00:1), and the north strip takes what remains above the partitions and
-the south margin, 461.16 um.
+The partition is as wide as the die limit allows. Its row of four
+partitions, three channels, the two columns and a core inset of 3.84 um at
+each side must give a 3:1 die of at most 6,800,000 um2, and a partition
+and a channel must hold exactly 14 TopMetal1 strap pitches of whole sites,
+so the width moves in steps of 14 sites (6.72 um). At 157 steps a
+partition and a channel span 1,055.04 um, which gives a partition
+1,034.88 um wide and a strap pitch of 75.36 um. The next step (158 steps,
+a partition 1,041.60 um wide) gives a die of 4,538.40 x 1,512.00 um, or
+6,862,061 um2, over the limit. The height is the number of whole rows that
+holds the core at 52%, 1,181,290 / 1,029.12 / 3.78 = 303.7, rounded up to
+304 rows, plus two insets of 3.78 um. The result is 1,034.88 x 1,156.68 um
+(1,197,025 um2), with a core of 1,029.12 x 1,149.12 um and a starting
+utilization of 614,271 / (1,029.12 x 1,149.12) = 51.9%.
+
+The SRAM stack needs about 500 um of the height with its pin channels. The
+macros are oriented so that each pin edge faces its accumulator logic, and
+the top-facing pins, clocks included, use the free span of the north edge
+beside the stack. The partition's logic is placed at a density of 0.58.
+The receiver pins then draw the FIFO to the south edge, with the delay line
+and the matched filter above it, the stack's pin channels draw the
+accumulator, and the north pins draw the outputs.
+
+The die width is the sum of the two columns, the four partitions, the
+three channels and the insets, 102.24 + 4 x 1,034.88 + 3 x 20.16 + 201.60 +
+2 x 3.84 = 4,511.52 um. The height is a third of the width on whole rows,
+396 rows of 3.78 um plus two insets of 3.78 um, or 1,504.44 um (3.00:1,
+6,787,311 um2). The partition row starts at x = 3.84 + 102.24 = 106.08 um
+and y = 3.78 + 7.56 = 11.34 um, above the south margin of two rows, and the
+north strip takes what remains above it, 1,504.44 - 2 x 3.78 - 7.56 -
+1,156.68 = 332.64 um.
+
+The west column is 102.24 um wide, because the wires of the west pins
+beside the partition row climb it to the strip on under a third of the
+Metal2 and Metal4 tracks, and that width holds 124 of them (its cells alone
+need 24.94 um at 35%, and a column of 62.88 um overflowed global routing by
+2,973 tracks). The 176 west pins are therefore spread over the upper part
+of the edge, at a pitch of 6.30 um (15 Metal3 tracks) from y = 395.22 um
+to 1,497.72 um, so that only 123 of them stand beside the partition row.
+Spread over the whole edge, more would stand there, and a column wide
+enough for their wires would leave a die whose strip is under what the
+top's cells need.
+
+The east column is 201.60 um wide, because it holds the 137 result pins at
+1.44 um, three Metal4 tracks (at 0.96 um the link region overflowed by 873
+tracks), with the link's output registers beside them.
 
 The strip that the top needs is the larger of two figures. The top's
-971,771 um2 of cells with scan flops (822,000 um2 before the swap), at 45%
-density over the strip and the columns, need 386.32 um. The 428 wires that
-run along the strip at its busiest cut (the streams of two partitions, the
-inputs common to all four and the result bus) need 179.76 um on half of
-the horizontal tracks of Metal3 and Metal5. The strip is 75 um taller than
-the cells need, and the top's cells start at 38.7% of its own area (the
-core less the partition row and the margin under it). The floorplan script
-stops when the strip is below what the top needs.
+987,961 um2 of cells with scan flops, at 55% over the strip and the
+columns, need 320.29 um. The 428 wires that run along the strip at its
+busiest cut (the streams of two partitions, the inputs common to all four
+and the result bus) need 179.76 um on half of the horizontal tracks of
+Metal3 and Metal5. The strip of 332.64 um holds both, and the top's cells
+start at 53.3% of its own area, the core less the partition row and the
+margin under it (1,851,900 um2). The floorplan script stops when the strip
+is below what the top needs.
 
-Global placement saw the margin under the partitions as free core and drew
-logic into it, which legalization then dropped into the receiver row
-pieces up to 1,100 um from its loads (-4.9 ns of setup in run
-top-b8-place-1). The margin between the row pieces is therefore blocked.
-With the block, global routing after placement overflows by 24 tracks on
-the placement estimate (run top-b8-place-2). The routed top has no
-global-route overflow and no router violation, with +0.402 ns of setup at
-the final stage and hold missed by at most 0.056 ns on eight scan-shift
-links, which are left to the ECO stage (run top-b8-route-1). The partition
-at this outline routes with +1.641 ns of setup and +0.047 ns of hold (run
-route-6).
+The margin below the partition row keeps only the lower row under each
+partition, for that partition's receiver bus. Global placement would see
+the rest of the margin as free core and draw logic into it, which
+legalization would then drop far from its loads, so the margin between the
+partitions' spans is blocked. Under each partition, the part of the lower
+row below the bus, from 40 um west of its first pin to 40 um east of its
+last, is an exclusive fence, and the bus's 24 port buffers are placed in it
+below their own pins. The rest of the row is blocked during placement and
+opened before hold repair, so that the bus's hold cells and antenna diodes
+stand beside it. No receiver wire leaves its partition's span or rises
+above its north edge, which make check-rx-wires checks on every top layout.
 
-The outline was fixed at RTL freeze and derived again by the floorplan
-scripts when BEAMS moved to 8 (commit 60b7275). Both die areas are within the outline goals of the
-locked limits, 1,210,000 um2 for a partition and 7,600,000 um2 for the top.
+Each partition's copy of the code masks (acq_code_copy) is placed in a
+region of 24 rows over the 88.04 um span of the partition's code pins, in
+the strip a row above them, so that the masks reach the partition over a
+short wire rather than across the strip from the sequencer. The copies are
+on a gated clock and load the masks when the sequencer's code_load flag is
+1, a cycle after each start. The masks change only at a start, and the
+extra cycles are hidden because the first read waits for FIFOs that are
+empty at every start and the fill symbol is never accumulated or streamed.
+
+The die limit of 6,800,000 um2 is a goal of release 1.2, under the locked
+limits' outline goal of 7,600,000 um2 for the top, and the partition's
+1,197,025 um2 is within its goal of 1,210,000 um2. Each floorplan script
+writes the figures of this section to an outline report. The timing, IR
+drop and power of the layouts at this outline are given in the release
+notes for release 1.2.
 
 Signals route on Metal1 to Metal5. Only Metal5 crosses an SRAM and no top
 wire crosses a partition, so the streams leave each partition from its
@@ -849,9 +889,9 @@ timing views. Clock gates are sg13g2_slgcp_1 behind acq_clock_gate.
 Inside a partition the clock tree uses sink clusters of at most 8, the
 kit's fanout limit, and a skew bound of 0.15 ns. The SRAM clock pins are
 taken off the tree and fed from its first net through two buffers, so that
-they lead the register leaves by about 0.8 ns (section 6). In the routed
-partition of run route-8 the mean clock latency at the slow corner is
-1.42 ns on core_clk and 0.82 ns on sample_clk.
+they lead the register leaves by about 0.8 ns (section 6). In release
+1.0's routed partition (run route-8) the mean clock latency at the slow
+corner was 1.42 ns on core_clk and 0.82 ns on sample_clk.
 
 10.3 Power grid
 ---------------
@@ -859,7 +899,7 @@ partition of run route-8 the mean clock latency at the slow corner is
 The grid uses Metal1 followpins, horizontal Metal5 straps (over each SRAM
 onto its Metal4 supply pins) and vertical TopMetal1 straps. Each partition
 exposes its TopMetal1 straps as supply pins on a fixed pitch and offset. The
-partition pitch (partition plus channel, 1,108.80 um) holds 14 strap
+partition pitch (partition plus channel, 1,055.04 um) holds 14 strap
 pitches, so the top continues the same pattern across the die and the chip's
 TopMetal2 can land on any strap. TopMetal2 belongs to the chip and is never
 drawn. The grid's figures are given in the following table.
@@ -867,7 +907,7 @@ drawn. The grid's figures are given in the following table.
 =========================  ======================================================================
 Item                       Value
 =========================  ======================================================================
-TopMetal1 straps           3.00 um wide, VDD every 79.20 um, VSS halfway between, the first VDD
+TopMetal1 straps           3.00 um wide, VDD every 75.36 um, VSS halfway between, the first VDD
                            strap centred 10.00 um from the west edge of a partition's core
 Metal5 straps over SRAMs   2.00 um wide at a pitch of 20.00 um
 Metal1 followpins          0.44 um wide
@@ -893,32 +933,38 @@ Level       Clock       Chain (scan_in, scan_out)   Top ports                  F
 ==========  ==========  ==========================  =========================  ===================================
 Partition   core_clk    0 to 4                      [6m+4:6m] for partition m  3,485, five chains of 697
 Partition   sample_clk  5                           6m+5 for partition m       431
-Top         core_clk    24 to 34                    [34:24]                    10,011, ten chains of 911 and one
-                                                                               of 901
+Top         core_clk    24 to 34                    [34:24]                    10,263, eleven chains of 933
 Top         sample_clk  35                          35                         15
-Top         fabric_clk  36                          36                         297
+Top         fabric_clk  36                          36                         299
 ==========  ==========  ==========================  =========================  ===================================
 
-The flow stitches the chains after the first global placement. In the RTL
-every partition ties its scan_out to 0, the top drives its own
-scan_out[36:24] with 0, and scan_in is unread. In shift mode scan_mode holds
-every reset inactive at every consumer, the top's three reset synchronizers
-included (section 7.2).
+The flow stitches the chains after the first global placement, by
+location, in a serpentine of horizontal bands 40 um high. Within tiles of
+200 um, taken in a serpentine order, the flops of one clock net follow each
+other, so that a shift link joins two gated branches, or a branch and the
+free clock, only where such a run ends. In the RTL every partition ties its
+scan_out to 0, the top drives its own scan_out[36:24] with 0, and scan_in
+is unread. In shift mode scan_mode holds every reset inactive at every
+consumer, the top's three reset synchronizers included (section 7.2).
 
 The clock gates have their test enable on scan_en. They gate the delay line
 and matched filter on the registered read strobe, the accumulator and
 stream registers on their valid flags, the beam bank on the stream valid
-flag, and register banks on their write enables. Every enable is a flop
-output in the gated clock's own domain.
+flag, the code mask copies on the sequencer's code_load flag, and register
+banks on their write enables. Every enable is a flop output in the gated
+clock's own domain.
 
 10.5 Known risks
 ----------------
 
 The requirements name four risks of the physical design. The figures that
-close them are given in the following table, from the layouts of runs
-route-8 (partition) and top-b8-route-4 (top), both built at commit 0a44362.
-Setup is timed at the slow corner and hold at the fast corner, on the
-extracted parasitics of the ECO stage.
+closed them in release 1.0 are given in the following table, from the
+layouts of runs route-8 (partition) and top-b8-route-4 (top), both built at
+commit 0a44362. Setup is timed at the slow corner and hold at the fast
+corner, on the extracted parasitics of the ECO stage. Every figure of this
+section is release 1.0's. Release 1.2 lays both levels out again on the
+outline of section 10.1, and its figures are given in the release notes
+for release 1.2.
 
 =====================================  ===================================================  ===================
 Risk                                   Closing figures                                      Run
@@ -989,7 +1035,8 @@ worst of the top                         u_sequencer.code_pos[26] to u_channel3/
 The last row is from the ECO stage's report of the worst paths and the
 others were timed on the same layout and parasitics. The top's worst path
 is not a stream but a code bit on its way from the sequencer to the
-farthest partition.
+farthest partition. In release 1.2 the code masks therefore reach each
+partition from a copy beside it (section 10.1).
 
 The result link takes none of the 20.16 um channels between the partitions.
 Its output registers stand at the south end of the east column
@@ -1042,29 +1089,32 @@ FIFO read to beam magnitude      14 core cycles              10, constant
 SRAM read data                   7.142 ns                    5.3 ns access, macro clock 0.8 ns early, register at
                                                              the macro
 partition to top and back        1 core cycle                one registered stage per direction, over the wire
-                                                             length of the floorplan (up to about 4 mm), timed by
-                                                             the top's constraints
+                                                             length of the floorplan, timed by the top's
+                                                             constraints, code masks from a copy beside each
+                                                             partition
 result link                      3.6 ns out, 3.6 ns in       output flops beside the pins, result_ready only to the
                                                              valid flags
 AHB-Lite                         7.5 ns in, 7.5 ns out       address phase registered, read data from a register
 scan shift                       40 ns, 10 ns in and out     chains ordered by placement
 ===============================  ==========================  ======================================================
 
-A partition port has one register in the top and one in the partition. The
-inputs common to all four partitions leave one top flop. In the placed top
-at BEAMS = 8 (run top-b8-place-2) the farthest partition pin is about
-3.1 mm from the read strobe's flop and about 4.0 mm from the code
-registers, in Manhattan distance, so no fixed distance can be promised.
-The wire is the one the floorplan gives, and the path is timed by the top's
-constraints and met at placement.
+A partition port has one register in the top and one in the partition.
+The code masks come from the partition's copy in the strip above its code
+pins (section 10.1). Every other input common to all four partitions
+leaves one top flop, whose wire to the farthest partition spans much of
+the row, so no fixed distance can be promised. In release 1.0's placed top
+(run top-b8-place-2) the farthest partition pin was about 3.1 mm from the
+read strobe's flop, in Manhattan distance. The wire is the one the
+floorplan gives, and the path is timed by the top's constraints and met at
+placement.
 
 The other budgets are given in the following table.
 
 =================================  ======================================================================
 Quantity                           Budget
 =================================  ======================================================================
-hold buffers                       under 8% of cell area at each level (1.53% in the partition of run
-                                   route-8, 4.81% at the top of run top-b8-route-4)
+hold buffers                       under 8% of cell area at each level, with the goals of release 1.2 of
+                                   at most 1.53% in the partition and 2.0% at the top
 static IR drop                     1.5% in a partition, 1.5% at the top, 3% together
 partition starting utilization     at most 52% (51.9% in the current floorplan)
 channel between partitions         25 um at most, 20.16 um in the floorplan

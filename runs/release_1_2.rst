@@ -69,7 +69,7 @@ Die height                      396 rows of 3.78 um plus two insets: 1,504.44 um
 Die area                        6,787,311 um2 (release 1.1: 7,450,290 um2)
 North strip                     1,504.44 - 2 x 3.78 - 7.56 - 1,156.68 = 332.64 um
 Top's own area                  die core less the partition row and channels: 1,851,900 um2
-Top cells over own area         987,758 um2 with the interrupt and the code mask copies, scan
+Top cells over own area         987,961 um2 with the interrupt and the code mask copies, scan
                                 flops in: 53.3% at the start (971,771 um2 of release 1.0's
                                 netlist would be 52.5%)
 ==============================  =====================================================================
@@ -123,10 +123,105 @@ Worst top setup paths: the      one register in the sequencer   a register copy 
 code masks from u_sequencer     drives all four partitions      partition (RTL change table, runs/rtl_freeze.rst,
 to u_channel3                   across the strip                section 2), placed in a region above the
                                                                 partition's code pins
-Partition logic clumped, its    placement density of 0.60 for   placement density of 0.50: the receiver pins
+Partition logic clumped, its    placement density of 0.60 for   placement density of 0.58: the receiver pins
 south-west quadrant empty       cells at about 38% of the free  draw the FIFO south, the stack's pin channels the
                                 area                            accumulator, and the north pins the outputs
+                                                                (section 4 gives the densities tried)
 ==============================  ==============================  ================================================
 
 The partition views are written one corner a session, as in release 1.1,
 so the fast view carries the fast clock-to-output.
+
+4. Layout runs
+==============
+
+The layout runs of release 1.2 are given in the following table, in the
+order in which they were made. The partition runs and the first two top
+runs came before the review of section 3's fixes (design review, section
+5), and their findings led to the fixes of the later runs. Setup is the
+slow corner's worst on core_clk at the ECO stage, which times the
+extraction as sign-off does, and hold cells are counted as the project's
+hold-share check counts them. Every run routed with no router violation
+and no antenna net.
+
+==========  ======================================================  =========  =========  ========================
+Run         Change and finding                                      Setup      Hold       Outcome
+                                                                               cells
+==========  ======================================================  =========  =========  ========================
+ch-1        partition at density 0.60                               (placed)   (placed)   logic clumped east of the
+                                                                                          FIFO, south-west empty
+ch-2        density 0.45                                            (placed)   (placed)   overflow 86 at the west
+                                                                                          end of an SRAM channel
+ch-3        density 0.50                                            +1.416 ns  1.81%      61.66 mW on the workload,
+                                                                                          over the goal
+ch-4        chains by clock net, ECO hold margin 0.01 ns            +1.580 ns  0.66%
+ch-5        density 0.55, 0.58 and 0.60 in trial roots             +1.683 ns  0.49%      61.31, 60.64 and
+                                                                   (0.58)     (0.58)     60.87 mW; 0.58 kept
+top-1       release 1.2's outline, chains by clock net over the     +0.266 ns  1.72%      rx3_data[23]'s port
+            die, ECO hold margin 0.01 ns                                                  buffer east of u_channel3
+top-2       receiver fences                                         +0.048 ns  2.88%      the ECO stage added 1,363
+                                                                                          cells for 211 ends
+top-2a      top-2's final layout, the trees evened out on the       (undone)   (undone)   core_clk skew 1.30 to
+            routed layout before repair                                                   1.89 ns, the round undone
+top-2b      top-2's final layout, ECO hold margin -0.001 ns         +0.047 ns  1.66%      187 cells for 171 ends
+top-4       chains by net within 200 um tiles, ECO margin -0.001    +0.106 ns  0.57%      setup stops at the ECO
+            ns, partition clock pins at the SRAMs' margin                                 stage's margin of 0.10 ns
+top-4a      useful skew of 0.3 ns in the tree                       +0.106 ns  0.57%      no change: the tree keeps
+                                                                                          its reserve for routing
+top-4b      top-4's final layout, ECO setup margin 0.25 ns          +0.248 ns  0.57%      796 cells sized, 810
+                                                                                          added
+top-4c      tree stage setup margin 0.20 ns, ECO 0.25 ns            +0.220 ns  0.56%      67 cells sized
+top-5       as top-4c in the flow                                   +0.277 ns  1.42%      top's own power 45.56 mW
+                                                                                          (release 1.1 45.00)
+top-6       code mask copies on a gated clock, partition at 0.58    +0.254 ns  1.65%      kept
+==========  ======================================================  =========  =========  ========================
+
+The receiver bits of top-1 showed why a fence is needed: with the margin
+row open for 113 um under each bus, placement put 37 cells of other nets
+there, and legalization moved rx3_data[23]'s port buffer out. In top-2 the
+fences kept the buses' port buffers below their pins, and the
+receiver-wire check has passed on every top since.
+
+The hold cells of top-2 came from functional paths into gated branches of
+the beam bank, the detector and the magnitude stage, whose trees come out
+of routing up to 0.3 ns later than the ungated registers at the slow
+corner, where the tree stage's estimate had them within 0.1 ns. Evening
+the trees out on the routed layout made the skew worse and was undone
+(top-2a). The ECO stage's repair, however, padded every end under its
+margin: at -0.001 ns it added 187 cells where it had added 1,363 at
+0.01 ns (top-2b). With the chains by clock net over the whole die, the
+shift links took 16 hold cells where release 1.1 had about 2,900, but the
+top's core chains grew to 547 mm of links (design review, finding A5).
+Within tiles of 200 um they took 107 in top-6.
+
+Setup then stopped at the ECO stage's margin (top-4). Its worst paths run
+from the beam bank's input register to its partial sums, two gated
+branches whose clocks split near the root, where 5% of on-chip variation
+on about 3.9 ns of insertion delay costs about 0.4 ns. The tree kept no
+room for useful skew under its 0.15 ns limit (top-4a). Repair to a larger
+margin at the ECO stage alone resized and added over 1,600 cells (top-4b),
+while repair to 0.20 ns in the tree stage, where placement can still move,
+left the ECO stage 67 cells to size (top-4c).
+
+The worst paths of top-6 at the ECO stage are given in the following
+table, slow corner for setup and fast corner for hold. Sign-off's timing of
+the same layouts (--only slack, electrical and clocks at the top, slack,
+power and IR drop in the partition) found the top's setup at +0.575 ns and
+its hold at +0.035 ns, and the partition's at +1.852 ns and +0.057 ns. In
+the scan shift mode it found the same hold slack at every corner, and over
+4.6 ns of setup.
+
+======  ======  ==========================================================  ==========
+Level   Check   Path                                                        Slack
+======  ======  ==========================================================  ==========
+top     setup   u_beam_bank.u_partial.q[529] to u_beam_bank.u_beam.q[222]   +0.254 ns
+top     hold    u_magnitude.u_order.q[999] to g_transport[0].u_data.q[12]   +0.013 ns
+channel setup   u_accumulator.result_group[1] to stream_group[1]            +1.683 ns
+channel hold    rx_data[4] to u_fifo.rx_beat[4]                             +0.043 ns
+======  ======  ==========================================================  ==========
+
+Global routing of top-6 ended with no overflow, 30 gcells over the reserve
+kept for the detailed router, and the partition's with neither. At
+placement the top's tightest spot was at the west end of the strip
+(100.8, 1180.8), 107% of what detailed routing can fill, beside the west
+pins, with 0.3% of the die over 100%.

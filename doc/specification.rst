@@ -775,14 +775,21 @@ South margin   two rows (7.56 um) below the row    each receiver bus's port buff
 Die            4,511.52 x 1,504.44 um (6.79 mm2)   3.00:1
 =============  ==================================  =============================================================
 
-Release 1.0's routed partition is shown in the following picture, with its
-SRAM stack in the north-west corner and its top-facing pins on the north
-edge's free span. The partition of this outline keeps that arrangement and
-is narrower and taller.
+The routed partition of release 1.2 is shown in the following pictures,
+the layout on the left and each placed cell coloured by its module on the
+right (make picture-modules-channel). The SRAM stack stands in the
+north-west corner and the top-facing pins on the north edge's free span.
+The FIFO stands by the receiver pins at the south, the delay line and the
+matched filter above it, the accumulator in the stack's pin channels and
+the output registers by the north pins.
 
 .. image:: images/acq_channel.png
    :width: 320
    :alt: routed channel partition
+
+.. image:: images/acq_channel_modules.png
+   :width: 320
+   :alt: placed cells of the channel partition coloured by module
 
 A partition is sized at a starting utilization of 52% at most, counted as
 standard cells and macros over the core, on the netlist with scan flops as

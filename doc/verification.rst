@@ -566,3 +566,43 @@ The bench's weaknesses are the following:
   addressed. The run passes, and its outcome is the one the specification
   gives, but it tests a use that the chip must not make. The new phase of
   release 1.1 follows the rule.
+
+9 Release 1.2
+=============
+
+In release 1.2 the main tree's bench is release 1.1's, tb/ with the bench
+changes of section 8 applied, and it is held equal to the locked copy. The
+bench is not edited. What it checks too loosely has an own check beside
+it, each seen to fail on a bad input. The checks that release 1.2 adds are
+given in the following table.
+
+=================================  ====================================================================
+Check                              Purpose and result
+=================================  ====================================================================
+make check-detect                  tests/detect/acq_detect_tb.sv: back-to-back one-symbol windows that
+                                   all detect, with rounds in which result_ready is held low until two
+                                   detections are dropped, and windows that do not detect. Every
+                                   detection, loaded or dropped, must set DETECTED within 16 fabric
+                                   cycles of its result's load (interface specification, section 6.4),
+                                   none may be missed and DETECTED may not rise without one. Eight runs
+                                   at different phases of the clocks each gave 177 detections, the
+                                   worst at 13 fabric cycles. make check-detect-fault holds the event
+                                   back 16 core cycles in a copy of the RTL and fails (66 of 177 over
+                                   16, worst 20); with the event tied to 0 all 177 fail.
+make check-rx-wires                every receiver bit followed on the routed top DEF from its pin
+                                   through its buffers to its own partition's pin, every wire, via and
+                                   cell of it within that partition's span and below its north edge.
+                                   It fails on releases 1.0 and 1.1 (six bits of rx0) and on hand-made
+                                   faults (a bit into the wrong partition or pin, a missing net, a jog
+                                   past the edge).
+make check-hold-share              now also holds each level to release 1.2's goal, 2.0% at the top and
+                                   1.53% in the partition; it fails on release 1.1's top (4.81%).
+=================================  ====================================================================
+
+The RTL of release 1.2 adds a copy of the code masks beside each
+partition. The copies load a cycle after each start, and the fill symbol
+hides that, so the bench sees the same ports. check-detect measures the
+bound of 16 cycles with about 3 cycles of margin, so a change that delayed
+DETECTED by one to three cycles would still pass it (holds of 4 and 8
+core cycles passed, with worst cases of 14 and 16). Metastability, which
+can add a cycle at each synchronizer, is not simulated.

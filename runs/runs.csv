@@ -51,3 +51,11 @@ irq-5,acq_top,eco,70d1a4d,0.186,0.00,0.091,0,0,1149236,"release 1.1 ECO: 21 cell
 irq-5,acq_top,signoff,12dccdd,0.234,0.00,0.123,0,0,1149236,"release 1.1 whole run in the fresh clone that rebuilt release 1.0, recorded in runs/signoff.csv: SIGNOFF PASS, 31 checks; DRC with the kit's extra rules in 9,062 s; frozen: 21 cells added, 0 moved, 0 removed, 1 resized, 245 nets rerouted; power 289 mW"
 release-1.0,acq_channel,signoff,e95214e,1.471,0.00,0.107,0,0,363330,"release 1.0 again from a fresh clone with an empty build (make signoff SIGNOFF_FLAGS=--release): SIGNOFF PASS, 30 checks including lock and record"
 release-1.0,acq_top,signoff,e95214e,0.234,0.00,0.124,0,0,1148737,"release 1.0 again from the same clone: SIGNOFF PASS, 31 checks; make check-own 7 of 7 and make check-cells on 18 files pass"
+r12-ch-1,acq_channel,place,3d00f19+,0.972,0.00,,0,,,"release 1.2 outline, 1,034.88 x 1,156.68 um at 51.9%, density 0.60: logic clumped east of the FIFO, south-west empty; not kept"
+r12-ch-2,acq_channel,place,3d00f19+,0.976,0.00,,86,,,"density 0.45: overflow at the west end of an SRAM pin channel (121%); not kept"
+r12-ch-3,acq_channel,eco,3d00f19+,1.416,0.00,,0,0,364736,"density 0.50, ECO hold margin 0.05 ns: 464 hold cells (1.81%); power 61.66 mW with the later chain and margin fixes, over the goal of 61.03"
+r12-ch-6,acq_channel,eco,1a6e262,1.683,0.00,0.043,0,0,358017,"density 0.58, chains by clock net within 200 um tiles, ECO hold margin -0.001 ns: 114 hold cells (0.49%); sign-off --only: setup +1.852 ns, hold +0.057 ns, 60.64 mW, IR drop 0.091%"
+r12-top-1,acq_top,eco,3d00f19+,0.266,0.00,0.078,0,0,1121613,"die 4,511.52 x 1,504.44 um, chains by clock net over the die, ECO hold margin 0.01 ns: 1,835 hold cells (1.72%); rx3_data[23]'s port buffer east of u_channel3"
+r12-top-2,acq_top,eco,3d00f19+,0.048,0.00,0.044,0,0,1154699,"receiver fences: receiver wires pass; the ECO stage added 1,363 hold cells for 211 ends (2.88%)"
+r12-top-4,acq_top,eco,099f45e,0.106,0.00,0.010,0,0,1099276,"chains by clock net within 200 um tiles, ECO hold margin -0.001 ns, partition clock pins at the SRAMs' hold margin: 624 hold cells (0.57%); setup stops at the ECO margin of 0.10 ns"
+r12-top-6,acq_top,eco,1a6e262,0.254,0.00,0.013,0,0,1140113,"tree stage setup margin 0.20 ns, ECO 0.25 ns, gated code mask copies: 1,456 hold cells (1.65%); sign-off --only: setup +0.575 ns, hold +0.035 ns"

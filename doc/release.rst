@@ -1,5 +1,5 @@
 .. ============================================================================
-.. release.rst : releases 1.0 and 1.1 of the acquisition front end
+.. release.rst : releases of the acquisition front end
 .. ============================================================================
 
 ============================
@@ -304,3 +304,151 @@ and adds the following.
      - The sign-off command's draw of 30 mutants held none of the new
        logic. 21 of 23 hand-made mutants of it were caught, in runs outside
        the sign-off command.
+
+7 Release 1.2
+=============
+
+7.1 Change
+----------
+
+Release 1.2 is an area derivative of release 1.1: the same function,
+register map and pins, on a die of 6.79 mm2 where release 1.1 had
+7.45 mm2. Both levels are laid out again from the RTL. The main tree holds
+release 1.1's RTL and bench, the interrupt rolled in, and the bench equals
+the locked copy. The RTL adds a copy of the code masks beside each
+partition, on a gated clock (RTL change table, runs/rtl_freeze.rst,
+section 2). The derivation of the outline, the release's targets and its
+layout runs are in runs/release_1_2.rst, and the design review's fifth
+table holds the review of the derivation.
+
+The faults that the layouts of releases 1.0 and 1.1 carry are fixed at
+their cause, as the following table gives.
+
+================================  ==========================================================
+Fault of releases 1.0 and 1.1     Fix in release 1.2
+================================  ==========================================================
+six bits of rx0 leave the span    each bus's port buffers in an exclusive fence below their
+of u_channel0, through the north  pins, and the margin row under its partition opened before
+strip or under u_channel1         hold repair for its hold cells; make check-rx-wires passes
+top hold cells at 4.81%           the ECO stage repairs only failing ends (margin just under
+                                  0), and scan chains follow the clock nets within 200 um
+                                  tiles: 0.64%
+code masks, the worst setup       a copy beside each partition; the top's worst setup path
+paths at the top                  is now in the beam bank
+partition logic clumped, its      density 0.58: FIFO by the receiver pins, delay line and
+south-west quadrant empty         filter above it, outputs by the north pins
+================================  ==========================================================
+
+Releases 1.0 and 1.1 stay buildable from their release commits. make
+layout-1.0 and make layout-1.1 archive commits adf88d0 and 086ac73 into
+build/releases and build them there, and make check-releases compares
+their final DEF and GDS with the digests recorded before the main tree
+moved on (runs/release_digests.csv). In the working tree all eight files
+matched.
+
+7.2 Sign-off runs
+-----------------
+
+The sign-off runs of release 1.2 are given in the following table. Both
+were whole runs with --record in the working tree, the kit's extra DRC
+rules included, one after the other.
+
+========================================================  ==========================================================
+Run                                                       Result
+========================================================  ==========================================================
+signoff run signoff/acq_channel.toml --record, commit     SIGNOFF PASS, 29 checks; DRC in 1,376 s; goals pass
+430b45c, layout r12-ch-6                                  (die, power)
+signoff run signoff/acq_top.toml --record, commit         SIGNOFF PASS, 31 checks, levels and the frozen pins
+fdd2559, layout r12-top-7                                 included; DRC in 8,043 s; goals pass (die, setup,
+                                                          power)
+make check-scan, check-reset-x, check-latency,            PASS: every chain shifts at its length (26,241 flops at
+check-hold-share, check-channels, check-ir,               the top), no unknown after reset, 10 cycles of latency,
+check-rx-wires, check-detect                              hold cells 0.64% and 0.49%, channels 20.16 um, IR drop
+                                                          0.198% (VDD) with both levels, 96 receiver bits in
+                                                          their partitions, DETECTED at 13 fabric cycles at worst
+make check-flat                                           FAIL: setup +0.246 ns; hold -0.036 ns at the fast
+                                                          corner in both modes, scan_in to the first flops of the
+                                                          top's own chains
+make check-cells                                          PASS on 18 files
+make check-releases                                       releases 1.0 and 1.1 rebuilt, all 8 digests equal
+========================================================  ==========================================================
+
+The release run, make signoff with the release flag from a fresh clone,
+has not been made for release 1.2.
+
+7.3 Figures
+-----------
+
+The figures of release 1.2's whole runs are given in the following table,
+with release 1.1's for comparison. Release 1.1's partition is release
+1.0's.
+
+=====================================  ======================  ======================
+Figure                                 release 1.1             release 1.2
+=====================================  ======================  ======================
+die                                    4,726.56 x 1,576.26 um  4,511.52 x 1,504.44 um
+                                       (7,450,287 um2)         (6,787,311 um2)
+partition                              1,088.64 x 1,099.98 um  1,034.88 x 1,156.68 um
+top's cells over its own area at the   38.7%                   53.3%
+start
+setup slack, slow corner, partition    +1.471 ns               +1.852 ns
+setup slack, slow corner, top          +0.234 ns               +0.530 ns
+hold slack, fast corner, partition     +0.107 ns               +0.057 ns
+hold slack, fast corner, top           +0.123 ns               +0.042 ns
+hold cells, partition                  1.53%                   0.49%
+hold cells, top                        4.81%                   0.64%
+power, workload, partition             61.03 mW                60.64 mW
+power, workload, block                 289.16 mW               287.17 mW
+wire length, partition                 0.936 m                 0.964 m
+wire length, top                       4.758 m                 4.705 m
+static IR drop, partition (VDD, VSS)   0.088%, 0.106%          0.091%, 0.079%
+static IR drop, top (VDD, VSS)         0.119%, 0.155%          0.107%, 0.116%
+placed cells, top                      55,713                  51,148
+logic cells, block                     82,082                  82,369
+mutants caught, top                    27 of 30, 19 of 20      27 of 30, 18 of 20
+line and branch coverage, top          99.56%, 99.23%          99.56%, 99.24%
+=====================================  ======================  ======================
+
+7.4 Deliverables
+----------------
+
+make handoff wrote release 1.2's deliverables to build/handoff at commit
+2855d38, in the layout of section 4: 37 files of both levels with their
+manifest, every netlist, DEF and GDS passing the cell-list check. Chip
+integration takes again the outline, the pin positions and the straps
+(the LEF), and the netlist, Liberty, SPEF and GDS of both levels; the pin
+order, the function and the register map are release 1.1's (integration
+notes, section 13).
+
+7.5 Open items
+--------------
+
+The open items of release 1.2 are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Figure and reason
+   * - Flat hold on the scan inputs
+     - make check-flat misses hold by 0.036 ns at the fast corner, on the
+       paths from scan_in to the first flop of the top's own chains. Flat
+       timing counts the ports from the mean arrival over both levels'
+       flops. A trial with 0.15 ns more hold margin on the partitions'
+       pins and the chain heads passed flat timing but left a scan enable
+       pin 1% over its slew limit (run record, section 4).
+   * - Release run
+     - make signoff with the release flag from a fresh clone, with make
+       check-releases in the same clone, has not been made.
+   * - Density of the top
+     - The top's cells start at 53.3% of its own area, against 38.7% in
+       release 1.1, and the west column's own cells fill under 7% of it
+       (design review, A2).
+   * - Benches
+     - The bench's weaknesses of section 6.5 stand. check-detect bounds
+       DETECTED with about 3 cycles to spare, so a delay of up to 3 cycles
+       would pass it.
+   * - Earlier open items
+     - Release 1.0's open items stand (section 5), but the receiver wires
+       and the top's hold share, which release 1.2 fixes.

@@ -155,8 +155,8 @@ ch-2        density 0.45                                            (placed)   (
 ch-3        density 0.50                                            +1.416 ns  1.81%      61.66 mW on the workload,
                                                                                           over the goal
 ch-4        chains by clock net, ECO hold margin 0.01 ns            +1.580 ns  0.66%
-ch-5        density 0.55, 0.58 and 0.60 in trial roots             +1.683 ns  0.49%      61.31, 60.64 and
-                                                                   (0.58)     (0.58)     60.87 mW; 0.58 kept
+ch-5        density 0.55, 0.58 and 0.60 in trial roots              +1.683 ns  0.49%      61.31, 60.64 and
+                                                                    (0.58)     (0.58)     60.87 mW; 0.58 kept
 top-1       release 1.2's outline, chains by clock net over the     +0.266 ns  1.72%      rx3_data[23]'s port
             die, ECO hold margin 0.01 ns                                                  buffer east of u_channel3
 top-2       receiver fences                                         +0.048 ns  2.88%      the ECO stage added 1,363
@@ -173,7 +173,13 @@ top-4b      top-4's final layout, ECO setup margin 0.25 ns          +0.248 ns  0
 top-4c      tree stage setup margin 0.20 ns, ECO 0.25 ns            +0.220 ns  0.56%      67 cells sized
 top-5       as top-4c in the flow                                   +0.277 ns  1.42%      top's own power 45.56 mW
                                                                                           (release 1.1 45.00)
-top-6       code mask copies on a gated clock, partition at 0.58    +0.254 ns  1.65%      kept
+top-6       code mask copies on a gated clock, partition at 0.58    +0.254 ns  1.65%      synthesized against the
+                                                                                          0.50 partition's views
+top-7       as top-6, synthesized against the 0.58 partition's      +0.246 ns  0.64%      sign-off's whole run;
+            views                                                                         flat hold -0.036 ns
+top-8       0.15 ns more hold margin on the partitions' pins and    +0.389 ns  0.67%      flat timing passes; one
+            the top's chain heads (trial root)                                            scan enable pin 1% over
+                                                                                          its slew limit
 ==========  ======================================================  =========  =========  ========================
 
 The receiver bits of top-1 showed why a fence is needed: with the margin
@@ -203,6 +209,12 @@ margin at the ECO stage alone resized and added over 1,600 cells (top-4b),
 while repair to 0.20 ns in the tree stage, where placement can still move,
 left the ECO stage 67 cells to size (top-4c).
 
+Top-6 was made with make eco-top views-channel, which synthesized the top
+before the partition's views of its new density were written, so its
+netlist read the views of the 0.50 partition. make handoff then synthesized
+it again and laid out top-7 with the same scripts. Top-7 is the layout of
+the whole sign-off runs.
+
 The worst paths of top-6 at the ECO stage are given in the following
 table, slow corner for setup and fast corner for hold. Sign-off's timing of
 the same layouts (--only slack, electrical and clocks at the top, slack,
@@ -211,17 +223,135 @@ its hold at +0.035 ns, and the partition's at +1.852 ns and +0.057 ns. In
 the scan shift mode it found the same hold slack at every corner, and over
 4.6 ns of setup.
 
-======  ======  ==========================================================  ==========
-Level   Check   Path                                                        Slack
-======  ======  ==========================================================  ==========
-top     setup   u_beam_bank.u_partial.q[529] to u_beam_bank.u_beam.q[222]   +0.254 ns
-top     hold    u_magnitude.u_order.q[999] to g_transport[0].u_data.q[12]   +0.013 ns
-channel setup   u_accumulator.result_group[1] to stream_group[1]            +1.683 ns
-channel hold    rx_data[4] to u_fifo.rx_beat[4]                             +0.043 ns
-======  ======  ==========================================================  ==========
+=========  ======  ==========================================================  ==========
+Level      Check   Path                                                        Slack
+=========  ======  ==========================================================  ==========
+top        setup   u_beam_bank.u_partial.q[529] to u_beam_bank.u_beam.q[222]   +0.254 ns
+top        hold    u_magnitude.u_order.q[999] to g_transport[0].u_data.q[12]   +0.013 ns
+partition  setup   u_accumulator.result_group[1] to stream_group[1]            +1.683 ns
+partition  hold    rx_data[4] to u_fifo.rx_beat[4]                             +0.043 ns
+=========  ======  ==========================================================  ==========
 
 Global routing of top-6 ended with no overflow, 30 gcells over the reserve
 kept for the detailed router, and the partition's with neither. At
 placement the top's tightest spot was at the west end of the strip
 (100.8, 1180.8), 107% of what detailed routing can fill, beside the west
 pins, with 0.3% of the die over 100%.
+
+Flat timing of top-7 with the four partitions (make check-flat) met setup
+(+0.246 ns) and missed hold by 0.036 ns at the fast corner in both modes,
+on the paths from scan_in to the first flop of the top's own chains. Flat
+timing counts the port delays from the mean clock arrival over the flops
+of both levels, where the top's flow and sign-off count from the top's own
+flops, and that moves the scan inputs' reference by about 0.05 ns. The
+receiver inputs, which keep 0.10 ns more hold margin in the flow, met it
+by 0.049 ns. A trial that gave the first flop of each of the top's chains
+the same margin (a copy of top-7 from placement on, four threads in
+routing) met the scan inputs by 0.073 ns but left the receiver inputs at
+-0.004 ns. In flat timing the receiver ports count from a flop inside a
+partition, whose clock reaches partition 3 about 0.18 ns after partition 1
+at the slow corner, so the margin that the top keeps on the partitions'
+pins was too small for the farthest partition.
+
+Run top-8 tried the fix in a root of its own, built through make with the
+flow's thread counts: the tree and ECO stages' hold repair kept 0.15 ns
+more hold margin (hold uncertainty) on the partitions' clock pins and on
+the clock pin of the first flop of each of the top's own chains, found
+from each scan_in port through its port buffers, while the SRAMs kept
+their 0.10 ns. The partition's DEF came out equal to r12-ch-6's byte for
+byte, so the partition's recorded run would still hold. The top gave 667
+hold cells (0.67%), +0.389 ns of setup at the ECO stage and a flat timing
+that passes (setup +0.388 ns, hold +0.011 ns, receiver inputs +0.091 ns,
+scan inputs +0.109 ns). Sign-off with --only, every check but lock and
+DRC, then failed electrical on one pin, the scan enable of
+u_beam_bank.u_input.q[325], at a slew of 2.538 ns against 2.507 ns at the
+slow corner. The ECO stage repairs slew without a margin, and top-7 had
+passed it. The fix is therefore not in the flow yet; the next layout run
+takes it with a slew margin in the ECO stage's design repair.
+
+5. Sign-off runs
+================
+
+The whole runs of both levels, with --record and the kit's extra DRC
+rules, ended as the following lines of their logs give (notes left out).
+The partition's ran at commit 430b45c on r12-ch-6, the top's at commit
+fdd2559 on r12-top-7.
+
+::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  size         2 of 2 items passed, 2 s
+    PASS  design       14 of 14 items passed, 5 s
+    PASS  structure    6 of 6 items passed, 11 s
+    PASS  antenna      1 of 1 items passed, 27 s
+    PASS  grid         7 of 7 items passed, 33 s
+    PASS  crossings    4 of 4 items passed, 36 s
+    PASS  equiv        6 of 6 items passed, 188 s
+    PASS  placement    3 of 3 items passed, 190 s
+    PASS  coverage     3 of 3 items passed, 267 s
+    PASS  macros       7 of 7 items passed, 267 s
+    PASS  rtl          7 of 7 items passed, 308 s
+    PASS  lvs          10 of 10 items passed, 443 s
+    PASS  bench        7 of 7 items passed, 608 s
+    PASS  parasitics   3 of 3 items passed, 640 s
+    PASS  electrical   19 of 19 items passed, 640 s
+    PASS  corners      12 of 12 items passed, 641 s
+    PASS  slack        36 of 36 items passed, 641 s
+    PASS  routing      6 of 6 items passed, 676 s
+    PASS  constrained  19 of 19 items passed, 774 s
+    PASS  clocks       16 of 16 items passed, 774 s
+    PASS  exceptions   3 of 3 items passed, 774 s
+    PASS  sdc          21 of 21 items passed, 774 s
+    PASS  power        4 of 4 items passed, 797 s
+    PASS  ir           2 of 2 items passed, 929 s
+    PASS  gatesim      6 of 6 items passed, 940 s
+    PASS  mutants      2 of 2 items passed, 996 s
+    PASS  drc          3 of 3 items passed, 1376 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS acq_channel: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 12 s
+    PASS  structure    7 of 7 items passed, 52 s
+    PASS  placement    3 of 3 items passed, 198 s
+    PASS  crossings    6 of 6 items passed, 203 s
+    PASS  grid         7 of 7 items passed, 259 s
+    PASS  antenna      1 of 1 items passed, 259 s
+    PASS  frozen       2 of 2 items passed, 354 s
+    PASS  macros       7 of 7 items passed, 459 s
+    PASS  bench        17 of 17 items passed, 517 s
+    PASS  equiv        6 of 6 items passed, 526 s
+    PASS  parasitics   3 of 3 items passed, 531 s
+    PASS  electrical   19 of 19 items passed, 539 s
+    PASS  corners      12 of 12 items passed, 544 s
+    PASS  slack        42 of 42 items passed, 545 s
+    PASS  rtl          7 of 7 items passed, 613 s
+    PASS  routing      6 of 6 items passed, 685 s
+    PASS  coverage     3 of 3 items passed, 694 s
+    PASS  constrained  19 of 19 items passed, 719 s
+    PASS  exceptions   3 of 3 items passed, 719 s
+    PASS  clocks       22 of 22 items passed, 719 s
+    PASS  sdc          22 of 22 items passed, 720 s
+    PASS  power        5 of 5 items passed, 874 s
+    PASS  lvs          10 of 10 items passed, 1118 s
+    PASS  gatesim      24 of 24 items passed, 1155 s
+    PASS  ir           2 of 2 items passed, 1155 s
+    PASS  mutants      2 of 2 items passed, 1595 s
+    PASS  drc          3 of 3 items passed, 8043 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS acq_top: 31 passed; not applicable: rebuilt, faults, record
+
+The top's first whole run stopped at its crossings check: the
+configuration did not list the status snapshot's event bit into
+u_ahb_regs.detected_flag, which release 1.1's own configuration had
+listed. The entry was mended (commit fdd2559) and the run made again.

@@ -59,3 +59,7 @@ r12-top-1,acq_top,eco,3d00f19+,0.266,0.00,0.078,0,0,1121613,"die 4,511.52 x 1,50
 r12-top-2,acq_top,eco,3d00f19+,0.048,0.00,0.044,0,0,1154699,"receiver fences: receiver wires pass; the ECO stage added 1,363 hold cells for 211 ends (2.88%)"
 r12-top-4,acq_top,eco,099f45e,0.106,0.00,0.010,0,0,1099276,"chains by clock net within 200 um tiles, ECO hold margin -0.001 ns, partition clock pins at the SRAMs' hold margin: 624 hold cells (0.57%); setup stops at the ECO margin of 0.10 ns"
 r12-top-6,acq_top,eco,1a6e262,0.254,0.00,0.013,0,0,1140113,"tree stage setup margin 0.20 ns, ECO 0.25 ns, gated code mask copies: 1,456 hold cells (1.65%); sign-off --only: setup +0.575 ns, hold +0.035 ns"
+r12-top-7,acq_top,eco,1a6e262,0.246,0.00,0.014,0,0,1108359,"as r12-top-6, synthesized against the final partition's views: 655 hold cells (0.64%); check-flat: setup +0.246 ns, hold -0.036 ns at fast on scan_in to the chain heads, receiver inputs +0.049 ns"
+r12-top-8,acq_top,eco,fdd2559+,0.389,0.00,0.011,0,0,1106915,"trial root: 0.15 ns more hold margin on the partitions' clock pins and the top's chain heads; partition DEF equal to r12-ch-6; 667 hold cells (0.67%); check-flat passes (hold +0.011 ns); sign-off --only but lock and DRC fails electrical: one scan enable pin at 2.538 ns slew (limit 2.507); not in the flow"
+r12-ch-6,acq_channel,signoff,430b45c,1.852,0.00,0.057,0,0,358017,"release 1.2 whole run with --record and the kit's extra DRC rules (1,376 s): SIGNOFF PASS, 29 checks; power 60.64 mW; IR drop 0.091% VDD, 0.079% VSS"
+r12-top-7,acq_top,signoff,fdd2559,0.530,0.00,0.042,0,0,1108359,"release 1.2 whole run with --record and the kit's extra DRC rules (8,043 s): SIGNOFF PASS, 31 checks, goals (die, setup, power) and frozen pins pass; power 287.17 mW; IR drop 0.107% VDD, 0.116% VSS; check-flat hold -0.036 ns open"

@@ -265,9 +265,14 @@ that passes (setup +0.388 ns, hold +0.011 ns, receiver inputs +0.091 ns,
 scan inputs +0.109 ns). Sign-off with --only, every check but lock and
 DRC, then failed electrical on one pin, the scan enable of
 u_beam_bank.u_input.q[325], at a slew of 2.538 ns against 2.507 ns at the
-slow corner. The ECO stage repairs slew without a margin, and top-7 had
-passed it. The fix is therefore not in the flow yet; the next layout run
-takes it with a slew margin in the ECO stage's design repair.
+slow corner. A second trial on the same layout gave the ECO stage's design
+repair a slew margin of 10%, and the pin still came out at 2.537 ns. The
+stages repair slew under the functional constraints, in which scan_en is
+held at 0 by case analysis, so its net is constant and its slew is never
+repaired, while sign-off times the slew of that net in both modes. Top-7
+met the limit only because its scan enable tree happened to be strong
+enough. The fix is therefore not in the flow yet; the next layout run
+takes it with the scan enable net repaired with its case analysis lifted.
 
 5. Sign-off runs
 ================

@@ -6,6 +6,7 @@ source flow/open_design.tcl
 source flow/read_constraints.tcl
 source flow/clock_taps.tcl
 source flow/report_timing.tcl
+source flow/hold_margins.tcl
 
 set cts_dir $build_dir/cts
 file mkdir $cts_dir
@@ -69,24 +70,11 @@ detailed_placement
 # ============================================================================
 
 # The scan ports are left free here, so that shift paths along the chains
-# get hold repair too; the inputs of SRAMs and partitions keep a larger
-# hold margin.
-set sram_clock_pin_list {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $sram_master} {
-    foreach name $sram_clock_pins {
-      lappend sram_clock_pin_list "[$inst getName]/$name"
-    }
-  } elseif {[[$inst getMaster] isBlock]} {
-    foreach name $partition_clock_pins {
-      lappend sram_clock_pin_list "[$inst getName]/$name"
-    }
-  }
-}
+# get hold repair too; the inputs of SRAMs and partitions and the top's
+# chain heads keep a larger hold margin.
+set hold_margins [hold_margin_pins $block $level]
 unset_case_analysis [get_ports {scan_mode scan_en}]
-if {[llength $sram_clock_pin_list]} {
-  set_clock_uncertainty -hold [expr {0.05 + $sram_hold_margin - $hold_margin}] [get_pins $sram_clock_pin_list]
-}
+set_hold_margins $hold_margins $hold_margin
 
 if {$level eq "acq_top"} {
   open_receiver_rows $block
@@ -124,9 +112,7 @@ foreach inst [$block getInsts] {
 set hold_share [expr {100 * $hold_area / $cell_area}]
 
 # Back to the functional mode for the reports
-if {[llength $sram_clock_pin_list]} {
-  unset_clock_uncertainty -hold [get_pins $sram_clock_pin_list]
-}
+unset_hold_margins $hold_margins
 source flow/read_constraints.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

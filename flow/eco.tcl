@@ -4,6 +4,7 @@
 
 source flow/open_design.tcl
 source flow/report_timing.tcl
+source flow/hold_margins.tcl
 
 set eco_dir $build_dir/eco
 file mkdir $eco_dir
@@ -50,10 +51,8 @@ proc read_extraction {eco_dir level corners} {
 # Functional constraints, with the port budgets taken from the tree's
 # arrivals under the parasitics just read
 proc functional_view {} {
-  global sram_clock_pin_list
-  if {[llength $sram_clock_pin_list]} {
-    unset_clock_uncertainty -hold [get_pins $sram_clock_pin_list]
-  }
+  global hold_margins
+  unset_hold_margins $hold_margins
   set ::clock_tree_built 1
   uplevel #0 source flow/read_constraints.tcl
   set_propagated_clock [all_clocks]
@@ -62,13 +61,11 @@ proc functional_view {} {
 # Hold as the tree stage repairs it: scan ports free, so that the shift
 # paths count, and the SRAM inputs held to their own margin
 proc hold_view {} {
-  global sram_clock_pin_list sram_hold_margin eco_hold_margin
+  global hold_margins eco_hold_margin
   unset_case_analysis [get_ports {scan_mode scan_en}]
-  if {[llength $sram_clock_pin_list]} {
-    set extra [expr {max($sram_hold_margin, $eco_hold_margin) - $eco_hold_margin}]
-    set_clock_uncertainty -hold [expr {0.05 + $extra}] [get_pins $sram_clock_pin_list]
-  }
+  set_hold_margins $hold_margins $eco_hold_margin
 }
+
 
 # Endpoints under a margin at one corner
 proc misses {side corner margin} {
@@ -142,19 +139,8 @@ proc net_pins {block} {
 # Extracted timing before
 # ============================================================================
 
-# Clock pins of SRAMs and partitions, for the hold view
-set sram_clock_pin_list {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $sram_master} {
-    foreach name $sram_clock_pins {
-      lappend sram_clock_pin_list "[$inst getName]/$name"
-    }
-  } elseif {[[$inst getMaster] isBlock]} {
-    foreach name $partition_clock_pins {
-      lappend sram_clock_pin_list "[$inst getName]/$name"
-    }
-  }
-}
+# Clock pins with a larger hold margin, for the hold view
+set hold_margins [hold_margin_pins $block $level]
 
 read_extraction $eco_dir $level $corners
 functional_view
@@ -182,7 +168,7 @@ global_route -start_incremental -allow_congestion
 
 # Slew, load and fanout
 set snapshot [instance_snapshot $block]
-repair_design {*}$eco_design_margins
+repair_design_scan_free {*}$eco_design_margins
 set repairs(design) [instance_changes $block $snapshot]
 
 # Setup at the slow corner

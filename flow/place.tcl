@@ -29,11 +29,13 @@ source flow/scan_stitch.tcl
 # ============================================================================
 
 estimate_parasitics -placement
+lift_scan_case
 buffer_ports
 if {$level eq "acq_top"} {
   source flow/acq_top_place.tcl
 }
 repair_design
+restore_scan_case
 detailed_placement
 check_placement
 

@@ -76,7 +76,7 @@ set design_repair [llength $route_design_margins($level)]
 if {$setup_worst < 0 || $hold_worst < 0 || $design_repair} {
   global_route -start_incremental
   if {$design_repair} {
-    repair_design {*}$route_design_margins($level)
+    repair_design_scan_free {*}$route_design_margins($level)
   }
   if {$setup_worst < 0} {
     repair_timing -setup -setup_margin $setup_margin

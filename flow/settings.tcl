@@ -199,10 +199,12 @@ set setup_margin      0.20
 set hold_margin       0.05
 set sram_hold_margin  0.10
 
-# The partitions' inputs at the top keep the SRAM's hold margin: flat timing
-# of release 1.0 found its receiver inputs 0.098 ns shorter in hold than the
-# partition's timing view gave
-set partition_clock_pins {core_clk sample_clk}
+# The partitions' inputs and the first flops of the top's own scan chains
+# keep a larger hold margin still: flat timing counts the port delays from
+# the mean arrival over both levels' flops, and found the receiver and scan
+# inputs up to 0.1 ns shorter in hold than the top alone
+set partition_clock_pins  {core_clk sample_clk}
+set partition_hold_margin 0.15
 
 # Hold margin added after the tree. The top repairs hold there alone, on the
 # placement's estimate, which the extraction then finds up to 0.05 ns
@@ -255,3 +257,11 @@ set route_hold_repair(acq_top)     0
 # 300 fF limit).
 set route_design_margins(acq_channel) {}
 set route_design_margins(acq_top)     {-slew_margin 20 -cap_margin 30}
+
+# Electrical repair with the scan case analysis lifted (read_constraints.tcl,
+# repair_design_scan_free). The top's scan enable tree spans the die, and
+# its longest branch, repaired with no slew to see, reached 2.54 ns against
+# the 2.507 ns limit in shift mode. The partition's tree meets the limit as
+# it is, and its layout stays as signed off.
+set scan_free_repair(acq_channel) 0
+set scan_free_repair(acq_top)     1

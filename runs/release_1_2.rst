@@ -180,6 +180,8 @@ top-7       as top-6, synthesized against the 0.58 partition's      +0.246 ns  0
 top-8       0.15 ns more hold margin on the partitions' pins and    +0.389 ns  0.67%      flat timing passes; one
             the top's chain heads (trial root)                                            scan enable pin 1% over
                                                                                           its slew limit
+top-9       top-8's margins, and the top's scan enable tree         +0.273 ns  1.15%      flat timing passes;
+            repaired with its case analysis lifted                                        layout of the release run
 ==========  ======================================================  =========  =========  ========================
 
 The receiver bits of top-1 showed why a fence is needed: with the margin
@@ -271,8 +273,44 @@ stages repair slew under the functional constraints, in which scan_en is
 held at 0 by case analysis, so its net is constant and its slew is never
 repaired, while sign-off times the slew of that net in both modes. Top-7
 met the limit only because its scan enable tree happened to be strong
-enough. The fix is therefore not in the flow yet; the next layout run
-takes it with the scan enable net repaired with its case analysis lifted.
+enough.
+
+Run top-9 (commit ceacb4f, make views-channel, then make eco-top) put both
+into the flow. The hold margins of top-8 are in flow/hold_margins.tcl, and
+at the top the placement, global-route and ECO stages lift the case
+analysis of scan_en and scan_mode around port buffering and design repair,
+and set it again afterwards (scan_free_repair in flow/settings.tcl), so
+that the scan enable tree is repaired for slew too. The partition keeps its
+tree, which met the limit in its own sign-off, and its DEF came out equal
+to r12-ch-6's byte for byte. After the ECO stage the scan enable tree of
+top-9 has 2,133 buffers for 10,620 pins, against 1,782 in top-8: the
+repairs on the routes added fanout buffers along its branches. Its shape
+still comes from placement, where the timing-driven placer repairs under
+the functional constraints, and in both layouts one buf_2 drives 1.5 mm of
+wire to u_beam_bank.u_input.q[325]. In top-9 that pin's slew is below
+the level's worst, given next; the added buffers upstream are the
+difference seen, and the pin's slew was not traced further. Sign-off with --only
+electrical, slack, frozen and crossings passed: 19 of 19 electrical items,
+setup +0.589 ns and hold +0.044 ns. Its worst slew is 2.489 ns at the
+enable of u_magnitude.u_order's clock gate and its worst load 597 fF, each
+within 1% of its limit (2.507 ns, 600 fF), since the ECO stage repairs
+without a margin. Flat timing passed with setup
++0.277 ns and hold +0.013 ns in both modes, and the hold share and
+receiver-wire checks passed.
+
+Top-9 has 1,132 hold cells (1.15%), against top-8's 667, within the goal of
+2.0%. 223 of them follow registers of u_magnitude.u_order into
+u_magnitude.u_magnitude: the two registers sit on gated clocks whose trees
+the tree builder balanced apart, and at the fast corner the second reaches
+its flops 0.21 ns after the first (1.633 ns against 1.425 ns for
+u_magnitude.u_order.q[1290] to u_magnitude.u_magnitude.q[842], which then
+meets hold by 0.296 ns through one delay cell). In top-8 those two trees
+came out within the margin, so the share of hold cells follows how the tree
+builder balances the gated branches, and is not held down by the flow.
+
+The top's pictures in doc/images are of top-9: acq_top.png, written by its
+ECO stage, and acq_top_modules.png, each placed cell coloured by its module
+(make picture-modules-top). The partition's are of r12-ch-6.
 
 5. Sign-off runs
 ================

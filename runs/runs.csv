@@ -63,3 +63,4 @@ r12-top-7,acq_top,eco,1a6e262,0.246,0.00,0.014,0,0,1108359,"as r12-top-6, synthe
 r12-top-8,acq_top,eco,fdd2559+,0.389,0.00,0.011,0,0,1106915,"trial root: 0.15 ns more hold margin on the partitions' clock pins and the top's chain heads; partition DEF equal to r12-ch-6; 667 hold cells (0.67%); check-flat passes (hold +0.011 ns); sign-off --only but lock and DRC fails electrical: one scan enable pin at 2.538 ns slew (limit 2.507); not in the flow"
 r12-ch-6,acq_channel,signoff,430b45c,1.852,0.00,0.057,0,0,358017,"release 1.2 whole run with --record and the kit's extra DRC rules (1,376 s): SIGNOFF PASS, 29 checks; power 60.64 mW; IR drop 0.091% VDD, 0.079% VSS"
 r12-top-7,acq_top,signoff,fdd2559,0.530,0.00,0.042,0,0,1108359,"release 1.2 whole run with --record and the kit's extra DRC rules (8,043 s): SIGNOFF PASS, 31 checks, goals (die, setup, power) and frozen pins pass; power 287.17 mW; IR drop 0.107% VDD, 0.116% VSS; check-flat hold -0.036 ns open"
+r12-top-9,acq_top,eco,ceacb4f,0.273,0.00,0.013,0,0,1124168,"r12-top-8's hold margins in the flow, and the top's scan enable tree repaired with its case analysis lifted; partition DEF equal to r12-ch-6; 1132 hold cells (1.15%); check-flat: setup +0.277 ns, hold +0.013 ns; sign-off --only electrical, slack, frozen, crossings: PASS, setup +0.589 ns, hold +0.044 ns"

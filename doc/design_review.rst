@@ -601,7 +601,12 @@ given in the following table.
        stage's margin could fail flat timing.
      - moderate
      - The clock pins of the partitions keep the SRAMs' extra 0.10 ns of
-       hold uncertainty in the tree and ECO stages' hold repair.
+       hold uncertainty in the tree and ECO stages' hold repair. Flat
+       timing of top-7 still missed hold by 0.036 ns, on scan_in to the
+       first flops of the top's own chains. From top-9 on, the partitions'
+       clock pins and the clock pins of those first flops keep 0.15 ns of
+       hold margin (flow/hold_margins.tcl), and flat timing passes with
+       +0.013 ns (run record, section 4).
      - make check-flat, both modes, fast corner
    * - A5
      - Stitching each clock net's flops in one serpentine over the whole

@@ -196,6 +196,12 @@ The sign-off runs of release 1.1 are given in the following table.
 ========================================================  ==========================================================
 Run                                                       Result
 ========================================================  ==========================================================
+make signoff SIGNOFF_FLAGS=--release, fresh clone of      SIGNOFF PASS: partition 30 checks, top 32 checks (goals:
+commit 62899a9 with an empty build, layouts r12-ch-6      die, setup +0.589 ns, power 287.07 mW); the kit's extra
+and r12-top-9 rebuilt by it (DEFs equal byte for byte)    DRC rules not run (over 10,000 cells); check-own 9 of 9
+                                                          and check-cells 18 files PASS; check-flat setup
+                                                          +0.277 ns, hold +0.013 ns; hold cells 0.49% and 1.15%
+make check-releases, same clone                           releases 1.0 and 1.1 rebuilt, all 8 digests equal
 make signoff SIGNOFF_FLAGS=--release, fresh clone of      release 1.0 again: SIGNOFF PASS acq_channel (30 checks)
 commit e95214e with an empty build                        and acq_top (31 checks); make check-own 7 of 7; make
                                                           check-cells on 18 files; figures equal to the README's
@@ -332,7 +338,8 @@ of u_channel0, through the north  pins, and the margin row under its partition o
 strip or under u_channel1         hold repair for its hold cells; make check-rx-wires passes
 top hold cells at 4.81%           the ECO stage repairs only failing ends (margin just under
                                   0), and scan chains follow the clock nets within 200 um
-                                  tiles: 0.64%
+                                  tiles: 0.64% in r12-top-7, 1.15% in r12-top-9 with the
+                                  flat hold margins
 code masks, the worst setup       a copy beside each partition; the top's worst setup path
 paths at the top                  is now in the beam bank
 partition logic clumped, its      density 0.58: FIFO by the receiver pins, delay line and
@@ -373,14 +380,15 @@ make check-cells                                          PASS on 18 files
 make check-releases                                       releases 1.0 and 1.1 rebuilt, all 8 digests equal
 ========================================================  ==========================================================
 
-The release run, make signoff with the release flag from a fresh clone,
-has not been made for release 1.2.
+The release run is the first row; the rows after it are the earlier whole
+runs of release 1.2, on r12-top-7.
 
 7.3 Figures
 -----------
 
-The figures of release 1.2's whole runs are given in the following table,
-with release 1.1's for comparison. Release 1.1's partition is release
+The figures of release 1.2's release run (r12-ch-6 and r12-top-9) are
+given in the following table, with release 1.1's for comparison; placed
+cells count the top DEF's components but fill and decap cells. Release 1.1's partition is release
 1.0's.
 
 =====================================  ======================  ======================
@@ -392,18 +400,18 @@ partition                              1,088.64 x 1,099.98 um  1,034.88 x 1,156.
 top's cells over its own area at the   38.7%                   53.3%
 start
 setup slack, slow corner, partition    +1.471 ns               +1.852 ns
-setup slack, slow corner, top          +0.234 ns               +0.530 ns
+setup slack, slow corner, top          +0.234 ns               +0.589 ns
 hold slack, fast corner, partition     +0.107 ns               +0.057 ns
-hold slack, fast corner, top           +0.123 ns               +0.042 ns
+hold slack, fast corner, top           +0.123 ns               +0.044 ns
 hold cells, partition                  1.53%                   0.49%
-hold cells, top                        4.81%                   0.64%
+hold cells, top                        4.81%                   1.15%
 power, workload, partition             61.03 mW                60.64 mW
-power, workload, block                 289.16 mW               287.17 mW
+power, workload, block                 289.16 mW               287.07 mW
 wire length, partition                 0.936 m                 0.964 m
-wire length, top                       4.758 m                 4.705 m
+wire length, top                       4.758 m                 4.681 m
 static IR drop, partition (VDD, VSS)   0.088%, 0.106%          0.091%, 0.079%
-static IR drop, top (VDD, VSS)         0.119%, 0.155%          0.107%, 0.116%
-placed cells, top                      55,713                  51,148
+static IR drop, top (VDD, VSS)         0.119%, 0.155%          0.108%, 0.148%
+placed cells, top                      55,713                  52,399
 logic cells, block                     82,082                  82,369
 mutants caught, top                    27 of 30, 19 of 20      27 of 30, 18 of 20
 line and branch coverage, top          99.56%, 99.23%          99.56%, 99.24%
@@ -413,7 +421,7 @@ line and branch coverage, top          99.56%, 99.23%          99.56%, 99.24%
 ----------------
 
 make handoff wrote release 1.2's deliverables to build/handoff at commit
-2855d38, in the layout of section 4: 37 files of both levels with their
+62899a9, in the release run's clone, in the layout of section 4: 37 files of both levels with their
 manifest, every netlist, DEF and GDS passing the cell-list check. Chip
 integration takes again the outline, the pin positions and the straps
 (the LEF), and the netlist, Liberty, SPEF and GDS of both levels; the pin
@@ -431,16 +439,22 @@ The open items of release 1.2 are given in the following table.
 
    * - Item
      - Figure and reason
-   * - Flat hold on the scan inputs
-     - make check-flat misses hold by 0.036 ns at the fast corner, on the
-       paths from scan_in to the first flop of the top's own chains. Flat
-       timing counts the ports from the mean arrival over both levels'
-       flops. A trial with 0.15 ns more hold margin on the partitions'
-       pins and the chain heads passed flat timing but left a scan enable
-       pin 1% over its slew limit (run record, section 4).
-   * - Release run
-     - make signoff with the release flag from a fresh clone, with make
-       check-releases in the same clone, has not been made.
+   * - Extra DRC rules on r12-top-9
+     - The release run leaves out the kit's extra DRC rules on a design of
+       over 10,000 cells. They passed on r12-top-7 (8,043 s) and have not
+       been run on r12-top-9, whose hold cells and scan enable buffers
+       differ from it.
+   * - Slew and load at the top
+     - In r12-top-9 the worst slew is 2.489 ns (limit 2.507 ns), at the
+       enable of u_magnitude.u_order's clock gate, and the worst load
+       597 fF (limit 600 fF), since the ECO stage repairs without a
+       margin. The scan enable tree's shape still comes from placement,
+       where one buf_2 drives 1.5 mm of wire (run record, section 4).
+   * - Hold share at the top
+     - 1.15% in r12-top-9 against 0.64% in r12-top-7, within the goal of
+       2.0%; 223 of the hold cells follow two gated clock trees that came
+       out 0.21 ns apart at the fast corner, so the share follows how the
+       tree builder balances the gated branches (run record, section 4).
    * - Density of the top
      - The top's cells start at 53.3% of its own area, against 38.7% in
        release 1.1, and the west column's own cells fill under 7% of it

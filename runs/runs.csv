@@ -64,3 +64,4 @@ r12-top-8,acq_top,eco,fdd2559+,0.389,0.00,0.011,0,0,1106915,"trial root: 0.15 ns
 r12-ch-6,acq_channel,signoff,430b45c,1.852,0.00,0.057,0,0,358017,"release 1.2 whole run with --record and the kit's extra DRC rules (1,376 s): SIGNOFF PASS, 29 checks; power 60.64 mW; IR drop 0.091% VDD, 0.079% VSS"
 r12-top-7,acq_top,signoff,fdd2559,0.530,0.00,0.042,0,0,1108359,"release 1.2 whole run with --record and the kit's extra DRC rules (8,043 s): SIGNOFF PASS, 31 checks, goals (die, setup, power) and frozen pins pass; power 287.17 mW; IR drop 0.107% VDD, 0.116% VSS; check-flat hold -0.036 ns open"
 r12-top-9,acq_top,eco,ceacb4f,0.273,0.00,0.013,0,0,1124168,"r12-top-8's hold margins in the flow, and the top's scan enable tree repaired with its case analysis lifted; partition DEF equal to r12-ch-6; 1132 hold cells (1.15%); check-flat: setup +0.277 ns, hold +0.013 ns; sign-off --only electrical, slack, frozen, crossings: PASS, setup +0.589 ns, hold +0.044 ns"
+r12-release,both,signoff,62899a9,0.589,0.00,0.044,0,0,1124168,"make signoff SIGNOFF_FLAGS=--release in a fresh clone with an empty build: SIGNOFF PASS partition (30 checks) and top (32 checks) on r12-ch-6 and r12-top-9; power 287.07 mW; IR 0.108% VDD, 0.148% VSS; check-own and check-cells PASS; check-releases 8 of 8 digests equal; extra DRC rules not run"

@@ -133,13 +133,16 @@ include scripts/checks.mk
 # root of its own under build/releases with its own build folder. Release
 # 1.1's top is release 1.0's with the interrupt added as an ECO, so its
 # root rebuilds release 1.0 on the way.
-RELEASES           = 1.0 1.1
-RELEASE_COMMIT_1.0 = adf88d0
-RELEASE_COMMIT_1.1 = 086ac73
-RELEASE_LAYOUT_1.0 = eco-top
-RELEASE_LAYOUT_1.1 = eco-irq
+RELEASES            = 1.0 1.1 1.2
+RELEASE_COMMIT_1.0  = adf88d0
+RELEASE_COMMIT_1.1  = 086ac73
+RELEASE_COMMIT_1.2  = 62899a9
+RELEASE_LAYOUT_1.0  = eco-top
+RELEASE_LAYOUT_1.1  = eco-irq
+RELEASE_LAYOUT_1.2  = eco-top
 RELEASE_SIGNOFF_1.0 = signoff
 RELEASE_SIGNOFF_1.1 = signoff-irq
+RELEASE_SIGNOFF_1.2 = signoff
 RELEASE_DIGESTS    = runs/release_digests.csv
 
 build/releases/%/Makefile:
@@ -330,6 +333,6 @@ help:
 	@echo 'equiv-channel-placed  equivalence of the placed, scan-stitched acq_channel'
 	@echo 'equiv-channel-eco  equivalence of the acq_channel netlist after its ECO'
 	@echo 'equiv-top      equivalence of the synthesized acq_top with its RTL'
-	@echo 'layout-1.0, layout-1.1    an earlier release's layouts, rebuilt from its release commit'
-	@echo 'signoff-1.0, signoff-1.1  an earlier release's sign-off, in its own root'
-	@echo 'check-releases            both earlier releases rebuilt and compared with their recorded digests'
+	@echo 'layout-1.0 to layout-1.2  an earlier release's layouts, rebuilt from its release commit'
+	@echo 'signoff-1.0 to signoff-1.2  an earlier release's sign-off, in its own root'
+	@echo 'check-releases            every earlier release rebuilt and compared with its recorded digests'

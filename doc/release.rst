@@ -56,7 +56,7 @@ recorded in runs/signoff.csv.
 3 Figures
 =========
 
-The check lines of both release runs are in runs/release_signoff.rst. The
+The check lines of both release runs are in runs/release_signoff_1_0.rst. The
 figures of the release runs are given in the following table.
 
 =====================================  ==================  ==================

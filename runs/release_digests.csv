@@ -7,3 +7,7 @@ release,commit,level,file,sha256
 1.1,086ac73,acq_channel,build/acq_channel/eco/acq_channel.gds,09a163cb2e7957dc7f04aef3d7eff34e0d301cd6ad91a33cfdf078220760a523
 1.1,086ac73,acq_top,build/irq/root/build/acq_top/eco/acq_top.def,e62f480febf48020eae3efaddaf3c7d5bbbb7df68e1a620788b7507fe6af5819
 1.1,086ac73,acq_top,build/irq/root/build/acq_top/eco/acq_top.gds,942eebc8df26f44a8e73989d4ac1de30013ec18098d6c345532f06360860e39b
+1.2,62899a9,acq_channel,build/acq_channel/eco/acq_channel.def,4917fb066f31016bbd752978616e914342a02f6c3271aeb9da16036a639afcac
+1.2,62899a9,acq_channel,build/acq_channel/eco/acq_channel.gds,2fb939ab64c1c883e9db5c28b808d79e38bc91d2a51e4464eee0d38b85418bad
+1.2,62899a9,acq_top,build/acq_top/eco/acq_top.def,7a6779337ff3b7238c299c803161f9327015eb874493dfa89dcb2afe693e0835
+1.2,62899a9,acq_top,build/acq_top/eco/acq_top.gds,6542ea3037247c6d16cafbc688c3252679603949457409fa3ef592e4db640f58

@@ -39,6 +39,9 @@ while {$units > 0} {
   set width [expr {$units * $pitch_unit - $channel_width}]
   set core_width [expr {$width - 2 * $partition_inset_x}]
   set rows [expr {int(ceil($core_target / $core_width / $row_height))}]
+  if {[info exists partition_rows]} {
+    set rows $partition_rows
+  }
   set height [expr {$rows * $row_height + 2 * $partition_inset_y}]
   set die_width [expr {4 * $width + $extra_x}]
   set top_rows [expr {round(($die_width / $top_aspect - 2 * $top_inset_y) / $row_height)}]
@@ -68,8 +71,9 @@ puts $outline [format "%-26s %12.2f um" "strap pitch" [expr {($width + $channel_
 puts $outline [format "%-26s %12.1f %%" "utilization" [expr {100 * ($cell_area + $macro_area) / $core_area}]]
 close $outline
 puts [exec cat $build_dir/floorplan/outline.txt]
-if {$cell_area + $macro_area > $start_utilization * $core_area} {
-  error "the partition starts over [expr {$start_utilization * 100}]% utilization"
+set start_limit [expr {[info exists partition_rows] ? [lindex $utilization_band(acq_channel) 1] : $start_utilization}]
+if {$cell_area + $macro_area > $start_limit * $core_area} {
+  error "the partition starts over [expr {$start_limit * 100}]% utilization"
 }
 
 # ============================================================================

@@ -39,6 +39,12 @@ set dont_use_file build/lib/dont_use.txt
 # Partition outline: standard cells and SRAMs over the core, scan flops in
 set start_utilization 0.52
 
+# Release 1.2's partition height in rows, kept by release 1.3, whose RTL
+# changes add cells on the same outline. The width still follows from the
+# die limit as derived; the 52% start sized this outline at release 1.2's
+# netlist, so only the placed band's upper bound holds a later netlist.
+set partition_rows 304
+
 # Utilization bands once placed: the partition's cells and SRAMs over its
 # core, and the top's own cells over the core less partitions and channels
 set utilization_band(acq_channel) {0.50 0.62}

@@ -301,9 +301,12 @@ A window has W = WINDOW.LENGTH + 1 symbols, numbered s = 0 to W-1, each of
 
 The matched filter output is sign-extended to 12 bits. The sum is at most
 16 x 124 = 1,984 in magnitude, so 12 bits never overflow. The sum is written
-back to the SRAM at address g on every symbol, the last included. On symbol
-0 the SRAM is not read. On symbol W-1 the sums are also streamed to the top
-(stream_valid at R+4). During the fill symbol nothing is written or streamed.
+back to the SRAM at address g on every symbol but the last. On symbol 0 the
+SRAM is not read. On symbol W-1 the sums are streamed to the top
+(stream_valid at R+4) and not written, because the next window starts again
+at symbol 0 without reading them. A window of one symbol therefore neither
+reads nor writes the SRAM. During the fill symbol nothing is written or
+streamed.
 
 The streamed word of a group holds lane k's I in bits [24k+11:24k] and its Q
 in bits [24k+23:24k+12].

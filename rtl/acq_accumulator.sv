@@ -40,7 +40,9 @@ module acq_accumulator (
   logic [95:0] sums_next;
 
   // Control pipeline
-  // The first symbol of a window is written without reading the memory.
+  // The first symbol of a window is written without reading the memory,
+  // and the last is streamed without writing it, since no later symbol
+  // reads those sums.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_enable    <= 1'b0;
@@ -68,7 +70,7 @@ module acq_accumulator (
       add_write      <= fetch_write;
       add_first      <= fetch_first;
       add_stream     <= fetch_stream;
-      write_enable   <= add_write;
+      write_enable   <= add_write && !add_stream;
       stream_valid   <= add_write && add_stream;
     end
   end

@@ -36,7 +36,9 @@ and are recorded in section 2.
 
 The RTL changes after the freeze are given in the following table. The
 first two follow findings of the review of the move to BEAMS 8 (design
-review, section 3), and the last three are release 1.2's.
+review, section 3), the next three are release 1.2's, and the rest are
+release 1.3's. Each of release 1.3's keeps the latency from FIFO read to
+beam magnitude at 10 core cycles (make check-latency).
 
 =========  ==================================================  ===============================================
 Commit     Change                                              Reason
@@ -61,6 +63,12 @@ bfe9f6b    a register copy of the code masks beside each       the code masks fr
 (release   the copies on a gated clock, loaded by the          the top's own power on the workload rose from
 1.2)       sequencer's code_load flag a cycle after each       45.00 to 45.56 mW with the 248 copies clocked
            start                                               every cycle (power check of trial top-5)
+(release   no SRAM write on a window's last symbol             release 1.2's breakdown: the SRAMs draw 16.62
+1.3)       (acq_accumulator: write_enable on add_write and     mW of a partition's 60.64, and the last
+           not add_stream); the sums of the last symbol are    symbol's writes are never read; 4.9 mW a
+           streamed and never read again                       partition as sign-off counts, 3.1 mW by access
+                                                               energy, at W = 4 (Release 1.3: power recovery,
+                                                               section 4); make check-sram-writes
 =========  ==================================================  ===============================================
 
 At BEAMS 8 the current RTL synthesizes to 40,393 top cells (40,027 without

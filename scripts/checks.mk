@@ -54,6 +54,20 @@ define run_check
 	exit 1
 endef
 
+# A run on a bad input: $(1) check, $(2) the bench's check, $(3) log,
+# $(4) command, $(5) the fault. It passes only when the bench prints its
+# FAIL line and no PASS line.
+define run_fault_check
+	@mkdir -p $(dir $(3))
+	@status=0; timeout $(CHECK_SECONDS) $(4) > $(3) 2>&1 || status=$$?; \
+	verdict=$$(grep -E -m1 '$(call result_line,$(2),(PASS|FAIL))' $(3)); \
+	if grep -Eq '$(call result_line,$(2),FAIL)' $(3) && ! grep -Eq '$(call result_line,$(2),PASS)' $(3); then \
+	  echo "$(1): PASS ($(5) found, the bench printed: $${verdict#$(2): })"; exit 0; fi; \
+	if [ -n "$$verdict" ]; then echo "$(1): FAIL ($(5) not found, the bench printed: $${verdict#$(2): })"; \
+	else echo "$(1): FAIL (stopped with status $$status before a verdict, see $(3))"; fi; \
+	exit 1
+endef
+
 # One Verilator bench: $(1) check, $(2) build folder, $(3) top module, $(4) words and files
 define build_bench
 	@mkdir -p $(2)
@@ -318,11 +332,103 @@ check-detect-fault: $(DETECT_DIR)/fault/Vacq_detect_tb
 	$(call run_check,check-detect,$(DETECT_DIR)/fault.log,$< $(BENCH_RUN_WORDS) +verilator+seed+1)
 
 # ============================================================================
+# Delay line against a shift register
+# ============================================================================
+
+DELAY_LINE_DIR   = $(CHECKS_DIR)/delay_line
+DELAY_LINE_BENCH = tb/acq_bench_pkg.sv tests/power/acq_delay_line_tb.sv
+DELAY_LINE_FILES = $(SRAM_MODELS) $(CELL_MODELS) $(RTL_FILES) $(DELAY_LINE_BENCH)
+
+# The bench drives rst_n where the line has that port: $(1) the line's file
+delay_line_words = $(if $(shell grep -Eqs '^[[:space:]]*input[[:space:]]+((wire|logic)[[:space:]]+)?rst_n\b' $(1) && echo yes),-DDELAY_LINE_RESET)
+
+$(DELAY_LINE_DIR)/Vacq_delay_line_tb: $(DELAY_LINE_FILES)
+	$(call build_bench,check-delay-line,$(@D),acq_delay_line_tb,--assert \
+	  $(call delay_line_words,$(filter %/acq_delay_line.sv,$(RTL_FILES))) $(DELAY_LINE_FILES))
+
+.PHONY: check-delay-line
+
+check-delay-line: $(DELAY_LINE_DIR)/Vacq_delay_line_tb
+	$(call run_check,check-delay-line,$(DELAY_LINE_DIR)/run.log,$< $(BENCH_RUN_WORDS))
+
+# ============================================================================
+# Delay line check on a faulty copy
+# ============================================================================
+
+# The copy renames the line's taps output to taps_intact and includes the
+# fault, which drives taps. check-delay-line-fault passes only when the bench
+# prints its FAIL line on that copy.
+DELAY_LINE_FAULT_RTL   = $(DELAY_LINE_DIR)/fault_rtl
+DELAY_LINE_FAULT       = tests/power/acq_delay_line_fault.svh
+DELAY_LINE_FAULT_FILES = $(SRAM_MODELS) $(CELL_MODELS) $(addprefix $(DELAY_LINE_FAULT_RTL)/,$(notdir $(RTL_FILES))) \
+                         $(DELAY_LINE_BENCH)
+
+$(DELAY_LINE_FAULT_RTL)/acq_delay_line.sv: $(RTL_FILES) $(DELAY_LINE_FAULT)
+	@mkdir -p $(@D)
+	@cp $(RTL_FILES) $(@D)/
+	@sed -i -e 's/\btaps\b/taps_intact/g' \
+	  -e 's/^\([[:space:]]*output[[:space:]]\+logic[[:space:]]*\[743:0\][[:space:]]*\)taps_intact\b/\1taps/' \
+	  -e '0,/^);/s//);\n\n  logic [743:0] taps_intact;/' \
+	  -e 's|^endmodule|`include "$(DELAY_LINE_FAULT)"\n\nendmodule|' $@
+	@grep -q '^ *output *logic *\[743:0\] *taps\b' $@ && grep -q 'logic \[743:0\] taps_intact;' $@ && \
+	  grep -q '^`include "$(DELAY_LINE_FAULT)"' $@ || \
+	  { echo "check-delay-line-fault: FAIL (no fault placed in $@)"; rm -f $@; exit 1; }
+
+$(DELAY_LINE_DIR)/fault/Vacq_delay_line_tb: $(DELAY_LINE_FAULT_RTL)/acq_delay_line.sv $(DELAY_LINE_FILES)
+	$(call build_bench,check-delay-line-fault,$(@D),acq_delay_line_tb,--assert \
+	  $(call delay_line_words,$<) $(DELAY_LINE_FAULT_FILES))
+
+.PHONY: check-delay-line-fault
+
+check-delay-line-fault: $(DELAY_LINE_DIR)/fault/Vacq_delay_line_tb
+	$(call run_fault_check,check-delay-line-fault,check-delay-line,$(DELAY_LINE_DIR)/fault.log,$< $(BENCH_RUN_WORDS),tap 17 one beat late after a one-cycle stall)
+
+# ============================================================================
+# Memory accesses of the accumulator and magnitude latency
+# ============================================================================
+
+SRAM_WRITES_DIR   = $(CHECKS_DIR)/sram_writes
+SRAM_WRITES_BENCH = tb/acq_bench_pkg.sv tb/reset_x/acq_ahb_master.sv tests/power/acq_sram_writes_tb.sv
+SRAM_WRITES_FILES = $(SRAM_MODELS) $(CELL_MODELS) $(RTL_FILES) $(SRAM_WRITES_BENCH)
+
+$(SRAM_WRITES_DIR)/Vacq_sram_writes_tb: $(SRAM_WRITES_FILES)
+	$(call build_bench,check-sram-writes,$(@D),acq_sram_writes_tb,--assert $(SRAM_WRITES_FILES))
+
+.PHONY: check-sram-writes
+
+check-sram-writes: $(SRAM_WRITES_DIR)/Vacq_sram_writes_tb
+	$(call run_check,check-sram-writes,$(SRAM_WRITES_DIR)/run.log,$< $(BENCH_RUN_WORDS))
+
+# ============================================================================
+# Memory access check on release 1.2
+# ============================================================================
+
+# Release 1.2's RTL writes the memory on every symbol of a window, the last
+# included. check-sram-writes-fault passes only when the bench prints its
+# FAIL line on that RTL.
+SRAM_WRITES_OLD_RTL = $(SRAM_WRITES_DIR)/release_1.2
+
+$(SRAM_WRITES_OLD_RTL)/design.json:
+	@rm -rf $(@D)
+	@mkdir -p $(@D)
+	@git archive $(RELEASE_COMMIT_1.2) design.json rtl | tar -x -C $(@D) || \
+	  { echo "check-sram-writes-fault: FAIL (no RTL of release 1.2 from $(RELEASE_COMMIT_1.2))"; rm -rf $(@D); exit 1; }
+
+$(SRAM_WRITES_DIR)/old/Vacq_sram_writes_tb: $(SRAM_WRITES_OLD_RTL)/design.json $(SRAM_WRITES_BENCH)
+	$(call build_bench,check-sram-writes-fault,$(@D),acq_sram_writes_tb,--assert $(SRAM_MODELS) $(CELL_MODELS) \
+	  $(addprefix $(SRAM_WRITES_OLD_RTL)/,$(call design_files,$(SRAM_WRITES_OLD_RTL)/design.json)) $(SRAM_WRITES_BENCH))
+
+.PHONY: check-sram-writes-fault
+
+check-sram-writes-fault: $(SRAM_WRITES_DIR)/old/Vacq_sram_writes_tb
+	$(call run_fault_check,check-sram-writes-fault,check-sram-writes,$(SRAM_WRITES_DIR)/old.log,$< $(BENCH_RUN_WORDS),release 1.2's writes on the last symbol)
+
+# ============================================================================
 # All of them
 # ============================================================================
 
 OWN_CHECKS = check-scan check-reset-x check-hold-share check-channels check-latency check-ir check-flat \
-             check-rx-wires check-detect
+             check-rx-wires check-detect check-delay-line check-sram-writes
 
 .PHONY: check-own
 

@@ -13,7 +13,9 @@ set before_file $eco_dir/before.txt
 file delete $summary_file $before_file $eco_dir/violations.rpt $eco_dir/antennas.rpt
 
 # Margins of the earlier stages. A trial run may raise them to give the
-# repair work on a layout that already meets them.
+# repair work on a layout that already meets them. Slew and load need no
+# margin of their own: the constraints hold them to 90% of the Liberty
+# limits, and the extraction here is scaled as sign-off's.
 set eco_setup_margin $eco_margin(setup)
 set eco_hold_margin  $eco_margin(hold)
 set eco_design_margins {}

@@ -260,7 +260,9 @@ set route_hold_repair(acq_top)     0
 # Design repair on the global routes, with a share of each slew and load
 # limit kept in hand. At the top the long enable nets along the strip came
 # out of extraction up to 30% over their placement estimate (385 fF on a
-# 300 fF limit).
+# 300 fF limit). The margins are taken off the constraints' limits, which
+# are already 90% of the Liberty limits, so the top repairs to 72% of the
+# Liberty slew and 63% of its load here.
 set route_design_margins(acq_channel) {}
 set route_design_margins(acq_top)     {-slew_margin 20 -cap_margin 30}
 

@@ -286,6 +286,17 @@ The taps are 16 samples apart and span 481 samples, held by the FIFO output
 register and 120 older beats (484 samples). Since the magnitude of y is at most 31 x 4 =
 124, y fits 8 bits signed.
 
+The taps are the beats of a read and of every fourth read before it, so
+the beats do not move once written. The line is held as 30 segments of
+four slots and an oldest beat. Each read writes one slot of every segment,
+slot s of segment j from slot s of segment j-1 (segment 0 from the FIFO
+output register), and the slots are taken in the order 0, 1, 3, 2, one
+clock gate a slot. The oldest beat takes the slot that the last segment
+loses. Each tap is the newest slot of its segment, selected by the slot
+index, which resets with the core reset. Only a quarter of the line's
+flops are clocked on a read, and the fill symbol after every start fills
+every slot, so the taps are those of a shift register of 121 beats.
+
 A path received with delay d samples from the start of the code peaks at
 phase (d + 480) mod 496.
 
@@ -814,6 +825,12 @@ holds the core at 52%, 1,181,290 / 1,029.12 / 3.78 = 303.7, rounded up to
 (1,197,025 um2), with a core of 1,029.12 x 1,149.12 um and a starting
 utilization of 614,271 / (1,029.12 x 1,149.12) = 51.9%.
 
+Release 1.3 keeps this outline, and its floorplan takes the 304 rows as
+fixed. Its delay line adds the tap selection, so the partition starts at
+about 55% on the same core. A later netlist may start at up to 60%, which
+leaves about two points for the cells that the tree and the repairs add
+within the placed band's 62%.
+
 The SRAM stack needs about 500 um of the height with its pin channels. The
 macros are oriented so that each pin edge faces its accumulator logic, and
 the top-facing pins, clocks included, use the free span of the north edge
@@ -962,7 +979,9 @@ and matched filter on the registered read strobe, the accumulator and
 stream registers on their valid flags, the beam bank on the stream valid
 flag, the code mask copies on the sequencer's code_load flag, and register
 banks on their write enables. Every enable is a flop output in the gated
-clock's own domain.
+clock's own domain, or one gate of such flop outputs (the delay line's slot
+enables, the shift strobe and a decode of the slot index), which the gate's
+latch holds through the high phase of the clock.
 
 10.5 Known risks
 ----------------
@@ -1126,7 +1145,8 @@ Quantity                           Budget
 hold buffers                       under 8% of cell area at each level, with the goals of release 1.2 of
                                    at most 1.53% in the partition and 2.0% at the top
 static IR drop                     1.5% in a partition, 1.5% at the top, 3% together
-partition starting utilization     at most 52% (51.9% in the current floorplan)
+partition starting utilization     at most 52% when the outline is derived (51.9% at release 1.2);
+                                   at most 60% on release 1.2's outline (about 55% at release 1.3)
 channel between partitions         25 um at most, 20.16 um in the floorplan
 result latency                     one result per window, loaded within 160 core cycles of the last read
 =================================  ======================================================================

@@ -71,7 +71,7 @@ puts $outline [format "%-26s %12.2f um" "strap pitch" [expr {($width + $channel_
 puts $outline [format "%-26s %12.1f %%" "utilization" [expr {100 * ($cell_area + $macro_area) / $core_area}]]
 close $outline
 puts [exec cat $build_dir/floorplan/outline.txt]
-set start_limit [expr {[info exists partition_rows] ? [lindex $utilization_band(acq_channel) 1] : $start_utilization}]
+set start_limit [expr {[info exists partition_rows] ? $partition_start_limit : $start_utilization}]
 if {$cell_area + $macro_area > $start_limit * $core_area} {
   error "the partition starts over [expr {$start_limit * 100}]% utilization"
 }

@@ -41,9 +41,11 @@ set start_utilization 0.52
 
 # Release 1.2's partition height in rows, kept by release 1.3, whose RTL
 # changes add cells on the same outline. The width still follows from the
-# die limit as derived; the 52% start sized this outline at release 1.2's
-# netlist, so only the placed band's upper bound holds a later netlist.
-set partition_rows 304
+# die limit as derived. The 52% start sized this outline at release 1.2's
+# netlist; a later netlist may start at up to 60%, two points below the
+# placed band's top for the cells that the tree and repairs add.
+set partition_rows        304
+set partition_start_limit 0.60
 
 # Utilization bands once placed: the partition's cells and SRAMs over its
 # core, and the top's own cells over the core less partitions and channels

@@ -118,6 +118,7 @@ module acq_channel (
   // Delay line
   acq_delay_line u_delay_line (
     .clk         (core_clk),
+    .rst_n       (core_reset_n),
     .test_enable (scan_en),
     .shift       (port_strobe),
     .head_data   (head_data),

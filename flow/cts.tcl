@@ -24,12 +24,27 @@ foreach {layer adjustment} $layer_adjustment {
 
 set detached [detach_sram_clocks $block]
 
+# The tree builder moves clock gates otherwise, up to a millimetre and a
+# half from the cluster that placement put them beside, and their test
+# enable pins then hang far from the scan enable leaf that feeds them
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match *lgcp* [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus FIRM
+    lappend gates $inst
+  }
+}
+
 clock_tree_synthesis \
   -buf_list $clock_buffers \
   -root_buf $clock_root_buffer \
   -sink_clustering_size $clock_fanout \
   -max_skew $clock_max_skew
 report_cts -out_file $cts_dir/tree.txt
+
+foreach inst $gates {
+  $inst setPlacementStatus PLACED
+}
 
 estimate_parasitics -placement
 if {[llength $detached]} {
@@ -60,6 +75,14 @@ if {$level eq "acq_top"} {
 # ============================================================================
 # Setup repair
 # ============================================================================
+
+# The scan enable trees that placement built for shift-mode slew are kept
+# out of this stage's repairs, which see scan_en as a constant and would
+# resize and rebuffer them for functional timing alone
+set scan_tree [lsearch -all -inline -regexp [lmap inst [$block getInsts] {$inst getName}] {^scan_(en|mode)_}]
+if {[llength $scan_tree]} {
+  set_dont_touch [get_cells $scan_tree]
+}
 
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
@@ -110,6 +133,10 @@ foreach inst [$block getInsts] {
   }
 }
 set hold_share [expr {100 * $hold_area / $cell_area}]
+
+if {[llength $scan_tree]} {
+  unset_dont_touch [get_cells $scan_tree]
+}
 
 # Back to the functional mode for the reports
 unset_hold_margins $hold_margins

@@ -191,6 +191,13 @@ if {[tcl::mathop::+ {*}[lmap corner $corners {misses min $corner $eco_hold_margi
 functional_view
 set repairs(hold) [instance_changes $block $snapshot]
 
+# Cells that the repairs added or resized take their load limits only from
+# a new reading of the constraints, which functional_view has just made, so
+# design repair runs once more
+set snapshot [instance_snapshot $block]
+repair_design_scan_free {*}$eco_design_margins
+set repairs(limits) [instance_changes $block $snapshot]
+
 # Legalize only what the repair changed or moved: every other cell is
 # locked meanwhile, so that its wires stay as routed
 set locked {}
@@ -331,7 +338,7 @@ puts $summary [format "%-34s %9d" "router violations" $violations]
 puts $summary [format "%-34s %9d" "antenna nets" $antenna_nets]
 puts $summary ""
 puts $summary [format "%-8s %7s %7s %7s" repair sized added removed]
-foreach phase {design setup hold} {
+foreach phase {design setup hold limits} {
   lassign $repairs($phase) sized added removed
   puts $summary [format "%-8s %7d %7d %7d" $phase [llength $sized] [llength $added] [llength $removed]]
 }

@@ -12,7 +12,8 @@ TOP_DIR     := build/acq_top
 
 FLOW_COMMON  := flow/settings.tcl flow/open_design.tcl flow/read_constraints.tcl flow/supplies.tcl
 FLOOR_COMMON := flow/scan_swap.tcl flow/tracks.tcl flow/pins.tcl
-PLACE_COMMON := flow/place.tcl flow/scan_stitch.tcl flow/report_placement.tcl flow/acq_top_place.tcl
+PLACE_COMMON := flow/place.tcl flow/scan_stitch.tcl flow/report_placement.tcl flow/acq_top_place.tcl \
+                flow/clock_gates.tcl flow/scan_enable.tcl
 CTS_COMMON   := flow/cts.tcl flow/clock_taps.tcl flow/report_timing.tcl flow/hold_margins.tcl
 ROUTE_COMMON := flow/route.tcl flow/report_timing.tcl
 FINAL_COMMON := flow/final.tcl flow/report_timing.tcl flow/merge_gds.py flow/picture.tcl

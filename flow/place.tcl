@@ -19,6 +19,16 @@ foreach {layer adjustment} $layer_adjustment {
 global_placement -timing_driven -density $place_density($level)
 
 # ============================================================================
+# Clock gates
+# ============================================================================
+
+source flow/clock_gates.tcl
+set gate_lines [split_clock_gates $block]
+set gate_report [open $place_dir/clock_gates.txt w]
+puts $gate_report [join $gate_lines "\n"]
+close $gate_report
+
+# ============================================================================
 # Scan chains
 # ============================================================================
 
@@ -34,6 +44,11 @@ buffer_ports
 if {$level eq "acq_top"} {
   source flow/acq_top_place.tcl
 }
+source flow/scan_enable.tcl
+set scan_lines [lmap port $scan_enable_ports($level) {build_scan_enable_tree $block $port}]
+set scan_report [open $place_dir/scan_enable.txt w]
+puts $scan_report [join $scan_lines "\n"]
+close $scan_report
 repair_design
 restore_scan_case
 detailed_placement

@@ -153,6 +153,16 @@ set chains(acq_top)     {core_clk {24 25 26 27 28 29 30 31 32 33 34} sample_clk 
 set chain_band 40.0
 set chain_tile 200.0
 
+# Scan enable trees, built by location at placement. The aim leaves the
+# routed tree far inside the 2.507 ns limit, since extraction has found
+# these long nets up to 30% over their placement estimate.
+set scan_enable_ports(acq_top)     {scan_en scan_mode}
+set scan_enable_ports(acq_channel) {}
+set scan_enable_fanout  8
+set scan_enable_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set scan_enable_slew    0.50
+set scan_enable_reach   500.0
+
 # ============================================================================
 # Placement
 # ============================================================================
@@ -186,6 +196,14 @@ set clock_fanout      8
 set clock_buffers     {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer sg13g2_buf_16
 set clock_max_skew    0.15
+
+# Clock gates whose registers spread along the strip get a copy for each
+# cluster of at most this span, so that the gated trees no longer run the
+# die's length each. The partition's gates stay single: copies there cost
+# 1.15 mW of clock power a partition and mended no hold.
+set clock_gate_span(acq_top)     400.0
+set clock_gate_span(acq_channel) {}
+set clock_gate_least 16
 
 # SRAM clock pins tapped from the tree ahead of the register leaves: the
 # read access gains the lead, and the write data and address hold are met
@@ -271,7 +289,8 @@ set route_design_margins(acq_top)     {-slew_margin 20 -cap_margin 30}
 # Electrical repair with the scan case analysis lifted (read_constraints.tcl,
 # repair_design_scan_free). The top's scan enable tree spans the die, and
 # its longest branch, repaired with no slew to see, reached 2.54 ns against
-# the 2.507 ns limit in shift mode. The partition's tree meets the limit as
-# it is, and its layout stays as signed off.
+# the 2.507 ns limit in shift mode. The top builds its scan enable tree at
+# placement with the case lifted, and keeps it lifted in repair. The
+# partition's tree meets the limit as it is.
 set scan_free_repair(acq_channel) 0
 set scan_free_repair(acq_top)     1

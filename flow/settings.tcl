@@ -239,13 +239,16 @@ set tree_hold_extra(acq_channel) 0.00
 set tree_hold_extra(acq_top)     0.03
 
 # The ECO stage times the extraction as sign-off does. Its setup margin
-# covers the top's goal of +0.234 ns, which sign-off has found up to
-# 0.05 ns better than this stage. Its hold repair pads every end that
+# covers the top's goal of +0.234 ns. Sign-off has found setup up to
+# 0.05 ns better than this stage, but 0.02 ns worse on release 1.3's first
+# top (+0.2347 against +0.254 ns, a repeater chain of buf_2 cells at about
+# 290 fF each from u_detector to u_result_link), so the margin is 0.30 ns.
+# Its hold repair pads every end that
 # meets a margin of 0 or more narrowly: at 0.05 ns, 352 failing ends of
 # the top took 2,995 cells. Just under 0 it repairs only the ends that
 # fail, over the 50 ps of hold uncertainty in the constraints; sign-off has
 # found hold 0.013 to 0.03 ns better than this stage's extraction.
-set eco_margin(setup) 0.25
+set eco_margin(setup) 0.30
 set eco_margin(hold) -0.001
 
 # Capacitance scale of each corner's extraction: the kit's rules are

@@ -116,3 +116,45 @@ TOP_REF_WORDS = $(if $(CHANNEL_VIEW_LIB),--lib $(CHANNEL_VIEW_LIB),--blackbox ac
 
 equiv-top: $(TOP_NETLIST)
 	$(call run_equivalence,acq_top,build/acq_top/equiv,$<,build/acq_top/synth/stages,$(TOP_CLOCKS),{},,$(RTL_FILES),$(TOP_REF_WORDS),$(CHANNEL_VIEW_LIB))
+
+# ============================================================================
+# Workload activity
+# ============================================================================
+
+# The bench's workload run on the RTL, first whole for the steady windows
+# that it prints, then again with the activity of every net and array bit
+# of the design recorded from the first window's start, until the run is
+# stopped at the last window's end. Times are in ticks of the bench's 1 ps
+# precision. A stopped run exits with 1, so its status file must show the
+# stop.
+ACTIVITY_DIR   = build/activity
+ACTIVITY_SAIF  = $(ACTIVITY_DIR)/workload.saif
+ACTIVITY_FILES = $(KIT_REF)/sg13g2_sram/verilog/$(SRAM).v \
+                 $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+                 $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                 $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+                 $(RTL_FILES) tb/acq_bench_pkg.sv tb/acq_top_tb.sv
+ACTIVITY_WORDS = --top acq_top_tb --seed 1 --threads $(THREADS) -nospecify +test=workload +period_ns=7.142
+
+# Figure that the workload run prints, in ticks: $(1) figure name
+activity_ticks = $$(awk '$$1 == "FIGURE" && $$2 == "$(1)" {printf "%.0f", $$3 * 1000}' $(ACTIVITY_DIR)/workload.log)
+
+.PHONY: activity
+
+activity: $(ACTIVITY_SAIF)
+
+$(ACTIVITY_SAIF): $(ACTIVITY_FILES) design.json
+	rm -f $@ $(ACTIVITY_DIR)/window.status
+	mkdir -p $(ACTIVITY_DIR)
+	$(POPPY) sim $(ACTIVITY_WORDS) $(ACTIVITY_FILES) > $(ACTIVITY_DIR)/workload.log 2>&1 || \
+	  { tail -n 20 $(ACTIVITY_DIR)/workload.log; exit 1; }
+	grep -q '^BENCH PASS' $(ACTIVITY_DIR)/workload.log
+	from=$(call activity_ticks,power_from_ns); to=$(call activity_ticks,power_to_ns); \
+	[ -n "$$from" ] && [ -n "$$to" ] && [ "$$from" -lt "$$to" ] || \
+	  { echo "the workload run prints no steady windows"; exit 1; }; \
+	$(POPPY) sim $(ACTIVITY_WORDS) +vcd_arrays --activity $@.part --activity-scope acq_top_tb.dut \
+	  --activity-from $$from -timeout $$to --status $(ACTIVITY_DIR)/window.status --status-ended \
+	  $(ACTIVITY_FILES) > $(ACTIVITY_DIR)/window.log 2>&1; \
+	grep -Eq '^timeout [0-9]+$$' $(ACTIVITY_DIR)/window.status || \
+	  { cat $(ACTIVITY_DIR)/window.status; tail -n 20 $(ACTIVITY_DIR)/window.log; exit 1; }
+	mv $@.part $@

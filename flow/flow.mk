@@ -13,11 +13,16 @@ TOP_DIR     := build/acq_top
 FLOW_COMMON  := flow/settings.tcl flow/open_design.tcl flow/read_constraints.tcl flow/supplies.tcl
 FLOOR_COMMON := flow/scan_swap.tcl flow/tracks.tcl flow/pins.tcl
 PLACE_COMMON := flow/place.tcl flow/scan_stitch.tcl flow/report_placement.tcl flow/acq_top_place.tcl \
-                flow/clock_gates.tcl flow/scan_enable.tcl
+                flow/clock_gates.tcl flow/scan_enable.tcl flow/report_power.tcl
 CTS_COMMON   := flow/cts.tcl flow/clock_taps.tcl flow/report_timing.tcl flow/hold_margins.tcl
-ROUTE_COMMON := flow/route.tcl flow/report_timing.tcl
+ROUTE_COMMON := flow/route.tcl flow/report_timing.tcl flow/report_power.tcl
 FINAL_COMMON := flow/final.tcl flow/report_timing.tcl flow/merge_gds.py flow/picture.tcl
 ECO_COMMON   := flow/eco.tcl flow/report_timing.tcl flow/hold_margins.tcl flow/merge_gds.py flow/picture.tcl
+
+# Workload activity that the placement and route stages report power on,
+# from the simulation in tools/tools.mk and flattened for the netlists' names
+ACTIVITY_SAIF  ?= build/activity/workload.saif
+ACTIVITY_TABLE := build/activity/workload.tsv
 
 # Detailed routing runs on more threads, always the same number
 ROUTE_THREADS ?= 8
@@ -76,7 +81,7 @@ build/$(1)/grid/inputs.sha256: build/$(1)/floorplan/inputs.sha256 flow/$(1)_grid
 build/$(1)/grid/$(1).odb: build/$(1)/grid/inputs.sha256 build/$(1)/floorplan/$(1).odb
 	$$(call run_stage,$(1),flow/$(1)_grid.tcl,$$(@D)/stage.log,FLOW_FROM=build/$(1)/floorplan/$(1).odb)
 
-build/$(1)/place/inputs.sha256: build/$(1)/grid/inputs.sha256 $(PLACE_COMMON) FORCE
+build/$(1)/place/inputs.sha256: build/$(1)/grid/inputs.sha256 $(PLACE_COMMON) $(ACTIVITY_SAIF) $(ACTIVITY_TABLE) FORCE
 	$$(stage_digest)
 
 build/$(1)/place/$(1).odb: build/$(1)/place/inputs.sha256 build/$(1)/grid/$(1).odb
@@ -115,6 +120,9 @@ endef
 
 .PHONY: FORCE
 FORCE:
+
+$(ACTIVITY_TABLE): $(ACTIVITY_SAIF) scripts/activity_table.py
+	$(PYTHON_EXE) scripts/activity_table.py --scope acq_top_tb/dut --output $@ $<
 
 # ============================================================================
 # Partition
@@ -158,6 +166,12 @@ $(eval $(call tree_and_route,acq_top))
 # The top's own steps inside the shared stages
 $(TOP_DIR)/cts/inputs.sha256: flow/acq_top_cts.tcl
 $(TOP_DIR)/route/inputs.sha256: flow/acq_top_antennas.tcl
+
+# The top's power counts each partition at its own figure of the same stage
+$(TOP_DIR)/place/inputs.sha256: $(CHANNEL_DIR)/place/power.txt
+$(TOP_DIR)/route/inputs.sha256: $(CHANNEL_DIR)/route/power.txt
+$(CHANNEL_DIR)/place/power.txt: $(CHANNEL_DIR)/place/acq_channel.odb
+$(CHANNEL_DIR)/route/power.txt: $(CHANNEL_DIR)/route/acq_channel.odb
 
 # ============================================================================
 # Targets

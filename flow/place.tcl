@@ -93,3 +93,4 @@ source flow/report_placement.tcl
 write_db $place_dir/$level.odb
 write_def $place_dir/$level.def
 write_verilog $place_dir/$level.v
+source flow/report_power.tcl

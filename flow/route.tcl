@@ -131,6 +131,7 @@ puts [exec cat $summary_file]
 
 write_db $route_dir/$level.odb
 write_def $route_dir/$level.def
+source flow/report_power.tcl
 
 # A route with violations or antenna faults stops the flow; its DEF stays for a look
 if {$violations > 0 || $antenna_nets > 0} {

@@ -37,3 +37,65 @@ outline, section 5).
 The kit's extra DRC rules are left out of a release run of a layout over
 10,000 cells by the sign-off command's own rule. The whole run of the top
 with them on r12-top-9 is in section 2.
+
+2 Whole run of the top with the extra DRC rules
+================================================
+
+The top of release 1.2, r12-top-9, had its whole run with --record and the
+kit's extra DRC rules at commit cc78808, with the partition's whole run of
+the same commit before it (SIGNOFF PASS, 30 checks). It ended with the
+following lines of its log (notes left out).
+
+::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  size         2 of 2 items passed, 8 s
+    PASS  structure    7 of 7 items passed, 37 s
+    PASS  equiv        6 of 6 items passed, 99 s
+    PASS  antenna      1 of 1 items passed, 121 s
+    PASS  crossings    6 of 6 items passed, 196 s
+    PASS  bench        17 of 17 items passed, 216 s
+    PASS  frozen       2 of 2 items passed, 218 s
+    PASS  placement    3 of 3 items passed, 219 s
+    PASS  parasitics   3 of 3 items passed, 221 s
+    PASS  electrical   19 of 19 items passed, 222 s
+    PASS  corners      12 of 12 items passed, 224 s
+    PASS  grid         7 of 7 items passed, 231 s
+    PASS  slack        42 of 42 items passed, 243 s
+    PASS  macros       7 of 7 items passed, 350 s
+    PASS  clocks       22 of 22 items passed, 350 s
+    PASS  constrained  19 of 19 items passed, 350 s
+    PASS  exceptions   3 of 3 items passed, 352 s
+    PASS  sdc          22 of 22 items passed, 355 s
+    PASS  rtl          7 of 7 items passed, 399 s
+    PASS  coverage     3 of 3 items passed, 485 s
+    PASS  routing      6 of 6 items passed, 511 s
+    PASS  lvs          10 of 10 items passed, 630 s
+    PASS  gatesim      24 of 24 items passed, 715 s
+    PASS  power        5 of 5 items passed, 998 s
+    PASS  ir           2 of 2 items passed, 1200 s
+    PASS  mutants      2 of 2 items passed, 1249 s
+    PASS  drc          3 of 3 items passed, 3809 s
+    FAIL  levels       0 of 1 items passed, 0 s
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL acq_top (not signed off): 30 passed; failed: levels; not applicable: rebuilt, faults, record
+
+The extra rules ran with the rest of the deck, 862 rules in all, and found
+no marker in 3,809 s, so release 1.2's top has no miss of them. The levels
+check failed for a cause outside the layout. Release 1.3's first RTL
+commits (ffe0389 and eafe231) changed the partition's RTL in the same
+working tree while the DRC ran, and the levels check, which runs last,
+found the partition's report older than its RTL:
+
+::
+
+    fail acq_channel: build/signoff/acq_channel/report.json says PASS, but changed since: rtl/acq_accumulator.sv, rtl/acq_channel.sv, rtl/acq_delay_line.sv
+
+Every other check passed, the levels check with the same partition report
+passed in the release run of 62899a9, and no file that the run had read
+before then changed. A clean verdict needs the run again in release 1.2's
+own root (make signoff-1.2 with --record), which was not made.

@@ -26,7 +26,7 @@ acq_top,exceptions,16
 acq_top,hold_slack_ns,0.043501
 acq_top,max_delays_ns,7.142
 acq_top,period_ns,7.142
-acq_top,power_mw,287.171
+acq_top,power_mw,287.075
 acq_top,setup_slack_ns,0.588596
 acq_top,synth_cells,40940
 acq_top,timed_endpoints,43689

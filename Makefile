@@ -203,10 +203,10 @@ ci-early: place-channel $(TOP_NETLIST)
 # GDS that the build made. Every step runs; the target fails if any did.
 # SIGNOFF_FLAGS=--release holds both levels to the release bars.
 # The IR feed points of both levels follow the layout, so they are written
-# again before the runs. The top's frozen check compares its pins with
-# release 1.1's top, which is rebuilt first.
+# again before the runs. The frozen checks of both levels compare them
+# with release 1.2's, which is rebuilt first.
 .PHONY: signoff handoff views-top
-signoff: views-channel eco-top layout-1.1
+signoff: views-channel eco-top layout-1.2
 	rm -f build/signoff.failed
 	$(MAKE) ir-sources || touch build/signoff.failed
 	signoff run signoff/acq_channel.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || touch build/signoff.failed

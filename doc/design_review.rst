@@ -634,3 +634,190 @@ given in the following table.
      - The derivation takes its figures from the outline reports of the
        floorplans.
      - Run record of release 1.2, section 2
+
+6 Power recovery of release 1.3
+================================
+
+Release 1.3 recovers power on release 1.2's outline (Release 1.3: power
+recovery, sections 1, 2 and 4). Its changes were reviewed before its layout
+runs. The review had the requirements, the specification, the interface
+specification, the targets of release 1.3, the breakdown and estimate of
+the run record (section 3 was not yet written), and the changes: the
+accumulator without a write on a window's last symbol with section 4.3 of
+the specification, the banked delay line, the partition kept at release
+1.2's 304 rows, the electrical limits of the constraints, and the clock
+gate copies and scan enable tree of the tree change. It recomputed the
+estimate's savings and goals from the breakdown, and traced windows of 1
+and 16 symbols, a restart, a stop, each reset alone and the first cycle
+after it, scan shift and capture, and the FIFO crossing through both
+partition changes. It compared the banked delay line cycle by cycle with
+release 1.2's over three seeds of 200,000 cycles with random stalls,
+bursts and resets of the new line alone, and found no difference in the
+taps after 121 shifts (a planted fault, bank 3's oldest beat taken from
+bank 2, gave 49,663 differences). It ran the sign-off's crossings check on
+a trial partition layout of the banked delay line, its mutants check on
+the RTL with both partition changes, and its equivalence, structure and
+crossings checks on release 1.2's placed partition with its clock gates
+split as the tree change splits them. It ran short scripts in the flow's
+timer on release 1.2's databases and on the trial top layout of the tree
+change, and compared the constraints' table of load limits with the
+Liberty limit of every cell. It ran no layout, power analysis, flat timing
+or whole sign-off. The power, setup and hold figures of the trial runs
+were read from their reports, and the own tests beside the locked bench
+were not read. The following were found correct. Without the last
+symbol's write, no window length, restart, stop or reset reads a sum that
+was not written in the same window, and a window of one symbol leaves the
+SRAMs idle. The savings of 19.5 and 12.5 mW (44.6 mW at one symbol, 5.4
+mW at sixteen), of 51 and 67 mW for two and four banks, and the partition
+goal of 53.0 mW, which with a top of 46.0 mW makes the block's 258.0 mW,
+come out of the breakdown as stated. The banked line's taps equal release
+1.2's bit for bit once the fill symbol has passed, so the latency stays 10
+cycles. Every bank gate's test enable is scan_en, a capture clocks at most
+one bank, and the bank counter's start value does not matter after a
+fill. The outline keeps its width from the die limit and its height from
+the fixed row count. The constraints' load table matches the Liberty limit
+of every approved cell at all three corners. Split clock gates pass the
+equivalence, structure and crossings checks. The findings, with their
+fixes, are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 9 28 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - The banked delay line writes each FIFO word into the first
+       register of one of four banks (u_delay_line.g_slot[0] to [3].beat),
+       but the partition's crossing entry for the FIFO memory still names
+       u_delay_line.beat. The sign-off's crossings check on the trial
+       partition layout fails with 1,536 crossings that no entry lists
+       (u_fifo.memory[9][9] on sample_clk to u_delay_line.g_slot[3].beat[9]
+       on core_clk), and the listed entry matches nothing.
+     - moderate
+     - The entry's destination names the banks
+       (u_delay_line.g_slot[*].beat). Its reason stands, because a word
+       still reaches a bank only on the common read strobe.
+     - Crossings check of the partition's whole sign-off run
+   * - B2
+     - Sections 4.2 and 4.3 of the run record set the partition's
+       estimate and goal from two banks (12.7 mW, +15,700 um2), but the
+       delay line is built with four banks and four-way selects. Its
+       trial partition starts at 361,900 um2 of cells (55.0% of the core)
+       and ends at 403,405 um2, 45,388 um2 over r12-ch-6.
+     - minor
+     - The record gives four banks, their area and their estimate (18.2
+       mW a partition), and states that the goals were set from two
+       banks. The goal of 53.0 mW stands.
+     - Power at placement and global route in the layout runs, and the
+       partition's power goal at sign-off
+   * - B3
+     - The specification (section 10.4) and the gated register require
+       every clock gate enable to be a flop output, but each bank gate
+       takes the strobe ANDed with a decode of the bank counter. The
+       latch in the gate keeps this safe, so only the stated rule is
+       broken.
+     - minor
+     - The specification (section 10.4) names the exception and its
+       reason: the gate's latch holds an enable of one gate of flop
+       outputs through the high phase.
+     - Gating setup and hold in the slack check of the partition's
+       sign-off
+   * - B4
+     - The mutants check on the RTL with both partition changes catches
+       29 of 30 (release 1.2: 30 of 30). The survivor is
+       'add_write && !add_stream' stuck at 1 in the logic of
+       u_accumulator.write_enable, which writes sums that are never read.
+       No port shows such a write, so the locked bench cannot catch it.
+       The bars (26 of 30, 14 of 20) still hold.
+     - minor
+     - None in the RTL. The run record lists the survivor with its
+       reason. The SRAM access check beside the locked bench counts the
+       writes of each window and catches this fault.
+     - make check-sram-writes, and the mutants check at sign-off
+   * - B5
+     - Section 4.3 of the run record gives a block of about 220 to 225 mW
+       (22 to 23% below release 1.2). Its own figures give 4 x (60.64 -
+       12.75 - 4.88) + 44.52 = 216.6 mW as sign-off counts the SRAMs and
+       223.6 mW by access energy, 22 to 25% below. Measure T2 and section
+       4.2 refer to a section 5 that the record does not have.
+     - minor
+     - The range is corrected (about 218 to 225 mW with two banks), and
+       T2 is given with its measured cost in section 4.2 of the record.
+     - Run record of release 1.3, section 4
+   * - B6
+     - The banked delay line starts the partition at 55.0% (361,900 +
+       288,800 um2 over 1,182,582 um2 of core), while the specification's
+       budget table (section 11) still gives at most 52%. The floorplan
+       now stops only above 62%, the top of the placed band, while
+       release 1.2 and the trial both rose about 2 points by placement
+       (51.9 to 53.8% and 55.0 to 57.2%). A netlist starting between
+       about 60% and 62% passes the floorplan and fails the placed check.
+     - minor
+     - The specification (sections 10.1 and 11) states that release 1.3
+       keeps release 1.2's 304 rows and starts at about 55%, and the
+       floorplan stops above a start of 60%.
+     - make floorplan-check in CI, and the outline report of the
+       floorplan
+   * - B7
+     - The constraints set each load limit on the output pins of the
+       cells present when they are read, and the flow's timer does not
+       apply the cell-wide setting to a cell added later. On r12-ch-6's ECO database, an existing buf_2 is
+       held to 540 fF, but a buf_2 added after the constraints were read
+       is held to 600 fF, and so is a buf_8 sized down to buf_2. A buf_2
+       sized up to buf_8 keeps 540 fF, where 2,160 fF holds. Sign-off
+       reads the constraints on the final netlist and holds every buf_2
+       to 540 fF. The ECO stage's design repair runs after its last read
+       of the constraints and is not repeated (in r12-top-9 it added three
+       buf_8 and sized one cell), so a cell that it adds or sizes with a
+       load between 90% and 100% of the limit passes the flow and fails
+       the electrical check.
+     - moderate
+     - The ECO stage reads the constraints again after its repairs and
+       runs design repair once more (the 'limits' line of its summary;
+       three cells added on the first layout of release 1.3).
+     - The ECO stage's limit report after its last read of the
+       constraints, and the electrical check at sign-off
+   * - B8
+     - The SRAM inputs keep their own Liberty slew limit (0.5952 ns at the
+       slow corner, 0.476 ns at the typical one) at 100%, since the
+       constraints cannot set a slew limit on pins. An address pin at 0.58
+       ns passes sign-off with 2.5% of the limit in hand. Release 1.2's
+       worst is 0.312 ns, so no layout fails now.
+     - minor
+     - None in the constraints, whose comment states the exception. The
+       run record's target states it with its figure.
+     - Electrical check at sign-off, at the SRAM's own limit
+   * - B9
+     - Measure T2 is listed as made with about 2 mW saved and a shorter
+       clock path for the beam bank. In the first trial run of the tree
+       change, the top's clock power rose from 11.08 to 12.58 mW and its
+       own power from 44.52 to 45.14 mW, because the free clock now runs
+       out to every gate copy. The insertion delay stayed at 3.43 ns, and
+       setup at the ECO stage came to +0.256 ns (release 1.2: +0.273 ns).
+       The hold cells fell from 1,132 to 257.
+     - moderate
+     - The record gives T2's measured cost and keeps it, at the top only,
+       for the hold cells. A shorter clock path for the beam bank is
+       still open (release notes, open items).
+     - Power and setup of the top in the layout runs, and the top's
+       setup and power goals at sign-off
+   * - B10
+     - The scan enable tree built at placement does not last. On the
+       trial top, it held 1,629 buffers and no inverter at placement. The
+       tree stage's setup repair removed 2,134 buffers, 358 of them from
+       this tree, and the stage left it with 1,986 cells, 675 of them
+       inverters (1.17 ns on the estimate). The ECO stage ended at 2.218 ns on the test enable of
+       u_detector.u_peak_tracker.u_running's gate, which the tree builder
+       had moved 1.5 mm, and 1.467 ns on a flop of u_magnitude. Holding
+       the gates in place cures the first pin only.
+     - minor
+     - The tree's cells are kept from the tree stage's repairs
+       (dont_touch until its hold repair ends). On the first layout of
+       release 1.3 the tree's nets reach 0.463 ns at placement and after
+       the ECO stage, on the placement estimate.
+     - Scan enable lines of each stage's report, and the electrical check
+       in shift mode at sign-off

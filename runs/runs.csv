@@ -65,3 +65,10 @@ r12-ch-6,acq_channel,signoff,430b45c,1.852,0.00,0.057,0,0,358017,"release 1.2 wh
 r12-top-7,acq_top,signoff,fdd2559,0.530,0.00,0.042,0,0,1108359,"release 1.2 whole run with --record and the kit's extra DRC rules (8,043 s): SIGNOFF PASS, 31 checks, goals (die, setup, power) and frozen pins pass; power 287.17 mW; IR drop 0.107% VDD, 0.116% VSS; check-flat hold -0.036 ns open"
 r12-top-9,acq_top,eco,ceacb4f,0.273,0.00,0.013,0,0,1124168,"r12-top-8's hold margins in the flow, and the top's scan enable tree repaired with its case analysis lifted; partition DEF equal to r12-ch-6; 1132 hold cells (1.15%); check-flat: setup +0.277 ns, hold +0.013 ns; sign-off --only electrical, slack, frozen, crossings: PASS, setup +0.589 ns, hold +0.044 ns"
 r12-release,both,signoff,62899a9,0.589,0.00,0.044,0,0,1124168,"make signoff SIGNOFF_FLAGS=--release in a fresh clone with an empty build: SIGNOFF PASS partition (30 checks) and top (32 checks) on r12-ch-6 and r12-top-9; power 287.07 mW; IR 0.108% VDD, 0.148% VSS; check-own and check-cells PASS; check-releases 8 of 8 digests equal; extra DRC rules not run"
+r12-top-9,acq_top,signoff,cc78808,0.589,0.00,0.044,0,0,1124168,"whole run with --record and the kit's extra DRC rules (862 rules, no marker, 3,809 s): 30 checks pass; levels failed because release 1.3's partition RTL landed in the working tree during the run; power 287.075 mW recorded"
+r13-ch-p2,acq_channel,eco,ffe0389,,,,0,0,361149,"no SRAM write on a window's last symbol alone: sign-off --only power 56.158 mW (SRAMs 16.621 to 11.763 mW); 250 hold cells (1.05%)"
+r13-ch-p1,acq_channel,eco,cc78808+,1.296,0.00,0.068,0,0,401968,"the delay line in four banks alone, release 1.2's rows held: sign-off --only power 42.382 mW (delay line 25.03 to 7.80 mW, clock trees 8.17 to 4.90 mW); 157 hold cells (0.59%)"
+r13-ch-1,acq_channel,eco,c35a02e,0.756,0.00,0.098,0,0,410143,"both RTL measures, 90% electrical limits, ECO design repair repeated: starts at 55.2% on release 1.2's outline; sign-off setup +0.953 ns, hold +0.122 ns, 38.771 mW; 246 hold cells (0.95%)"
+r13-top-1,acq_top,eco,c35a02e,0.254,0.00,0.018,0,0,1124993,"gate copies at the top (168 gates), scan enable tree at placement, 90% limits; 188 hold cells (0.16%); sign-off setup +0.2347 ns (goal +0.234), a buf_2 repeater chain u_detector to u_result_link; top alone 46.815 mW, block 201.9 mW"
+r13-top-2,acq_top,eco,99ed944,0.309,0.00,0.018,0,0,1124995,"ECO setup margin 0.30 ns: sign-off --only setup +0.307 ns, hold +0.043 ns, electrical pass (slew 76%, load 72% of Liberty); top alone 46.815 mW; check-own passes but check-ir (no top report)"
+r13-ch-1,acq_channel,signoff,c445cb6,0.953,0.00,0.122,0,0,410143,"release 1.3 whole run with --record and the kit's extra DRC rules (818 s): SIGNOFF PASS, 30 checks, frozen outline, ports and pin order and the power goal pass; 38.771 mW; IR drop 0.097%"

@@ -2,19 +2,19 @@ name,figure,value
 acq_channel,bench_power_from_ns,10232.2
 acq_channel,bench_power_to_ns,526849
 acq_channel,bench_sample_rate_msps,499.25
-acq_channel,cell_area_um2,358017
+acq_channel,cell_area_um2,410143
 acq_channel,core_area_um2,1.18258e+06
 acq_channel,die_area_um2,1.19702e+06
-acq_channel,excepted_endpoints,140
+acq_channel,excepted_endpoints,428
 acq_channel,exceptions,8
-acq_channel,hold_slack_ns,0.057087
+acq_channel,hold_slack_ns,0.122188
 acq_channel,max_delays_ns,7.142
 acq_channel,period_ns,7.142
-acq_channel,power_mw,60.6391
-acq_channel,setup_slack_ns,1.8519
-acq_channel,synth_cells,10842
-acq_channel,timed_endpoints,16265
-acq_channel,wire_length_um,963544
+acq_channel,power_mw,38.7708
+acq_channel,setup_slack_ns,0.953262
+acq_channel,synth_cells,15441
+acq_channel,timed_endpoints,16283
+acq_channel,wire_length_um,1.37579e+06
 acq_top,bench_power_from_ns,10232.2
 acq_top,bench_power_to_ns,526849
 acq_top,bench_sample_rate_msps,499.25

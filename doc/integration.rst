@@ -423,3 +423,25 @@ drop and power figures of release 1.2 are given in the release notes for
 release 1.2. make layout-1.0 and make layout-1.1 rebuild the earlier
 releases from their release commits, each in a folder of its own under
 build/releases.
+
+14 Release 1.3
+==============
+
+Release 1.3 is a power recovery of release 1.2. Its outline, ports, pin
+order along each edge, function, register map (ID 0x51460208) and latency
+are release 1.2's, and the sign-off of both levels compares outline, ports
+and pin order with release 1.2's final DEFs. Inside the partition the
+delay line keeps its beats in place and the SRAMs are no longer written on
+a window's last symbol. The top's clock gates are copied to the clusters
+of their registers. Nothing of this is seen at the pins. The constraints
+of both levels now hold slew and load to 90% of the Liberty limits, so the
+hand-off SDC carries those limits too.
+
+Chip integration must take again the netlist, the Liberty views, the SPEF
+and the GDS of both levels, which make handoff writes as section 11 gives.
+The partition's LEF keeps every pin shape and the outline of release 1.2,
+but its antenna figures change with the new layout, so the LEF of both
+levels is taken again as well. The chip's TopMetal2 rails, the supply
+straps and the pin positions are release 1.2's. The power and timing
+figures of release 1.3 are given in the release notes for release 1.3.
+make layout-1.2 rebuilds release 1.2 from its release commit.

@@ -789,7 +789,8 @@ South margin   two rows (7.56 um) below the row    each receiver bus's port buff
 Die            4,511.52 x 1,504.44 um (6.79 mm2)   3.00:1
 =============  ==================================  =============================================================
 
-The routed partition of release 1.2 is shown in the following pictures,
+The routed partition of release 1.3 (run r13-ch-1) is shown in the
+following pictures,
 the layout on the left and each placed cell coloured by its module on the
 right (make picture-modules-channel). The SRAM stack stands in the
 north-west corner and the top-facing pins on the north edge's free span.

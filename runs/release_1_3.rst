@@ -198,8 +198,9 @@ counted, so the figure is low rather than high. Cells whose outputs also
 feed other modules are left out of both runs, and only one corner and two
 windows were simulated. The recording and replay harness of this estimate
 is not kept in the repository. None of release 1.3's measures changes the
-matched filter's or the beam bank's logic, so their glitch power is taken
-to stay as it is.
+matched filter's or the beam bank's logic. The delay line's tap selection
+of release 1.3 stands in front of the filter and changes its select on
+every read, and its glitch power was not estimated.
 
 4. Measures and their estimates
 ===============================
@@ -455,7 +456,136 @@ The pictures of the final layouts are doc/images/acq_top.png and
 doc/images/acq_channel.png, with their cells by module in
 acq_top_modules.png and acq_channel_modules.png.
 
-6. Open items
+6. Sign-off runs
+================
+
+6.1 Whole runs
+--------------
+
+The final layouts had whole runs of the sign-off command with --record and
+the kit's extra DRC rules, one after the other in the working tree at
+commit c445cb6: the partition's on r13-ch-1 and then the top's on
+r13-top-2. They ended with the following lines of their logs (notes left
+out).
+
+::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  size         2 of 2 items passed, 3 s
+    PASS  structure    6 of 6 items passed, 15 s
+    PASS  antenna      1 of 1 items passed, 22 s
+    PASS  placement    3 of 3 items passed, 28 s
+    PASS  grid         7 of 7 items passed, 32 s
+    PASS  equiv        6 of 6 items passed, 39 s
+    PASS  crossings    4 of 4 items passed, 40 s
+    PASS  frozen       3 of 3 items passed, 66 s
+    PASS  parasitics   3 of 3 items passed, 116 s
+    PASS  corners      12 of 12 items passed, 116 s
+    PASS  electrical   19 of 19 items passed, 116 s
+    PASS  slack        36 of 36 items passed, 116 s
+    PASS  macros       7 of 7 items passed, 124 s
+    PASS  clocks       16 of 16 items passed, 157 s
+    PASS  constrained  19 of 19 items passed, 157 s
+    PASS  exceptions   3 of 3 items passed, 157 s
+    PASS  sdc          21 of 21 items passed, 157 s
+    PASS  lvs          10 of 10 items passed, 214 s
+    PASS  routing      6 of 6 items passed, 265 s
+    PASS  bench        7 of 7 items passed, 269 s
+    PASS  coverage     3 of 3 items passed, 341 s
+    PASS  rtl          7 of 7 items passed, 379 s
+    PASS  gatesim      6 of 6 items passed, 394 s
+    PASS  mutants      2 of 2 items passed, 480 s
+    PASS  power        4 of 4 items passed, 523 s
+    PASS  ir           2 of 2 items passed, 588 s
+    PASS  drc          3 of 3 items passed, 818 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS acq_channel: 30 passed; not applicable: rebuilt, levels, faults, record
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 10 s
+    PASS  structure    7 of 7 items passed, 41 s
+    PASS  equiv        6 of 6 items passed, 112 s
+    PASS  grid         7 of 7 items passed, 194 s
+    PASS  bench        17 of 17 items passed, 196 s
+    PASS  placement    3 of 3 items passed, 196 s
+    PASS  antenna      1 of 1 items passed, 227 s
+    PASS  parasitics   3 of 3 items passed, 228 s
+    PASS  electrical   19 of 19 items passed, 230 s
+    PASS  crossings    6 of 6 items passed, 230 s
+    PASS  corners      12 of 12 items passed, 231 s
+    PASS  slack        42 of 42 items passed, 236 s
+    PASS  frozen       3 of 3 items passed, 240 s
+    PASS  macros       7 of 7 items passed, 259 s
+    PASS  coverage     3 of 3 items passed, 287 s
+    PASS  clocks       22 of 22 items passed, 386 s
+    PASS  constrained  19 of 19 items passed, 388 s
+    PASS  exceptions   3 of 3 items passed, 388 s
+    PASS  sdc          22 of 22 items passed, 389 s
+    PASS  routing      6 of 6 items passed, 470 s
+    PASS  rtl          7 of 7 items passed, 545 s
+    PASS  lvs          10 of 10 items passed, 673 s
+    PASS  gatesim      24 of 24 items passed, 798 s
+    PASS  power        5 of 5 items passed, 884 s
+    PASS  ir           2 of 2 items passed, 1033 s
+    PASS  mutants      2 of 2 items passed, 1196 s
+    PASS  drc          3 of 3 items passed, 4136 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS acq_top: 31 passed; not applicable: rebuilt, faults, record
+
+The kit's extra rules ran with the rest of the deck in both, and found no
+marker. The frozen checks found no change of ports, pin order or outline
+against release 1.2's DEFs at either level, and every goal of section 1
+held: the partition at 38.771 mW (goal 53.0), the block at 201.90 mW (goal
+258.0), the top's setup at +0.307 ns (goal +0.234) and its die at
+6,787,311 um2.
+
+The partition's mutant check caught 29 of 30 and 19 of 20. Its new
+survivor is P2's write enable stuck at 1 (design review, B4), and the
+control survivor is release 1.2's FIFO level term. The top's caught 27 of
+30 and 18 of 20, the same survivors as release 1.2.
+
+6.2 Power of release 1.3
+------------------------
+
+Release 1.3's power, from the same runs and by the same method as section
+2, is given in the following tables. The tap selection of the delay line
+counts with the matched filter, which its cells drive.
+
+=========================  =========  =========  =========  =========  =========
+Part                        Internal  Switching    Leakage      Total      Share
+=========================  =========  =========  =========  =========  =========
+
+===========================  =========  =========  =========  =========  =========
+Part                          Internal  Switching    Leakage      Total      Share
+===========================  =========  =========  =========  =========  =========
+
+=========================  =========  =========  =========  =========  =========
+Part                        Internal  Switching    Leakage      Total      Share
+=========================  =========  =========  =========  =========  =========
+
+=========================  =========  =========  =========  =========  =========
+Part                        Internal  Switching    Leakage      Total      Share
+=========================  =========  =========  =========  =========  =========
+
+The partition falls from 60.639 to 38.771 mW (-36.1%) and the block from
+287.075 to 201.898 mW (-29.7%). The delay line (25.03 to 7.78 mW) and the
+SRAMs (16.62 to 11.76 mW) carry the saving, with the partition's clock
+trees (8.15 to 5.19 mW). The matched filter rises from 4.65 to 7.38 mW
+with the tap selection in front of it. The top alone rises from 44.519 to
+46.815 mW, mostly in its clock trees (10.98 to 12.30 mW), which the gate
+copies lengthen.
+
+7. Open items
 =============
 
 The items that release 1.3 leaves open, and the weaknesses found on the
@@ -479,6 +609,10 @@ way, are given in the following table.
    * - Partition start utilization
      - 55.2% on release 1.2's outline, over the 52% that sized it; the
        floorplan stops above 60%, and the partition places at about 57%.
+   * - Cells
+     - The tap selection adds 4,384 logic cells to each partition (14,833
+       against 10,449), so the block holds 99,637 logic cells against the
+       specification's estimate of about 80,000.
    * - Mutant of the SRAM write
      - 'add_write && !add_stream' stuck at 1 writes sums that are never
        read, which no port shows, so the locked bench cannot catch it

@@ -72,3 +72,4 @@ r13-ch-1,acq_channel,eco,c35a02e,0.756,0.00,0.098,0,0,410143,"both RTL measures,
 r13-top-1,acq_top,eco,c35a02e,0.254,0.00,0.018,0,0,1124993,"gate copies at the top (168 gates), scan enable tree at placement, 90% limits; 188 hold cells (0.16%); sign-off setup +0.2347 ns (goal +0.234), a buf_2 repeater chain u_detector to u_result_link; top alone 46.815 mW, block 201.9 mW"
 r13-top-2,acq_top,eco,99ed944,0.309,0.00,0.018,0,0,1124995,"ECO setup margin 0.30 ns: sign-off --only setup +0.307 ns, hold +0.043 ns, electrical pass (slew 76%, load 72% of Liberty); top alone 46.815 mW; check-own passes but check-ir (no top report)"
 r13-ch-1,acq_channel,signoff,c445cb6,0.953,0.00,0.122,0,0,410143,"release 1.3 whole run with --record and the kit's extra DRC rules (818 s): SIGNOFF PASS, 30 checks, frozen outline, ports and pin order and the power goal pass; 38.771 mW; IR drop 0.097%"
+r13-top-2,acq_top,signoff,c445cb6,0.307,0.00,0.043,0,0,1124995,"release 1.3 whole run with --record and the kit's extra DRC rules (862 rules, no marker, 4,136 s): SIGNOFF PASS, 31 checks, levels, frozen outline, ports and pin order and the goals pass (power 201.90 mW, setup +0.307 ns, die); IR drop 0.127% VDD, 0.158% VSS"

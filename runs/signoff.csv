@@ -18,19 +18,19 @@ acq_channel,wire_length_um,1.37579e+06
 acq_top,bench_power_from_ns,10232.2
 acq_top,bench_power_to_ns,526849
 acq_top,bench_sample_rate_msps,499.25
-acq_top,cell_area_um2,1.12417e+06
+acq_top,cell_area_um2,1.125e+06
 acq_top,core_area_um2,6.74171e+06
 acq_top,die_area_um2,6.78731e+06
 acq_top,excepted_endpoints,580
 acq_top,exceptions,16
-acq_top,hold_slack_ns,0.043501
+acq_top,hold_slack_ns,0.042875
 acq_top,max_delays_ns,7.142
 acq_top,period_ns,7.142
-acq_top,power_mw,287.075
-acq_top,setup_slack_ns,0.588596
-acq_top,synth_cells,40940
-acq_top,timed_endpoints,43689
-acq_top,wire_length_um,4.68059e+06
+acq_top,power_mw,201.899
+acq_top,setup_slack_ns,0.306572
+acq_top,synth_cells,40685
+acq_top,timed_endpoints,43955
+acq_top,wire_length_um,5.09131e+06
 acq_top_irq,bench_power_from_ns,10232.2
 acq_top_irq,bench_power_to_ns,526849
 acq_top_irq,bench_sample_rate_msps,499.25

@@ -606,3 +606,39 @@ bound of 16 cycles with about 3 cycles of margin, so a change that delayed
 DETECTED by one to three cycles would still pass it (holds of 4 and 8
 core cycles passed, with worst cases of 14 and 16). Metastability, which
 can add a cycle at each synchronizer, is not simulated.
+
+10 Release 1.3
+==============
+
+Release 1.3 keeps release 1.2's bench, held equal to the locked copy, and
+adds an own check beside it for each RTL change, each seen to fail on a bad
+input, as the following table gives.
+
+=================================  ====================================================================
+Check                              Purpose and result
+=================================  ====================================================================
+make check-delay-line              tests/power/acq_delay_line_tb.sv: the delay line against a
+                                   121-beat shift register in the bench, all 744 tap bits compared on
+                                   every cycle once 121 shifts have filled it, over bursts, the
+                                   workload's 89% duty, stalls of 1 cycle to 2,000 cycles, six resets
+                                   between clock edges, and a scan phase with test_enable high after
+                                   which the taps must come right once the line is filled again.
+                                   158,836 cycles compared, no difference. make
+                                   check-delay-line-fault takes tap 17 one beat late after a
+                                   one-cycle stall in a copy of the RTL, and the bench fails (14,450
+                                   cycles differ).
+make check-sram-writes             tests/power/acq_sram_writes_tb.sv: the locked cases of windows of
+                                   1 and 16 symbols through the top, counting the read and write
+                                   accesses of each of the 12 SRAMs in each window, each matched to
+                                   the read that caused it: 124 x (W - 1) of each a window, none at
+                                   W = 1, 1,860 at W = 16, with every result checked against the case
+                                   and the latency at 10 core cycles at both windows. make
+                                   check-sram-writes-fault runs it on release 1.2's RTL, which writes
+                                   124 x W a window, and the bench fails.
+=================================  ====================================================================
+
+The mutant check of the partition draws the new write term of the
+accumulator stuck at 1 (survivor 19), which writes sums that are never
+read and shows at no port, so the locked bench cannot catch it;
+check-sram-writes catches it. The latency part of check-sram-writes was not
+seen to fail on a bad input, only its access counts and results.

@@ -466,3 +466,165 @@ The open items of release 1.2 are given in the following table.
    * - Earlier open items
      - Release 1.0's open items stand (section 5), but the receiver wires
        and the top's hold share, which release 1.2 fixes.
+
+8 Release 1.3
+=============
+
+8.1 Change
+----------
+
+Release 1.3 is a power recovery of release 1.2 on the same outline, pins,
+function, register map and latency. Release 1.2's power was first broken
+down by group, by module and by kind at both levels, and each measure was
+estimated from that breakdown before it was made (Release 1.3: power
+recovery, sections 2 to 4). Two RTL changes in the partition carry the
+saving: the delay line keeps its beats in place and clocks a quarter of
+its flops on a read, and the SRAMs are no longer written on a window's
+last symbol, whose sums are never read (RTL change table, runs/rtl_freeze.rst,
+section 2). Each has an own test beside the locked bench (make
+check-delay-line, make check-sram-writes), seen failing on a bad input.
+The locked bench is release 1.2's and is not edited.
+
+The faults of release 1.2's layout are fixed at their cause. The SDC of
+both levels holds slew and load of data nets to 90% of the Liberty limits,
+so that sign-off's electrical check holds that margin and every stage
+repairs to it. The top's clock gates are copied to the clusters of their
+registers, so that a gated bank no longer hangs on one subtree the length
+of the die, and every stage reports the arrival spread of gated branches
+that exchange data. The top's scan enable tree is built by location at
+placement with the case analysis lifted, and kept from the tree stage's
+repairs. The partition keeps release 1.2's 304 rows, and starts at 55.2%
+on that outline. The review of these changes is the design review's sixth
+table.
+
+Release 1.2 stays buildable from its release commit: make layout-1.2
+archives commit 62899a9 into build/releases/1.2 and builds it there, and
+make check-releases compares the final DEF and GDS of releases 1.0, 1.1
+and 1.2 with runs/release_digests.csv.
+
+8.2 Sign-off runs
+-----------------
+
+The sign-off runs of release 1.3 are given in the following table. The
+whole runs were made with --record in the working tree, the kit's extra
+DRC rules included, one after the other.
+
+========================================================  ==========================================================
+Run                                                       Result
+========================================================  ==========================================================
+make signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=12,    SIGNOFF PASS acq_channel (31 checks), SIGNOFF PASS
+fresh clone with an empty build, commit 1239d20, then     acq_top (32 checks); check-own 11 of 11 and check-cells
+1bf7cfb (section 8.2)                                     (18 files) pass; the same DEFs as the whole runs
+make check-releases, the same clone                       releases 1.0, 1.1 and 1.2 rebuilt, all 12 digests equal
+signoff run signoff/acq_channel.toml --record, commit     SIGNOFF PASS, 30 checks; frozen outline, ports and pin
+c445cb6, layout r13-ch-1                                  order pass; DRC in 818 s; goals pass (die, power
+                                                          38.771 mW)
+signoff run signoff/acq_top.toml --record, commit         SIGNOFF PASS, 31 checks, levels and frozen included; DRC
+c445cb6, layout r13-top-2                                 in 4,136 s; goals pass (die, setup +0.307 ns, power
+                                                          201.90 mW)
+signoff run signoff/acq_top.toml --record, commit         30 checks pass with the extra DRC rules (862 rules, no
+cc78808, release 1.2's r12-top-9                          marker); levels failed because the partition's RTL
+                                                          changed in the working tree during the run
+                                                          (runs/release_signoff_1_2.rst, section 2)
+========================================================  ==========================================================
+
+The release run was first made at commit 1239d20, which built both levels
+from an empty build. Its top failed only the record check, since that
+commit did not yet hold release 1.3's recorded top figures. The clone was
+brought to commit 1bf7cfb, which changes runs/ and doc/ only, and make
+signoff passed there with the same layouts. Its lines are in
+runs/release_signoff_1_3.rst.
+
+8.3 Figures
+-----------
+
+The figures of release 1.3's whole runs (r13-ch-1 and r13-top-2) are given
+in the following table with release 1.2's (r12-ch-6 and r12-top-9). Power
+is on the workload at the typical corner, in mW, and the parts are those of
+scripts/power_breakdown.py (Release 1.3: power recovery, sections 2 and 6).
+
+=====================================  ======================  ======================
+Figure                                 release 1.2             release 1.3
+=====================================  ======================  ======================
+power, block                           287.07 mW               201.90 mW
+power, partition                       60.64 mW                38.77 mW
+power, top alone                       44.52 mW                46.82 mW
+partition: registers                   31.80                   14.05
+partition: SRAM macros                 16.62                   11.76
+partition: clock network and gates     8.19                    5.25
+partition: combinational logic         3.85                    7.55
+partition: port buffers                0.18                    0.16
+partition: delay line                  25.03                   7.78
+partition: accumulator and SRAM bank   19.05                   14.32
+partition: clock trees                 8.15                    5.19
+partition: matched filter (with the    4.65                    7.38
+tap selection in 1.3)
+partition: sample FIFO                 2.55                    2.55
+partition: port buffers and registers  1.20                    1.54
+partition: internal, switching,        51.12, 9.52, 0.005      29.57, 9.20, 0.006
+leakage
+top: registers                         25.53                   25.68
+top: clock network and gates           11.08                   12.87
+top: combinational logic               7.82                    8.19
+top: port buffers                      0.08                    0.07
+top: beam bank                         13.12                   13.48
+top: clock trees                       10.98                   12.30
+top: detector                          7.22                    7.72
+top: magnitude                         5.32                    5.41
+top: transport                         3.81                    3.85
+top: registers and sequencer           1.93                    1.91
+top: result link                       1.84                    1.84
+top: partition inputs, port buffers,   0.32                    0.30
+code copies
+top: internal, switching, leakage      30.61, 13.89, 0.015     31.92, 14.88, 0.015
+setup slack, slow corner, partition    +1.852 ns               +0.953 ns
+setup slack, slow corner, top          +0.589 ns               +0.307 ns
+hold slack, fast corner, partition     +0.057 ns               +0.122 ns
+hold slack, fast corner, top           +0.044 ns               +0.043 ns
+flat timing, setup and hold            +0.277, +0.013 ns       +0.309, +0.018 ns
+hold cells, partition                  0.49%                   0.95%
+hold cells, top                        1.15%                   0.16%
+worst slew, top (limit)                2.489 ns (2.507)        1.916 ns (2.257; 2.507
+                                                               in the Liberty)
+worst load, top (limit)                597 fF (600)            215 fF (270; 300 in
+                                                               the Liberty)
+worst load, partition (limit)          210 fF (300)            223 fF (270; 300)
+cells, partition (logic)               10,449                  14,833
+cells, block (logic)                   82,369                  99,637
+placed cells, top                      52,399                  51,848
+wire length, partition                 0.964 m                 1.376 m
+wire length, top                       4.681 m                 5.091 m
+static IR drop, partition (VDD, VSS)   0.091%, 0.079%          0.097%, 0.083%
+static IR drop, top (VDD, VSS)         0.108%, 0.148%          0.127%, 0.158%
+mutants caught, partition              30 of 30, 19 of 20      29 of 30, 19 of 20
+mutants caught, top                    27 of 30, 18 of 20      27 of 30, 18 of 20
+=====================================  ======================  ======================
+
+The delay line's tap selection adds 4,384 logic cells to each partition,
+so the block holds 99,637 logic cells against the specification's estimate
+of about 80,000.
+
+8.4 Deliverables
+----------------
+
+make handoff wrote release 1.3's deliverables to build/handoff at commit
+1bf7cfb in the release run's clone, in the layout of section 4: 37 files of
+both levels with their manifest, every netlist, DEF and GDS passing the
+cell-list check. Chip integration takes again the netlist, Liberty, SPEF,
+GDS and LEF of both levels; the outline, pin positions and order, supply
+straps, function and register map are release 1.2's (integration notes,
+section 14).
+
+8.5 Open items
+--------------
+
+The open items of release 1.3 are listed in its run record (Release 1.3:
+power recovery, section 7). In short: the top's insertion delay of 3.3 to
+3.5 ns is not shortened, the gate copies raise the top's own power by
+about 2.3 mW, the partition starts at 55.2% on release 1.2's outline, P2's
+write enable mutant survives the locked bench (make check-sram-writes
+catches it), the SRAM inputs keep 100% of their own slew limit, the flow's
+stage power reads the partition 9.6% low and the top 25% high, and
+r12-top-9's whole run ended with a levels failure that was not run again.
+Release 1.2's open items on density (A2), the benches and the earlier
+releases stand.

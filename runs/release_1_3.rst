@@ -221,9 +221,9 @@ No.   Measure                                      Block saving       Other wind
 ====  ===========================================  =================  ===============  ==============  ==========
 P1    Delay line in banks written in turn, taps    49 mW (two         the same         +14,300 um2 a   yes, four
       through a multiplexer, one gate a bank       banks), 73 mW                       partition (two  banks
-                                                   (four)                              banks), +42,800
-                                                                                       (four)
-P2    No SRAM write on a window's last symbol      19.5 mW counted,   W = 1: 44.6     none            yes
+                                                   (four)                              banks),
+                                                                                       +42,800 (four)
+P2    No SRAM write on a window's last symbol      19.5 mW counted,   W = 1: 44.6      none            yes
                                                    12.5 mW by         mW counted;
                                                    energy             W = 16: 5.4
 P3    Narrow SRAM word on the first write and      8.3 mW             W = 1: none      +900 um2 a      no
@@ -355,12 +355,12 @@ u_magnitude.u_magnitude)          split near the root; a gate whose registers sp
                                   is copied to each cluster (flow/clock_gates.tcl), and every
                                   stage reports the arrival spread of gated branches that
                                   exchange data (gated_branches.txt and two summary lines)
-worst setup paths through gated  the same die-long subtrees; the copies let neighbouring
-branches that split near the     registers share their tree down to the copies, but the
-root                             insertion delay stays 3.3 to 3.5 ns at the slow corner (open)
-scan enable tree shaped by       the top's scan_en and scan_mode trees are built by location
-placement under the functional   at placement with the case analysis lifted
-constraints                      (flow/scan_enable.tcl), kept from the tree stage's repairs,
+worst setup paths through gated   the same die-long subtrees; the copies let neighbouring
+branches that split near the      registers share their tree down to the copies, but the
+root                              insertion delay stays 3.3 to 3.5 ns at the slow corner (open)
+scan enable tree shaped by        the top's scan_en and scan_mode trees are built by location
+placement under the functional    at placement with the case analysis lifted
+constraints                       (flow/scan_enable.tcl), kept from the tree stage's repairs,
                                   and the tree builder holds the clock gates in place, since it
                                   moved one 1.5 mm from its test enable's leaf
 ================================  ==========================================================
@@ -561,20 +561,62 @@ Release 1.3's power, from the same runs and by the same method as section
 2, is given in the following tables. The tap selection of the delay line
 counts with the matched filter, which its cells drive.
 
+The partition's 38.771 mW are split by group and by module in the
+following two tables.
+
 =========================  =========  =========  =========  =========  =========
-Part                        Internal  Switching    Leakage      Total      Share
+Group (mW)                  Internal  Switching    Leakage      Total      Share
+=========================  =========  =========  =========  =========  =========
+registers                     12.681      1.362     0.0029     14.046      36.2%
+SRAM macros                   11.750      0.014     0.0005     11.764      30.3%
+combinational logic            2.641      4.909     0.0021      7.552      19.5%
+clock network and gates        2.430      2.816     0.0004      5.247      13.5%
+port buffers                   0.065      0.096     0.0000      0.161       0.4%
+sum                           29.568      9.197     0.0059     38.771     100.0%
 =========================  =========  =========  =========  =========  =========
 
 ===========================  =========  =========  =========  =========  =========
-Part                          Internal  Switching    Leakage      Total      Share
+Module (mW)                   Internal  Switching    Leakage      Total      Share
+===========================  =========  =========  =========  =========  =========
+accumulator and SRAM bank       13.643      0.671     0.0008     14.315      36.9%
+delay line                       6.691      1.090     0.0024      7.784      20.1%
+matched filter                   3.834      3.541     0.0016      7.376      19.0%
+clock trees                      2.393      2.796     0.0004      5.189      13.4%
+sample FIFO                      2.302      0.249     0.0005      2.551       6.6%
+port buffers                     0.222      0.845     0.0001      1.067       2.8%
+port registers                   0.471      0.004     0.0001      0.475       1.2%
+resets                           0.012      0.001     0.0000      0.013       0.0%
+sum                             29.568      9.197     0.0059     38.771     100.0%
 ===========================  =========  =========  =========  =========  =========
 
+The top's own 46.815 mW are split by group and by module in the following
+two tables. The four partitions add 4 x 38.771 = 155.083 mW, for a block of
+201.898 mW.
+
 =========================  =========  =========  =========  =========  =========
-Part                        Internal  Switching    Leakage      Total      Share
+Group (mW)                  Internal  Switching    Leakage      Total      Share
+=========================  =========  =========  =========  =========  =========
+registers                     23.257      2.412     0.0073     25.676      54.8%
+clock network and gates        6.542      6.328     0.0015     12.872      27.5%
+combinational logic            2.069      6.118     0.0059      8.193      17.5%
+port buffers                   0.054      0.019     0.0001      0.074       0.2%
+sum                           31.923     14.878     0.0148     46.815     100.0%
 =========================  =========  =========  =========  =========  =========
 
 =========================  =========  =========  =========  =========  =========
-Part                        Internal  Switching    Leakage      Total      Share
+Module (mW)                 Internal  Switching    Leakage      Total      Share
+=========================  =========  =========  =========  =========  =========
+beam bank                      9.546      3.929     0.0055     13.481      28.8%
+clock trees                    6.105      6.190     0.0014     12.296      26.3%
+detector                       6.170      1.547     0.0032      7.721      16.5%
+magnitude                      4.611      0.797     0.0027      5.412      11.6%
+transport                      1.699      2.155     0.0004      3.854       8.2%
+registers and sequencer        1.873      0.039     0.0007      1.913       4.1%
+result link                    1.828      0.009     0.0005      1.838       3.9%
+partition inputs               0.020      0.151     0.0001      0.172       0.4%
+port buffers                   0.059      0.060     0.0001      0.118       0.3%
+code copies                    0.011      0.000     0.0002      0.011       0.0%
+sum                           31.923     14.878     0.0148     46.815     100.0%
 =========================  =========  =========  =========  =========  =========
 
 The partition falls from 60.639 to 38.771 mW (-36.1%) and the block from

@@ -69,11 +69,11 @@ bfe9f6b    a register copy of the code masks beside each       the code masks fr
            streamed and never read again                       partition as sign-off counts, 3.1 mW by access
                                                                energy, at W = 4 (Release 1.3: power recovery,
                                                                section 4); make check-sram-writes
-(release   the delay line's beats held in place: 30 segments    release 1.2's breakdown: the delay line is
-1.3)       of four slots and the oldest beat, one slot of       25.03 mW of a partition's 60.64, its 2,904
-           every segment written a read on its own clock        flops all clocked on every read while the
-           gate, the taps selected from the newest slot         filter reads 31 beats; estimated -18.2 mW a
-           (acq_delay_line, a reset input for the slot index)   partition, measured -18.26 mW on a trial
+(release   the delay line's beats held in place: 30 segments   release 1.2's breakdown: the delay line is
+1.3)       of four slots and the oldest beat, one slot of      25.03 mW of a partition's 60.64, its 2,904
+           every segment written a read on its own clock       flops all clocked on every read while the
+           gate, the taps selected from the newest slot        filter reads 31 beats; estimated -18.2 mW a
+           (acq_delay_line, a reset input for the slot index)  partition, measured -18.26 mW on a trial
                                                                layout (Release 1.3: power recovery, section
                                                                4); make check-delay-line
 =========  ==================================================  ===============================================

@@ -126,24 +126,27 @@ include tools/checks.mk
 include scripts/checks.mk
 
 # ============================================================================
-# Earlier releases
+# Releases
 # ============================================================================
 
-# Each earlier release is rebuilt from its release commit, archived into a
-# root of its own under build/releases with its own build folder. Release
-# 1.1's top is release 1.0's with the interrupt added as an ECO, so its
-# root rebuilds release 1.0 on the way.
-RELEASES            = 1.0 1.1 1.2
+# Each release is rebuilt from its release commit, archived into a root of
+# its own under build/releases with its own build folder. Release 1.1's top
+# is release 1.0's with the interrupt added as an ECO, so its root rebuilds
+# release 1.0 on the way.
+RELEASES            = 1.0 1.1 1.2 1.3
 RELEASE_COMMIT_1.0  = adf88d0
 RELEASE_COMMIT_1.1  = 086ac73
 RELEASE_COMMIT_1.2  = 62899a9
+RELEASE_COMMIT_1.3  = 1bf7cfb
 RELEASE_LAYOUT_1.0  = eco-top
 RELEASE_LAYOUT_1.1  = eco-irq
 RELEASE_LAYOUT_1.2  = eco-top
+RELEASE_LAYOUT_1.3  = eco-top
 RELEASE_SIGNOFF_1.0 = signoff
 RELEASE_SIGNOFF_1.1 = signoff-irq
 RELEASE_SIGNOFF_1.2 = signoff
-RELEASE_DIGESTS    = runs/release_digests.csv
+RELEASE_SIGNOFF_1.3 = signoff
+RELEASE_DIGESTS     = runs/release_digests.csv
 
 build/releases/%/Makefile:
 	rm -rf $(@D)
@@ -161,6 +164,16 @@ $(addprefix layout-,$(RELEASES)): layout-%: build/releases/%/Makefile
 
 $(addprefix signoff-,$(RELEASES)): signoff-%: layout-%
 	$(MAKE) -C build/releases/$* $(RELEASE_SIGNOFF_$*)
+
+# Release 1.3's sign-off holds both levels to release 1.2's DEFs, and its
+# own make would archive and build release 1.2 again inside its root. The
+# root gets a link to the release 1.2 root here instead, so the frozen
+# start DEFs are the ones that check-releases compares.
+signoff-1.3: build/releases/1.3/build/releases/1.2
+
+build/releases/1.3/build/releases/1.2: | build/releases/1.3/Makefile layout-1.2
+	mkdir -p $(@D)
+	ln -sfn ../../../1.2 $@
 
 # Final DEF and GDS of both levels of each release against the digests
 # recorded before the main tree moved on
@@ -214,6 +227,35 @@ signoff: views-channel eco-top layout-1.2
 	$(MAKE) check-own || touch build/signoff.failed
 	$(MAKE) check-cells || touch build/signoff.failed
 	test ! -e build/signoff.failed
+
+# ----------------------------------------------------------------------------
+# Sign-off of a commit in a root of its own
+# ----------------------------------------------------------------------------
+
+# make signoff-whole COMMIT=REV runs the steps of make signoff, with
+# SIGNOFF_FLAGS, in a detached worktree of REV under build/whole with an
+# empty build folder, made afresh on every call. Edits to the main tree
+# then cannot reach a running check, as the partition's RTL once reached a
+# levels check. Both levels' report.json stay in the root's build/signoff.
+# --record writes the root's runs/signoff.csv, which must be copied to the
+# main tree and committed there.
+WHOLE_DIR = build/whole
+
+ifneq ($(filter whole-root signoff-whole,$(MAKECMDGOALS)),)
+WHOLE_COMMIT := $(shell git rev-parse --verify --quiet --short '$(COMMIT)^{commit}')
+$(if $(WHOLE_COMMIT),,$(error COMMIT='$(COMMIT)' is not a commit of this repository))
+endif
+
+WHOLE_ROOT = $(WHOLE_DIR)/$(WHOLE_COMMIT)
+
+.PHONY: whole-root signoff-whole
+whole-root:
+	rm -rf $(WHOLE_ROOT)
+	git worktree add --force --detach $(WHOLE_ROOT) $(WHOLE_COMMIT)
+	mkdir $(WHOLE_ROOT)/build
+
+signoff-whole: whole-root
+	$(MAKE) -C $(WHOLE_ROOT) signoff SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)'
 
 # The folder of the layout that sign-off judges for a level: the top's
 # views and the hand-off are taken from it
@@ -333,6 +375,7 @@ help:
 	@echo 'equiv-channel-placed  equivalence of the placed, scan-stitched acq_channel'
 	@echo 'equiv-channel-eco  equivalence of the acq_channel netlist after its ECO'
 	@echo 'equiv-top      equivalence of the synthesized acq_top with its RTL'
-	@echo 'layout-1.0 to layout-1.2  an earlier release's layouts, rebuilt from its release commit'
-	@echo 'signoff-1.0 to signoff-1.2  an earlier release's sign-off, in its own root'
-	@echo 'check-releases            every earlier release rebuilt and compared with its recorded digests'
+	@echo 'signoff-whole COMMIT=REV  make signoff on a clean worktree of REV in build/whole/REV'
+	@echo 'layout-1.0 to layout-1.3  the layouts of a release, rebuilt from its release commit'
+	@echo 'signoff-1.0 to signoff-1.3  the sign-off of a release, in its own root'
+	@echo 'check-releases            every release rebuilt and compared with its recorded digests'

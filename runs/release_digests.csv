@@ -11,3 +11,7 @@ release,commit,level,file,sha256
 1.2,62899a9,acq_channel,build/acq_channel/eco/acq_channel.gds,2fb939ab64c1c883e9db5c28b808d79e38bc91d2a51e4464eee0d38b85418bad
 1.2,62899a9,acq_top,build/acq_top/eco/acq_top.def,7a6779337ff3b7238c299c803161f9327015eb874493dfa89dcb2afe693e0835
 1.2,62899a9,acq_top,build/acq_top/eco/acq_top.gds,6542ea3037247c6d16cafbc688c3252679603949457409fa3ef592e4db640f58
+1.3,1bf7cfb,acq_channel,build/acq_channel/eco/acq_channel.def,4a56be1331212dca799c4e3dd43b66c8ac39c95b8a02c3145d0fe14fc2a9625d
+1.3,1bf7cfb,acq_channel,build/acq_channel/eco/acq_channel.gds,924dd586b3ab66785f854e8768e568283626edc14f709c03ab08c5e685addba5
+1.3,1bf7cfb,acq_top,build/acq_top/eco/acq_top.def,ef5bd2f8191304d5e571f34fed4fddadb834f54a5c05207e72c27792475fe60e
+1.3,1bf7cfb,acq_top,build/acq_top/eco/acq_top.gds,784751500f72e150a6485c061bc64197955edae65bb4258f13c8283e5e615b49

@@ -40,6 +40,9 @@ RTL_FILES         := $(call design_files,design.json)
 CHANNEL_DESIGN     = $(firstword $(wildcard designs/acq_channel.json) design.json)
 CHANNEL_RTL_FILES := $(call design_files,$(CHANNEL_DESIGN))
 
+# Core period of the release, which the benches and workload runs take
+CORE_PERIOD := $(shell $(PYTHON_EXE) -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' design.json)
+
 CHANNEL_NETLIST = build/acq_channel/synth/acq_channel.v
 TOP_NETLIST     = build/acq_top/synth/acq_top.v
 
@@ -94,14 +97,14 @@ check-cells: $(APPROVED_CELLS) $(CHANNEL_NETLIST) $(TOP_NETLIST)
 build/synth/acq_channel_clocks.sdc:
 	mkdir -p $(@D)
 	printf '%s\n' \
-	  'create_clock -name core_clk -period 7.142 [get_ports core_clk]' \
+	  'create_clock -name core_clk -period 6.010 [get_ports core_clk]' \
 	  'create_clock -name sample_clk -period 8.012 [get_ports sample_clk]' \
 	  'set_clock_groups -asynchronous -group core_clk -group sample_clk' > $@
 
 build/synth/acq_top_clocks.sdc:
 	mkdir -p $(@D)
 	printf '%s\n' \
-	  'create_clock -name core_clk -period 7.142 [get_ports core_clk]' \
+	  'create_clock -name core_clk -period 6.010 [get_ports core_clk]' \
 	  'create_clock -name sample_clk -period 8.012 [get_ports sample_clk]' \
 	  'create_clock -name fabric_clk -period 16.666 [get_ports fabric_clk]' \
 	  'set_clock_groups -asynchronous -group core_clk -group sample_clk -group fabric_clk' > $@
@@ -217,9 +220,9 @@ ci-early: place-channel $(TOP_NETLIST)
 # SIGNOFF_FLAGS=--release holds both levels to the release bars.
 # The IR feed points of both levels follow the layout, so they are written
 # again before the runs. The frozen checks of both levels compare them
-# with release 1.2's, which is rebuilt first.
+# with release 1.3's, which is rebuilt first.
 .PHONY: signoff handoff views-top
-signoff: views-channel eco-top layout-1.2
+signoff: views-channel eco-top layout-1.3
 	rm -f build/signoff.failed
 	$(MAKE) ir-sources || touch build/signoff.failed
 	signoff run signoff/acq_channel.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || touch build/signoff.failed

@@ -7,7 +7,7 @@
 # launch with clock latency left out, so the bits of a Gray pointer never
 # differ by more than one step, and a word has settled before its pointer
 # is seen. A hold check has no meaning between the two clocks.
-set crossing_bound 7.142
+set crossing_bound 6.010
 
 # ============================================================================
 # FIFO write side to read side (sample_clk to core_clk)

@@ -7,7 +7,7 @@
 # period from its launch with clock latency left out, so a held bus has
 # settled two destination cycles before it is captured. A hold check has no
 # meaning between unrelated clocks.
-set crossing_bound 7.142
+set crossing_bound 6.010
 
 # ============================================================================
 # Reset ports

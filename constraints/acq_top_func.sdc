@@ -6,7 +6,7 @@
 # Clocks
 # ============================================================================
 
-create_clock -name core_clk -period 7.142 [get_ports core_clk]
+create_clock -name core_clk -period 6.010 [get_ports core_clk]
 create_clock -name sample_clk -period 8.012 [get_ports sample_clk]
 create_clock -name fabric_clk -period 16.666 [get_ports fabric_clk]
 

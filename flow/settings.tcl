@@ -57,11 +57,15 @@ set partition_inset_x 2.88
 set partition_inset_y 3.78
 
 # SRAM stack: three macros flush with the north-west corner of the core,
-# pins south, each over a channel for its read and write registers
+# pins south, each over a channel for its read and write registers. Two
+# rows beside each macro stay empty: the global route's cells that take a
+# macro's edge have no free upright track, and at the 6.010 ns core period
+# the channels' outer rows filled with the filter's logic, whose pins in
+# those cells overflowed the raw tracks by 25.
 set sram_orient  R0
 set sram_channel 45.36
 set sram_halo_x  2.88
-set sram_halo_y  3.78
+set sram_halo_y  7.56
 
 # Top row as planned when the partition is shaped: the columns that the
 # top's floorplan takes, the channels between partitions and the die limit

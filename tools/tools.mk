@@ -134,7 +134,7 @@ ACTIVITY_FILES = $(KIT_REF)/sg13g2_sram/verilog/$(SRAM).v \
                  $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
                  $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
                  $(RTL_FILES) tb/acq_bench_pkg.sv tb/acq_top_tb.sv
-ACTIVITY_WORDS = --top acq_top_tb --seed 1 --threads $(THREADS) -nospecify +test=workload +period_ns=7.142
+ACTIVITY_WORDS = --top acq_top_tb --seed 1 --threads $(THREADS) -nospecify +test=workload +period_ns=$(CORE_PERIOD)
 
 # Figure that the workload run prints, in ticks: $(1) figure name
 activity_ticks = $$(awk '$$1 == "FIGURE" && $$2 == "$(1)" {printf "%.0f", $$3 * 1000}' $(ACTIVITY_DIR)/workload.log)
@@ -158,3 +158,9 @@ $(ACTIVITY_SAIF): $(ACTIVITY_FILES) design.json
 	grep -Eq '^timeout [0-9]+$$' $(ACTIVITY_DIR)/window.status || \
 	  { cat $(ACTIVITY_DIR)/window.status; tail -n 20 $(ACTIVITY_DIR)/window.log; exit 1; }
 	mv $@.part $@
+
+# ============================================================================
+# Glitch power estimate
+# ============================================================================
+
+include tools/glitch.mk

@@ -127,6 +127,7 @@ include tools/tools.mk
 
 include tools/checks.mk
 include scripts/checks.mk
+include scripts/study.mk
 
 # ============================================================================
 # Releases

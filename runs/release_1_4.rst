@@ -1,0 +1,180 @@
+.. ============================================================================
+.. release_1_4.rst : release 1.4 failing paths, fixes and runs
+.. ============================================================================
+
+=====================================
+Release 1.4: 166.4 MHz speed grade
+=====================================
+
+1. Targets
+==========
+
+Release 1.4 runs the core clock at 166.4 MHz (6.010 ns), the RF
+synthesizer's 499.2 MHz divided by three, in place of 140 MHz (7.142 ns).
+Function, register map, outline, ports, edges and pin order stay those of
+release 1.3. The sample clock (124.8 MHz), the fabric clock (60 MHz), scan
+shift at 25 MHz, the clock uncertainty (0.21 ns setup, 50 ps hold), the 5%
+derates, the corners and every port budget in ns are unchanged, and the
+core clock stays asynchronous to the other two. The locked limits and every
+requirement of the specification stand. The targets of this release were
+set before its first layout run, as the following table gives.
+
+==========================  ==================================  ==========================  ========================
+Target                      Release 1.4                         Release 1.3                 Held by
+==========================  ==================================  ==========================  ========================
+Core period, functional     6.010 ns at both levels             7.142 ns                    goal period_ns (both
+mode                                                                                        levels), the SDCs
+Setup, slow corner          met at both levels and flat         +0.307 ns top, +0.953 ns    sign-off slack, make
+                                                                partition, flat +0.309 ns   check-flat
+Hold                        met at slow and fast in both        +0.043 ns top, flat         sign-off slack, make
+                            modes, flat timing included         +0.018 ns                   check-flat
+Power, workload, typical    at most 258.0 mW for the block at   201.90 mW at 140 MHz        goal power_mw (acq_top)
+                            166.4 MHz
+Power, one partition        at most 50.0 mW at 166.4 MHz        38.77 mW at 140 MHz         goal power_mw
+                            (section 4.3)                                                   (acq_channel)
+Outline, ports, pin order   release 1.3's at both levels        as release 1.2              [frozen] against release
+                                                                                            1.3's DEFs
+Hold cells                  at most 2.0% of the top's cell      0.16% and 0.95%             make check-hold-share
+                            area, 1.53% of the partition's
+Electrical margin           slew and load within 90% of the     1.916 of 2.257 ns, 215 fF   sign-off electrical
+                            Liberty limits                      at the top                  check, by the SDC
+Latency                     constant, at most 14 core cycles    10 cycles                   make check-latency at
+                            (10 unless a fix needs more)                                    both periods
+==========================  ==================================  ==========================  ========================
+
+Channels, receiver wires, IR drop, scan, DETECTED within 16 fabric cycles
+and the cell list keep release 1.3's bars. Mutants and coverage keep
+release 1.0's bars. The crossing bounds of both levels are one core period
+(a Gray pointer or a held word settles within one cycle of its
+destination), so they follow the period to 6.010 ns. The sign-off's bench,
+gate simulation, mutants and power take the core period from the design
+description (6.010 ns), which the bench reads as its core period. The
+project's own benches that keep 7.142 ns of their own are run again at
+6.010 ns beside it (section 5).
+
+2. Release 1.3 at 6.010 ns
+==========================
+
+2.1 Method
+----------
+
+Release 1.3's final layouts (the layout runs r13-ch-1 and r13-top-2, as
+make layout-1.3 rebuilds them to their digests) were timed at 6.010 ns at the slow corner in the
+functional mode, with release 1.3's constraints otherwise unchanged and
+the crossing bounds at one core period. Each level was timed alone with its
+extracted parasitics, the top with the partition's slow timing view, and
+the block flat from both netlists (make study-period study-clock
+STUDY_ROOT=build/releases/1.3 STUDY_PERIOD=6.010 STUDY_FROM=7.142, with
+scripts/period_study.tcl, scripts/period_study.py and
+scripts/clock_study.tcl). Every failing endpoint's worst path is
+grouped by the modules of its start and end. The delay of each group's
+worst path is split into cells (logic, with the launching flop's
+clock-to-output), wire and repeaters (the wires' delay and buffers and
+delay cells), and the clock path that the launch and capture do not share
+(launch arrival less capture arrival less the pessimism removed on the
+common part). Logic depth counts the logic cells after the launching flop.
+Scan shift runs at 40 ns, so the shift mode was not timed again.
+
+The partition fails at 7 endpoints by at most 0.107 ns, the top at 729 by
+up to 0.823 ns, and the flat block at 756 by up to 0.823 ns. The sample and
+fabric clocks keep over 2 ns.
+
+2.2 Partition
+-------------
+
+The partition's failing groups are given in the following table.
+
+================  ================  =======  =====  =====  ===========  ===========  ===========
+Start             End               Worst    Ends   Depth  Cells        Wire and     Clock, not
+                                    (ns)                   (ns, %)      repeaters    common
+================  ================  =======  =====  =====  ===========  ===========  ===========
+(own)             u_filter           -0.107      6     17   3.86  69%    0.91  16%    0.80  14%
+u_delay_line      u_filter           -0.021      1     22   4.12  75%    0.70  13%    0.65  12%
+================  ================  =======  =====  =====  ===========  ===========  ===========
+
+Both groups end in the matched filter. The first starts at the code
+registers beside the north pins (port_code_neg), whose clock arrives
+2.35 ns after the pin against 1.48 ns at the filter's sum registers; the
+code registers sit behind their own clock gate at the far end of the tree.
+
+2.3 Top
+-------
+
+The top's failing groups are given in the following table. A partition pin
+as an end is timed by the partition's view, whose setup arc holds the
+partition's own clock latency, so the clock column there compares the top's
+register with the partition's clock pin.
+
+================  ================  =======  =====  =====  ===========  ===========  ===========
+Start             End               Worst    Ends   Depth  Cells        Wire and     Clock, not
+                                    (ns)                   (ns, %)      repeaters    common
+================  ================  =======  =====  =====  ===========  ===========  ===========
+u_beam_bank       u_beam_bank        -0.823    428     29   5.41  86%    0.21   3%    0.66  11%
+u_sequencer       u_channel3         -0.817     12      0   0.00   0%    3.42  56%    2.69  44%
+u_detector        u_result_link      -0.804     12      1   0.34   5%    5.12  82%    0.82  13%
+u_result_link     u_result_link      -0.773     14      3   1.11  18%    4.07  65%    1.07  17%
+port              u_channel3         -0.666      5      0   0.00   0%    4.19 100%   -1.40   0%
+u_detector        u_detector         -0.658    155     17   2.20  36%    3.06  50%    0.85  14%
+u_magnitude       u_detector         -0.425     58     29   4.68  80%    0.25   4%    0.92  16%
+u_sequencer       u_sequencer        -0.359      2     12   2.88  49%    1.89  32%    1.07  18%
+u_core_reset      u_result_link      -0.230     39      1   0.15   3%    4.72  81%    0.93  16%
+u_magnitude       u_magnitude        -0.198      2      0   0.00   0%    4.33  76%    1.36  24%
+port              u_result_link      -0.109      1      2   1.09  81%    0.26  19%   -2.93   0%
+u_beam_bank       u_magnitude        -0.069      1      0   0.00   0%    4.17  75%    1.37  25%
+================  ================  =======  =====  =====  ===========  ===========  ===========
+
+Three causes stand out. The beam bank's rotation and antenna sums
+(u_input to u_partial, 428 ends) and the magnitude into the best-beam
+quadrant registers are 29 cells deep and fail on their logic alone once
+the clock's share is taken. The paths to the result link, the receiver
+buses' neighbours in the east column, and those along the strip
+(u_detector, u_core_reset, the sequencer's group to the far partition) are
+mostly wire: the worst, search_index to skid_window, is a chain of five
+buf_2 repeaters at about 290 fF each, which the 7.142 ns layout never had
+reason to upsize. Every register-to-register group also carries 0.66 to
+1.37 ns of clock path that launch and capture do not share (section 3).
+The port groups are the scan inputs in the functional mode, which only
+reach scan inputs, and result_ready.
+
+2.4 Flat
+--------
+
+Timed flat, the block fails at the same groups as the two levels alone,
+with the sequencer's group to the far partition at -0.763 ns (5.01 ns of
+wire to the partition's port registers, against the view's 3.42 ns to the
+pin), each partition's code-to-filter path at -0.107 ns, and two more
+paths near 0 (u_channel3 to scan_out at -0.056 ns, u_channel0 to the
+transport at -0.016 ns). The flat table is in the study's output
+(build/study/build_releases_1.3_6.010/flat_slow.rst).
+
+3. The top's clock
+==================
+
+The top's core clock tree of release 1.3 was read from its final layout at
+each corner with one corner loaded (scripts/clock_study.tcl). Its root
+buffer (sg13g2_buf_16) stands at (112.8, 1,186.9) um at the west end of the
+strip, and the clock port at (0, 395.1) um on the west edge. The tree has
+2,355 cells over 15 levels from the port, 115 to 444 cells a level from
+level 11 on; the 168 clock gate copies sit at levels 4 to 12. Arrivals at
+the top's 10,271 registers and the partitions' clock pins are given in the
+following table, with the 5% derates (late and early).
+
+======  ================  ================  =================  ==========================
+Corner  Registers, late   Registers, late   Registers, early   Partition clock pins, late
+        min to max (ns)   mean (ns)         min (ns)           (ns)
+======  ================  ================  =================  ==========================
+slow    1.442 to 3.736    3.366             1.287              1.442 to 1.574
+typ     0.966 to 2.448    2.219             0.858              0.966 to 1.098
+fast    0.683 to 1.687    1.555             0.603              0.683 to 0.810
+======  ================  ================  =================  ==========================
+
+The first four levels carry the clock from the port to the strip on
+buf_16 and buf_8 cells loaded with 180 to 285 fF each, 1.15 to 1.29 ns at
+the slow corner. Below them two registers that exchange data part at once
+(the common path of the worst reset path ends at level 3) and reach their
+registers over 11 more levels, several of them buf_2 and buf_4 cells that
+drive 5 to 13 fF, which the tree builder added to balance branches of
+unequal length: gated branches behind the gate copies, and the far ends of
+the strip, 4.4 mm from the root. The spread of 0.3 to 0.5 ns between such
+branches, and 5% derate on each side of some 2 ns of unshared tree, are the
+clock column of section 2.3.

@@ -128,6 +128,7 @@ include tools/tools.mk
 include tools/checks.mk
 include scripts/checks.mk
 include scripts/study.mk
+include scripts/glitch.mk
 
 # ============================================================================
 # Releases

@@ -124,6 +124,22 @@ check-scan-top: $(SCAN_DIR)/acq_top/Vacq_scan_tb
 	  +chains=$(SCAN_TOP_CHAINS) +partition_chains=$(SCAN_CHANNEL_CHAINS) +reset=$(SCAN_RESET))
 
 # ============================================================================
+# Bench package at the release's core period
+# ============================================================================
+
+# The locked benches take the core period from their package. A copy with
+# the design description's core period lets the latency and reset benches
+# run again at the release's clock, beside their own runs.
+PERIOD_DIR     = $(CHECKS_DIR)/period
+PERIOD_PACKAGE = $(PERIOD_DIR)/acq_bench_pkg.sv
+
+$(PERIOD_PACKAGE): tb/acq_bench_pkg.sv design.json
+	@mkdir -p $(@D)
+	sed -E 's/^(  localparam real CORE_PERIOD_NS += )[0-9.]+;/\1$(CORE_PERIOD);/' $< > $@
+	@grep -Eq '^  localparam real CORE_PERIOD_NS += $(CORE_PERIOD);' $@ || \
+	  { echo "check-period: FAIL (no core period replaced in $@)"; rm -f $@; exit 1; }
+
+# ============================================================================
 # Four-state reset
 # ============================================================================
 
@@ -135,6 +151,14 @@ RESET_X_FILES = $(SRAM_MODELS) $(CELL_MODELS) $(RTL_FILES) tb/acq_bench_pkg.sv \
 check-reset-x:
 	$(call require,check-reset-x,$(RESET_X_FILES))
 	$(call run_check,check-reset-x,$(CHECKS_DIR)/reset_x/run.log,$(call four_state_sim,acq_reset_x_tb,$(RESET_X_FILES)))
+
+RESET_X_PERIOD_FILES = $(subst tb/acq_bench_pkg.sv,$(PERIOD_PACKAGE),$(RESET_X_FILES))
+
+.PHONY: check-reset-x-period
+
+check-reset-x-period: $(PERIOD_PACKAGE)
+	$(call require,check-reset-x,$(RESET_X_PERIOD_FILES))
+	$(call run_check,check-reset-x,$(PERIOD_DIR)/reset_x.log,$(call four_state_sim,acq_reset_x_tb,$(RESET_X_PERIOD_FILES)))
 
 # ============================================================================
 # Hold buffer share
@@ -182,6 +206,17 @@ $(LATENCY_DIR)/Vacq_latency_tb: $(LATENCY_FILES)
 
 check-latency: $(LATENCY_DIR)/Vacq_latency_tb
 	$(call run_check,check-latency,$(LATENCY_DIR)/run.log,$< $(BENCH_RUN_WORDS))
+
+# The same bench at the release's core period
+LATENCY_PERIOD_FILES = $(subst tb/acq_bench_pkg.sv,$(PERIOD_PACKAGE),$(LATENCY_FILES))
+
+$(PERIOD_DIR)/latency/Vacq_latency_tb: $(LATENCY_PERIOD_FILES)
+	$(call build_bench,check-latency,$(@D),acq_latency_tb,--assert $(LATENCY_PERIOD_FILES))
+
+.PHONY: check-latency-period
+
+check-latency-period: $(PERIOD_DIR)/latency/Vacq_latency_tb
+	$(call run_check,check-latency,$(PERIOD_DIR)/latency.log,$< $(BENCH_RUN_WORDS))
 
 # ============================================================================
 # Static IR drop of both levels together
@@ -427,8 +462,8 @@ check-sram-writes-fault: $(SRAM_WRITES_DIR)/old/Vacq_sram_writes_tb
 # All of them
 # ============================================================================
 
-OWN_CHECKS = check-scan check-reset-x check-hold-share check-channels check-latency check-ir check-flat \
-             check-rx-wires check-detect check-delay-line check-sram-writes
+OWN_CHECKS = check-scan check-reset-x check-reset-x-period check-hold-share check-channels check-latency \
+             check-latency-period check-ir check-flat check-rx-wires check-detect check-delay-line check-sram-writes
 
 .PHONY: check-own
 

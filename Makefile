@@ -40,8 +40,9 @@ RTL_FILES         := $(call design_files,design.json)
 CHANNEL_DESIGN     = $(firstword $(wildcard designs/acq_channel.json) design.json)
 CHANNEL_RTL_FILES := $(call design_files,$(CHANNEL_DESIGN))
 
-# Core period of the release, which the benches and workload runs take
-CORE_PERIOD := $(shell $(PYTHON_EXE) -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' design.json)
+# Core period of the release as the top's constraints give it, which the
+# own benches and the workload activity run take
+CORE_PERIOD := $(shell sed -n 's/^create_clock -name core_clk -period \([0-9.]*\) .*/\1/p' constraints/acq_top_func.sdc)
 
 CHANNEL_NETLIST = build/acq_channel/synth/acq_channel.v
 TOP_NETLIST     = build/acq_top/synth/acq_top.v

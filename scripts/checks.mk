@@ -140,6 +140,36 @@ $(PERIOD_PACKAGE): tb/acq_bench_pkg.sv design.json
 	  { echo "check-period: FAIL (no core period replaced in $@)"; rm -f $@; exit 1; }
 
 # ============================================================================
+# Top-level bench at the release's core period
+# ============================================================================
+
+# Every run of the design description's bench, built as the sign-off builds
+# it, with the release's core period as the bench's +period_ns. Its runs
+# at 6.010 ns are listed with their results in the release record.
+TOP_BENCH_DIR   = $(PERIOD_DIR)/bench
+TOP_BENCH_FILES = $(SRAM_MODELS) $(CELL_MODELS) $(RTL_FILES) tb/acq_bench_pkg.sv tb/acq_top_tb.sv
+TOP_BENCH_RUNS := $(shell $(PYTHON_EXE) -c 'import json, sys; print("\n".join(a.replace(" ", ",") for a in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' design.json)
+
+$(TOP_BENCH_DIR)/Vacq_top_tb: $(TOP_BENCH_FILES)
+	$(call build_bench,check-bench-period,$(@D),acq_top_tb,--assert $(TOP_BENCH_FILES))
+
+.PHONY: check-bench-period
+
+check-bench-period: $(TOP_BENCH_DIR)/Vacq_top_tb
+	@passed=0; failed=""; \
+	for run in $(TOP_BENCH_RUNS); do \
+	  log=$(TOP_BENCH_DIR)/$$(echo $$run | tr '+=,' '__.').log; \
+	  timeout $(CHECK_SECONDS) $< $(BENCH_RUN_WORDS) $$(echo $$run | tr ',' ' ') +period_ns=$(CORE_PERIOD) > $$log 2>&1; \
+	  if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	    passed=$$((passed + 1)); echo "check-bench-period $$run: PASS"; \
+	  else \
+	    failed="$$failed $$run"; echo "check-bench-period $$run: FAIL ($$(grep -m1 'BENCH FAIL' $$log || tail -n 1 $$log))"; \
+	  fi; \
+	done; \
+	if [ -z "$$failed" ]; then echo "check-bench-period: PASS ($$passed runs at $(CORE_PERIOD) ns)"; \
+	else echo "check-bench-period: FAIL ($$passed of $(words $(TOP_BENCH_RUNS)) runs at $(CORE_PERIOD) ns;$$failed fail)"; exit 1; fi
+
+# ============================================================================
 # Four-state reset
 # ============================================================================
 

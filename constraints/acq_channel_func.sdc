@@ -25,9 +25,10 @@ source constraints/environment.sdc
 # and beside the partition's pin. The top's share of such a path is its
 # flop's clock-to-output (0.45 ns at the slow corner) and at most 1.6 mm of
 # buffered wire between the strip and the partition's north edge (1.2 ns).
-# Half a period goes to the outside, which leaves the top 1.6 ns of margin
-# on core_clk and the partition half a period less uncertainty for its
-# pin-to-register wire.
+# Half a period goes to the outside, which leaves the top 1.1 ns of margin
+# on core_clk at 6.010 ns and the partition half a period less uncertainty
+# for its pin-to-register wire. The top times its side through the
+# partition's views and flat, where the wire to the far partition is longer.
 source /opt/signoff/sdc.tcl
 set core_outside   [at_mean_arrival core_clk]
 set sample_outside [at_mean_arrival sample_clk]

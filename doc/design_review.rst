@@ -821,3 +821,101 @@ fixes, are given in the following table.
        the ECO stage, on the placement estimate.
      - Scan enable lines of each stage's report, and the electrical check
        in shift mode at sign-off
+
+7 Speed grade of release 1.4
+============================
+
+Release 1.4 runs the core clock at 166.4 MHz (6.010 ns) on release 1.3's
+outline (Release 1.4: 166.4 MHz speed grade, sections 1 to 4). Its plan was
+reviewed before the layout runs that carry its RTL changes. The review had
+the requirements, the specification, the interface specification, the
+integration notes, the failing-path tables of release 1.3 at 6.010 ns, the
+planned fixes with their estimates, and the record of the locked bench's
+runs at 6.010 ns with its period sweep. It worked through the RTL and the
+constraints a window of 1 and of 16 symbols, a restart mid-window, a stop,
+the sample FIFO at its read threshold with the core 1.33 times faster than
+the beats, scan shift and capture, each reset alone with an access in the
+first cycle after it, every crossing bound of one core period, the latency
+of 10 cycles, DETECTED within 16 fabric cycles, the result link's budgets
+and the SRAM read access at the new period. It read the bench's debug
+traces of the two failing runs. It ran no simulation, layout or sign-off
+of its own. The retiming of section 4 of the run record was reviewed as
+planned, since its patch was not yet written.
+
+The following were found correct. The FIFO's threshold of 5 covers the
+flag loop at any clock ratio, a word is read at least 5 core cycles (30 ns)
+after its synchronized write pointer covers it, and the start loop of 6 to
+7 core cycles (36.1 to 42.1 ns) leaves at most about 12 beats seen by the
+write side against 16 entries. Every crossing bound of 6.010 ns is a
+correct bound (the read Gray pointer's source now runs at 6.010 ns, so
+its successive changes cannot overlap), and no logic assumes the core
+slower than another clock. A restart whose write pointer wraps through 0
+just before the stop may start the sequencer 2 to 3 cycles early, which
+issues no read. Each reset alone keeps its margin: after a core reset the
+block's ahb_hreadyout stays 1 and a new snapshot loads about 30 ns after
+release, within the 100 ns minimum pulse. DETECTED sets within about 13.5
+fabric cycles in the worst case (about 14 at 7.142 ns). The result
+outputs keep about +0.49 ns inside the block against the 3.6 ns budget.
+The SRAM read register keeps about +0.9 ns at the slow corner with the
+macro clock 0.8 ns ahead, and about +0.1 ns without that lead, so the lead
+must stay. The diagnosis of the bench's two failures is right: in
+reset_core the bench's second slave holds ahb_hready low while
+ahb_hreadyout is 1, and in slow_clocks the W1C and the capture meet at
+66,938.532 ns, where the event wins as the interface specification
+(section 7) gives. The findings, with their fixes, are given in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - C1
+     - The partition's constraints set every core port to half of 6.010
+       ns (3.005 ns in and out), but its sign-off configuration still
+       asked for at least 3.571 ns, half of 7.142 ns. The sign-off's sdc
+       check fails a port budget easier than the configured one, so the
+       input and output delays of read_strobe, read_group, acc_*,
+       fifo_flush, the code masks, fifo_ready, fifo_idle, fifo_error and
+       stream_* would fail, and the integration notes still gave the
+       partition's views as closed to 3.571 ns.
+     - moderate
+     - The configuration gives the partition's ports half of their
+       clock's period (input_pct and output_pct of 50), as the
+       constraints do, and the integration notes give 3.005 ns.
+     - Sign-off sdc check of the partition (21 of 21 items on the
+       layout of run r14-1), and the whole runs
+   * - C2
+     - At 6.010 ns the locked bench fails reset_core and slow_clocks on
+       unchanged RTL, so no sign-off bench at the release's period
+       passes. With the design descriptions at 7.142 ns, the sign-off's
+       bench, gate simulation, coverage and mutants run at 7.142 ns and
+       only the power workload at 6.010 ns, and at 6.010 ns reset_core
+       stops at its first-access check, so its later checks (irq across a
+       core reset, a detection after it) are not judged there. A retiming
+       that moves the bench's random draws can fail reset_sample the same
+       way, as the sweep shows at 64 of 141 periods.
+     - moderate
+     - None in the design: the RTL meets the specification in both runs.
+       The bench's first-access check must count the block's waits
+       (ahb_hreadyout low) rather than the bus's, its slow-clock check
+       must accept irq held high through a capture that meets a W1C, and
+       the design descriptions then return to 6.010 ns. Open until the
+       locked bench is mended.
+     - make check-bench-period (10 of 12 at 6.010 ns, listed), and the
+       sign-off's bench at 7.142 ns
+   * - C3
+     - The documents still gave figures that are wrong at 6.010 ns:
+       140 MHz, results 53 fabric cycles apart (124 core cycles are now
+       745.2 ns, 44.7 fabric cycles), the reset ports bounded by 7.142 ns,
+       reads on 89% of core cycles (now 75%), a start loop of 42.9 to
+       50.0 ns, and the SRAM budget of 7.142 ns. The partition's
+       constraints still claimed 1.6 ns of margin for the top's wire.
+     - minor
+     - Corrected in the documents and the constraints' comment of
+       release 1.4.
+     - Review of the documents at the release commit

@@ -96,12 +96,12 @@ ahb_* inputs                           fabric_clk   7.5 ns    0.0 ns            
 ahb_hreadyout, ahb_hresp, ahb_hrdata,  fabric_clk   7.5 ns    0.0 ns    20 fF
 irq
 scan_in, scan_out (held still)         chain clock  0.5 ns    0.0 ns    20 fF   sg13g2_buf_2
-core_rst_n, sample_rst_n,              none         7.142 ns  none              sg13g2_buf_2
+core_rst_n, sample_rst_n,              none         6.010 ns  none              sg13g2_buf_2
 fabric_rst_n
 core_clk, sample_clk, fabric_clk                                                sg13g2_buf_8
 =====================================  ===========  ========  ========  ======  ================
 
-The reset ports have no clock. Each is bounded by 7.142 ns from the port to
+The reset ports have no clock. Each is bounded by 6.010 ns from the port to
 its reset synchronizer, with the clock latency left out, and has no hold
 check.
 
@@ -124,7 +124,8 @@ buffers straight into the partitions' input registers (u_fifo.rx_beat).
 4 Clocks
 ========
 
-core_clk (140 MHz, 7.142 ns), sample_clk (124.8 MHz, 8.012 ns, from the RF
+core_clk (166.4 MHz, 6.010 ns, the RF synthesizer's 499.2 MHz divided by
+three), sample_clk (124.8 MHz, 8.012 ns, from the RF
 synthesizer) and fabric_clk (60 MHz, 16.666 ns) are asynchronous to each
 other, and the block needs no phase or frequency relation between them.
 Every crossing is synchronized inside the block. The chip's constraints must
@@ -336,7 +337,7 @@ given in the following table.
 Ports              Mode    Input        Output       Note
 =================  ======  ===========  ===========  ========================================
 rx_data            func    3.5 ns                    the top's 3.2 ns and 0.3 ns of wire
-core_clk ports     func    3.571 ns     3.571 ns     half a core period each side
+core_clk ports     func    3.005 ns     3.005 ns     half a core period each side
 sample_clk ports   func    4.006 ns     4.006 ns     half a sample period each side
 every port         shift   20.0 ns      20.0 ns      half the shift period
 =================  ======  ===========  ===========  ========================================

@@ -24,7 +24,7 @@ order. The reset column gives the value while the port's domain is in reset.
 ==================  ===  =====  ==========  ======  ==============================================
 Port                Dir  Width  Clock       Reset   Meaning
 ==================  ===  =====  ==========  ======  ==============================================
-core_clk            in   1                          core clock, 140 MHz
+core_clk            in   1                          core clock, 166.4 MHz
 sample_clk          in   1                          sample clock, 124.8 MHz, from the RF synthesizer
 fabric_clk          in   1                          AHB-Lite clock, 60 MHz
 core_rst_n          in   1      async               core domain reset, active low
@@ -287,7 +287,7 @@ after its result is loaded onto the link (result_valid rises), or after the
 cycle in which a dropped result would have been loaded. No event is lost
 while both domains run.
 
-Results finish at least 124 core cycles (53 fabric cycles) apart, so at
+Results finish at least 124 core cycles (745.2 ns, 44.7 fabric cycles) apart, so at
 60 MHz each detection has reached DETECTED before the next window ends.
 Detections wait together in the core only while the fabric is held in
 reset or its clock is slower or stopped. They then share one snapshot and

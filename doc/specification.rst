@@ -174,8 +174,8 @@ stays 10 cycles, which the project's latency check measured as constant.
 2.3 Result rate
 ---------------
 
-The core runs at 140 MHz and the beats arrive at 124.8 MHz, so the
-sequencer reads on about 89% of core cycles and the sustained sample rate is
+The core runs at 166.4 MHz and the beats arrive at 124.8 MHz, so the
+sequencer reads on 75% of core cycles and the sustained sample rate is
 499.2 Msps on every antenna. A symbol lasts 124 beats (993.6 ns), so a
 window of W symbols gives one result every W x 993.6 ns.
 
@@ -550,9 +550,8 @@ read takes effect at the end of R                       1
 total                                                   6 to 7
 ======================================================  ==================
 
-Six to seven core cycles are 42.9 to 50.0 ns, or 5.3 to 6.2 sample periods,
-so 10 to 11 beats are in the FIFO when the first read takes effect, about 11
-with margin. After that the reads outpace the writes and the level falls
+Six to seven core cycles are 36.1 to 42.1 ns, or 4.5 to 5.3 sample periods,
+so about 10 beats are in the FIFO when the first read takes effect. After that the reads outpace the writes and the level falls
 back towards the threshold. The write side sees the read pointer one to two
 sample cycles late, so it counts at most 13 beats. The 16 entries therefore
 leave a margin of three beats, where 8 entries would overflow at every start.
@@ -575,7 +574,7 @@ group g comes 124 reads later, so no bypass is needed. In a cycle where a
 read and a write meet, the write is for group g-3 (modulo 124) and the read
 for group g, so the two ports never address one word in the same cycle.
 
-The slow-corner read access is about 5.3 ns of the 7.142 ns period, so the
+The slow-corner read access is about 5.3 ns of the 6.010 ns period, so the
 read data goes straight into a register beside the macro. The macro clock
 pins are tapped about 0.8 ns ahead of the register leaves, which the 0.48 ns
 enable setup allows. This covers most of the input hold (about 0.85 ns on the
@@ -598,7 +597,7 @@ or generated inside the block.
 ==========  =========  ==========  ======================================================
 Clock       Frequency  Period      Domain
 ==========  =========  ==========  ======================================================
-core_clk    140 MHz    7.142 ns    FIFO read sides, delay lines, matched filters,
+core_clk    166.4 MHz  6.010 ns    FIFO read sides, delay lines, matched filters,
                                    accumulators, sequencer, beam bank, detector, result link
 sample_clk  124.8 MHz  8.012 ns    FIFO write sides, sample run bridge
 fabric_clk  60 MHz     16.666 ns   AHB-Lite registers, interrupt
@@ -1116,7 +1115,7 @@ Path                             Budget                      Plan
 ===============================  ==========================  ======================================================
 rx<m>_data to FIFO input         8.012 - 3.2 ns              first flop within 100 um of the pins
 FIFO read to beam magnitude      14 core cycles              10, constant
-SRAM read data                   7.142 ns                    5.3 ns access, macro clock 0.8 ns early, register at
+SRAM read data                   6.010 ns                    5.3 ns access, macro clock 0.8 ns early, register at
                                                              the macro
 partition to top and back        1 core cycle                one registered stage per direction, over the wire
                                                              length of the floorplan, timed by the top's

@@ -132,8 +132,8 @@ R+2     ternary terms and first carry-save levels, four lanes, I and Q          
 R+3     matched filter sums (8 bits), SRAM read data registered at the macro        partition
 R+4     coherent sums (4 lanes x 12-bit I and Q), SRAM port B write, stream_data    partition
 R+5     transport register in the north strip                                       top
-R+6     top input register beside the beam bank                                     top
-R+7     steering weights applied, partial sums registered                           top
+R+6     top input register, I + Q and Q - I of antennas 1 and 3 added before it     top
+R+7     steering weights applied, pair sums registered above their zero bits        top
 R+8     beam sums re16 and im16 (16 bits)                                           top
 R+9     absolute values, larger and smaller                                         top
 R+10    beam magnitude                                                              top
@@ -364,6 +364,12 @@ and one with Q - I. Beams b and b + 2 differ only by quarter and half turns of
 each antenna, so the beam bank forms the turned antenna values once for the
 even beams and once for the odd beams, and takes every beam from them by
 sign changes and by exchanging the real and imaginary parts.
+
+The sums I + Q and Q - I are formed ahead of the beam bank's input register
+(R+6), which carries no other logic, so R+7 holds only the products and the
+pair sums. Weights of 0 and plus or minus 256 leave the low 8 bits of a pair
+sum at zero. Those bits are not registered, and R+8 adds only the bits that
+can be nonzero.
 
 The beams lie pi/4 apart in phase step between antennas. A path whose step
 falls halfway between two beams (pi/8) sees an array gain at most 0.86 dB

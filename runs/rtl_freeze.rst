@@ -36,9 +36,10 @@ and are recorded in section 2.
 
 The RTL changes after the freeze are given in the following table. The
 first two follow findings of the review of the move to BEAMS 8 (design
-review, section 3), the next three are release 1.2's, and the rest are
-release 1.3's. Each of release 1.3's keeps the latency from FIFO read to
-beam magnitude at 10 core cycles (make check-latency).
+review, section 3), the next three are release 1.2's, the next two release
+1.3's and the last release 1.4's. Each of releases 1.3 and 1.4 keeps the
+latency from FIFO read to beam magnitude at 10 core cycles (make
+check-latency, and make check-latency-period at 6.010 ns).
 
 =========  ==================================================  ===============================================
 Commit     Change                                              Reason
@@ -76,11 +77,16 @@ bfe9f6b    a register copy of the code masks beside each       the code masks fr
            (acq_delay_line, a reset input for the slot index)  partition, measured -18.26 mW on a trial
                                                                layout (Release 1.3: power recovery, section
                                                                4); make check-delay-line
+(release   the beam bank's I + Q and Q - I of antennas 1 and   u_beam_bank to u_beam_bank (u_input to
+1.4)       3 added ahead of the input register (R+6), 208      u_partial) 34 cells deep, -0.237 ns at 6.010 ns
+           flops; the pair sums registered without the low     after the ECO stage, 117 ends (Release 1.4:
+           bits that the weights keep at zero, 384 flops       166.4 MHz speed grade, section 6); make
+           fewer (acq_beam_bank)                               check-beam-path
 =========  ==================================================  ===============================================
 
-At BEAMS 8 the current RTL synthesizes to 40,393 top cells (40,027 without
-buffers and ties) and 10,323 flops, of which 10,011 are on core_clk. The
-core chains hold 911 flops each and the last 901.
+At BEAMS 8 and 6.010 ns the current RTL synthesizes to 36,522 top cells
+(36,245 without buffers and ties) and 10,401 flops, of which 10,087 are on
+core_clk. The eleven core chains hold 917 flops each.
 
 3. Outline
 ==========

@@ -449,6 +449,66 @@ check-delay-line-fault: $(DELAY_LINE_DIR)/fault/Vacq_delay_line_tb
 	$(call run_fault_check,check-delay-line-fault,check-delay-line,$(DELAY_LINE_DIR)/fault.log,$< $(BENCH_RUN_WORDS),tap 17 one beat late after a one-cycle stall)
 
 # ============================================================================
+# Beam path against release 1.3
+# ============================================================================
+
+# The beam bank, the magnitude and the detector are compared cycle by cycle
+# with release 1.3's, whose modules are renamed with the suffix _release.
+BEAM_PATH_DIR     = $(CHECKS_DIR)/beam_path
+BEAM_PATH_BENCH   = tb/acq_bench_pkg.sv tests/pipeline/acq_beam_path_tb.sv
+BEAM_PATH_FILES   = $(SRAM_MODELS) $(CELL_MODELS) $(RTL_FILES) $(BEAM_PATH_BENCH)
+BEAM_PATH_RELEASE = $(BEAM_PATH_DIR)/release_1.3
+BEAM_PATH_MODULES = acq_beam_weights acq_clock_gate acq_gated_register acq_beam_bank acq_magnitude \
+                    acq_first_max acq_best_beam acq_peak_tracker acq_threshold acq_flag_map \
+                    acq_lead_search acq_detector
+BEAM_PATH_REFERENCE = $(addprefix $(BEAM_PATH_RELEASE)/rtl/,$(addsuffix .sv,$(BEAM_PATH_MODULES)))
+
+$(BEAM_PATH_RELEASE)/rtl/acq_detector.sv:
+	@rm -rf $(BEAM_PATH_RELEASE)
+	@mkdir -p $(BEAM_PATH_RELEASE)
+	@git archive $(RELEASE_COMMIT_1.3) rtl | tar -x -C $(BEAM_PATH_RELEASE) || \
+	  { echo "check-beam-path: FAIL (no RTL of release 1.3 from $(RELEASE_COMMIT_1.3))"; rm -rf $(BEAM_PATH_RELEASE); exit 1; }
+	@sed -i -E 's/\b(acq_[a-z_]+)\b/\1_release/g' $(BEAM_PATH_RELEASE)/rtl/*.sv
+
+$(BEAM_PATH_DIR)/Vacq_beam_path_tb: $(BEAM_PATH_RELEASE)/rtl/acq_detector.sv $(BEAM_PATH_FILES)
+	$(call build_bench,check-beam-path,$(@D),acq_beam_path_tb,--assert $(BEAM_PATH_FILES) $(BEAM_PATH_REFERENCE))
+
+.PHONY: check-beam-path
+
+check-beam-path: $(BEAM_PATH_DIR)/Vacq_beam_path_tb
+	$(call run_check,check-beam-path,$(BEAM_PATH_DIR)/run.log,$< $(BENCH_RUN_WORDS))
+
+# ============================================================================
+# Beam path check on a faulty copy
+# ============================================================================
+
+# The copy stores every pair term without its eight low bits, as if all
+# weights were multiples of 256. check-beam-path-fault passes only when the
+# bench prints its FAIL line on that copy.
+BEAM_PATH_FAULT_RTL   = $(BEAM_PATH_DIR)/fault_rtl
+BEAM_PATH_FAULT_FILES = $(SRAM_MODELS) $(CELL_MODELS) $(addprefix $(BEAM_PATH_FAULT_RTL)/,$(notdir $(RTL_FILES))) \
+                        $(BEAM_PATH_BENCH) $(BEAM_PATH_REFERENCE)
+
+$(BEAM_PATH_FAULT_RTL)/acq_beam_bank.sv: $(RTL_FILES)
+	@mkdir -p $(@D)
+	@cp $(RTL_FILES) $(@D)/
+	@sed -i -e 's/^\( *\)return zeros;/\1return 8;/' $@
+	@grep -q '^ *return 8;' $@ || \
+	  { echo "check-beam-path-fault: FAIL (no fault placed in $@)"; rm -f $@; exit 1; }
+
+$(BEAM_PATH_DIR)/fault/Vacq_beam_path_tb: $(BEAM_PATH_FAULT_RTL)/acq_beam_bank.sv $(BEAM_PATH_RELEASE)/rtl/acq_detector.sv \
+                                          $(BEAM_PATH_FILES)
+	$(call build_bench,check-beam-path-fault,$(@D),acq_beam_path_tb,--assert $(BEAM_PATH_FAULT_FILES))
+
+.PHONY: check-beam-path-fault
+
+check-beam-path-fault: $(BEAM_PATH_DIR)/fault/Vacq_beam_path_tb
+	$(call run_fault_check,check-beam-path-fault,check-beam-path,$(BEAM_PATH_DIR)/fault.log,$< $(BENCH_RUN_WORDS),pair terms cut to their upper bits)
+
+# ============================================================================
+# Memory accesses of the accumulator and magnitude latency
+# ============================================================================
+# ============================================================================
 # Memory accesses of the accumulator and magnitude latency
 # ============================================================================
 
@@ -493,7 +553,8 @@ check-sram-writes-fault: $(SRAM_WRITES_DIR)/old/Vacq_sram_writes_tb
 # ============================================================================
 
 OWN_CHECKS = check-scan check-reset-x check-reset-x-period check-hold-share check-channels check-latency \
-             check-latency-period check-ir check-flat check-rx-wires check-detect check-delay-line check-sram-writes
+             check-latency-period check-ir check-flat check-rx-wires check-detect check-delay-line check-sram-writes \
+             check-beam-path
 
 .PHONY: check-own
 

@@ -840,7 +840,19 @@ of 10 cycles, DETECTED within 16 fabric cycles, the result link's budgets
 and the SRAM read access at the new period. It read the bench's debug
 traces of the two failing runs. It ran no simulation, layout or sign-off
 of its own. The retiming of section 4 of the run record was reviewed as
-planned, since its patch was not yet written.
+planned, since its patch was not yet written, and the beam bank's change
+was reviewed again once written, before the layout that carries it was
+signed off. That second review compared the changed beam bank with
+release 1.3's cycle by cycle at every BEAMS value from 4 to 12, with
+random gaps in stream_valid, restarts, core resets in mid-stream and
+inputs at full scale, 159,469 rows each, and with the test enable on for
+30% of cycles at BEAMS 4, 6, 8 and 12, and found no difference. It checked
+that I + Q and Q - I of two 12-bit values fit 13 bits, that every bit
+that the pair sums drop is zero for every weight, that the pre-added sums
+and the lanes load through one clock gate together, so that a stale sum
+never reaches an output, and that the latency stays three register
+stages. A bounded proof of the data path did not finish within 800 s and
+is not relied on. It found no fault.
 
 The following were found correct. The FIFO's threshold of 5 covers the
 flag loop at any clock ratio, a word is read at least 5 core cycles (30 ns)

@@ -196,6 +196,41 @@ set repairs(hold) [instance_changes $block $snapshot]
 # design repair runs once more
 set snapshot [instance_snapshot $block]
 repair_design_scan_free {*}$eco_design_margins
+
+# A net that the repairs made has no extracted wire yet, so its loads are
+# timed on the placement's estimate here. Design repair does not cut a
+# routed wire for its length, and places a new buffer by its driver: on
+# the first closed layout at 6.010 ns it put one 2 mm from four reset pins
+# of u_detector.u_best_beam.u_best, which sign-off then found at 2.31 ns
+# with 0.67 ns at the driver. Load pins over the constraints' slew limit
+# get a buffer of their own at their centre, on the same net's driver.
+estimate_parasitics -placement
+sta::redirect_string_begin
+report_check_types -max_slew -violators -digits 3
+set slew_report [sta::redirect_string_end]
+set slow_loads {}
+foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $slew_report] {
+  set sta_pin [get_pins -quiet $pin]
+  if {[llength $sta_pin] == 0 || [get_property $sta_pin direction] ne "input"} {
+    continue
+  }
+  dict lappend slow_loads [get_full_name [get_nets -of_objects $sta_pin]] $pin
+}
+set slew_buffers 0
+set microns [$block getDbUnitsPerMicron]
+dict for {net pins} $slow_loads {
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    set location [[$block findInst [get_full_name [get_cells -of_objects [get_pins $pin]]]] getLocation]
+    set x [expr {$x + [lindex $location 0] / double($microns)}]
+    set y [expr {$y + [lindex $location 1] / double($microns)}]
+  }
+  set centre [list [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]]
+  insert_buffer -buffer_cell $slew_buffer -load_pins [get_pins $pins] -location $centre -buffer_name slew_split
+  incr slew_buffers
+}
+puts "slew splits: $slew_buffers"
 set repairs(limits) [instance_changes $block $snapshot]
 
 # Legalize only what the repair changed or moved: every other cell is

@@ -255,6 +255,10 @@ set tree_hold_extra(acq_top)     0.03
 set eco_margin(setup) 0.30
 set eco_margin(hold) -0.001
 
+# Buffer that the ECO stage puts in front of load pins whose routed wire
+# leaves them over the slew limit
+set slew_buffer sg13g2_buf_4
+
 # Capacitance scale of each corner's extraction: the kit's rules are
 # nominal only, and sign-off takes max and min RC as these multiples
 set extraction_scale {slow 1.12 typ 1.00 fast 0.88}

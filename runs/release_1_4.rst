@@ -300,3 +300,120 @@ make check-latency-period   10 core cycles, constant over 744 reads, 54   locked
 make check-reset-x-period   no unknown in 501 core samples over 3,011 ns  locked four-state reset bench
                             after release                                 
 ==========================  ============================================  =============================
+
+6. Layout runs
+==============
+
+6.1 Runs
+--------
+
+Every run built both levels from synthesis to the ECO stage (make
+views-channel eco-top, about 7 minutes on 4 and 8 threads). The runs repeat
+exactly: r14-1 built again gave the same figures. Runs r14-d1 to r14-d4
+tried the RTL changes in a separate tree on r14-1's flow. The top's setup
+at each stage is given in the following table, at the slow corner on each
+stage's own estimate (placement with ideal clocks, then propagated; the
+ECO stage on the extraction), with its failing ends after the ECO stage.
+
+=======  ======================================  =======  =======  =======  =======  =======  =====
+Run      Change                                  Place    Tree     Route    Final    ECO      Ends
+=======  ======================================  =======  =======  =======  =======  =======  =====
+r14-1    6.010 ns, synthesis and repair at it;   -1.470   -0.266   -0.380   -0.680   -0.238   170
+         partition halo of two rows (fixes 1,
+         2)
+r14-2    r14-1 with the sequencer in the middle  -0.929   -0.258   -0.564   -0.456   -0.495   202
+         region (fix 3)
+r14-3    r14-1 with the top's clock nets on      -1.470   -0.245   -0.168   -0.315   -0.450   150
+         Metal4 and Metal5 and their RC (fix 4)
+r14-d1   r14-1 with the beam bank change (fix    -0.325   -0.060   +0.084   +0.192   +0.283   0
+         6)
+r14-d2   r14-d1 with the best of four beams      \-       \-       \-       \-       -0.030   1
+         from all six comparisons
+r14-d3   r14-d2 with the lead search's limits    \-       \-       \-       \-       -0.516   232
+         one cycle early, masks with reset
+r14-d4   r14-d3 with plain masks                 \-       \-       \-       \-       -0.989   184
+r14-4    r14-d1 in the main tree (commit         -0.325   -0.060   +0.084   +0.192   +0.283   0
+         93de08f)
+r14-5    r14-4 with the ECO stage's slew splits  -1.489   +0.258   -0.165   -0.111   +0.083   0
+         (section 6.2)
+=======  ======================================  =======  =======  =======  =======  =======  =====
+
+Fix 5, the place-and-route tool's own evening of the tree, was tried twice
+on r14-1's tree stage, once to even the tree and once with 0.30 ns of skew
+allowed on purpose. Both rounds changed no cell: on the tree stage's
+estimate the tree was within its limit (0.169 ns against 0.150 ns plus
+routing reserve), and the spread that the extraction finds does not exist
+yet there. It was not kept.
+
+6.2 Causes
+----------
+
+Fix 1 closed every wire group of section 2.3: in r14-1 the result link,
+the reset and the detector's wire paths met, and the partition met at
++0.339 ns. Fix 2 took the partition's raw overflow from 25 (29 with a
+placement driven by routes as well) to 0. What was left at the top was
+logic depth, the beam bank at 34 cells, the lead search at 16 and the
+magnitude into the best beam at 28, each with 0.6 to 0.9 ns of unshared
+clock path, and the sequencer's group to the far partition at -0.025 ns.
+
+Fix 3 took the sequencer's group out, but the new middle region moved the
+reset flop's loads and the configuration crossing's registers 2 mm apart,
+and four new wire groups appeared (-0.495 ns). Fix 4 moved the top's
+clock wires to Metal4 and Metal5 without changing the mean insertion delay
+(3.24 against 3.32 ns at the slow corner after the ECO stage) or the
+clock's share of the worst paths (0.60 to 0.85 ns): the insertion delay
+lies in the tree's 15 levels of cells, not in its wires. Neither was kept.
+
+Fix 6 in its first form (r14-d1, r14-4) closed the top: R+7 fell from 34
+to 28 cells and R+8 from 21 to 20, with 5,590 synthesized cells and 176
+flops fewer, and setup after the ECO stage came to +0.283 ns with no
+failing end. The other two logic changes each passed their own checks,
+but every netlist change moved the top by about 0.5 ns through placement
+and the tree, and with them the top missed again (r14-d2 to r14-d4), so
+they were not kept. The best of four beams and the lead search keep
+release 1.3's RTL, and both met in r14-4.
+
+Run r14-4's top passed the sign-off's setup and hold (+0.396 and +0.038
+ns with --only timing) but failed its electrical check: four reset pins of
+u_detector.u_best_beam.u_best at 2.323 ns against the 2.257 ns limit. The
+ECO stage's last design repair had added a buffer for load on that reset
+net beside its driver at the strip's east end, 2 mm from the four
+registers, and the stage timed the new net without a wire, since it had
+none extracted yet. The ECO stage now times the nets of its repairs on the
+placement's estimate and gives load pins over the slew limit a buffer at
+their centre (none were needed in r14-5). The ECO stage's change also
+changed the partition's ECO result slightly, and with it the top's
+placement: r14-5's top met at +0.083 ns after the ECO stage, and at
++0.244 ns setup and +0.040 ns hold with sign-off's --only timing, its
+electrical check passing.
+
+6.3 Release 1.4's layouts
+-------------------------
+
+Run r14-5 is release 1.4's layout at both levels. Its figures after the
+ECO stage are given in the following table, with release 1.3's final runs
+at 7.142 ns beside them.
+
+==========================  ========================  ========================
+Figure                      Release 1.4 (r14-5)       Release 1.3 (r13-ch-1,
+                            at 6.010 ns               r13-top-2) at 7.142 ns
+==========================  ========================  ========================
+Partition setup, slow       +0.339 ns                 +0.756 ns
+Partition hold, fast        +0.069 ns                 +0.098 ns
+Partition hold cells        180, 0.66% of cell area   246, 0.95%
+Top setup, slow             +0.083 ns                 +0.254 ns
+Top hold, fast              +0.006 ns                 +0.018 ns
+Top hold cells              286, 0.36% of cell area   188, 0.16%
+Top insertion delay, slow   3.524 ns mean, 3.411 to   3.3 to 3.5 ns
+                            3.777 ns
+Top cell area (no fill)     1,051,525 um2             1,124,993 um2
+Global route overflow       0 and 0                   0 and 0
+Slew, load, fanout misses   0 and 0                   0 and 0
+Power, route stage          38.96 mW partition,       stage estimate, see
+estimate (6.010 ns)         206.95 mW top with four   release 1.3's record
+                            partitions
+==========================  ========================  ========================
+
+The stage power estimate reads the partition about 10% low and the top
+about 25% high against sign-off (release 1.3's record, section 6.2), so
+the sign-off figures of section 7 are the release's.

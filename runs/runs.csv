@@ -73,3 +73,10 @@ r13-top-1,acq_top,eco,c35a02e,0.254,0.00,0.018,0,0,1124993,"gate copies at the t
 r13-top-2,acq_top,eco,99ed944,0.309,0.00,0.018,0,0,1124995,"ECO setup margin 0.30 ns: sign-off --only setup +0.307 ns, hold +0.043 ns, electrical pass (slew 76%, load 72% of Liberty); top alone 46.815 mW; check-own passes but check-ir (no top report)"
 r13-ch-1,acq_channel,signoff,c445cb6,0.953,0.00,0.122,0,0,410143,"release 1.3 whole run with --record and the kit's extra DRC rules (818 s): SIGNOFF PASS, 30 checks, frozen outline, ports and pin order and the power goal pass; 38.771 mW; IR drop 0.097%"
 r13-top-2,acq_top,signoff,c445cb6,0.307,0.00,0.043,0,0,1124995,"release 1.3 whole run with --record and the kit's extra DRC rules (862 rules, no marker, 4,136 s): SIGNOFF PASS, 31 checks, levels, frozen outline, ports and pin order and the goals pass (power 201.90 mW, setup +0.307 ns, die); IR drop 0.127% VDD, 0.158% VSS"
+r14-1,acq_channel,eco,3f53a91,0.339,0.00,0.069,0,0,407779,"core clock at 6.010 ns, synthesis and repair at it, two rows free beside each SRAM (raw global route overflow 25 before); 180 hold cells (0.66%)"
+r14-1,acq_top,eco,3f53a91,-0.238,-18.84,0.016,0,0,1141889,"core clock at 6.010 ns: 170 failing ends, the beam bank's R+7 (34 cells), the lead search, the magnitude into the best beam and the sequencer's group to the far partition; insertion 3.316 ns"
+r14-2,acq_top,eco,6ba682f+,-0.495,-43.33,,0,0,,"sequencer and core reset flop in a middle region of 500 x 150 um: the far partition's group met, but the reset, configuration crossing and result link groups failed; not kept"
+r14-3,acq_top,eco,6ba682f+,-0.450,-26.03,0.017,0,0,,"the top's clock nets above the leaves on Metal4 and Metal5, estimated at their RC: insertion 3.242 ns, clock share of the worst paths unchanged (0.60 to 0.85 ns); not kept"
+r14-4,acq_top,eco,93de08f,0.283,0.00,0.014,0,0,1068344,"beam bank pre-adds ahead of R+6 and pair sums without their zero bits: 0 failing ends, 286 hold cells (0.34%), insertion 3.340 ns; sign-off --only timing: setup +0.396 ns, hold +0.038 ns, but 4 reset pins of u_detector.u_best_beam.u_best at 2.323 ns slew (limit 2.257); flat +0.269/+0.014 ns"
+r14-5,acq_channel,eco,r14-5,0.339,0.00,0.069,0,0,407779,"release 1.4's partition: the ECO stage times its repairs' nets on the placement estimate; 180 hold cells (0.66%); sign-off --only timing setup +0.499 ns, hold +0.074 ns"
+r14-5,acq_top,eco,r14-5,0.083,0.00,0.006,0,0,1051525,"release 1.4's top: ECO slew splits (none needed); 286 hold cells (0.36%), insertion 3.524 ns; sign-off --only timing setup +0.244 ns, hold +0.040 ns, electrical pass"

@@ -642,3 +642,42 @@ accumulator stuck at 1 (survivor 19), which writes sums that are never
 read and shows at no port, so the locked bench cannot catch it;
 check-sram-writes catches it. The latency part of check-sram-writes was not
 seen to fail on a bad input, only its access counts and results.
+
+11 Release 1.4
+==============
+
+Release 1.4 runs the core clock at 6.010 ns. The bench stays equal to the
+locked copy, which takes its core period from +period_ns. At 6.010 ns it
+fails two runs for wait states of its own second bus slave (design review,
+section 7, C2), so the sign-off's bench, gate simulation, coverage and
+mutants keep the design description's 7.142 ns, and the power workload
+alone runs at 6.010 ns. The own checks of the following table run the
+locked benches at the release's period, read from the top's constraints,
+and check the one RTL change of the release.
+
+=================================  ====================================================================
+Check                              Purpose and result
+=================================  ====================================================================
+make check-bench-period            every run of the locked top-level bench at the release's core
+                                   period: 10 of 12 pass at 6.010 ns, and reset_core and slow_clocks
+                                   fail as the sign-off's bench does there. It is a listed miss and
+                                   is not part of check-own.
+make check-latency-period          the locked latency bench with a copy of its package at the
+                                   release's period: 10 core cycles, constant over 744 reads, 54
+                                   after a stall
+make check-reset-x-period          the locked four-state reset bench at the release's period: no
+                                   unknown in 501 core samples over 3,011 ns after release
+make check-beam-path               tests/pipeline/acq_beam_path_tb.sv: the beam bank, magnitude and
+                                   detector against release 1.3's copies, renamed, cycle by cycle:
+                                   74,398 beam rows, 74,396 magnitude rows, 74,394 best-beam rows and
+                                   598 results equal, 227 detections, 3 resets. make
+                                   check-beam-path-fault drops the pair terms' low bits in a copy,
+                                   and the bench fails.
+make glitch-channel                the glitch power estimate of a partition layout (run record of
+                                   release 1.4, section 8); make glitch-channel-fault renames one
+                                   output net and flips one replayed bit, and both are refused
+=================================  ====================================================================
+
+check-beam-path runs at BEAMS 8 with the test enable low. The review of
+the beam bank's change compared it at BEAMS 4 to 12 and with the test
+enable on, with benches that are not part of the project.

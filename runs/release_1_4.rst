@@ -417,3 +417,148 @@ estimate (6.010 ns)         206.95 mW top with four   release 1.3's record
 The stage power estimate reads the partition about 10% low and the top
 about 25% high against sign-off (release 1.3's record, section 6.2), so
 the sign-off figures of section 7 are the release's.
+
+8. Glitch power of release 1.3's partition
+==========================================
+
+The glitch power of release 1.3's final partition (r13-ch-1, the ECO
+stage's netlist with its DEF and typical SPEF) was estimated with
+``make glitch-channel``. The bench's workload test runs on release 1.3's RTL
+(commit c445cb6) with a recorder bound into every acq_channel instance,
+which writes the partition's clock edges, every change of its inputs and
+its outputs at each falling core clock. The recorded ports of each antenna
+then drive the partition netlist twice, once without cell delays and once
+with an SDF that the timer writes at the typical corner from the layout's
+SPEF, without the variation derates. Inputs follow their recorded change by
+2.9 ns, which is past the clock insertion (at most 1.12 ns at the typical
+corner) and inside the port budgets. Activity is counted over the bench's
+first two steady windows, and the power of every cell is computed from each
+run's activity at the typical corner. The difference between the two runs
+is the glitch power.
+
+Every run of the four antennas gave the RTL's outputs at every falling
+core clock of the window (1,112 edges at 7.142 ns, 1,328 at 6.010 ns). At
+7.142 ns, each run with delays moved the FIFO status by one edge once, at a
+synchronizer, which the check accepts. Without delays the partition reads
+39.175 mW over the two windows, 1.0% above sign-off's 38.771 mW over 130
+windows, and each group lies within 4.4% of the sign-off's power of the
+same cells.
+
+The cells are split into four groups. The tap selection is the logic fed
+only by the delay line's slot registers and newest_slot that reaches a cell
+outside the delay line (4,423 cells: the 4:1 selection of the 30 newest taps
+and the buffers of the beats' nets that feed it). The matched filter is
+every u_filter cell and all logic whose loads lie in it (6,129 cells). The
+clock network is every cell that the clock ports reach through buffers and
+clock gates. The rest holds all other cells, the SRAMs and fillers
+included.
+
+8.1 Results at 7.142 ns
+-----------------------
+
+The results at release 1.3's core period are given in the following table,
+as the mean of the four antennas (window 10,235.7 to 18,177.6 ns). Toggles
+are those of the output nets of the group's logic cells over the window.
+
+=====================  ==========  ===========  ==========  ==========  =============  ==============
+Group                  Zero delay  With delays  Difference  Difference  Toggles, zero  Toggles, with
+                       (mW)        (mW)         (mW)        (%)         delay          delays
+=====================  ==========  ===========  ==========  ==========  =============  ==============
+tap selection          3.079       3.194        +0.115      +3.7        1,402,405      1,486,311
+matched filter         5.052       7.450        +2.398      +47.5       1,665,251      2,841,008
+clock network          5.427       5.428        +0.001      +0.0        711,302        711,400
+rest of the partition  25.617      26.217       +0.600      +2.3        619,057        790,511
+partition              39.175      42.289       +3.114      +7.9        4,398,016      5,829,230
+=====================  ==========  ===========  ==========  ==========  =============  ==============
+
+The partition's glitch power is 3.11 mW, 8.0% of the signed-off 38.771 mW,
+and the four antennas lie between +3.10 and +3.13 mW. The matched filter
+carries 2.40 mW of it, and 0.78 mW of that is internal power of the
+filter's registers, whose inputs toggle more often. Its logic nets toggle
+1.71 times as often with delays as without, where release 1.2's estimate
+found 1.40 (Release 1.3: power recovery, section 3). That is consistent
+with the filter's inputs now arriving through the selection's AND-OR logic
+rather than from registers, but the two estimates group the cells
+differently, and this run does not separate the causes. The tap selection
+itself adds only 0.115 mW (3.7%). The rest of the partition adds 0.60 mW,
+0.36 mW of it in registers and the SRAMs.
+
+8.2 Results at 6.010 ns
+-----------------------
+
+The same layout with the bench at +period_ns=6.010 (window 10,116.1 to
+18,097.3 ns) gives the figures in the following table.
+
+=====================  ==========  ===========  ==========  ==========  =============  ==============
+Group                  Zero delay  With delays  Difference  Difference  Toggles, zero  Toggles, with
+                       (mW)        (mW)         (mW)        (%)         delay          delays
+=====================  ==========  ===========  ==========  ==========  =============  ==============
+tap selection          3.093       3.212        +0.119      +3.9        1,414,110      1,500,456
+matched filter         5.094       7.542        +2.448      +48.1       1,680,712      2,869,731
+clock network          5.443       5.444        +0.002      +0.0        739,388        739,604
+rest of the partition  22.521      23.140       +0.619      +2.7        628,480        803,366
+partition              36.150      39.339       +3.189      +8.8        4,462,689      5,913,157
+=====================  ==========  ===========  ==========  ==========  =============  ==============
+
+The glitch power hardly changes with the period, because the datapath runs
+at the read rate, which the sample clock sets. The zero-delay figure falls
+by 3.0 mW, mostly in the SRAMs (11.68 to 8.50 mW), whose counted power
+follows the square of the read duty (Release 1.3: power recovery, section
+2.4), and the read duty falls from 89% to 75% of core cycles.
+
+8.3 What the estimate leaves out
+--------------------------------
+
+Only the typical corner with nominal delays was simulated, over two
+windows of one workload (W = 4, one code). The simulator drops pulses
+shorter than a cell's delay, and partial swings are not counted, so the
+figure is low rather than high. All inputs arrive 2.9 ns after their edge,
+so skew between the partition's ports is not modelled. The simulator
+applied 66,756 of the SDF's 70,308 timing checks, 3,612 of which belong to
+the SRAMs, and the memory model kept its own 1 ns holds where an entry was
+not applied. The layout's paths do not meet those holds (about 44,000
+reports a run at the SRAMs, beside 32 setup reports at the FIFO
+synchronizers' first flops). The simulator only reports them and leaves the
+data alone, as the output check confirms. Power is computed with the ECO stage's
+SPEF, not sign-off's own extraction. The top, with its beam bank, was not
+estimated for release 1.3. Release 1.2's +3.98 mW for the beam bank stands
+unmeasured, and four partitions add about 12.5 mW that sign-off's block
+figure of 201.90 mW does not contain.
+
+8.4 Runs and inputs
+--------------------
+
+The root build/glitch/r13 holds ``git archive c445cb6 design.json designs
+rtl tb constraints tests/cases`` and the partition's ECO-stage netlist, DEF
+and SPEF in build/acq_channel/eco. The figures above come from the
+following commands, the second with GLITCH_PERIOD_NS=6.010 and
+GLITCH_DIR=build/glitch/r13_6010. ``make glitch-channel-fault`` on the
+first run passed: the comparison refused a netlist with one output net
+renamed, and the output check refused a replay with one data bit flipped.
+
+::
+
+    make glitch-channel GLITCH_ROOT=build/glitch/r13 GLITCH_DIR=build/glitch/r13_7142 \
+      GLITCH_PERIOD_NS=7.142 GLITCH_REFERENCE_POWER=POWER_TSV
+    make glitch-channel-fault GLITCH_ROOT=build/glitch/r13 GLITCH_DIR=build/glitch/r13_7142 \
+      GLITCH_PERIOD_NS=7.142 GLITCH_REFERENCE_POWER=POWER_TSV
+
+POWER_TSV is power/instances.tsv of release 1.3's whole sign-off run of the
+partition (r13-ch-1), kept outside the repository; its digest is in the
+table below. The layout's digest equals release 1.3's recorded one.
+
+The inputs' SHA-256 digests are given in the following table. Every run
+folder keeps the full list, the RTL included, in inputs.sha256.
+
+========================================  ================================================================
+Input                                     SHA-256
+========================================  ================================================================
+netlist (acq_channel.v)                   47af99d3d69ec7ef155fbae1eb2ccf4c8d39736dadee3cd85f6cfba2424bae16
+layout (acq_channel.def)                  4a56be1331212dca799c4e3dd43b66c8ac39c95b8a02c3145d0fe14fc2a9625d
+parasitics, typical (acq_channel.spef)    4a6bf41cc902e53ec295d5b865667463b4b0f28e870f7d114edab6ed81449106
+constraints (acq_channel_func.sdc)        d5f53fef7f935933391731ba082961beccc351b79ae5d792b0d287ba1f43c506
+bench (acq_top_tb.sv)                     05a100b81cfc398a8555dceb4946cab32445102d996645e77cb9a9ff76c6213f
+bench package (acq_bench_pkg.sv)          3f68a5a4d13de5da4d6e0a27c9d84821ac1c465582157884da38728dbf800e6b
+design list (design.json)                 1a5678fc97317dd47d25c421902d5ba1eaccc5529248956817b4ed2b1e4923ed
+sign-off power by cell (instances.tsv)    b8fb92900a1217b6daa629260787428a8ad9476a78d55307ce5f37031c6d1ea4
+========================================  ================================================================

@@ -446,3 +446,39 @@ levels is taken again as well. The chip's TopMetal2 rails, the supply
 straps and the pin positions are release 1.2's. The power and timing
 figures of release 1.3 are given in the release notes for release 1.3.
 make layout-1.2 rebuilds release 1.2 from its release commit.
+
+15 Release 1.4
+==============
+
+Release 1.4 is a speed grade of release 1.3: core_clk runs at 166.4 MHz
+(6.010 ns), which the chip takes from its RF synthesizer's 499.2 MHz
+divided by three, in place of 140 MHz. The core clock stays asynchronous
+to sample_clk and fabric_clk, which are unchanged, and the chip's
+constraints must keep the three as asynchronous groups. The outline,
+ports, pin order along each edge, function and register map (ID
+0x51460208) are release 1.3's, and the sign-off of both levels compares
+outline, ports and pin order with release 1.3's final DEFs.
+
+The latency from the FIFO read to the beam magnitude stays 10 core cycles,
+which is 60.10 ns at 6.010 ns (71.42 ns at 140 MHz), or 7.50 periods of
+sample_clk. A ranging engine that subtracts the latency in core cycles
+needs no change; one that subtracts it in ns must take 60.10 ns. Results
+are at least 124 core cycles apart, 745.2 ns or 44.7 fabric cycles.
+
+The result link keeps its budgets of 3.6 ns outside the block for the
+outputs and for result_ready, so the block's own share of a period falls
+from 3.54 to 2.41 ns and the chip's wire and the ranging engine's flops
+keep the same 3.6 ns. On release 1.4's final top (layout run r14-5, the
+ECO stage's extraction at the slow corner) the result outputs meet their
+budget with +1.199 ns and result_ready with +0.376 ns. The reset ports are
+bounded by 6.010 ns to their synchronizers, and the partitions' core ports
+by half of 6.010 ns (section 10).
+
+Chip integration must take again the netlist, the Liberty views, the SPEF,
+the SDC, the LEF and the GDS of both levels, which make handoff writes as
+section 11 gives: the SDC's core period and crossing bounds are 6.010 ns,
+the Liberty views' arcs and the layout follow the new timing closure, and
+the top's beam bank holds 176 flops fewer. The chip's clock tree and its
+timing must be closed at 166.4 MHz. The pin shapes, the chip's TopMetal2
+rails and the supply straps are release 1.3's. make layout-1.3 rebuilds
+release 1.3 from its release commit.

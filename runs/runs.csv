@@ -78,5 +78,7 @@ r14-1,acq_top,eco,3f53a91,-0.238,-18.84,0.016,0,0,1141889,"core clock at 6.010 n
 r14-2,acq_top,eco,6ba682f+,-0.495,-43.33,,0,0,,"sequencer and core reset flop in a middle region of 500 x 150 um: the far partition's group met, but the reset, configuration crossing and result link groups failed; not kept"
 r14-3,acq_top,eco,6ba682f+,-0.450,-26.03,0.017,0,0,,"the top's clock nets above the leaves on Metal4 and Metal5, estimated at their RC: insertion 3.242 ns, clock share of the worst paths unchanged (0.60 to 0.85 ns); not kept"
 r14-4,acq_top,eco,93de08f,0.283,0.00,0.014,0,0,1068344,"beam bank pre-adds ahead of R+6 and pair sums without their zero bits: 0 failing ends, 286 hold cells (0.34%), insertion 3.340 ns; sign-off --only timing: setup +0.396 ns, hold +0.038 ns, but 4 reset pins of u_detector.u_best_beam.u_best at 2.323 ns slew (limit 2.257); flat +0.269/+0.014 ns"
-r14-5,acq_channel,eco,r14-5,0.339,0.00,0.069,0,0,407779,"release 1.4's partition: the ECO stage times its repairs' nets on the placement estimate; 180 hold cells (0.66%); sign-off --only timing setup +0.499 ns, hold +0.074 ns"
-r14-5,acq_top,eco,r14-5,0.083,0.00,0.006,0,0,1051525,"release 1.4's top: ECO slew splits (none needed); 286 hold cells (0.36%), insertion 3.524 ns; sign-off --only timing setup +0.244 ns, hold +0.040 ns, electrical pass"
+r14-5,acq_channel,eco,32272a0,0.339,0.00,0.069,0,0,407779,"release 1.4's partition: the ECO stage times its repairs' nets on the placement estimate; 180 hold cells (0.66%); sign-off --only timing setup +0.499 ns, hold +0.074 ns"
+r14-5,acq_top,eco,32272a0,0.083,0.00,0.006,0,0,1051525,"release 1.4's top: ECO slew splits (none needed); 286 hold cells (0.36%), insertion 3.524 ns; sign-off --only timing setup +0.244 ns, hold +0.040 ns, electrical pass"
+r14-ch-w,acq_channel,signoff,32272a0,0.499,0.00,0.074,0,0,407779,"release 1.4 whole run with --record and the kit's extra DRC rules (697 s), in a clean worktree (make signoff-whole): SIGNOFF PASS, 30 checks; period 6.010 ns, frozen outline, ports and pin order, goals (power 37.383 mW at 166.4 MHz); IR drop 0.090% VDD, 0.105% VSS"
+r14-top-w,acq_top,signoff,32272a0,0.244,0.00,0.040,0,0,1051525,"release 1.4 whole run with --record and the kit's extra DRC rules (862 rules, no marker, 3,815 s), in the same clean worktree: SIGNOFF PASS, 31 checks, levels, frozen and goals (period 6.010 ns, power 195.66 mW at 166.4 MHz, die); IR drop 0.099% VDD, 0.149% VSS; mutants 27 of 30"

@@ -628,3 +628,152 @@ stage power reads the partition 9.6% low and the top 25% high, and
 r12-top-9's whole run ended with a levels failure that was not run again.
 Release 1.2's open items on density (A2), the benches and the earlier
 releases stand.
+
+9 Release 1.4
+=============
+
+9.1 Change
+----------
+
+Release 1.4 is a speed grade of release 1.3: the core clock runs at
+166.4 MHz (6.010 ns), the RF synthesizer's 499.2 MHz divided by three, on
+release 1.3's outline, pins, function, register map and latency. Release
+1.3's final layouts were first timed at 6.010 ns and their failing paths
+grouped by module, with the shares of cells, wire and unshared clock
+path, and each fix was estimated from that table before it was made
+(Release 1.4: 166.4 MHz speed grade, sections 2 to 4). Synthesis and
+repair at the new period closed every wire group and the partition. One
+RTL change closed the top: the beam bank adds the pre-sums of its diagonal
+weights ahead of its input register and registers its pair sums without
+the bits that the weights keep at zero, 34 cells deep before and 28 after,
+with 176 flops fewer and the latency unchanged at 10 cycles (make
+check-beam-path). The partition keeps two rows free beside each SRAM,
+where the new netlist overflowed the raw tracks, and the ECO stage splits
+a routed net whose load pins its own repairs left over the slew limit. A
+middle region for the sequencer and the top's clock wires on Metal4 and
+Metal5 were tried and not kept. The crossing bounds and the partition's
+port budgets follow the period. The review of the plan and of the beam
+bank's change is the design review's seventh table.
+
+At 6.010 ns the locked bench fails two runs for wait states of its own
+second bus slave, on RTL that meets the specification (design review,
+C2). The sign-off's bench, gate simulation, coverage and mutants therefore
+keep the design description's 7.142 ns, the power workload runs at
+6.010 ns, and make check-bench-period runs every bench run at 6.010 ns and
+lists the two failures. Release 1.3 stays buildable from commit 1bf7cfb
+(make layout-1.3), and make check-releases compares releases 1.0 to 1.3
+with their recorded digests.
+
+9.2 Sign-off runs
+-----------------
+
+The sign-off runs of release 1.4 are given in the following table. The
+whole runs were made by make signoff-whole, in a clean worktree of the
+commit with an empty build of its own, one level after the other, with
+--record and the kit's extra DRC rules.
+
+========================================================  ==========================================================
+Run                                                       Result
+========================================================  ==========================================================
+make signoff-whole COMMIT=32272a0                         both levels built from the RTL (layout r14-5, the same
+SIGNOFF_FLAGS=--record                                    DEFs as the working tree's); check-own 14 of 14 and
+                                                          check-cells (18 files) pass
+signoff run signoff/acq_channel.toml --record, in that    SIGNOFF PASS, 30 checks; period 6.010 ns, frozen
+worktree                                                  outline, ports and pin order; DRC in 697 s; goals pass
+                                                          (die, period, power 37.383 mW)
+signoff run signoff/acq_top.toml --record, in that        SIGNOFF PASS, 31 checks, levels and frozen included; DRC
+worktree                                                  in 3,815 s (862 rules, no marker); goals pass (period,
+                                                          die, power 195.66 mW)
+make signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=12,    SIGNOFF PASS acq_channel (31 checks), SIGNOFF PASS
+fresh clone, layouts built at c84de49, sign-off at        acq_top (32 checks); check-own 14 of 14 and check-cells
+f3e2645                                                   (18 files) pass; the same DEFs as the whole runs
+make check-releases, the same clone                       releases 1.0 to 1.3 rebuilt, all 16 digests equal
+========================================================  ==========================================================
+
+9.3 Figures
+-----------
+
+The figures of release 1.4's whole runs are given in the following table
+with release 1.3's (r13-ch-1 and r13-top-2). Release 1.4's power is on the
+workload at 166.4 MHz and release 1.3's at 140 MHz, both at the typical
+corner, in mW, with the parts of scripts/power_breakdown.py.
+
+=====================================  ======================  ======================
+Figure                                 release 1.3             release 1.4
+=====================================  ======================  ======================
+core period                            7.142 ns                6.010 ns
+power, block                           201.90 mW               195.66 mW
+power, partition                       38.77 mW                37.38 mW
+power, top alone                       46.82 mW                46.13 mW
+partition: registers                   14.05                   14.25
+partition: SRAM macros                 11.76                   10.02
+partition: clock network and gates     5.25                    5.29
+partition: combinational logic         7.55                    7.61
+partition: port buffers                0.16                    0.21
+partition: delay line                  7.78                    7.98
+partition: accumulator and SRAM bank   14.32                   12.66
+partition: clock trees                 5.19                    5.23
+partition: matched filter              7.38                    7.27
+partition: sample FIFO                 2.55                    2.59
+partition: port buffers and registers  1.54                    1.64
+top: registers                         25.68                   26.70
+top: clock network and gates           12.87                   12.14
+top: combinational logic               8.19                    7.16
+top: port buffers                      0.07                    0.12
+top: beam bank                         13.48                   12.19
+top: clock trees                       12.30                   11.48
+top: detector                          7.72                    7.81
+top: magnitude                         5.41                    5.35
+top: transport                         3.85                    4.44
+top: registers and sequencer           1.91                    2.16
+top: result link                       1.84                    2.17
+setup slack, slow corner, partition    +0.953 ns               +0.499 ns
+setup slack, slow corner, top          +0.307 ns               +0.244 ns
+hold slack, fast corner, partition     +0.122 ns               +0.074 ns
+hold slack, fast corner, top           +0.043 ns               +0.040 ns
+flat timing, setup and hold            +0.309, +0.018 ns       +0.083, +0.006 ns
+insertion delay, slow corner           partition 1.51 ns, top  partition 1.51 ns, top
+(sign-off's mean latency)              3.3 to 3.5 ns           3.32 ns (3.41 to 3.78
+                                                               ns at the ECO stage)
+hold cells, partition                  0.95%                   0.66%
+hold cells, top                        0.16%                   0.36%
+worst slew, top (limit)                1.916 ns (2.257)        1.824 ns (2.257)
+worst load, top (limit)                215 fF (270)            221 fF (270)
+cells, partition (logic)               14,833                  14,834
+cells, block (logic)                   99,637                  95,577
+cell area, top                         1,124,995 um2           1,051,525 um2
+wire length, partition                 1.376 m                 1.412 m
+wire length, top                       5.091 m                 4.573 m
+static IR drop, partition (VDD, VSS)   0.097%, 0.083%          0.090%, 0.105%
+static IR drop, top (VDD, VSS)         0.127%, 0.158%          0.099%, 0.149%
+mutants caught, partition              29 of 30, 19 of 20      29 of 30, 19 of 20
+mutants caught, top                    27 of 30, 18 of 20      27 of 30, 18 of 20
+=====================================  ======================  ======================
+
+The block's power falls at the higher clock because the read rate, which
+the sample clock sets, carries most of it: the sequencer reads on 75% of
+core cycles in place of 89%, and the SRAMs' counted power follows the read
+duty (11.76 to 10.02 mW a partition), while the beam bank's change removes
+176 flops and 5,590 synthesized cells. The flat timing reads the ECO
+stage's extraction of both levels, where sign-off reads each level alone
+with its own; it keeps +0.006 ns of hold at the fast corner.
+
+9.4 Deliverables
+----------------
+
+make handoff wrote release 1.4's deliverables to build/handoff at commit
+f3e2645 in the release run's clone, in the layout of section 4: 37 files
+of both levels with their manifest, every one traced to that commit. Chip
+integration takes again the netlist, Liberty, SPEF, SDC, GDS and LEF of
+both levels; the outline, pin positions and order, supply straps, function
+and register map are release 1.3's (integration notes, section 15).
+
+9.5 Open items
+--------------
+
+The open items of release 1.4 are listed in its run record (Release 1.4:
+166.4 MHz speed grade, section 9). In short: the locked bench fails two
+runs at 6.010 ns for its own second slave, so the sign-off's bench, gate
+simulation, coverage and mutants run at 7.142 ns until it is mended; the
+top's insertion delay was not shortened; two RTL changes were tried and
+not kept; the flat hold margin is 6 ps; and release 1.3's open items stand.

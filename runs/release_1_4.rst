@@ -47,10 +47,12 @@ and the cell list keep release 1.3's bars. Mutants and coverage keep
 release 1.0's bars. The crossing bounds of both levels are one core period
 (a Gray pointer or a held word settles within one cycle of its
 destination), so they follow the period to 6.010 ns. The sign-off's bench,
-gate simulation, mutants and power take the core period from the design
-description (6.010 ns), which the bench reads as its core period. The
-project's own benches that keep 7.142 ns of their own are run again at
-6.010 ns beside it (section 5).
+gate simulation, mutants and power were to take the core period from the
+design description, which the bench reads as its core period; at 6.010 ns
+the locked bench fails two runs for a fault of its own, so only the power
+workload takes 6.010 ns, from the sign-off configurations (section 5).
+The locked benches that keep 7.142 ns of their own are run again at
+6.010 ns beside them (section 5.2).
 
 2. Release 1.3 at 6.010 ns
 ==========================
@@ -418,6 +420,64 @@ The stage power estimate reads the partition about 10% low and the top
 about 25% high against sign-off (release 1.3's record, section 6.2), so
 the sign-off figures of section 7 are the release's.
 
+7. Sign-off runs
+================
+
+7.1 Whole runs
+--------------
+
+Release 1.4's whole runs were made at commit 32272a0 with make
+signoff-whole COMMIT=32272a0 SIGNOFF_FLAGS=--record, which makes a clean
+worktree of the commit under build/whole with an empty build and runs make
+signoff there, so that nothing in the working tree can reach a running
+check. Both levels were built again from the RTL there, to the same DEFs
+and GDS as r14-5 in the working tree, and release 1.3's layouts were built
+from its release commit for the frozen checks. Both runs included the kit's
+extra DRC rules. Their verdicts are given in the following lines.
+
+::
+
+    PASS  frozen       3 of 3 items passed, 59 s
+    PASS  drc          3 of 3 items passed, 697 s
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF PASS acq_channel: 30 passed; not applicable: rebuilt, levels, faults, record
+    PASS  slack        42 of 42 items passed, 210 s
+    PASS  electrical   19 of 19 items passed, 209 s
+    PASS  drc          3 of 3 items passed, 3815 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        5 of 5 items passed, 0 s
+    SIGNOFF PASS acq_top: 31 passed; not applicable: rebuilt, faults, record
+    check-own: PASS (14 of 14 checks)
+
+The partition met setup at +0.499 ns and hold at +0.074 ns, drew
+37.383 mW on the workload at 166.4 MHz (goal 50.0 mW) and dropped 0.090%
+on VDD and 0.105% on VSS. The top met setup at +0.244 ns and hold at
++0.040 ns, its worst slew was 1.824 ns and its worst load 221 fF against
+2.257 ns and 270 fF, the block drew 195.66 mW (goal 258.0 mW; the top
+alone 46.13 mW) and the top dropped 0.099% and 0.149%. The extra DRC
+rules (862) found no marker at either level. The project's checks in the
+same root gave flat timing at +0.083 ns setup and +0.006 ns hold, hold
+cells at 0.66% and 0.36%, both levels' IR drop added at 0.254% on VSS, and
+every chain shifting at its length. The recorded figures are in
+runs/signoff.csv and the lines in runs/release_signoff_1_4.rst.
+
+7.2 Release run
+---------------
+
+The release run was made in a fresh clone with an empty build. At commit
+c84de49 it built both levels from the RTL (make views-channel eco-top,
+final DEF and GDS equal to the whole runs') and release 1.3 from its
+release commit (make layout-1.3). The clone was then brought to commit
+f3e2645, which adds only the whole runs' recorded figures in runs/, and
+make signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=12 ran there with those
+layouts. It gave SIGNOFF PASS for the partition (31 checks, record
+included) and the top (32 checks, record and levels included), and the
+project's own checks (14 of 14, flat timing +0.083 ns setup and +0.006 ns
+hold) and the cell-list check (18 files) passed. make check-releases in
+the same clone then rebuilt releases 1.0 to 1.3 to all 16
+recorded digests, and make handoff wrote 37
+files with their manifest, each traced to commit f3e2645.
+
 8. Glitch power of release 1.3's partition
 ==========================================
 
@@ -562,3 +622,35 @@ bench package (acq_bench_pkg.sv)          3f68a5a4d13de5da4d6e0a27c9d84821ac1c46
 design list (design.json)                 1a5678fc97317dd47d25c421902d5ba1eaccc5529248956817b4ed2b1e4923ed
 sign-off power by cell (instances.tsv)    b8fb92900a1217b6daa629260787428a8ad9476a78d55307ce5f37031c6d1ea4
 ========================================  ================================================================
+
+9. Open items
+=============
+
+The following were not done or not met in release 1.4.
+
+- The locked bench fails reset_core and slow_clocks at 6.010 ns for wait
+  states of its own second bus slave (section 5.1; design review, C2).
+  The sign-off's bench, gate simulation, coverage and mutants run at the
+  design description's 7.142 ns, and reset_core's later checks are not
+  judged at 6.010 ns. make check-bench-period lists the two failures.
+- The top's insertion delay stays 3.3 to 3.8 ns at the slow corner, and
+  0.6 to 0.9 ns of unshared clock path stood in every register group of
+  r14-1. A trunk designed for the strip was not built: fix 4 moved the
+  clock wires to Metal4 and Metal5 with no change in insertion delay, and
+  the tool's own evening of the tree changed no cell (sections 6.1 and
+  6.2).
+- Two RTL changes, the best of four beams from six comparisons and the
+  lead search's limits one cycle early, passed their checks but moved the
+  top's placement into misses (r14-d2 to r14-d4), and were not kept.
+- Each netlist change moved the top's worst slack by about 0.5 ns through
+  placement and the tree, so the top's margins (+0.244 ns setup, +0.040 ns
+  hold, +0.006 ns flat hold) rest on this layout.
+- The glitch estimate covers the partition (section 8); the beam bank's,
+  +3.98 mW in release 1.2, was not estimated again.
+- The design review's C3 figures are corrected; the top's constraints
+  still describe the scan ports' 4.4 mm path in release 1.0's figures.
+- Release 1.3's open items stand: the partition's start at 55.2% on the
+  kept outline, the SRAM inputs at 100% of their own slew limit, the
+  stage power estimate's offsets, the partition's write-enable mutant that
+  only make check-sram-writes catches, and r12-top-9's whole run, whose
+  levels check was not run again in release 1.2's own root.

@@ -77,8 +77,8 @@ bfe9f6b    a register copy of the code masks beside each       the code masks fr
            (acq_delay_line, a reset input for the slot index)  partition, measured -18.26 mW on a trial
                                                                layout (Release 1.3: power recovery, section
                                                                4); make check-delay-line
-(release   the beam bank's I + Q and Q - I of antennas 1 and   u_beam_bank to u_beam_bank (u_input to
-1.4)       3 added ahead of the input register (R+6), 208      u_partial) 34 cells deep, -0.237 ns at 6.010 ns
+93de08f    the beam bank's I + Q and Q - I of antennas 1 and   u_beam_bank to u_beam_bank (u_input to
+           3 added ahead of the input register (R+6), 208      u_partial) 34 cells deep, -0.237 ns at 6.010 ns
            flops; the pair sums registered without the low     after the ECO stage, 117 ends (Release 1.4:
            bits that the weights keep at zero, 384 flops       166.4 MHz speed grade, section 6); make
            fewer (acq_beam_bank)                               check-beam-path

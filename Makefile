@@ -139,19 +139,22 @@ include scripts/glitch.mk
 # its own under build/releases with its own build folder. Release 1.1's top
 # is release 1.0's with the interrupt added as an ECO, so its root rebuilds
 # release 1.0 on the way.
-RELEASES            = 1.0 1.1 1.2 1.3
+RELEASES            = 1.0 1.1 1.2 1.3 1.4
 RELEASE_COMMIT_1.0  = adf88d0
 RELEASE_COMMIT_1.1  = 086ac73
 RELEASE_COMMIT_1.2  = 62899a9
 RELEASE_COMMIT_1.3  = 1bf7cfb
+RELEASE_COMMIT_1.4  = f3e2645
 RELEASE_LAYOUT_1.0  = eco-top
 RELEASE_LAYOUT_1.1  = eco-irq
 RELEASE_LAYOUT_1.2  = eco-top
 RELEASE_LAYOUT_1.3  = eco-top
+RELEASE_LAYOUT_1.4  = eco-top
 RELEASE_SIGNOFF_1.0 = signoff
 RELEASE_SIGNOFF_1.1 = signoff-irq
 RELEASE_SIGNOFF_1.2 = signoff
 RELEASE_SIGNOFF_1.3 = signoff
+RELEASE_SIGNOFF_1.4 = signoff
 RELEASE_DIGESTS     = runs/release_digests.csv
 
 build/releases/%/Makefile:
@@ -180,6 +183,14 @@ signoff-1.3: build/releases/1.3/build/releases/1.2
 build/releases/1.3/build/releases/1.2: | build/releases/1.3/Makefile layout-1.2
 	mkdir -p $(@D)
 	ln -sfn ../../../1.2 $@
+
+# Release 1.4's sign-off holds both levels to release 1.3's DEFs in the
+# same way.
+signoff-1.4: build/releases/1.4/build/releases/1.3
+
+build/releases/1.4/build/releases/1.3: | build/releases/1.4/Makefile layout-1.3
+	mkdir -p $(@D)
+	ln -sfn ../../../1.3 $@
 
 # Final DEF and GDS of both levels of each release against the digests
 # recorded before the main tree moved on
@@ -382,6 +393,6 @@ help:
 	@echo 'equiv-channel-eco  equivalence of the acq_channel netlist after its ECO'
 	@echo 'equiv-top      equivalence of the synthesized acq_top with its RTL'
 	@echo 'signoff-whole COMMIT=REV  make signoff on a clean worktree of REV in build/whole/REV'
-	@echo 'layout-1.0 to layout-1.3  the layouts of a release, rebuilt from its release commit'
-	@echo 'signoff-1.0 to signoff-1.3  the sign-off of a release, in its own root'
+	@echo 'layout-1.0 to layout-1.4  the layouts of a release, rebuilt from its release commit'
+	@echo 'signoff-1.0 to signoff-1.4  the sign-off of a release, in its own root'
 	@echo 'check-releases            every release rebuilt and compared with its recorded digests'

@@ -15,3 +15,7 @@ release,commit,level,file,sha256
 1.3,1bf7cfb,acq_channel,build/acq_channel/eco/acq_channel.gds,924dd586b3ab66785f854e8768e568283626edc14f709c03ab08c5e685addba5
 1.3,1bf7cfb,acq_top,build/acq_top/eco/acq_top.def,ef5bd2f8191304d5e571f34fed4fddadb834f54a5c05207e72c27792475fe60e
 1.3,1bf7cfb,acq_top,build/acq_top/eco/acq_top.gds,784751500f72e150a6485c061bc64197955edae65bb4258f13c8283e5e615b49
+1.4,f3e2645,acq_channel,build/acq_channel/eco/acq_channel.def,2fd43014221d9c1daa21b8c3fba697cca840869590eda626c5c3fa5f3065d8a7
+1.4,f3e2645,acq_channel,build/acq_channel/eco/acq_channel.gds,583164aa1ef42f994446def2671e5cac6a98bb528fd96fd15f5670e41fe151ab
+1.4,f3e2645,acq_top,build/acq_top/eco/acq_top.def,91405d57ad9004ea9edf5d7ca15f43a3e3154f5004bc0605aa966e2e66e2bfd4
+1.4,f3e2645,acq_top,build/acq_top/eco/acq_top.gds,9ea5cc6d90b64d70590fa7ffd4cbbd372e90305792942a6a005a56bd4f25ec3c

@@ -120,4 +120,32 @@ puts $report [format "root %s (%s) at %.1f %.1f um; port at %.1f %.1f um; die %.
   [[$root_inst getMaster] getName] [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}] \
   [expr {[$port_box xMin] / double($dbu)}] [expr {[$port_box yMin] / double($dbu)}] \
   [expr {[[$block getDieArea] dx] / double($dbu)}] [expr {[[$block getDieArea] dy] / double($dbu)}]]
+
+# ============================================================================
+# Clock power and register paths
+# ============================================================================
+
+# Clock network power at the corner, with the clocks' own activity
+with_output_to_variable power_lines {
+  report_power
+}
+set clock_power ""
+foreach line [split $power_lines "\n"] {
+  if {[regexp {^Clock\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> internal switching leakage total]} {
+    puts $report [format "clock network power %.3f mW (internal %.3f, switching %.3f, leakage %.6f)" \
+      [expr {$total * 1e3}] [expr {$internal * 1e3}] [expr {$switching * 1e3}] [expr {$leakage * 1e3}]]
+    set clock_power $total
+  }
+}
+if {$clock_power eq ""} {
+  error "no clock group in the power report"
+}
+
+# Worst setup path of every endpoint with its clock paths, for the shared
+# and unshared clock path of each register group
+if {$::env(STUDY_PATHS_JSON) ne ""} {
+  sta::redirect_file_begin $::env(STUDY_PATHS_JSON)
+  report_checks -path_delay max -format json -group_path_count 100000 -endpoint_path_count 1
+  sta::redirect_file_end
+}
 close $report

@@ -5,7 +5,8 @@
 # The layouts of STUDY_ROOT (the project's root, or a release's root under
 # build/releases) timed at STUDY_PERIOD in place of STUDY_FROM, each level
 # alone and flat, at the slow corner; and the top's core clock tree at each
-# corner, one corner a session
+# corner, one corner a session, with the clock path that each register
+# group's worst path does not share
 STUDY_ROOT   ?= .
 STUDY_PERIOD ?= $(CORE_PERIOD)
 STUDY_FROM   ?= $(CORE_PERIOD)
@@ -38,7 +39,11 @@ study-clock:
 	  STUDY_CORNER=$$corner STUDY_ODB=$(STUDY_ROOT)/build/acq_top/eco/acq_top.odb STUDY_SPEF=$$spef \
 	  STUDY_VIEW=$(STUDY_ROOT)/build/acq_channel/views/acq_channel_$$corner.lib \
 	  STUDY_OUT=$(STUDY_DIR)/clock_$$corner.txt \
+	  STUDY_PATHS_JSON=$$(test $$corner = slow && echo $(STUDY_DIR)/clock_paths_slow.json) \
 	    timeout $(CHECK_SECONDS) $(PNR) -no_splash -threads 2 -exit scripts/clock_study.tcl \
 	    > $(STUDY_DIR)/clock_$$corner.log 2>&1 || { tail -n 5 $(STUDY_DIR)/clock_$$corner.log; exit 1; }; \
 	  cat $(STUDY_DIR)/clock_$$corner.txt; \
 	done
+	$(PYTHON_EXE) scripts/clock_paths.py $(STUDY_DIR)/clock_paths_slow.json > $(STUDY_DIR)/clock_paths_slow.txt
+	$(PYTHON_EXE) scripts/clock_paths.py $(STUDY_DIR)/clock_paths_slow.json --rst > $(STUDY_DIR)/clock_paths_slow.rst
+	tail -n 1 $(STUDY_DIR)/clock_paths_slow.txt

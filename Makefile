@@ -234,9 +234,9 @@ ci-early: place-channel $(TOP_NETLIST)
 # SIGNOFF_FLAGS=--release holds both levels to the release bars.
 # The IR feed points of both levels follow the layout, so they are written
 # again before the runs. The frozen checks of both levels compare them
-# with release 1.3's, which is rebuilt first.
+# with release 1.4's, which is rebuilt first.
 .PHONY: signoff handoff views-top
-signoff: views-channel eco-top layout-1.3
+signoff: views-channel eco-top layout-1.4
 	rm -f build/signoff.failed
 	$(MAKE) ir-sources || touch build/signoff.failed
 	signoff run signoff/acq_channel.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || touch build/signoff.failed
@@ -347,6 +347,9 @@ define deliver_level
 	for corner in $(HANDOFF_CORNERS); do \
 	  echo "$(1)/$(1)_$$corner.spef $(HANDOFF_LAYOUT_$(1))/$(1).spef" >> $(HANDOFF_ORIGINS); \
 	done
+	$(PYTHON_EXE) scripts/spare_cells_table.py $(HANDOFF_LAYOUT_$(1))/$(1).def \
+	  --output $(HANDOFF_DIR)/$(1)/$(1)_spare_cells.csv
+	echo "$(1)/$(1)_spare_cells.csv handoff:scripts/spare_cells_table.py" >> $(HANDOFF_ORIGINS)
 endef
 
 # Layouts and netlists that the cell-list check reads
@@ -380,7 +383,7 @@ handoff: $(HANDOFF_VIEW_TARGETS) $(APPROVED_CELLS)
 help:
 	@echo 'ci             the checks of continuous integration'
 	@echo 'signoff        every level to GDS, the sign-off command and the project checks'
-	@echo 'handoff        GDS, DEF, LEF, Liberty, netlists, SPEF and SDC of both levels, checked and listed in build/handoff'
+	@echo 'handoff        GDS, DEF, LEF, Liberty, netlists, SPEF, SDC and spare cell tables of both levels, checked and listed in build/handoff'
 	@echo 'views-top      LEF and Liberty of the top at slow, typical and fast'
 	@echo 'ir-sources     IR feed points of both levels at the chip TopMetal2 crossings'
 	@echo 'lib            approved cell list and dont-use list in build/lib'

@@ -37,7 +37,10 @@ puts "port buffers held: $held"
 # therefore hung one level higher in the tree, one step at a time and at
 # most three, until the hold of every input of that partition on that
 # clock is met with the hold margin at the fast corner. Setup on those
-# inputs has over a nanosecond to spare.
+# inputs has over a nanosecond to spare. The core clock's pins are fed by
+# the trunk's partition run instead, whose cells are held, so only the
+# sample clock's pins take these steps, and the core inputs' hold is
+# repaired with the partitions' own hold margin.
 
 # Worst hold slack at the fast corner over a partition's inputs on a clock
 proc partition_hold_slack {partition clock} {
@@ -67,7 +70,7 @@ foreach inst [$block getInsts] {
 }
 
 foreach partition $partitions {
-  foreach clock {sample_clk core_clk} {
+  foreach clock {sample_clk} {
     set steps 0
     set slack [partition_hold_slack $partition $clock]
     while {$slack ne "" && $slack < $hold_margin && $steps < 3} {

@@ -35,11 +35,32 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The top's core clock reaches its registers through a trunk of its own,
+# and the tree builder works below its taps. Once it is given nets, it
+# builds on no others, so the other clocks and the gated nets are named too.
+set tree_nets {}
+set trunk_lines {}
+if {$level eq "acq_top"} {
+  source flow/acq_top_trunk.tcl
+  set tree_nets $trunk_tap_nets
+  foreach name {sample_clk fabric_clk} {
+    lappend tree_nets [[[$block findBTerm $name] getNet] getName]
+  }
+  foreach inst $gates {
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated ne "NULL"} {
+      lappend tree_nets [$gated getName]
+    }
+  }
+  set tree_nets [list -clk_nets $tree_nets]
+}
+
 clock_tree_synthesis \
   -buf_list $clock_buffers \
   -root_buf $clock_root_buffer \
   -sink_clustering_size $clock_fanout \
-  -max_skew $clock_max_skew
+  -max_skew $clock_max_skew \
+  {*}$tree_nets
 report_cts -out_file $cts_dir/tree.txt
 
 foreach inst $gates {
@@ -152,7 +173,7 @@ set summary [open $summary_file w]
 puts $summary [format "%-34s %9d" instances [llength [$block getInsts]]]
 puts $summary [format "%-34s %9.0f um2" "cell area" $cell_area]
 puts $summary [format "%-34s %9d  %.0f um2, %.2f %% of cell area (limit %.1f %%)" "hold cells" $hold_count $hold_area $hold_share $hold_share_limit]
-foreach line $tap_lines {
+foreach line [concat $trunk_lines $tap_lines] {
   puts $summary $line
 }
 close $summary

@@ -17,7 +17,7 @@ file delete $summary_file $before_file $eco_dir/violations.rpt $eco_dir/antennas
 # margin of their own: the constraints hold them to 90% of the Liberty
 # limits, and the extraction here is scaled as sign-off's.
 set eco_setup_margin $eco_margin(setup)
-set eco_hold_margin  $eco_margin(hold)
+set eco_hold_margin  $eco_margin(hold,$level)
 set eco_design_margins {}
 if {[info exists ::env(FLOW_SETUP_MARGIN)]} {
   set eco_setup_margin $::env(FLOW_SETUP_MARGIN)
@@ -137,6 +137,51 @@ proc net_pins {block} {
   return $pins
 }
 
+# Delay cells of the tree stage's hold repair that stand on an end's setup
+# path under the margin, each swapped for a buffer where the hold of every
+# end through it still meets the margin at every corner on the extraction,
+# and kept otherwise. Returns the names of the swapped cells.
+proc relieve_hold_cells {setup_margin hold_margin corners} {
+  global hold_relief_buffer
+  set buffer [[ord::get_db] findMaster $hold_relief_buffer]
+  set swapped {}
+  set tried {}
+  foreach path [find_timing_paths -path_delay max -scenes slow -slack_max $setup_margin -group_path_count 1000 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      set name [get_full_name $cell]
+      if {![string match *dlygate* [get_property $cell ref_name]] || [dict exists $tried $name]} {
+        continue
+      }
+      dict set tried $name 1
+      set inst [[ord::get_db_block] findInst $name]
+      set master [$inst getMaster]
+      $inst swapMaster $buffer
+      hold_view
+      set met 1
+      foreach corner $corners {
+        set through [find_timing_paths -through $pin -path_delay min -scenes $corner -group_path_count 1000 -endpoint_path_count 1]
+        foreach hold_path $through {
+          if {[get_property $hold_path slack] < $hold_margin} {
+            set met 0
+          }
+        }
+      }
+      functional_view
+      if {$met} {
+        lappend swapped $name
+      } else {
+        $inst swapMaster $master
+      }
+    }
+  }
+  return $swapped
+}
+
 # ============================================================================
 # Extracted timing before
 # ============================================================================
@@ -173,8 +218,9 @@ set snapshot [instance_snapshot $block]
 repair_design_scan_free {*}$eco_design_margins
 set repairs(design) [instance_changes $block $snapshot]
 
-# Setup at the slow corner
+# Setup at the slow corner, first through the hold cells that it can spare
 set snapshot [instance_snapshot $block]
+set relieved [relieve_hold_cells $eco_setup_margin $eco_hold_margin $corners]
 if {[misses max slow $eco_setup_margin]} {
   repair_timing -setup -setup_margin $eco_setup_margin
 }
@@ -368,6 +414,7 @@ puts $summary [format "%-34s %9d" instances [llength [$block getInsts]]]
 puts $summary [format "%-34s %9.0f um2" "cell area, fill left out" $cell_area]
 puts $summary [format "%-34s %9.0f um2" "fill area" $fill_area]
 puts $summary [format "%-34s %9d  %.0f um2, %.2f %% of cell area (limit %.1f %%)" "hold cells" $hold_count $hold_area $hold_share $hold_share_limit]
+puts $summary [format "%-34s %9d" "hold cells made buffers" [llength $relieved]]
 puts $summary [format "%-34s %9d" "nets routed again" [dict size $touched]]
 puts $summary [format "%-34s %9d" "router violations" $violations]
 puts $summary [format "%-34s %9d" "antenna nets" $antenna_nets]

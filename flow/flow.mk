@@ -13,7 +13,7 @@ TOP_DIR     := build/acq_top
 FLOW_COMMON  := flow/settings.tcl flow/open_design.tcl flow/read_constraints.tcl flow/supplies.tcl
 FLOOR_COMMON := flow/scan_swap.tcl flow/tracks.tcl flow/pins.tcl
 PLACE_COMMON := flow/place.tcl flow/scan_stitch.tcl flow/report_placement.tcl flow/acq_top_place.tcl \
-                flow/clock_gates.tcl flow/scan_enable.tcl flow/report_power.tcl
+                flow/clock_gates.tcl flow/scan_enable.tcl flow/report_power.tcl flow/spare_cells.tcl
 CTS_COMMON   := flow/cts.tcl flow/clock_taps.tcl flow/report_timing.tcl flow/hold_margins.tcl
 ROUTE_COMMON := flow/route.tcl flow/report_timing.tcl flow/report_power.tcl
 FINAL_COMMON := flow/final.tcl flow/report_timing.tcl flow/merge_gds.py flow/picture.tcl
@@ -164,7 +164,7 @@ $(eval $(call grid_and_place,acq_top))
 $(eval $(call tree_and_route,acq_top))
 
 # The top's own steps inside the shared stages
-$(TOP_DIR)/cts/inputs.sha256: flow/acq_top_cts.tcl
+$(TOP_DIR)/cts/inputs.sha256: flow/acq_top_cts.tcl flow/acq_top_trunk.tcl
 $(TOP_DIR)/route/inputs.sha256: flow/acq_top_antennas.tcl
 
 # The top's power counts each partition at its own figure of the same stage

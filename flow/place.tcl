@@ -35,6 +35,18 @@ close $gate_report
 source flow/scan_stitch.tcl
 
 # ============================================================================
+# Spare cells
+# ============================================================================
+
+# Spare clusters for a metal-only ECO, added after the chains so that none
+# joins one, and before repair, which their dont_touch keeps off them
+source flow/spare_cells.tcl
+set spare_lines [place_spare_cells $block $level]
+set spare_report [open $place_dir/spare_cells.txt w]
+puts $spare_report [join $spare_lines "\n"]
+close $spare_report
+
+# ============================================================================
 # Repair
 # ============================================================================
 

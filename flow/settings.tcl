@@ -191,6 +191,46 @@ set asynchronous_inputs(acq_channel) {}
 set asynchronous_inputs(acq_top)     {core_rst_n sample_rst_n fabric_rst_n}
 
 # ============================================================================
+# Spare cells
+# ============================================================================
+
+# One spare cluster for a later metal-only ECO: cell, count and what the
+# cell is there for. Drive-1 buffers and inverters are not approved.
+set spare_cluster {
+  sg13g2_inv_2    2  "inverts an enable, a select or a reset"
+  sg13g2_inv_4    1  "inverts a net with several loads"
+  sg13g2_buf_2    1  "repeats a net or delays a short path"
+  sg13g2_buf_8    1  "drives a net that the ECO lengthens or fans out"
+  sg13g2_nand2_1  1  "with the inverters, builds any small function"
+  sg13g2_nor2_1   1  "with the inverters, builds any small function"
+  sg13g2_and2_1   1  "qualifies a signal with an enable"
+  sg13g2_or2_1    1  "merges two conditions or requests"
+  sg13g2_xor2_1   1  "flips a polarity under control, or adds a parity or compare bit"
+  sg13g2_mux2_1   1  "selects between an old and a new source"
+  sg13g2_dfrbp_1  1  "adds a state or pipeline bit with reset, both polarities out"
+  sg13g2_slgcp_1  1  "gates a clock with a test enable, as the design's gates do"
+}
+
+# Every input but the flop's clock is tied low, so the flop stays in reset
+# and the clock gate closed, and both hold a known 0 in simulation. The
+# kit's fanout limit of 8 applies to a tie net too.
+set spare_tie       sg13g2_tielo
+set spare_tie_loads 8
+
+# The spare flop's clock pin is on this clock. A flop whose clock pin is
+# tied off, or that sits behind a closed clock gate, is an unclocked
+# register to the timer, and the constraint checks fail on it even under
+# case analysis. A clock gate with all its pins tied raises no such item.
+set spare_clock core_clk
+
+# Grid over the rows, and how far a cluster may stand from its grid point
+# where the point is free but the cluster does not fit around it
+set spare_pitch(acq_channel) 200.0
+set spare_pitch(acq_top)     190.0
+set spare_reach              50.0
+set spare_rows               3
+
+# ============================================================================
 # Clock tree
 # ============================================================================
 
@@ -204,10 +244,36 @@ set clock_max_skew    0.15
 # Clock gates whose registers spread along the strip get a copy for each
 # cluster of at most this span, so that the gated trees no longer run the
 # die's length each. The partition's gates stay single: copies there cost
-# 1.15 mW of clock power a partition and mended no hold.
+# 1.15 mW of clock power a partition and mended no hold. Clusters are
+# halved down to single registers: with the trunk, a gate whose few
+# registers stood 2.5 mm apart (the peak tracker's, at both ends of the
+# strip) had a gated tree of seven levels, 1.4 ns later than its
+# neighbours.
 set clock_gate_span(acq_top)     400.0
 set clock_gate_span(acq_channel) {}
-set clock_gate_least 16
+set clock_gate_least 1
+
+# ============================================================================
+# Top clock trunk
+# ============================================================================
+
+# The top's core clock runs from its port up the west column to the middle
+# of the strip's height, east to the strip's centre, and from there as a
+# binary tree along the strip whose leaves are the taps. The tree builder
+# works only below the taps. Trunk wires get twice the width and spacing,
+# which made a 1 mm segment 0.19 ns against 0.23 ns at the slow corner.
+set trunk_buffer         sg13g2_buf_16
+set trunk_segment        1200.0
+set trunk_levels         3
+set trunk_rule           {-width *2 -spacing *2}
+
+# Registers in a column below the strip get a tap for each band of this
+# height, so that the east column's result registers do not load the
+# strip's last tap
+set trunk_column_band    400.0
+
+# Each partition's clock pin gets a buffer of its own just above the pin
+set trunk_partition_buffer sg13g2_buf_16
 
 # SRAM clock pins tapped from the tree ahead of the register leaves: the
 # read access gains the lead, and the write data and address hold are met
@@ -253,7 +319,19 @@ set tree_hold_extra(acq_top)     0.03
 # fail, over the 50 ps of hold uncertainty in the constraints; sign-off has
 # found hold 0.013 to 0.03 ns better than this stage's extraction.
 set eco_margin(setup) 0.30
-set eco_margin(hold) -0.001
+set eco_margin(hold,acq_channel) -0.001
+
+# The top pads its ends to 0.035 ns: its own hold and the flat block's,
+# whose worst ends lie inside the top, are held to 0.030 ns at sign-off
+set eco_margin(hold,acq_top) 0.035
+
+# Buffer that takes the place of a tree-stage hold cell on a setup path
+# where the extraction finds hold met without the delay cell: the tree
+# stage pads on the placement's estimate, and one delay cell costs about
+# 0.6 ns at the slow corner (result_ready into the result link's skid
+# register, +0.287 ns at sign-off with one, +0.063 ns of hold to spare at
+# the fast corner without it)
+set hold_relief_buffer sg13g2_buf_2
 
 # Buffer that the ECO stage puts in front of load pins whose routed wire
 # leaves them over the slew limit

@@ -47,3 +47,27 @@ study-clock:
 	$(PYTHON_EXE) scripts/clock_paths.py $(STUDY_DIR)/clock_paths_slow.json > $(STUDY_DIR)/clock_paths_slow.txt
 	$(PYTHON_EXE) scripts/clock_paths.py $(STUDY_DIR)/clock_paths_slow.json --rst > $(STUDY_DIR)/clock_paths_slow.rst
 	tail -n 1 $(STUDY_DIR)/clock_paths_slow.txt
+
+# ============================================================================
+# Stability
+# ============================================================================
+
+# The committed tree with release 1.4's run r14-d2 change, the best of four
+# beams from all six comparisons at once, laid out in a root of its own by
+# the same flow. Its top's setup after the ECO stage is set beside the main
+# build's. The change keeps the function: its first-max module gives the
+# same value and index as the committed one for every input at a width of
+# 3 bits.
+STABILITY_DIR   = build/study/stability
+STABILITY_PATCH = scripts/study_first_max.patch
+
+.PHONY: study-stability
+
+study-stability:
+	rm -rf $(STABILITY_DIR)
+	mkdir -p $(STABILITY_DIR)
+	git archive HEAD | tar -x -C $(STABILITY_DIR)
+	patch -d $(STABILITY_DIR) -p1 --forward < $(STABILITY_PATCH)
+	$(MAKE) -C $(STABILITY_DIR) views-channel
+	$(MAKE) -C $(STABILITY_DIR) eco-top
+	grep -H 'setup  slow   core_clk' $(STABILITY_DIR)/build/acq_top/eco/summary.txt build/acq_top/eco/summary.txt

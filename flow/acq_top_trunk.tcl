@@ -148,7 +148,7 @@ for {set depth 1} {$depth <= $trunk_levels} {incr depth} {
       }
       set child_x [expr {$x + $side * $offset}]
       lappend next [list $child_x [trunk_stage $name $x $spine_y $from]]
-      if {$depth == $trunk_levels} {
+      if {$depth == $trunk_levels && $trunk_gate_taps} {
         lappend gate_taps [list $child_x [trunk_stage clock_gate_tap_$index $x $spine_y $from]]
       }
       incr index
@@ -192,7 +192,7 @@ proc nearest {items x} {
 set tap_loads {}
 foreach sink $strip_sinks {
   lassign $sink pin x y
-  if {[string match *lgcp* [[[$pin getInst] getMaster] getName]]} {
+  if {$trunk_gate_taps && [string match *lgcp* [[[$pin getInst] getMaster] getName]]} {
     set tap [lindex [nearest $gate_taps $x] 1]
   } else {
     set tap [lindex [nearest $taps $x] 1]

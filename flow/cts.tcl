@@ -53,6 +53,8 @@ if {$level eq "acq_top"} {
     }
   }
   set tree_nets [list -clk_nets $tree_nets]
+  set clock_buffers $trunk_tree_buffers
+  set clock_root_buffer [lindex $trunk_tree_buffers end]
 }
 
 clock_tree_synthesis \

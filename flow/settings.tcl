@@ -267,6 +267,16 @@ set trunk_segment        1200.0
 set trunk_levels         3
 set trunk_rule           {-width *2 -spacing *2}
 
+# Taps with a twin for the clock gates. Without the twins the top's setup
+# after the ECO stage fell from +0.296 to +0.239 ns and its hold cells rose
+# from 0.62 to 1.02% of cell area, for 0.3 mW less clock power.
+set trunk_gate_taps      1
+
+# Cells of the tree builder's trees below the taps. With sg13g2_buf_16
+# among them the trees took 700 of it, and the clock network 14.5 mW at
+# the typical corner against 13.0 mW without, for 0.17 ns less insertion.
+set trunk_tree_buffers   {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+
 # Registers in a column below the strip get a tap for each band of this
 # height, so that the east column's result registers do not load the
 # strip's last tap

@@ -442,8 +442,18 @@ module acq_top_tb;
     detection_count++;
   endfunction
 
+  // DETECTED is set within 16 fabric cycles of a detection's result, or
+  // within 20 of the fabric's release for one held over a fabric reset
+  localparam int DETECTED_CYCLES = 16;
+  localparam int DETECTED_RELEASE_CYCLES = 20;
+
   function automatic real detected_settle_ns();
-    return DETECT_CYCLES * fabric_period_ns;
+    return DETECTED_CYCLES * fabric_period_ns;
+  endfunction
+
+  // irq rises a cycle after DETECTED and is sampled half a cycle later
+  function automatic real irq_settle_ns();
+    return (DETECTED_CYCLES + 1.5) * fabric_period_ns;
   endfunction
 
   // ==========================================================================
@@ -679,12 +689,15 @@ module acq_top_tb;
     if (ready_random) result_ready = next_random() % 3 != 0;
   end
 
-  // irq rises kept while a run records them
+  // irq rises, and irq held high through a W1C of DETECTED, kept while a
+  // run records them
   localparam int IRQ_RECORDS = 1024;
 
   logic irq_recording = 1'b0;
   real  irq_rise_time [IRQ_RECORDS];
   int   irq_rise_records = 0;
+  real  irq_hold_time [IRQ_RECORDS];
+  int   irq_hold_records = 0;
 
   always @(negedge fabric_clk) begin
     if (monitors_armed) begin
@@ -721,6 +734,7 @@ module acq_top_tb;
   // ==========================================================================
 
   logic        ahb_sampled_ready = 1'b0;
+  logic        ahb_sampled_readyout = 1'b0;
   logic [31:0] ahb_sampled_rdata = '0;
   logic [31:0] ahb_edge_rdata = '0;
   real         ahb_aligned_time = -1.0;
@@ -745,6 +759,7 @@ module acq_top_tb;
 
   always @(negedge fabric_clk) begin
     ahb_sampled_ready = ahb_hready;
+    ahb_sampled_readyout = ahb_hreadyout;
     ahb_sampled_rdata = ahb_hrdata;
     if (ahb_log)
       note($sformatf("bus sel %b trans %b write %b addr %03h wdata %h ready %b rdata %h",
@@ -786,15 +801,27 @@ module acq_top_tb;
     else if (ahb_hready) data_phase_read = ahb_hsel && ahb_htrans[1] && !ahb_hwrite;
   end
 
-  // A W1C of DETECTED takes effect at the edge that ends its data phase
+  // A W1C of DETECTED takes effect at the edge that ends its data phase. An
+  // event captured at that edge wins, and irq then stays high instead of
+  // falling two samples later.
   logic data_phase_status_write = 1'b0;
+  int   clear_samples = 0;
 
   always @(negedge fabric_clk) begin
+    if (clear_samples > 0) begin
+      clear_samples = irq ? clear_samples - 1 : 0;
+      if (irq && clear_samples == 0 && irq_recording && irq_hold_records < IRQ_RECORDS) begin
+        irq_hold_time[irq_hold_records] = $realtime;
+        irq_hold_records++;
+      end
+    end
     if (!fabric_rst_n) begin
       data_phase_status_write = 1'b0;
     end else if (ahb_hready) begin
-      if (data_phase_status_write && ahb_hwdata[4])
+      if (data_phase_status_write && ahb_hwdata[4]) begin
         detected_clear_time = $realtime + fabric_period_ns / 2.0;
+        clear_samples = irq ? 2 : 0;
+      end
       data_phase_status_write = ahb_hsel && ahb_htrans[1] && ahb_hwrite &&
                                 ahb_haddr[11:2] == ADDRESS_STATUS[11:2];
     end
@@ -839,14 +866,17 @@ module acq_top_tb;
     ahb_hwdata = next_random();
   endtask
 
-  // Waits for the rising edge that ends the current phase
+  // Waits for the rising edge that ends the current phase. Only the block's
+  // own wait states are counted, since the other slave's also hold the bus.
   task automatic ahb_edge();
     logic ready;
+    logic block_ready;
     ahb_edge_waits = 0;
     forever begin
       @(posedge fabric_clk);
       ahb_edge_time = $realtime;
       ready = ahb_sampled_ready;
+      block_ready = ahb_sampled_readyout;
       ahb_edge_rdata = ahb_sampled_rdata;
       #(DRIVE_DELAY_NS);
       ahb_aligned_time = $realtime;
@@ -855,7 +885,7 @@ module acq_top_tb;
         return;
       end
       if (ready) return;
-      ahb_edge_waits++;
+      if (!block_ready) ahb_edge_waits++;
     end
   endtask
 
@@ -1021,6 +1051,19 @@ module acq_top_tb;
     end
   endtask
 
+  // A read begun after the bound must find DETECTED, though one under way
+  // at the bound may not
+  task automatic wait_detected(input real bound, input string what);
+    logic [31:0] status;
+    real begun;
+    forever begin
+      begun = $realtime;
+      read_status(status);
+      if (status & STATUS_DETECTED) return;
+      if (begun > bound) fail($sformatf("%s: STATUS %h without DETECTED", what, status));
+    end
+  endtask
+
   task automatic expect_status(input logic [31:0] mask, input logic [31:0] value,
                                input string what);
     logic [31:0] status;
@@ -1034,17 +1077,18 @@ module acq_top_tb;
   function automatic int expected_detected(input real sampled);
     int expected;
     real settle;
-    real arrival;
+    real settled;
     real hold_end;
 
     settle = detected_settle_ns();
     expected = 0;
     for (int index = 0; index < detection_count; index++) begin
       if (detection_to[index] > detected_clear_time - settle) begin
-        arrival = detection_to[index] > fabric_release_time ? detection_to[index]
-                                                            : fabric_release_time;
+        settled = detection_to[index] + settle;
+        if (settled < fabric_release_time + DETECTED_RELEASE_CYCLES * fabric_period_ns)
+          settled = fabric_release_time + DETECTED_RELEASE_CYCLES * fabric_period_ns;
         if (detection_firm[index] && detection_from[index] > detected_clear_time &&
-            arrival + settle <= sampled)
+            settled <= sampled)
           return 1;
         expected = -1;
       end
@@ -1969,8 +2013,10 @@ module acq_top_tb;
 
   // W1C of DETECTED once the last detection has set it, read back at once.
   // Called just after a detection on the link, so the next is a window away.
+  // The wait adds two cycles, one for irq and one since it starts between
+  // edges.
   task automatic clear_detected(input logic interrupt, input string what);
-    fabric_cycles(DETECT_CYCLES);
+    fabric_cycles(DETECTED_CYCLES + 2);
     if (interrupt && !irq) fail({what, ": irq low before the W1C of DETECTED"});
     burst_clear();
     burst_add(1'b1, ADDRESS_STATUS, STATUS_DETECTED);
@@ -2024,18 +2070,18 @@ module acq_top_tb;
     high_before = irq_high_cycles;
     rises_before = irq_rises;
     burst_clear();
-    for (int index = 0; index < DETECT_CYCLES; index++)
+    for (int index = 0; index < DETECTED_CYCLES; index++)
       burst_add(1'b1, ADDRESS_STATUS, STATUS_DETECTED);
     burst_add(1'b0, ADDRESS_STATUS, 32'h0);
     ahb_burst();
     fabric_cycles(1);
-    for (int index = 0; index < DETECT_CYCLES; index++) begin
+    for (int index = 0; index < DETECTED_CYCLES; index++) begin
       if (burst_waits[index] != 0) fail("W1C of DETECTED waited");
     end
     if (irq_rises - rises_before != 1 || irq_high_cycles - high_before != 1)
       fail($sformatf("W1C of DETECTED in every cycle: irq rose %0d times, high %0d cycles",
                      irq_rises - rises_before, irq_high_cycles - high_before));
-    if (burst_read_data[DETECT_CYCLES] & STATUS_DETECTED) fail("DETECTED set after the W1C burst");
+    if (burst_read_data[DETECTED_CYCLES] & STATUS_DETECTED) fail("DETECTED set after the W1C burst");
     note("detection captured under a W1C of DETECTED");
 
     ahb_write(ADDRESS_CTRL, CTRL_ENABLE | INTERRUPTS);
@@ -2073,7 +2119,7 @@ module acq_top_tb;
 
     // The held result's own detection. DETECTED was clear before it, and
     // from here on only dropped windows can set it.
-    wait_status(STATUS_DETECTED, STATUS_DETECTED, DETECT_CYCLES, "detection of the held result");
+    wait_detected(last_result_time + detected_settle_ns(), "detection of the held result");
     burst_clear();
     burst_add(1'b1, ADDRESS_STATUS, STATUS_DETECTED);
     burst_add(1'b0, ADDRESS_STATUS, 32'h0);
@@ -2081,8 +2127,7 @@ module acq_top_tb;
     if (burst_read_data[1] & STATUS_DETECTED) fail("DETECTED set just after its W1C");
 
     // First dropped window: W1C of DETECTED alone keeps RESULT_DROP
-    wait_status(STATUS_DETECTED, STATUS_DETECTED, DETECT_CYCLES + window_ns(0) / fabric_period_ns,
-                "first dropped detection");
+    wait_detected($realtime + window_ns(0) + detected_settle_ns(), "first dropped detection");
     expect_status(STATUS_RESULT_DROP, STATUS_RESULT_DROP, "first drop");
     burst_clear();
     burst_add(1'b1, ADDRESS_STATUS, STATUS_DETECTED);
@@ -2093,8 +2138,7 @@ module acq_top_tb;
       fail($sformatf("STATUS %h after W1C of DETECTED with RESULT_DROP set", status));
 
     // Second: W1C of the other sticky bits keeps DETECTED
-    wait_status(STATUS_DETECTED, STATUS_DETECTED, DETECT_CYCLES + window_ns(0) / fabric_period_ns,
-                "second dropped detection");
+    wait_detected($realtime + window_ns(0) + detected_settle_ns(), "second dropped detection");
     burst_clear();
     burst_add(1'b1, ADDRESS_STATUS, STATUS_FIFO_ERROR | STATUS_RESULT_DROP);
     burst_add(1'b0, ADDRESS_STATUS, 32'h0);
@@ -2141,7 +2185,7 @@ module acq_top_tb;
     wait_detection("W1C with the enable set");
     clear_detected(1'b1, "W1C with the enable set");
     wait_detection("irq after the W1C");
-    wait_irq(detected_settle_ns(), "detection after the W1C");
+    wait_irq(irq_settle_ns(), "detection after the W1C");
   endtask
 
   // With each detection cleared before the next, every window that ends
@@ -2173,7 +2217,7 @@ module acq_top_tb;
       fail($sformatf("result_window skipped %0d windows, 2 dropped", window_gap));
     window_gap_allowed = 1'b0;
     total_dropped += 2;
-    fabric_cycles(DETECT_CYCLES);
+    fabric_cycles(DETECTED_CYCLES + 2);
     stop_handler();
 
     counted = detections_on_link - link_before + detections_dropped - dropped_before;
@@ -2225,7 +2269,8 @@ module acq_top_tb;
   // A snapshot round trip outlasts a window on a slow fabric clock, so
   // detections wait in the core while one is in flight. Each set is
   // cleared by W1C when irq shows it, none may be lost, and the last one
-  // sets DETECTED and irq again.
+  // sets DETECTED and irq again. A capture that meets a W1C keeps irq high
+  // in place of a rise.
   task automatic detect_while_busy();
     int first;
     int link_before;
@@ -2247,6 +2292,7 @@ module acq_top_tb;
     link_before = detections_on_link;
     rises_before = irq_rises;
     irq_rise_records = 0;
+    irq_hold_records = 0;
     irq_recording = 1'b1;
     irq_allowed = 1'b1;
     expect_start(0);
@@ -2267,17 +2313,24 @@ module acq_top_tb;
     irq_recording = 1'b0;
     last_time = detection_to[detection_count - 1];
 
-    // Each detection raised irq at least three fabric cycles after it left
-    // the core, the depth of the request's synchronizer, the capture and
-    // the STATUS bit
+    // Each detection raised irq, or held it high through a W1C, at least
+    // three fabric cycles after it left the core, the depth of the
+    // request's synchronizer, the capture and the STATUS bit
     for (int index = first; index < detection_count; index++) begin
       covered = 1'b0;
       for (int rise = 0; rise < irq_rise_records; rise++) begin
         if (irq_rise_time[rise] > detection_from[index] + 3 * fabric_period_ns &&
-            irq_rise_time[rise] <= detection_to[index] + detected_settle_ns())
+            irq_rise_time[rise] <= detection_to[index] + irq_settle_ns())
           covered = 1'b1;
       end
-      if (!covered) fail($sformatf("detection at %0.3f ns raised no irq", detection_to[index]));
+      for (int hold = 0; hold < irq_hold_records; hold++) begin
+        if (irq_hold_time[hold] > detection_from[index] + 3 * fabric_period_ns &&
+            irq_hold_time[hold] <= detection_to[index] + irq_settle_ns())
+          covered = 1'b1;
+      end
+      if (!covered)
+        fail($sformatf("detection at %0.3f ns neither raised irq nor held it high",
+                       detection_to[index]));
     end
     detections = detections_on_link - link_before;
     rises = irq_rises - rises_before;
@@ -2330,7 +2383,7 @@ module acq_top_tb;
     stop_acquisition();
     start_case(0, DETECT_INTERRUPTS);
     wait_started(2);
-    wait_irq(detected_settle_ns(), "DETECTED before the core reset");
+    wait_irq(irq_settle_ns(), "DETECTED before the core reset");
 
     wait_detection("core reset");
     repeat (3) @(posedge core_clk);
@@ -2350,7 +2403,7 @@ module acq_top_tb;
     // No detection until the fill symbol and a window have passed
     clear_status(STATUS_DETECTED);
     wait_started(1);
-    wait_irq(detected_settle_ns(), "detection after a core reset");
+    wait_irq(irq_settle_ns(), "detection after a core reset");
     expect_status(STATUS_DETECTED, STATUS_DETECTED, "DETECTED after a core reset");
 
     ahb_write(ADDRESS_CTRL, CTRL_ENABLE | INTERRUPTS);
@@ -2377,7 +2430,7 @@ module acq_top_tb;
 
     // The next detection is cleared as soon as it shows, before the reset
     wait_detection("before a sample reset");
-    wait_status(STATUS_DETECTED, STATUS_DETECTED, DETECT_CYCLES, "detection before a sample reset");
+    wait_detected(last_result_time + detected_settle_ns(), "detection before a sample reset");
     clear_status(STATUS_DETECTED);
     target = last_window + 1;
     results_before = results_loaded;
@@ -2400,7 +2453,7 @@ module acq_top_tb;
     if (last_window != target)
       fail($sformatf("result_window %0d after a sample reset, expected %0d to complete",
                      last_window, target));
-    wait_irq(detected_settle_ns(), "detection of a window completed in a sample reset");
+    wait_irq(irq_settle_ns(), "detection of a window completed in a sample reset");
     expect_status(STATUS_DETECTED, STATUS_DETECTED, "window completed in a sample reset");
     wait_started(2);
 
@@ -2419,7 +2472,7 @@ module acq_top_tb;
     wait_started(1);
     clear_detected(1'b1, "after a sample reset");
     wait_started(2);
-    wait_irq(detected_settle_ns(), "detection after a sample reset");
+    wait_irq(irq_settle_ns(), "detection after a sample reset");
 
     ahb_write(ADDRESS_CTRL, CTRL_ENABLE | INTERRUPTS);
     fabric_cycles(1);
@@ -2435,7 +2488,7 @@ module acq_top_tb;
 
     ahb_write(ADDRESS_CTRL, CTRL_ENABLE | DETECT_INTERRUPTS);
     irq_allowed = 1'b1;
-    wait_irq(detected_settle_ns() + window_ns(0), "DETECTED before the fabric reset");
+    wait_irq(irq_settle_ns() + window_ns(0), "DETECTED before the fabric reset");
 
     // Asserted on a fabric edge with the block not addressed
     wait_detection("fabric reset");
@@ -2460,8 +2513,8 @@ module acq_top_tb;
     if (status & (STATUS_DETECTED | STATUS_RESULT_DROP | STATUS_FIFO_ERROR))
       fail($sformatf("first access after a fabric reset: STATUS %h", status));
     ahb_expect(ADDRESS_CTRL, 0, "CTRL after a fabric reset");
-    wait_status(STATUS_DETECTED, STATUS_DETECTED, DETECT_CYCLES,
-                "detection kept in the core over a fabric reset");
+    wait_detected(fabric_release_time + DETECTED_RELEASE_CYCLES * fabric_period_ns,
+                  "detection kept in the core over a fabric reset");
     fabric_cycles(1);
     if (irq) fail("irq high with IRQ_DETECT_ENABLE reset");
 

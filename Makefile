@@ -130,6 +130,7 @@ include tools/checks.mk
 include scripts/checks.mk
 include scripts/study.mk
 include scripts/glitch.mk
+include scripts/bench_faults.mk
 
 # ============================================================================
 # Releases

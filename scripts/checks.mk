@@ -554,7 +554,7 @@ check-sram-writes-fault: $(SRAM_WRITES_DIR)/old/Vacq_sram_writes_tb
 
 OWN_CHECKS = check-scan check-reset-x check-reset-x-period check-hold-share check-channels check-latency \
              check-latency-period check-ir check-flat check-rx-wires check-detect check-delay-line check-sram-writes \
-             check-beam-path
+             check-beam-path check-bench-period
 
 .PHONY: check-own
 

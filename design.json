@@ -39,8 +39,8 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 7.142,
-      "target_ns": 7.142
+      "period_ns": 6.010,
+      "target_ns": 6.010
     },
     {
       "port": "sample_clk",

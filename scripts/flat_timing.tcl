@@ -22,14 +22,8 @@ file delete $row_file
 # Libraries and netlists
 # ============================================================================
 
-set cell_corner(slow) slow_1p08V_125C
-set cell_corner(fast) fast_1p32V_m40C
-set sram_corner(slow) slow_1p08V_125C
-set sram_corner(fast) fast_1p32V_m55C
-
-set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-read_liberty $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner($corner).lib
-read_liberty $kit_dir/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_$sram_corner($corner).lib
+source [file join [file dirname [info script]] corner_libraries.tcl]
+read_corner_libraries $corner
 
 foreach netlist [list $channel_netlist $top_netlist] {
   if {![file readable $netlist]} {

@@ -113,7 +113,7 @@ $(GLITCH_DIR)/window.txt: $(GLITCH_DIR)/inputs.sha256 $(GLITCH_DIR)/settings.txt
 # Delays of the layout
 # ============================================================================
 
-$(GLITCH_DIR)/acq_channel_typ.sdf: $(GLITCH_DIR)/inputs.sha256 scripts/glitch_sdf.tcl
+$(GLITCH_DIR)/acq_channel_typ.sdf: $(GLITCH_DIR)/inputs.sha256 scripts/glitch_sdf.tcl scripts/corner_libraries.tcl
 	@cd $(GLITCH_ROOT) && GLITCH_NETLIST=$(abspath $(GLITCH_NETLIST)) GLITCH_SPEF=$(abspath $(GLITCH_SPEF)) \
 	  GLITCH_SDC=$(abspath $(GLITCH_SDC)) GLITCH_SDF=$(GLITCH_PATH)/acq_channel_typ.sdf PDK_ROOT=$(PDK_ROOT) \
 	  $(STA) -no_init -no_splash -threads $(THREADS) -exit $(abspath scripts/glitch_sdf.tcl) \
@@ -177,10 +177,10 @@ define glitch_power
 	  { echo "glitch-channel: FAIL ($(1) $(2) power did not finish)"; exit 1; }
 endef
 
-$(GLITCH_DIR)/%/zero_power.tsv: $(GLITCH_DIR)/%/zero.saif scripts/glitch_power.tcl
+$(GLITCH_DIR)/%/zero_power.tsv: $(GLITCH_DIR)/%/zero.saif scripts/glitch_power.tcl scripts/corner_libraries.tcl
 	$(call glitch_power,$*,zero)
 
-$(GLITCH_DIR)/%/delay_power.tsv: $(GLITCH_DIR)/%/delay.saif scripts/glitch_power.tcl
+$(GLITCH_DIR)/%/delay_power.tsv: $(GLITCH_DIR)/%/delay.saif scripts/glitch_power.tcl scripts/corner_libraries.tcl
 	$(call glitch_power,$*,delay)
 
 # ============================================================================

@@ -13,9 +13,8 @@ file delete $sdf
 # Design
 # ============================================================================
 
-set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-read_liberty $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-read_liberty $kit_dir/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib
+source [file join [file dirname [info script]] corner_libraries.tcl]
+read_corner_libraries typ
 read_verilog $netlist
 link_design acq_channel
 read_spef $spef

@@ -13,12 +13,7 @@ set out_dir     $::env(STUDY_DIR)
 set max_paths   $::env(STUDY_PATHS)
 set root        $::env(STUDY_ROOT)
 
-set cell_corner(slow) slow_1p08V_125C
-set cell_corner(typ)  typ_1p20V_25C
-set cell_corner(fast) fast_1p32V_m40C
-set sram_corner(slow) slow_1p08V_125C
-set sram_corner(typ)  typ_1p20V_25C
-set sram_corner(fast) fast_1p32V_m55C
+source [file join [file dirname [info script]] corner_libraries.tcl]
 
 set channels {u_channel0 u_channel1 u_channel2 u_channel3}
 
@@ -26,9 +21,7 @@ set channels {u_channel0 u_channel1 u_channel2 u_channel3}
 # Libraries, netlists and parasitics
 # ============================================================================
 
-set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-read_liberty $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner($corner).lib
-read_liberty $kit_dir/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_$sram_corner($corner).lib
+read_corner_libraries $corner
 
 set channel_netlist $root/build/acq_channel/eco/acq_channel.v
 set top_netlist     $root/build/acq_top/eco/acq_top.v

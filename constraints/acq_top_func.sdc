@@ -44,9 +44,11 @@ set_output_delay {*}$fabric_outside -max 7.5 [get_ports {ahb_hreadyout ahb_hresp
 set_output_delay {*}$fabric_outside -min 0.0 [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata* irq}]
 
 # Scan ports hold still in this mode but are timed against their chain's
-# clock, so that no endpoint is left open. The longest of them, from the
-# east partition to the west edge (4.4 mm), leaves 1.2 ns of the core
-# period at placement; 0.5 ns of it goes to the outside.
+# clock, so that no endpoint is left open. The longest of them run between
+# the east partition and the west edge, about 4.2 mm, and 0.5 ns of the
+# core period goes to the outside. Release 1.5's top meets them by
+# +0.34 ns (u_channel3 to scan_out[18]) and +0.42 ns (scan_in[20] to
+# u_channel3) at the slow corner after its ECO stage.
 source constraints/acq_top_scan_ports.sdc
 foreach clock {core_clk sample_clk fabric_clk} {
   set outside [at_mean_arrival $clock]

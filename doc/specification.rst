@@ -914,17 +914,90 @@ north edge into the strip.
 10.2 Clock plan
 ---------------
 
-The clock roots sit in the west column. Trunks run along the strip, with one
-tap to each partition's clock pins on the free span of its north edge. The
-top's tree is balanced against the insertion delay given by the partition's
-timing views. Clock gates are sg13g2_slgcp_1 behind acq_clock_gate.
+The clock roots sit in the west column. Clock gates are sg13g2_slgcp_1
+behind acq_clock_gate. Inside a partition the clock tree uses sink clusters
+of at most 8, the kit's fanout limit, and a skew bound of 0.15 ns. The SRAM
+clock pins are taken off the tree and fed from its first net through two
+buffers, so that they lead the register leaves by about 0.8 ns (section 6).
+A partition's core clock reaches its registers 1.61 ns after its pin at the
+slow corner (release 1.4's partition, 0.70 ns at the fast corner).
 
-Inside a partition the clock tree uses sink clusters of at most 8, the
-kit's fanout limit, and a skew bound of 0.15 ns. The SRAM clock pins are
-taken off the tree and fed from its first net through two buffers, so that
-they lead the register leaves by about 0.8 ns (section 6). In release
-1.0's routed partition (run route-8) the mean clock latency at the slow
-corner was 1.42 ns on core_clk and 0.82 ns on sample_clk.
+The top's core clock runs on a trunk designed for the strip, and the tree
+builder works only below the trunk's taps. Up to release 1.4 the top's
+tree was the tree builder's own, from a root at the west end of the strip:
+15 levels and 2,155 cells, 3.52 ns of mean insertion delay at the slow
+corner, and registers that exchange data parted as early as the third
+level (Release 1.5: clock trunk, spare cells and the bench at 166.4 MHz,
+section 2). The trunk is built of the following parts, all of
+sg13g2_buf_16, by flow/acq_top_trunk.tcl, which finds the strip, the
+partitions, the port and the sinks by query.
+
+==============  ==================================================  =======================================
+Part            Placement                                           Drives
+==============  ==================================================  =======================================
+Port buffer     one row above the partition row, 40 um inside the   the spine; the port's own wire climbs
+                west column                                         the column beside the partition row,
+                                                                    which has no rows
+Spine           up to the strip's middle height (1,334.34 um) and   two segments of about 1,190 um, the
+                east to the strip's centre (2,255.76 um)            last ending at the tree's root
+Tree            a binary tree along the spine, three levels, one    wires of 1,126, 563 and 281 um
+                buffer for each branch at its node
+Taps            the tree's eight last buffers, and a twin of each   the tree builder's trees of the top's
+                for the clock gates                                 registers and of the gate copies
+Column taps     at the tree's last node above the east column, one  the east column's registers below the
+                for each 400 um band of the column's registers     strip
+Partition run   from beside the port buffer along the partitions'   a buffer one row above each
+                north edges, a repeater at each partition's pin     partition's clock pin, which drives the
+                                                                    pin alone
+==============  ==================================================  =======================================
+
+The strip is 4,503.84 um long, so a binary tree along it gives every
+register the same path of trunk to its tap: 2,375 um of spine, then 1,126,
+563 and 281 um. Along the strip's middle, no register lies more than
+166 um above or below the spine. A repeated wire on sg13g2_buf_16 was
+timed at the slow corner on the placement estimate before the trunk was
+built: at a spacing of 300, 500, 700 and 1,000 um it took 0.43, 0.30,
+0.26 and 0.23 ns a millimetre, so the cell's own delay dominates and
+segments are made long, up to 1,200 um. Twice the width and spacing
+(the non-default rule clock_trunk, on every trunk net but the taps')
+took a 1 mm segment from 0.23 to 0.19 ns. The router takes the trunk on
+Metal2 to Metal5 like any signal.
+
+Three levels were chosen over four: the fourth level added a stage of
+about 0.15 ns, and the tree builder's trees below sixteen taps were no
+shallower than below eight. Below the taps the tree builder uses
+sg13g2_buf_2 to sg13g2_buf_8. Given sg13g2_buf_16 as well, it took 700 of
+them, for 0.17 ns less insertion and 1.5 mW more clock power. The taps
+have twins for the clock gates, because most of the top's registers are
+behind one of its 217 gate copies. A gate's clock then comes from a tree of gates alone, one or two
+levels, and its registers, behind the gate and a gated tree, arrive close
+to the registers that the tap feeds without a gate. The gate copies are
+split at placement down to single registers wherever a gate's registers
+spread over more than 400 um, since a gate whose eight registers stood at
+both ends of the strip had a gated tree of seven levels.
+
+A partition's registers arrive 1.68 ns after its clock pin at the slow
+corner (0.71 ns at the fast corner), so its pin is fed as early as the
+trunk allows, by a run of its own that starts beside the port buffer and
+runs along the partitions' north edges with a repeater at each pin, 781 um
+to the first pin and 1,055 um between pins. In release 1.5's layout the
+pins are reached 0.52, 0.82, 1.15 and 1.44 ns after the port at the slow
+corner, and the partitions' registers at about 2.2, 2.5, 2.8 and 3.1 ns,
+around the top's own mean of 2.53 ns. This matters beyond the crossings.
+The block's port budgets count from the mean arrival over the registers
+of both levels, of which the partitions hold more than half, so a
+partition later than the top takes its lateness from every port path of
+the top. Fed from the tree's root instead, as first built, the pins were
+reached at 1.37 to 1.46 ns, the partitions' registers at about 3.0 ns
+against the top's 2.69 ns, and the flat block's result_ready input met by
+only +0.083 ns. The east partition lies 3,950 um from the port's buffer,
+and no run reaches it much earlier than about 1.2 ns, which sets the floor
+of the registers that exchange data with it at about 2.9 ns.
+
+Every trunk cell is dont_touch, so that no repair sizes, moves or removes
+it. The tree builder gets the tap nets, the gated nets and the sample and
+fabric clocks' port nets, and builds on no other net. The gates' own
+copies and the hold and setup repairs come after it as before.
 
 10.3 Power grid
 ---------------
@@ -955,18 +1028,20 @@ TopMetal1 straps, in the pattern that the integration notes state.
 10.4 Scan and clock gating
 --------------------------
 
-All flops are scan flops. Chains never mix clocks, so no lockup latches are
+All flops of the design are scan flops. The spare flops (section 10.6)
+are not, and join no chain. Chains never mix clocks, so no lockup latches are
 needed, and no chain ends on the first stage of a synchronizer. Each chain
 holds at most 1,000 flops, the limit of the floorplan check. The top has 37
 chains, on scan_in[36:0] and scan_out[36:0], assigned as the following
-table gives, with the flop counts of the synthesized netlists.
+table gives, with the flop counts of release 1.5's placed netlists.
 
 ==========  ==========  ==========================  =========================  ===================================
 Level       Clock       Chain (scan_in, scan_out)   Top ports                  Flops
 ==========  ==========  ==========================  =========================  ===================================
-Partition   core_clk    0 to 4                      [6m+4:6m] for partition m  3,485, five chains of 697
+Partition   core_clk    0 to 4                      [6m+4:6m] for partition m  3,487, four chains of 698 and one
+                                                                               of 695
 Partition   sample_clk  5                           6m+5 for partition m       431
-Top         core_clk    24 to 34                    [34:24]                    10,263, eleven chains of 933
+Top         core_clk    24 to 34                    [34:24]                    10,087, eleven chains of 917
 Top         sample_clk  35                          35                         15
 Top         fabric_clk  36                          36                         299
 ==========  ==========  ==========================  =========================  ===================================
@@ -1109,6 +1184,56 @@ Top        top-b8-route-4  1,543          3,250   42      4,835   55,290 um2   4
 
 Both levels stay under the limit of 8% of cell area, with hold at the fast
 corner of +0.094 ns in the partition and +0.092 ns at the top.
+
+10.6 Spare cells
+----------------
+
+Both levels carry clusters of spare cells for a metal-only ECO. A cluster
+holds the cells of the following table, every one on the approved list,
+with three sg13g2_tielo cells that tie every input low, at most eight
+loads to a tie cell. Every output is left open.
+
+===============  =====  ========================================================
+Cell             Count  Reason
+===============  =====  ========================================================
+sg13g2_inv_2     2      inverts an enable, a select or a reset
+sg13g2_inv_4     1      inverts a net with several loads
+sg13g2_buf_2     1      repeats a net or delays a short path
+sg13g2_buf_8     1      drives a net that the ECO lengthens or fans out
+sg13g2_nand2_1   1      with the inverters, builds any small function
+sg13g2_nor2_1    1      with the inverters, builds any small function
+sg13g2_and2_1    1      qualifies a signal with an enable
+sg13g2_or2_1     1      merges two conditions or requests
+sg13g2_xor2_1    1      flips a polarity, or adds a parity or compare bit
+sg13g2_mux2_1    1      selects between an old and a new source
+sg13g2_dfrbp_1   1      adds a state or pipeline bit with reset
+sg13g2_slgcp_1   1      gates a clock with a test enable, as the design's gates do
+===============  =====  ========================================================
+
+The clusters are added at placement, after the scan chains are stitched,
+so no spare flop joins a chain, and before repair. They stand on a grid of
+200 um in the partition and 190 um at the top, centred on the core. A grid
+point on a macro, a partition, a placement blockage or a region gets no
+cluster, so the top's clusters stand along the north strip and in the east
+column, and none in the west column or the south rows. A free point gets
+its cluster on whole rows at most 50 um away.
+
+The flop is held in reset with its data input low, and the clock gate
+stays closed. The flop's clock pin is on core_clk, because a flop whose
+clock pin is tied off is an unclocked register to the timer, which the
+constraint checks fail. Every spare cell but the flop, and every tie net,
+is dont_touch, so that no repair sizes, buffers or removes them. The flops
+stay free for the tree builder, which moves their clock pins onto its
+leaf nets. Fill stands around the spares, and the hand-off lists every
+spare cell with its cell, location and orientation.
+
+A metal-only ECO first clears dont_touch on the spare cells and tie nets
+that it uses, moves each input that it needs from its tie net to the new
+net, and connects the output. The cells stay where they are, so only the
+metal and via layers change, and the touched nets are routed again
+incrementally. The equivalence check compares registers without pairing
+them one to one, so the spare flops, which drive nothing, do not make it
+fail.
 
 11 Budgets
 ==========

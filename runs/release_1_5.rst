@@ -1,0 +1,172 @@
+.. ============================================================================
+.. release_1_5.rst : release 1.5 clock trunk, spare cells and runs
+.. ============================================================================
+
+==============================================================
+Release 1.5: clock trunk, spare cells and the bench at 166.4 MHz
+==============================================================
+
+1. Targets
+==========
+
+Release 1.5 lays release 1.4 out again with a clock trunk designed for the
+top's strip, spare cells at both levels for a later metal-only ECO, and
+the sign-off's bench at the release's core period. Outline, ports, edges,
+pin order, function, register map and RTL stay release 1.4's. The core
+clock stays 6.010 ns, and every clock, uncertainty, derate, corner and
+port budget in ns is unchanged. The locked limits and every requirement of
+the specification stand. The targets of this release are given in the
+following table. They were set in the sign-off configurations and the
+project's checks after the trunk's trials on the tree stage (section 6.1)
+and before the first layout run of both levels (r15-1).
+
+==========================  ==================================  ==========================  ========================
+Target                      Release 1.5                         Release 1.4                 Held by
+==========================  ==================================  ==========================  ========================
+Core period                 6.010 ns at both levels             6.010 ns                    goal period_ns
+Setup, slow corner          at least +0.30 ns at each level,    +0.244 ns top, +0.499 ns    goal setup_slack_ns,
+                            flat at least +0.20 ns              partition, flat +0.083 ns   make check-flat
+Hold                        at least +0.030 ns at slow and      +0.040 ns top, +0.074 ns    goal hold_slack_ns,
+                            fast in both modes, each level and  partition, flat +0.006 ns   make check-flat
+                            flat
+Top insertion delay         mean at most 2.7 ns at the slow     3.52 ns                     make study-clock
+                            corner, or the partitions' floor
+Unshared clock path         at most 0.40 ns on the worst path   up to 2.52 ns               make study-clock
+                            of every top register group
+Stability                   release 1.4's RTL with r14-d2's     r14-d1 +0.283 ns against    make study-stability
+                            change within 0.15 ns of release    r14-d2 -0.030 ns
+                            1.5's top setup after the ECO stage
+Bench                       the sign-off's bench, gate          7.142 ns                    design description,
+                            simulation, coverage and mutants                                sign-off
+                            at 6.010 ns, at release 1.0's bars
+Power, workload             block at most 258.0 mW, partition   195.66 mW, 37.38 mW         goal power_mw
+                            at most 50.0 mW at 166.4 MHz
+Outline, ports, pin order   release 1.4's at both levels        release 1.3's               [frozen] against release
+                                                                                            1.4's DEFs
+Hold cells                  at most 2.0% of the top's cell      0.36% and 0.66%             make check-hold-share
+                            area, 1.53% of the partition's
+Electrical margin           slew and load within 90% of the     1.824 of 2.257 ns, 221 fF   sign-off electrical
+                            Liberty limits                                                  check, by the SDC
+Spare cells                 1 to 2% of each level's cells on a  none                        placement stage report
+                            grid of about 200 um
+==========================  ==================================  ==========================  ========================
+
+Channels, receiver wires, IR drop, scan, a latency of 10 core cycles,
+DETECTED within 16 fabric cycles and the cell list keep their bars.
+
+2. Release 1.4's top clock
+==========================
+
+Release 1.4's final layouts, rebuilt from its release commit (make
+layout-1.4, the digests in runs/release_digests.csv), were read by make
+study-clock STUDY_ROOT=build/releases/1.4, one corner a session, with the
+partition's timing view of the same corner. The core clock's arrivals at
+the top's 10,095 registers and at the partitions' clock pins, with the 5%
+derates, are given in the following table with the clock network's power
+(the tree's cells and wires, and the gate copies, at the clocks' own
+activity).
+
+======  ================  ============  ===========  ======================  ==================
+Corner  Registers, late   Late mean     Early min    Partition clock pins,   Clock network
+        min to max (ns)   (ns)          (ns)         late (ns)               power (mW)
+======  ================  ============  ===========  ======================  ==================
+slow    1.474 to 3.778    3.522         1.314        1.759 to 1.901          7.42
+typ     1.043 to 2.483    2.290         0.926        \-                      9.13
+fast    0.781 to 1.730    1.583         0.692        \-                      11.10
+======  ================  ============  ===========  ======================  ==================
+
+The tree has 2,155 cells over 15 levels from the port. Its root
+(sg13g2_buf_16) stands at (121.4, 1,183.1) um, and the first four levels
+are single buf_8 cells up the west column and along the strip. The cells
+by level and drive are the following, with the 181 clock gate copies
+counted at the level where they stand.
+
+=====  =====  ======  ======  ======  =======  ======  ==============
+Level  Cells  buf_2   buf_4   buf_8   buf_16   Gates   Register sinks
+=====  =====  ======  ======  ======  =======  ======  ==============
+0-3    4      \-      \-      3       1        \-      \-
+4-10   60     5       6       21      26       5       8
+11     89     8       15      23      7        36      \-
+12     168    16      9       16      36       91      \-
+13     314    28      106     47      96       37      \-
+14     972    131     698     104     39       \-      394
+15     548    39      438     67      4        \-      5,917
+=====  =====  ======  ======  ======  =======  ======  ==============
+
+Every core-clock setup path was grouped by the modules of its start and
+end (scripts/clock_paths.py), and the clock path that launch and capture
+do not share was taken on each group's worst path, from their last common
+pin to each register. Of 108 groups between the top's own registers, 90
+had more than 0.40 ns of it on one side. The detector's own group (5,604
+ends, +0.083 ns at 6.010 ns) parted at clkbuf_3_0_0_core_clk, the third
+level, with 2.52 ns on the launch side and 1.99 ns on the capture side;
+the magnitude's own group 2.42 and 1.98 ns; the beam bank into the
+magnitude 1.56 and 1.35 ns. The 21 groups that cross a partition pin
+part at the same level, the partition's side reaching its pin after 0.2
+to 0.7 ns. The full table is in build/study/*/clock_paths_slow.rst of that
+run.
+
+3. The trunk
+============
+
+The trunk's design is derived in the specification (section 10.2). It was
+estimated on release 1.4's placement before it was built, by a chain of
+eight sg13g2_buf_16 along the strip on the placement estimate: 0.43, 0.30,
+0.26 and 0.23 ns a millimetre at a spacing of 300, 500, 700 and 1,000 um,
+and 0.19 ns at 1,000 um with twice the width and spacing. The port's own
+wire to the strip's corner and its buffer take about 0.47 ns, two spine
+segments about 0.45 ns, and the tree's three levels, the last of them the
+taps, about 0.5 ns, so the taps were expected at about 1.4 to 1.5 ns.
+Below them the tree builder's trees of 50 to 700 sinks take three or four
+levels, about 0.5 ns, so the top's registers without a gate were expected
+at about 2.0 ns and those behind a gate at about 2.4 to 2.6 ns. The
+partitions' pins, first fed from the tree's root net, were expected at
+about 1.35 ns and their registers 1.61 ns later, about 2.95 ns. The
+unshared clock path of a group whose registers share a tap is the tap's
+own tree, about 0.5 ns, and more with a gate (about 0.8 ns), and of a
+group across taps the whole trunk below their common node, up to about
+1.8 ns across the root. The target of 0.40 ns can therefore be met only
+by groups whose registers share a tap's tree below its first level. The
+target was kept as set, and its misses are listed (section 8).
+
+4. The strip's placement
+========================
+
+Release 1.4's top placed the beam bank in the east half and down the east
+column, the magnitude at the middle and the detector at both ends of the
+strip (doc/images/acq_top_modules.png of release 1.4). The data runs from
+each partition's transport registers to the beam bank, the magnitude, the
+detector and the result link in the east column. Regions in that order
+were derived from the modules' areas with the logic that serves each
+alone, read on the placed netlist: the beam bank 349,972 um2, the
+magnitude 222,366, the detector 268,861, the sequencer with the bus
+crossings 39,351 and each transport 7,000 um2, against about 180 um2 a
+micron of strip at the strip density. The spans, as shares of the strip
+from the west column, were 0 to 0.15 for the sequencer, 0.05 to 0.55 for
+the beam bank, 0.40 to 0.80 for the magnitude and 0.65 to 1.00 for the
+detector with the east column's upper part, and each transport over its
+partition. Each was estimated to shorten the detector's and the
+magnitude's widest gated nets from 2.5 mm to under 1.5 mm, and the
+detector's path to the result link by about 2 mm.
+
+The placer closes a region to every cell that is not its member, so the
+first try (t3 in section 6.1), with the regions covering the strip, left
+the cells that serve several modules 1,714 um2 of rows and stopped. With
+a fifth of the strip's height left free and the regions dropped after the
+global step, placement ran, but the beam bank's paths into the magnitude
+missed by 7.3 ns at the tree stage: their logic, which serves both, was
+pushed into the free band away from its registers. The regions were not
+kept. The gate copies' split (section 6.1) removed the long gated nets
+that the regions were to shorten.
+
+5. Spare cells
+==============
+
+Spare cells are described in the specification (section 10.6). Each
+cluster holds 13 spare cells and three tie cells. The partition takes 22
+clusters on a 200 um grid (352 cells, 1.99% of its 17,701 cells placed
+before them; three grid points fall on the SRAMs), and the top takes its
+clusters on a 190 um grid along the north strip and in the east column.
+The spare flops are clocked by core_clk and held in reset, so they add
+clock sinks (22 a partition) and no timed path. Their leakage and clock
+pin power add about 0.08 mW a partition at placement.

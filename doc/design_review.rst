@@ -931,3 +931,145 @@ following table.
      - Corrected in the documents and the constraints' comment of
        release 1.4.
      - Review of the documents at the release commit
+
+8 Clock trunk, spare cells and bench of release 1.5
+===================================================
+
+Release 1.5 lays release 1.4 out again with a clock trunk at the top,
+spare cells at both levels and the top-level bench mended for 6.010 ns
+(Release 1.5: clock trunk, spare cells and the bench at 166.4 MHz,
+sections 1 to 5). Its plan and its first layouts were reviewed by a
+reviewer who had no part in them, with the requirements, the
+specification, the interface specification, the plan, the trunk, tree,
+gate, spare, placement, scan and hold scripts, the constraints, both
+sign-off configurations, the bench's change with its three fault patches,
+and the summaries of the layouts as they stood. The review worked through
+the partitions' clock pins against their own insertion and their hold at
+the fast corner, scan shift on the new tree, the gate copies and gate
+taps, the spare cells in equivalence, scan, power, the cell list and fill,
+and the mended bench against the interface specification. It started no
+timing session, simulation or sign-off run of its own. The bench's three
+changes against release 1.4's copy (git diff f3e2645 -- tb/acq_top_tb.sv)
+are listed as D1 to D3, with their lines in release 1.4's and release
+1.5's copies.
+
+The following were found correct. Counting only the block's own
+ahb_hreadyout still fails the fault that adds a wait after a core reset,
+the record of irq held through a W1C still fails the fault in which a W1C
+beats the captured event, and a drop or FIFO error that holds irq high
+through a W1C is caught by the final irq check. The findings are given
+in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - D1
+     - At 6.010 ns the first-access checks after a core, a sample and a
+       fabric reset counted every edge at which the bus's ahb_hready was
+       low. The bench ANDs its second slave's ready into ahb_hready, so
+       reset_core failed with "first access after a core reset waited 2
+       and 0 cycles" while the block's ahb_hreadyout stayed 1.
+     - moderate
+     - The bus master samples ahb_hreadyout beside ahb_hready and counts
+       a wait only where ahb_hreadyout was low (lines 723, 747 and 842 to
+       858, now 737, 762 and 869 to 888). The three first-access checks
+       (1679 to 1684, 2314 to 2316, 2455 to 2459, now 1723 to 1728, 2367
+       to 2369, 2508 to 2512) read these counts.
+     - make check-bench-period, 12 of 12 at 6.010 ns; make
+       check-bench-faults, core_reset_wait caught by reset_core
+   * - D2
+     - At 6.010 ns in slow_clocks a W1C of DETECTED took effect at the
+       edge that captured a detection. The event wins (interface
+       specification, section 7), so DETECTED and irq stay high, but the
+       bench demanded an irq rise and failed with "detection at 65717.581
+       ns raised no irq".
+     - moderate
+     - A W1C met while irq is high, with irq still high two falling edges
+       later, is recorded as a hold (lines 682 to 687 and 789 to 797, now
+       692 to 700 and 804 to 825). The slow-clock check counts a hold like
+       a rise and still fails a detection with neither (2228 to 2280, now
+       2272 to 2333).
+     - make check-bench-faults, irq_dropped caught by slow_clocks
+   * - D3
+     - The bench allowed 45 fabric cycles from a detection to DETECTED and
+       irq, where the interface specification (section 6.4) gives 16
+       after the result's load and 20 after a fabric release.
+     - minor
+     - The bench's own bounds of 16 and 20 cycles replace the package's
+       45 wherever it bounded DETECTED or irq (444 to 446, now 445 to
+       456, and the uses listed in the bench's run record), irq with 17.5
+       cycles, and a STATUS poll fails when a read begun after the bound
+       misses DETECTED (new, 1054 to 1066).
+     - make check-bench-faults: detected_late, DETECTED four cycles late,
+       is not caught and stays a listed miss (section 8 of the
+       verification plan)
+   * - T1
+     - The tree stage's step that hangs a partition's clock buffer higher
+       for hold asks for a driver named clkbuf*. With the trunk, each
+       partition's core_clk pin is driven by clock_partition_0 to 3, so
+       the step left without a step or a message, while its comment said
+       that it acted on both clocks.
+     - minor
+     - The step runs on the sample clock alone, and its comment says that
+       the core inputs' hold is repaired with the partitions' own hold
+       margin of 0.15 ns.
+     - The tree stage's summary; sign-off hold at both levels and flat
+   * - T2
+     - The target of at most 0.40 ns of unshared clock path on the worst
+       path of every top register group cannot be met by the trunk as
+       planned. A tap's own tree with a gate is about 0.8 ns deep, and the
+       top's worst path after the ECO stage parted at the trunk's root
+       with 1.457 and 1.270 ns on its two sides.
+     - moderate
+     - None in this release. The target is kept, its misses are listed
+       with the best figures in the run record, and what would meet it
+       (each module's registers under one node of the trunk, by placement)
+       is given there.
+     - make study-clock on the final layouts
+   * - T3
+     - The specification stated partition pin arrivals of 0.6 to 1.25 ns
+       and partition registers of 2.2 to 2.9 ns, about as late as the top.
+       The layout gave 0.49 to 1.42 ns at the pins and a partition
+       insertion of 1.68 ns, not 1.61, so the east partition's registers
+       arrive at about 3.1 ns, after the top's latest register.
+     - minor
+     - The specification (section 10.2) gives the built figures. The east
+       partition's floor of about 2.9 to 3.1 ns is stated as such.
+     - make study-clock and make check-flat on the final layouts
+   * - T4
+     - The plan's estimate of the taps' arrival counted the tap twice:
+       the taps are the tree's third level, and they were reached at
+       1.39 ns, not the 1.7 ns from which the plan's register estimates
+       were built.
+     - minor
+     - The run record's estimate (section 3) counts three levels with the
+       taps among them.
+     - None beyond the document
+   * - T5
+     - The specification (section 10.4) still said that all flops are
+       scan flops, with 10,263 core flops at the top in chains of 933,
+       where the placed top has 10,087 in eleven chains of 917, and each
+       level carries spare flops outside every chain. Section 10.2 spoke
+       of 252 gate copies where the layout has fewer.
+     - minor
+     - Both sections give release 1.5's figures, and the spare flops are
+       named as non-scan flops outside the chains.
+     - The placement stage's chain report and make floorplan-check
+   * - T6
+     - The bench takes the later of the load plus 16 cycles and the
+       release plus 20 as the bound of DETECTED, so a detection loaded 2
+       cycles after a fabric release may set DETECTED 18 cycles after its
+       load and pass, where section 6.4 of the interface specification
+       bounds it at 16. That section's fabric reset row can be read either
+       way.
+     - minor
+     - Open. The bench of this release keeps the later bound, and the
+       row is left to the next change of the bench or of the interface
+       specification.
+     - A fault patch that delays DETECTED only near a fabric release

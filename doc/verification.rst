@@ -553,11 +553,16 @@ them.
 
 The bench's weaknesses are the following:
 
-* The bench allows 45 fabric cycles for an event to reach DETECTED, where
-  the interface specification bounds it at 16 after the result's load, so
-  a late DETECTED within that span would pass. On the slow fabric clock a
-  lost detection could also be hidden by a later one's irq rise, and only
-  the last detection of the slow_clocks phase is checked alone.
+* Up to release 1.4 the bench allowed 45 fabric cycles for an event to
+  reach DETECTED. Release 1.5's bench holds DETECTED to 16 fabric cycles
+  after a detection's result and irq to 17.5, as the interface
+  specification gives (section 12), but it times only the detections that
+  it waits for, a few a run. Without a fault DETECTED is set 3.6 to 12.3
+  cycles after the result's load at 6.010 ns, so a DETECTED four or five
+  cycles late passes every run, and six cycles late is the least that a
+  run (ready_low) fails. On the slow fabric clock a lost detection could
+  still be hidden by a later one's irq rise or hold, and only the last
+  detection of the slow_clocks phase is checked alone.
 * A core_rst_n pulse shorter than 100 ns, which the integration notes
   forbid (review E3), is not simulated.
 * release 1.0's reset_fabric run asserts fabric_rst_n two cycles into a
@@ -681,3 +686,38 @@ make glitch-channel                the glitch power estimate of a partition layo
 check-beam-path runs at BEAMS 8 with the test enable low. The review of
 the beam bank's change compared it at BEAMS 4 to 12 and with the test
 enable on, with benches that are not part of the project.
+
+12 Release 1.5
+==============
+
+Release 1.5's top-level bench is release 1.4's with three changes, and no
+other file of tb/ or tests/cases/ changes (design review, section 8, D1 to
+D3, and the bench's run record). The design descriptions give the core
+clock as 6.010 ns, so the sign-off's bench, gate simulation, coverage,
+mutants and power run at the release's period. The own checks of the
+following table cover the changes.
+
+=================================  ====================================================================
+Check                              Purpose and result
+=================================  ====================================================================
+make check-bench-period            every run of the top-level bench at the core period of the top's
+                                   constraints: 12 of 12 pass at 6.010 ns. It is part of check-own.
+make check-bench-faults            the bench on three faulty copies of the RTL at the design
+                                   description's period: a wait on the first access after a core
+                                   reset (caught by reset_core), a W1C that wins over a captured
+                                   detection (caught by slow_clocks) and DETECTED four fabric cycles
+                                   late (not caught, a listed miss). It fails while one is not
+                                   caught, and is not part of check-own.
+=================================  ====================================================================
+
+The sign-off's function runs at 6.010 ns gave coverage of 99.58% of lines
+(718 of 721) and 99.27% of branches (273 of 275) against bars of 90%, and
+27 of 30 mutants killed at the top (18 of 20 in control logic, bar 14)
+and 29 of 30 in the partition (19 of 20). The top's control survivors
+include the sequencer's start held at 1 as the load condition of
+code_pos, which a run that changes CODE_POS alone while enabled would
+catch. The bench still lets a core reset lose a detection up to 30 fabric
+cycles old, where the interface specification allows 16. The spare flops
+of release 1.5 are no scan flops and join no chain, and the scan shift
+check (make check-scan) flushes the chains as before.
+

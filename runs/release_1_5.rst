@@ -170,3 +170,86 @@ clusters on a 190 um grid along the north strip and in the east column.
 The spare flops are clocked by core_clk and held in reset, so they add
 clock sinks (22 a partition) and no timed path. Their leakage and clock
 pin power add about 0.08 mW a partition at placement.
+
+6. Layout runs
+==============
+
+6.1 Runs
+--------
+
+The trunk was tried on the tree stage of the top first, then to the ECO
+stage, each trial in the main build with the partition of the moment,
+before the flow was committed. Runs r15-t1 to r15-t7 built the top from
+its placement or its tree stage; r15-1 built both levels by make, with
+spare cells. The top's setup at each stage is given in the following
+table, at the slow corner on each stage's own estimate (the ECO stage on
+its extraction), with the mean insertion delay of the core clock at the
+top's registers at the last stage reached.
+
+=========  ===========================================  =======  =======  =======  =======  =========
+Run        Change                                       Tree     Route    Final    ECO      Insertion
+                                                                                            (ns)
+=========  ===========================================  =======  =======  =======  =======  =========
+r15-t1     first trunk: column and spine repeaters,     -0.346   \-       \-       \-       2.887
+           four levels, 16 taps, partitions from a
+           depth-1 node
+r15-t2     taps as the tree's last buffers, east        -0.257   \-       \-       \-       2.762
+           column taps, partitions from the root,
+           gate copies split at 8 registers
+r15-t3     strip regions (section 4)                    -7.335   \-       \-       \-       \-
+r15-t4     r15-t2 to the ECO stage                      -0.257   \-       -0.279   -0.451   2.736
+r15-t5     gate copies split down to single registers   +0.109   +0.057   +0.244   +0.252   2.709
+r15-t6     r15-t5 with gate taps                        +0.114   +0.069   +0.187   \-       2.637
+r15-t7     three tree levels                            +0.217   +0.151   +0.097   +0.277   2.601
+r15-1      both levels by make, spare cells, the        +0.142   +0.202   -0.176   +0.271   2.689
+           top's ECO hold margin 0.035 ns
+r15-t9     partition run along the partitions' edges    +0.154   +0.065   +0.190   +0.207   2.368
+r15-t10    hold cells on setup paths made buffers       \-       \-       \-       +0.245   2.369
+r15-t11    trees below the taps on buf_2 to buf_8       +0.155   +0.249   -0.014   +0.296   2.535
+r15-t12    r15-t11 without gate taps                    +0.088   +0.134   +0.097   +0.239   2.571
+=========  ===========================================  =======  =======  =======  =======  =========
+
+Runs r15-t9 to r15-t12 were made on committed flows (c77f65e for r15-t9
+and r15-t10, 9d08262 for r15-t11, and 9d08262 with the gate taps off for
+r15-t12). The runs repeat exactly at the same thread counts.
+
+6.2 Causes
+----------
+
+The first trunk (r15-t1) gave every tap an independent tree. Most of the
+top's registers sit behind one of its clock gate copies, and the copies
+were split only where a gate kept 16 registers or more, so a gate with
+eight registers at both ends of the strip (the peak tracker's running and
+peak registers) had a gated tree of seven levels and reached its far
+registers 1.4 ns after its near ones. Its paths set the worst slack until
+the split went down to single registers (r15-t5), which took the top from
+-0.451 to +0.252 ns after the ECO stage. The port buffer had been placed
+in the west column beside the partition row, which has no rows, so
+legalisation moved it to the strip's corner and a second buffer stood
+160 um above it; the port buffer now stands at the corner by design
+(r15-t2).
+
+A fourth tree level (r15-t1 to r15-t6) added a stage of about 0.15 ns
+without making the trees below the taps shallower, and three levels
+(r15-t7) took the mean insertion from 2.64 to 2.60 ns. Gate taps gave a
+gate's clock its own shallow tree; they made little difference to the
+mean insertion (r15-t6) but without them the ECO stage ended 0.057 ns
+lower with 0.4 points more hold cells (r15-t12).
+
+In r15-1 the partitions' clock pins were fed from the tree's root net, at
+1.37 to 1.46 ns, and the partitions' registers arrived at about 3.0 ns,
+0.3 ns after the top's mean. The block's port budgets count from the mean
+over both levels, so flat timing of result_ready into the result link
+met by only +0.083 ns while the top alone met by +0.315 ns. The four long
+feed wires also loaded the root net, whose buffer took 0.49 ns. The
+partition run of r15-t9 feeds the pins at 0.49 to 1.42 ns and unloads the
+root, so the top's mean insertion fell to 2.37 ns. Its sign-off slack was
+then set by one delay cell of 0.64 ns that the tree stage had put on
+result_ready, on the placement's estimate, where the extraction found
++0.063 ns of hold without it. The ECO stage now swaps such cells for a
+buffer where hold stays met (r15-t10), and the top's sign-off setup rose
+from +0.287 to +0.400 ns. The tree builder then sized its trees below the
+taps with 700 sg13g2_buf_16, and the clock network took 14.5 mW at the
+typical corner against release 1.4's 9.13 mW. Without buf_16 (r15-t11)
+it took 13.0 mW for 0.17 ns more insertion, and the ECO stage ended
++0.051 ns higher.

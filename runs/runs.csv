@@ -82,3 +82,15 @@ r14-5,acq_channel,eco,32272a0,0.339,0.00,0.069,0,0,407779,"release 1.4's partiti
 r14-5,acq_top,eco,32272a0,0.083,0.00,0.006,0,0,1051525,"release 1.4's top: ECO slew splits (none needed); 286 hold cells (0.36%), insertion 3.524 ns; sign-off --only timing setup +0.244 ns, hold +0.040 ns, electrical pass"
 r14-ch-w,acq_channel,signoff,32272a0,0.499,0.00,0.074,0,0,407779,"release 1.4 whole run with --record and the kit's extra DRC rules (697 s), in a clean worktree (make signoff-whole): SIGNOFF PASS, 30 checks; period 6.010 ns, frozen outline, ports and pin order, goals (power 37.383 mW at 166.4 MHz); IR drop 0.090% VDD, 0.105% VSS"
 r14-top-w,acq_top,signoff,32272a0,0.244,0.00,0.040,0,0,1051525,"release 1.4 whole run with --record and the kit's extra DRC rules (862 rules, no marker, 3,815 s), in the same clean worktree: SIGNOFF PASS, 31 checks, levels, frozen and goals (period 6.010 ns, power 195.66 mW at 166.4 MHz, die); IR drop 0.099% VDD, 0.149% VSS; mutants 27 of 30"
+r15-t1,acq_top,cts,1ddd24f,-0.346,-21.49,0.080,,,1084142,"release 1.5 trial on release 1.4's placement, flow uncommitted: first trunk (port buffer, column and spine repeaters, four-level tree, 16 taps), partitions from a depth-1 node, gate copies split at 16; mean insertion 2.887 ns, 1.70% hold cells; the peak tracker's gates spread over the strip"
+r15-t2,acq_top,cts,1ddd24f,-0.257,-0.51,0.063,,,1074934,"trial: taps are the tree's last buffers, east column taps, partitions from the root net, gate copies split at 8; mean insertion 2.762 ns, 0.81% hold cells; a gate of eight registers at both ends of the strip had seven gated levels"
+r15-t3,acq_top,cts,1ddd24f,-7.335,-2072.56,0.080,,,,"trial: strip regions for the sequencer, beam bank, magnitude, detector and transports; the placer closes regions to other cells, so a free band was kept and the regions dropped after global placement; shared datapath logic pushed into the free band, beam bank to magnitude -7.3 ns; not kept"
+r15-t4,acq_top,eco,1ddd24f,-0.451,-0.93,0.024,0,,,"trial: r15-t2 without regions, spine segments of 1,200 um, to the ECO stage; the peak tracker's stretched gated trees (insertion up to 4.3 ns) set the worst path, which the ECO stage could not mend"
+r15-t5,acq_top,eco,1ddd24f,0.252,0.00,0.031,0,,,"trial: gate copies split down to single registers; final +0.244 ns, ECO +0.252 ns, mean insertion 2.709 ns, 0.79% hold cells"
+r15-t6,acq_top,final,1ddd24f,0.187,0.00,0.026,0,,,"trial: r15-t5 with gate taps; mean insertion 2.637 ns at the final stage"
+r15-t7,acq_top,eco,1ddd24f,0.277,0.00,0.023,0,,,"trial: three tree levels with gate taps; mean insertion 2.601 ns; flat +0.221 setup, +0.023 hold (make check-flat)"
+r15-1,acq_top,eco,1ddd24f,0.271,0.00,0.084,0,0,,"both levels by make with spare cells and the top's ECO hold margin 0.035 ns, partitions from the root net: sign-off --only slack,electrical top +0.315/+0.101 ns, partition +0.515/+0.071 ns; flat setup +0.083 ns (result_ready, port budgets from the mean over both levels with the partitions 0.3 ns late); mean insertion 2.688 ns; clock network 14.3 mW typical"
+r15-t9,acq_top,eco,c77f65e,0.207,0.00,0.086,0,,,"partition run along the partitions' north edges (pins at 0.49 to 1.42 ns); mean insertion 2.368 ns; sign-off --only slack top +0.287 ns, set by a tree-stage hold cell on result_ready (0.64 ns)"
+r15-t10,acq_top,eco,c77f65e,0.245,0.00,0.045,0,0,,"ECO stage swaps tree-stage hold cells on setup paths for buffers where hold stays met (one swapped); sign-off --only slack top +0.400/+0.093 ns; flat +0.216/+0.086 ns; clock network 14.5 mW typical"
+r15-t11,acq_top,eco,9d08262,0.296,0.00,0.043,0,0,,"trees below the taps on buf_2 to buf_8: clock network 13.0 mW typical, mean insertion 2.534 ns, 0.62% hold cells; kept"
+r15-t12,acq_top,eco,9d08262,0.239,0.00,0.083,0,0,,"r15-t11 without gate taps: 12.7 mW, mean insertion 2.570 ns, 1.02% hold cells; not kept"

@@ -83,8 +83,9 @@ set top_inset_y    3.78
 # their pins to the partitions' pins; only their port buffers stand there
 set south_rows 2
 
-# Top regions by instance name: the result link's output registers at the
-# south end of the east column beside their pins, the bus registers and
+# Top regions by instance name: the result link's output registers, and
+# the registers that result_ready reaches, at the south end of the east
+# column beside their pins, the bus registers and
 # reset synchronizers in the west column, and the core reset retiming flop
 # at the middle of the strip, nearest to all of its loads. The east region
 # also takes the logic that feeds its registers alone.
@@ -92,7 +93,7 @@ set top_regions {
   west   {u_ahb_regs.* u_core_reset_sync.* u_sample_reset_sync.* u_fabric_reset_sync.* u_fabric_reset.*}
   east   {u_result_link.result_valid* u_result_link.result_detect* u_result_link.result_beam*
           u_result_link.result_lead* u_result_link.result_peak* u_result_link.result_window*
-          u_result_link.result_antenna*}
+          u_result_link.result_antenna* u_result_link.skid_valid* u_result_link.drop_event*}
   middle {u_core_reset.*}
 }
 set middle_region_size {200.0 100.0}

@@ -47,8 +47,8 @@ set_output_delay {*}$fabric_outside -min 0.0 [get_ports {ahb_hreadyout ahb_hresp
 # clock, so that no endpoint is left open. The longest of them run between
 # the east partition and the west edge, about 4.2 mm, and 0.5 ns of the
 # core period goes to the outside. Release 1.5's top meets them by
-# +0.34 ns (u_channel3 to scan_out[18]) and +0.42 ns (scan_in[20] to
-# u_channel3) at the slow corner after its ECO stage.
+# +0.42 ns (u_channel3 to scan_out[20]) and +0.54 ns (scan_in[14] to
+# u_channel2) at the slow corner after its ECO stage.
 source constraints/acq_top_scan_ports.sdc
 foreach clock {core_clk sample_clk fabric_clk} {
   set outside [at_mean_arrival $clock]

@@ -482,3 +482,63 @@ the top's beam bank holds 176 flops fewer. The chip's clock tree and its
 timing must be closed at 166.4 MHz. The pin shapes, the chip's TopMetal2
 rails and the supply straps are release 1.3's. make layout-1.3 rebuilds
 release 1.3 from its release commit.
+
+16 Release 1.5
+==============
+
+Release 1.5 is release 1.4 laid out again with a clock trunk at the top,
+spare cells at both levels and the sign-off's bench at 6.010 ns. The
+outline, ports, pin order along each edge, function, register map (ID
+0x51460208), latency of 10 core cycles, clocks and port budgets are
+release 1.4's, and the sign-off of both levels compares outline, ports
+and pin order with release 1.4's final DEFs.
+
+The top's core clock enters at core_clk on the west edge, climbs the west
+column beside the partition row on the port's own wire to a buffer at the
+strip's south-west corner, and runs on a trunk of sg13g2_buf_16 to the
+strip's centre and from there as a binary tree of three levels along the
+strip, whose eight taps and eight gate taps feed the tree builder's trees
+(specification, section 10.2). A separate run from beside the port buffer
+feeds the four partitions' clock pins along their north edges. The chip's
+clock must reach core_clk as before; the block's insertion is given in
+the following table, at the three corners of release 1.5's final top
+(make study-clock, with the 5% derates, late arrivals), against release
+1.4's.
+
+==================================  ===========  ===========  ===========  ===============
+Arrival after core_clk (ns)         Slow         Typical      Fast         Release 1.4,
+                                                                           slow
+==================================  ===========  ===========  ===========  ===============
+Top registers, mean                 2.433        1.602        1.123        3.522
+Top registers, latest               2.962        1.959        1.385        3.778
+u_channel0 clock pin                0.541        0.361        0.260        1.901
+u_channel1 clock pin                0.856        0.590        0.434        1.759
+u_channel2 clock pin                1.213        0.851        0.635        1.773
+u_channel3 clock pin                1.487        1.040        0.775        1.856
+==================================  ===========  ===========  ===========  ===============
+
+A partition's registers arrive 1.68 ns after its clock pin at the slow
+corner and 0.71 ns at the fast corner, so the partitions' registers now
+arrive between about 2.2 and 3.2 ns at the slow corner, around the top's
+own. The port budgets count from the mean arrival at the block's
+registers as before, so the chip's input and output delays of section 3
+keep their meaning, and the block's own share of each is timed on the
+new tree. The clock network takes 12.0 mW at the typical corner (9.13 mW
+in release 1.4), within the block's 195 mW or so on the workload.
+
+Each level carries spare cells for a metal-only ECO (specification,
+section 10.6): 22 clusters in each partition and 28 at the top, each of
+13 cells and three tie cells, all on the approved list, with every input
+tied low. The hand-off lists every spare cell with its cell, location and
+orientation (acq_channel_spare_cells.csv and acq_top_spare_cells.csv). A
+later metal-only ECO changes only metal and via layers, so the chip's
+base layers of the block stay those of release 1.5.
+
+Chip integration must take again the netlist, the Liberty views, the
+SPEF, the LEF and the GDS of both levels, which make handoff writes: the
+views' clock arcs and the top's insertion follow the new trunk, and the
+netlists hold the spare cells. The SDC is release 1.4's but for comments.
+The chip's clock tree and its timing must be closed again against the
+new views. The pin shapes, the chip's TopMetal2 rails and the supply
+straps are release 1.4's. make layout-1.4 rebuilds release 1.4 from its
+release commit.

@@ -961,18 +961,18 @@ built: at a spacing of 300, 500, 700 and 1,000 um it took 0.43, 0.30,
 segments are made long, up to 1,200 um. Twice the width and spacing
 (the non-default rule clock_trunk, on every trunk net but the taps')
 took a 1 mm segment from 0.23 to 0.19 ns. The router takes the trunk on
-Metal2 to Metal5 like any signal.
+the signal layers as it chooses, mostly Metal3 to Metal5 along its runs.
 
-Three levels were chosen over four: the fourth level added a stage of
-about 0.15 ns, and the tree builder's trees below sixteen taps were no
-shallower than below eight. Below the taps the tree builder uses
-sg13g2_buf_2 to sg13g2_buf_8. Given sg13g2_buf_16 as well, it took 700 of
-them, for 0.17 ns less insertion and 1.5 mW more clock power. The taps
-have twins for the clock gates, because most of the top's registers are
-behind one of its 217 gate copies. A gate's clock then comes from a tree of gates alone, one or two
-levels, and its registers, behind the gate and a gated tree, arrive close
-to the registers that the tap feeds without a gate. The gate copies are
-split at placement down to single registers wherever a gate's registers
+Three levels were chosen over four: the fourth level added a stage of about
+0.15 ns, and the tree builder's trees below sixteen taps were no shallower
+than below eight. Below the taps the tree builder uses sg13g2_buf_2 to
+sg13g2_buf_8. Given sg13g2_buf_16 as well, it took 700 of them, for 0.17 ns
+less insertion and 1.5 mW more clock power. The taps have twins for the
+clock gates, because most of the top's registers are behind one of its 248
+gate copies. A gate's clock then comes from a tree of gates alone, one or
+two levels, and its registers, behind the gate and a gated tree, arrive
+close to the registers that the tap feeds without a gate. The gate copies
+are split at placement down to single registers wherever a gate's registers
 spread over more than 400 um, since a gate whose eight registers stood at
 both ends of the strip had a gated tree of seven levels.
 

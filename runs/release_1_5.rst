@@ -253,3 +253,89 @@ taps with 700 sg13g2_buf_16, and the clock network took 14.5 mW at the
 typical corner against release 1.4's 9.13 mW. Without buf_16 (r15-t11)
 it took 13.0 mW for 0.17 ns more insertion, and the ECO stage ended
 +0.051 ns higher.
+
+6.3 The top's clock after release 1.5
+-------------------------------------
+
+Release 1.5's final top (layout r15-2, the main tree at commit ae606e2,
+make study-clock on its ECO stage) is set beside release 1.4's in the
+following table, at the slow corner with the 5% derates unless a corner
+is named. The clock network's power is that of the tree's cells and
+wires and of the gate copies at the clocks' own activity.
+
+=======================================  ===============  ===============
+Figure                                   Release 1.4      Release 1.5
+=======================================  ===============  ===============
+Mean insertion, slow                     3.522 ns         2.433 ns
+Mean insertion, typical and fast         2.290, 1.583 ns  1.602, 1.123 ns
+Latest register, slow                    3.778 ns         2.962 ns
+Partition clock pins, slow               1.759 to 1.901   0.541 to 1.487
+                                         ns               ns
+Levels from the port, gates counted      15               14
+Tree cells, gate copies included         2,155            2,494
+Clock network, slow, typical and fast    7.42, 9.13,      9.63, 12.00,
+                                         11.10 mW         14.70 mW
+Register groups within 0.40 ns of        18 of 108        21 of 112
+unshared clock path
+Largest unshared branch of a register    2.521 ns         1.630 ns
+group
+=======================================  ===============  ===============
+
+The trunk holds 37 sg13g2_buf_16 and the tree builder's trees 2,302
+cells of buf_2 to buf_8 below them, with 248 clock gate copies in the
+top's netlist beside its 28 spare clock gates. The mean insertion meets the target of at
+most 2.7 ns. The clock network's power rose by 2.9 mW at the typical
+corner: the trunk's 37 strong buffers and their wires at twice the width,
+the gate taps, 67 more gate copies from the finer split, and the trees'
+sg13g2_buf_8 where release 1.4's tree used sg13g2_buf_4.
+
+The unshared clock path stays over 0.40 ns on 91 of the 112 register
+groups. The target was missed after three attempts, each at a different
+cause. Fewer tree levels (four to three, r15-t7) shortened the trunk below
+every common node by one stage; gate taps (r15-t6, r15-t11) took a gate's
+own clock off its tap's register tree; and the strip regions (r15-t3)
+were to keep each module under one node of the trunk, and failed because
+the placer closes a region to every other cell. The best figure is 1.630
+ns on one side (u_result_link's own group, across the trunk's root, and
+1.579 ns in the detector's), with 0.86 ns in the beam bank's own group
+and 0.97 ns in the magnitude's, whose worst paths share a gate tap's
+tree. What limits it is the depth of a tap's tree with a gate behind it
+(about 0.8 ns at the slow corner) and modules that straddle a node of
+the trunk. Meeting it would need each module's registers placed under
+one node of the trunk, by a placement that bounds modules without closing
+the region to the logic they share, and a tap's tree of two levels with
+the gates at its root.
+
+7. Stability
+============
+
+make study-stability lays out the committed tree with release 1.4's
+run r14-d2 change, the best of four beams from all six comparisons at
+once (scripts/study_first_max.patch, which gives the same value and
+index as the committed module for all 4,096 inputs at a width of 3 bits),
+in a root of its own with release 1.5's flow. Its top's setup after the
+ECO stage is set beside the main build's in the following table.
+
+=========================  ==========================  ==============  ============  ==========
+Flow                       Worst path of the study     Study (ns)      Main (ns)     Difference
+=========================  ==========================  ==============  ============  ==========
+commit 9d08262             result_ready to             -0.324          +0.296        0.620
+                           u_result_link.drop_event
+commit ae606e2             u_channel3 fifo_error to    -0.094          +0.296        0.390
+                           u_sequencer.error_flags[3]
+=========================  ==========================  ==============  ============  ==========
+
+The target of at most 0.15 ns is missed. In the first study the result
+link's skid_valid and drop_event registers were placed 2.8 mm west of the
+result link's pins, near the status crossing that drop_event's counter
+feeds, and result_ready's 2.41 ns inside the block went to a chain of
+inverters. Those registers now join the east region beside the pins
+(commit ae606e2), which took the study from -0.324 to -0.094 ns and left
+the main build's top at +0.296 ns. The second study's worst path runs
+from the east partition's fifo_error across 3.5 mm of strip to the
+sequencer's error flag at the west end, between the latest partition
+clock pin (1.49 ns) and an early tap, on buf_2 and buf_4 repeaters, and
+the ECO stage's hold pads took it from -0.009 to -0.094 ns. Meeting the
+target would need the sequencer's per-partition status registers placed
+by their partitions, or one more register stage on those flags, which
+changes the RTL that this release keeps.

@@ -247,7 +247,7 @@ TOP_MODULE_PICTURE     = build/acq_top/eco/acq_top_modules.png
 
 # The pictures read the DEF as it stands and never start the flow, so a
 # missing DEF fails in the script
-.PHONY: picture-modules-channel picture-modules-top
+.PHONY: picture-modules-channel picture-modules-top picture-trunk-top
 
 picture-modules-channel:
 	$(PYTHON_EXE) scripts/module_picture.py --def $(CHANNEL_MODULE_DEF) \
@@ -258,3 +258,12 @@ picture-modules-top:
 	$(PYTHON_EXE) scripts/module_picture.py --def $(TOP_MODULE_DEF) \
 	  --lef $(TECH_LEF) --lef $(STDCELL_LEF) --lef $(SRAM_LEF) --lef $(CHANNEL_VIEW_LEF_FILE) \
 	  --output $(TOP_MODULE_PICTURE)
+
+# The top's cells by module with the routed wires of its clock trunk
+TOP_TRUNK_PICTURE = build/acq_top/eco/acq_top_trunk.png
+TRUNK_NETS        = clock_trunk_*,clock_tap_*,clock_gate_tap_*,clock_column_tap_*,clock_partition_*
+
+picture-trunk-top:
+	$(PYTHON_EXE) scripts/module_picture.py --def $(TOP_MODULE_DEF) \
+	  --lef $(TECH_LEF) --lef $(STDCELL_LEF) --lef $(SRAM_LEF) --lef $(CHANNEL_VIEW_LEF_FILE) \
+	  --wires "clock trunk=$(TRUNK_NETS)" --output $(TOP_TRUNK_PICTURE)

@@ -14,7 +14,7 @@ import zlib
 
 import numpy
 
-from layout_files import InputError, instance_box, read_def, read_lef_masters
+from layout_files import InputError, instance_box, read_def, read_lef_masters, read_text, section
 
 # ============================================================================
 # Groups and colours
@@ -350,6 +350,55 @@ def write_png(path, image):
 # ============================================================================
 
 
+# ============================================================================
+# Routed wires of chosen nets
+# ============================================================================
+
+WIRE_COLOUR = (0, 0, 0)
+WIRE_POINT = re.compile(r'\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)')
+
+
+# Segments in um of every net whose name matches one of the patterns, and
+# the number of such nets
+def read_wires(path, patterns, scale):
+    segments = []
+    names = 0
+    for entry in section(read_text(path), 'NETS', path).split(';'):
+        words = entry.split()
+        if len(words) < 2 or words[0] != '-':
+            continue
+        if not any(fnmatch.fnmatchcase(words[1], pattern) for pattern in patterns):
+            continue
+        names += 1
+        for piece in re.split(r'\b(?:ROUTED|NEW)\b', entry)[1:]:
+            piece = piece.split('RECT')[0]
+            previous = None
+            for x, y in WIRE_POINT.findall(piece):
+                x = previous[0] if x == '*' else int(x) / scale
+                y = previous[1] if y == '*' else int(y) / scale
+                if previous is not None:
+                    segments.append((previous[0], previous[1], x, y))
+                previous = (x, y)
+    return names, segments
+
+
+def draw_wires(plot, layout, segments, width, colour):
+    margin = 6 * max(1, width // 500)
+    die_left, die_bottom, die_right, _ = layout.die
+    scale = (width - 2 * margin) / (die_right - die_left)
+    height = plot.shape[0]
+    thickness = max(1, width // 800)
+    for x0, y0, x1, y1 in segments:
+        steps = max(1, int(math.hypot(x1 - x0, y1 - y0) * scale) * 2)
+        for step in range(steps + 1):
+            x = x0 + (x1 - x0) * step / steps
+            y = y0 + (y1 - y0) * step / steps
+            column = int(round((x - die_left) * scale))
+            row = height - int(round((y - die_bottom) * scale))
+            plot[max(row - thickness, 0):row + thickness, max(column - thickness, 0):column + thickness] = colour
+    return sum(abs(x1 - x0) + abs(y1 - y0) for x0, y0, x1, y1 in segments)
+
+
 def main():
     parser = argparse.ArgumentParser(description='Placed cells coloured by module.')
     parser.add_argument('--def', dest='layout', required=True, help='placed or routed DEF')
@@ -359,6 +408,8 @@ def main():
     parser.add_argument('--depth', type=int, default=1, help='hierarchy levels in a module name')
     parser.add_argument('--groups', action='append', default=[],
                         help='NAME=PATTERN[,PATTERN], in legend order')
+    parser.add_argument('--wires', default=None,
+                        help='NAME=PATTERN[,PATTERN]: routed wires of these nets drawn over the cells')
     arguments = parser.parse_args()
 
     try:
@@ -377,6 +428,15 @@ def main():
                                                          arguments.depth)
         if not cells:
             raise InputError(f'{arguments.layout}: no placed cells')
+        wires = None
+        if arguments.wires:
+            wire_name, _, wire_patterns = arguments.wires.partition('=')
+            if not wire_name or not wire_patterns:
+                raise InputError(f'--wires {arguments.wires}: NAME=PATTERN expected')
+            nets, segments = read_wires(arguments.layout, wire_patterns.split(","), layout.units)
+            if not segments:
+                raise InputError(f'{arguments.layout}: no routed wire of {wire_patterns}')
+            wires = (wire_name, nets, segments)
     except (InputError, ValueError) as error:
         print(f'module-picture: FAIL ({error})', file=sys.stderr)
         return 1
@@ -384,6 +444,10 @@ def main():
     order, colours = legend_colours(entries, len(groups))
     plot, font, margin, line = render(layout, cells, labels, order, colours, macros, arguments.width)
     rows = legend_rows(entries, other, order, colours, macros)
+    if wires:
+        length = draw_wires(plot, layout, wires[2], arguments.width, WIRE_COLOUR)
+        rows.append((wires[0], wires[1], 0.0, WIRE_COLOUR))
+        print(f'{wires[0]}: {wires[1]} nets, {len(wires[2])} segments, {length:.0f} um of wire')
     image = compose(layout, plot, font, margin, line, rows, arguments.width)
 
     try:

@@ -8,16 +8,7 @@ import json
 import sys
 from collections import defaultdict
 
-
-def module_of(pin):
-    if "/" not in pin:
-        return "port"
-    name = pin.split("/")[0]
-    if name.startswith("u_channel"):
-        return name.split(".")[0]
-    if "." in name:
-        return name.split(".")[0]
-    return "(own)"
+from period_study import module_of
 
 
 # Delay from the last pin that both clock paths pass to each register

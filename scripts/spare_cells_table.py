@@ -5,25 +5,12 @@
 
 import argparse
 import csv
-import gzip
 import re
 import sys
 from collections import Counter
 from pathlib import Path
 
-
-class InputError(Exception):
-    pass
-
-
-def read_text(path):
-    try:
-        if path.suffix == '.gz':
-            with gzip.open(path, 'rt') as stream:
-                return stream.read()
-        return path.read_text()
-    except (OSError, UnicodeDecodeError, EOFError) as error:
-        raise InputError(f'{path}: cannot read ({error})')
+from layout_files import InputError, read_text
 
 
 # - NAME CELL + PLACED ( X Y ) ORIENT, in the COMPONENTS section

@@ -4,11 +4,10 @@
 # ============================================================================
 
 import argparse
-import json
 import sys
 from collections import defaultdict
 
-from period_study import module_of
+from period_study import module_of, read_checks
 
 
 # Delay from the last pin that both clock paths pass to each register
@@ -36,14 +35,9 @@ def main():
     parser.add_argument("--rst", action="store_true", help="print a reStructuredText table")
     args = parser.parse_args()
 
-    # The timer's warnings may stand ahead of the report
-    text = open(args.report).read()
-    start = text.find('{"checks"')
-    if start < 0:
-        sys.exit(f"{args.report}: no timing report")
-    checks = json.loads(text[start:])["checks"]
-    if not isinstance(checks, list) or not checks:
-        sys.exit(f"{args.report}: no list of checks")
+    checks = read_checks(args.report)
+    if not checks:
+        sys.exit(f"{args.report}: no checks")
 
     # Setup paths of the core clock alone: crossings and reset recovery
     # carry bounds of their own

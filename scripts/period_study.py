@@ -80,6 +80,18 @@ def print_rst(ordered):
     print(rule)
 
 
+# Checks of a JSON timing report; the timer's warnings may stand ahead of it
+def read_checks(path):
+    text = open(path).read()
+    start = text.find('{"checks"')
+    if start < 0:
+        sys.exit(f"{path}: no timing report")
+    checks = json.loads(text[start:])["checks"]
+    if not isinstance(checks, list):
+        sys.exit(f"{path}: no list of checks")
+    return checks
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("report")
@@ -87,14 +99,7 @@ def main():
     parser.add_argument("--rst", action="store_true", help="print a reStructuredText table")
     args = parser.parse_args()
 
-    # The timer's warnings may stand ahead of the report
-    text = open(args.report).read()
-    start = text.find('{"checks"')
-    if start < 0:
-        sys.exit(f"{args.report}: no timing report")
-    checks = json.loads(text[start:])["checks"]
-    if not isinstance(checks, list):
-        sys.exit(f"{args.report}: no list of checks")
+    checks = read_checks(args.report)
     groups = defaultdict(list)
     for check in checks:
         start = module_of(check["startpoint"])

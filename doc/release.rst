@@ -777,3 +777,28 @@ runs at 6.010 ns for its own second slave, so the sign-off's bench, gate
 simulation, coverage and mutants run at 7.142 ns until it is mended; the
 top's insertion delay was not shortened; two RTL changes were tried and
 not kept; the flat hold margin is 6 ps; and release 1.3's open items stand.
+
+10 Release 1.5
+==============
+
+10.1 Change
+-----------
+
+Release 1.5 lays release 1.4 out again on the same outline, ports, pin
+order, function, register map, RTL and clocks (Release 1.5: clock trunk,
+spare cells and the bench at 166.4 MHz). The top's core clock runs on a
+trunk designed for the strip: a port buffer at the strip's corner, a spine
+of two segments to the strip's centre and a binary tree of three levels
+along the strip, whose taps and gate taps feed the tree builder's trees,
+with a separate run that feeds the partitions' clock pins along their
+north edges (specification, section 10.2). The clock gate copies are split
+down to single registers, the result link's registers that result_ready
+reaches stand with its output registers beside the pins, and the ECO stage
+swaps a tree-stage hold cell on a setup path for a buffer where hold stays
+met. Both levels carry spare cells for a later metal-only ECO
+(specification, section 10.6), listed in the hand-off. The top-level
+bench was mended so that the sign-off's bench, gate simulation, coverage,
+mutants and power run at 6.010 ns (design review, section 8). Strip
+regions for the datapath were tried and not kept. Release 1.4 stays
+buildable from commit f3e2645 (make layout-1.4), and make check-releases
+compares releases 1.0 to 1.4 with their recorded digests.

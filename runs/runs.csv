@@ -94,3 +94,6 @@ r15-t9,acq_top,eco,c77f65e,0.207,0.00,0.086,0,,,"partition run along the partiti
 r15-t10,acq_top,eco,c77f65e,0.245,0.00,0.045,0,0,,"ECO stage swaps tree-stage hold cells on setup paths for buffers where hold stays met (one swapped); sign-off --only slack top +0.400/+0.093 ns; flat +0.216/+0.086 ns; clock network 14.5 mW typical"
 r15-t11,acq_top,eco,9d08262,0.296,0.00,0.043,0,0,,"trees below the taps on buf_2 to buf_8: clock network 13.0 mW typical, mean insertion 2.534 ns, 0.62% hold cells; kept"
 r15-t12,acq_top,eco,9d08262,0.239,0.00,0.083,0,0,,"r15-t11 without gate taps: 12.7 mW, mean insertion 2.570 ns, 1.02% hold cells; not kept"
+r15-2,acq_top,eco,ae606e2,0.296,0.00,0.035,0,0,,"release 1.5's final top: skid_valid and drop_event in the east region; mean insertion 2.434 ns (study-clock 2.433), 0.90% hold cells, one hold cell made a buffer; the same DEFs in the main build, the whole run's worktree and the release clone"
+r15-st-1,acq_top,eco,9d08262,-0.324,-2.43,0.085,0,0,,"make study-stability: r15-t11's flow with r14-d2's best-beam change; result_ready into skid_valid and drop_event placed 2.8 mm west of the pin; 0.62 ns under the main build's +0.296 ns"
+r15-st-2,acq_top,eco,ae606e2,-0.094,-0.09,0.087,0,0,,"make study-stability on the final flow: u_channel3 fifo_error to u_sequencer.error_flags[3] across 3.5 mm between the latest partition clock pin and an early tap; 0.39 ns under the main build; target of 0.15 ns missed"

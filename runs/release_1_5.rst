@@ -159,8 +159,11 @@ pushed into the free band away from its registers. The regions were not
 kept. The gate copies' split (section 6.1) removed the long gated nets
 that the regions were to shorten.
 
-5. Spare cells
-==============
+5. Spare cells and the bench
+============================
+
+5.1 Spare cells
+---------------
 
 Spare cells are described in the specification (section 10.6). Each
 cluster holds 13 spare cells and three tie cells. The partition takes 22
@@ -170,6 +173,18 @@ clusters on a 190 um grid along the north strip and in the east column.
 The spare flops are clocked by core_clk and held in reset, so they add
 clock sinks (22 a partition) and no timed path. Their leakage and clock
 pin power add about 0.08 mW a partition at placement.
+
+5.2 The bench
+-------------
+
+The top-level bench's three changes, their lines against release 1.4's
+copy and the fault runs are in the bench's own run record (Release 1.5:
+the top-level bench at 166.4 MHz) and in the design review's eighth table
+(D1 to D3). make check-bench-period passes all 12 runs at 6.010 ns, and
+make check-bench-faults catches the extra wait after a core reset and the
+W1C that wins over a captured detection. It does not catch DETECTED four
+fabric cycles late, which stays within the 16-cycle bound for all but 11
+of 330 detections, by at most 0.3 cycles, and is a listed miss.
 
 6. Layout runs
 ==============
@@ -339,15 +354,3 @@ the ECO stage's hold pads took it from -0.009 to -0.094 ns. Meeting the
 target would need the sequencer's per-partition status registers placed
 by their partitions, or one more register stage on those flags, which
 changes the RTL that this release keeps.
-
-5.1 The bench
--------------
-
-The top-level bench's three changes, their lines against release 1.4's
-copy and the fault runs are in the bench's own run record (Release 1.5:
-the top-level bench at 166.4 MHz) and in the design review's eighth table
-(D1 to D3). make check-bench-period passes all 12 runs at 6.010 ns, and
-make check-bench-faults catches the extra wait after a core reset and the
-W1C that wins over a captured detection. It does not catch DETECTED four
-fabric cycles late, which stays within the 16-cycle bound for all but 11
-of 330 detections, by at most 0.3 cycles, and is a listed miss.

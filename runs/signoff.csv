@@ -1,36 +1,36 @@
 name,figure,value
-acq_channel,bench_power_from_ns,10232.2
-acq_channel,bench_power_to_ns,526849
+acq_channel,bench_power_from_ns,10113.1
+acq_channel,bench_power_to_ns,526733
 acq_channel,bench_sample_rate_msps,499.25
-acq_channel,cell_area_um2,407779
+acq_channel,cell_area_um2,413966
 acq_channel,core_area_um2,1.18258e+06
 acq_channel,die_area_um2,1.19702e+06
 acq_channel,excepted_endpoints,428
 acq_channel,exceptions,8
-acq_channel,hold_slack_ns,0.073687
+acq_channel,hold_slack_ns,0.070926
 acq_channel,max_delays_ns,6.01
 acq_channel,period_ns,6.01
-acq_channel,power_mw,37.3828
-acq_channel,setup_slack_ns,0.498635
+acq_channel,power_mw,37.8995
+acq_channel,setup_slack_ns,0.514548
 acq_channel,synth_cells,15066
 acq_channel,timed_endpoints,16283
-acq_channel,wire_length_um,1.41198e+06
-acq_top,bench_power_from_ns,10232.2
-acq_top,bench_power_to_ns,526849
+acq_channel,wire_length_um,1.41874e+06
+acq_top,bench_power_from_ns,10113.1
+acq_top,bench_power_to_ns,526733
 acq_top,bench_sample_rate_msps,499.25
-acq_top,cell_area_um2,1.05152e+06
+acq_top,cell_area_um2,1.09068e+06
 acq_top,core_area_um2,6.74171e+06
 acq_top,die_area_um2,6.78731e+06
 acq_top,excepted_endpoints,580
 acq_top,exceptions,16
-acq_top,hold_slack_ns,0.040207
+acq_top,hold_slack_ns,0.083719
 acq_top,max_delays_ns,6.01
 acq_top,period_ns,6.01
-acq_top,power_mw,195.657
-acq_top,setup_slack_ns,0.244283
+acq_top,power_mw,201.499
+acq_top,setup_slack_ns,0.39769
 acq_top,synth_cells,36518
-acq_top,timed_endpoints,44025
-acq_top,wire_length_um,4.57308e+06
+acq_top,timed_endpoints,44179
+acq_top,wire_length_um,4.5038e+06
 acq_top_irq,bench_power_from_ns,10232.2
 acq_top_irq,bench_power_to_ns,526849
 acq_top_irq,bench_sample_rate_msps,499.25

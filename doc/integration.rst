@@ -524,7 +524,7 @@ own. The port budgets count from the mean arrival at the block's
 registers as before, so the chip's input and output delays of section 3
 keep their meaning, and the block's own share of each is timed on the
 new tree. The clock network takes 12.0 mW at the typical corner (9.13 mW
-in release 1.4), within the block's 195 mW or so on the workload.
+in release 1.4), of the block's 201.5 mW on the workload (195.66 mW).
 
 Each level carries spare cells for a metal-only ECO (specification,
 section 10.6): 22 clusters in each partition and 28 at the top, each of

@@ -710,14 +710,14 @@ make check-bench-faults            the bench on three faulty copies of the RTL a
                                    caught, and is not part of check-own.
 =================================  ====================================================================
 
-The sign-off's function runs at 6.010 ns gave coverage of 99.58% of lines
-(718 of 721) and 99.27% of branches (273 of 275) against bars of 90%, and
-27 of 30 mutants killed at the top (18 of 20 in control logic, bar 14)
-and 29 of 30 in the partition (19 of 20). The top's control survivors
-include the sequencer's start held at 1 as the load condition of
+The whole runs of release 1.5 at 6.010 ns (commit ae606e2) gave coverage of
+99.58% of lines (718 of 721) and 99.27% of branches (273 of 275) against
+bars of 90%, and 27 of 30 mutants killed at the top (18 of 20 in control
+logic, bar 14) and 29 of 30 in the partition (19 of 20). The top's control
+survivors include the sequencer's start held at 1 as the load condition of
 code_pos, which a run that changes CODE_POS alone while enabled would
 catch. The bench still lets a core reset lose a detection up to 30 fabric
-cycles old, where the interface specification allows 16. The spare flops
-of release 1.5 are no scan flops and join no chain, and the scan shift
-check (make check-scan) flushes the chains as before.
+cycles old, where the interface specification allows 16. The spare flops of
+release 1.5 are no scan flops and join no chain, and the scan shift check
+(make check-scan) flushes the chains as before.
 

@@ -802,3 +802,95 @@ mutants and power run at 6.010 ns (design review, section 8). Strip
 regions for the datapath were tried and not kept. Release 1.4 stays
 buildable from commit f3e2645 (make layout-1.4), and make check-releases
 compares releases 1.0 to 1.4 with their recorded digests.
+
+10.2 Sign-off runs
+------------------
+
+The sign-off runs of release 1.5 are given in the following table. The
+whole runs were made in a clean worktree of commit ae606e2 with an empty
+build of its own (the release 1.4 root it compares with linked in from
+the main build, whose digests check-releases confirms), one level after
+the other, with --record and the kit's extra DRC rules.
+
+========================================================  ==========================================================
+Run                                                       Result
+========================================================  ==========================================================
+make signoff in a clean worktree of ae606e2,              both levels built from the RTL (layout r15-2, the same
+SIGNOFF_FLAGS=--record                                    DEFs as the main build's and the release clone's)
+signoff run signoff/acq_channel.toml --record, in that    SIGNOFF PASS, 30 checks; period 6.010 ns, frozen
+worktree                                                  outline, ports and pin order; DRC in 1,185 s; goals pass
+                                                          (period, setup, hold, power 37.90 mW)
+signoff run signoff/acq_top.toml --record, in that        SIGNOFF PASS, 31 checks, levels and frozen included; DRC
+worktree                                                  in 7,684 s (862 rules, no marker); goals pass (period,
+                                                          setup, hold, die, power 201.5 mW)
+make signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=12,    SIGNOFF PASS acq_channel (31 checks), SIGNOFF PASS
+fresh clone, layouts built at 0e7d299, sign-off at        acq_top (32 checks); check-own 15 of 15 and check-cells
+634046d                                                   (18 files) pass; the same DEFs as the whole runs
+make check-releases, the same clone                       releases 1.0 to 1.4 rebuilt, all 20 digests equal
+make handoff, the same clone                              39 files with their manifest, the two spare cell tables among them
+========================================================  ==========================================================
+
+10.3 Figures
+------------
+
+The figures of release 1.5's whole runs are given in the following table
+with release 1.4's (r14-ch-w and r14-top-w). Power is on the workload at
+166.4 MHz at the typical corner, in mW, with the parts of
+scripts/power_breakdown.py, and the clock figures are those of make
+study-clock at the slow corner unless a corner is named.
+
+=====================================  ======================  ======================
+Figure                                 release 1.4             release 1.5
+=====================================  ======================  ======================
+setup slack, slow corner, partition    +0.499 ns               +0.515 ns
+setup slack, slow corner, top          +0.244 ns               +0.398 ns
+hold slack, fast corner, partition     +0.074 ns               +0.071 ns
+hold slack, fast corner, top           +0.040 ns               +0.084 ns
+flat timing, setup and hold            +0.083, +0.006 ns       +0.278, +0.085 ns
+mean insertion, top registers          3.522 ns                2.433 ns
+latest top register                    3.778 ns                2.962 ns
+partition clock pins                   1.759 to 1.901 ns       0.541 to 1.487 ns
+largest unshared clock branch of a     2.521 ns                1.630 ns
+top register group
+top register groups within 0.40 ns     18 of 108               21 of 112
+clock cells at the top                 2,155, 15 levels        2,494, 14 levels
+clock network, top, typical            9.13 mW                 12.00 mW
+power, block                           195.66 mW               201.50 mW
+power, partition                       37.38 mW                37.90 mW
+power, top alone                       46.13 mW                49.90 mW
+partition: registers                   14.25                   14.49
+partition: SRAM macros                 10.02                   10.02
+partition: clock network and gates     5.29                    5.70
+partition: combinational logic         7.61                    7.51
+top: registers                         26.70                   26.88
+top: clock network and gates           12.14                   13.93
+top: combinational logic               7.16                    9.00
+top: beam bank                         12.19                   12.72
+top: clock trees                       11.48                   13.07
+top: detector                          7.81                    8.29
+top: magnitude                         5.35                    5.37
+top: transport                         4.44                    4.28
+spare cells, partition                 none                    352 (22 clusters)
+spare cells, top                       none                    448 (28 clusters)
+hold cells, partition                  0.66%                   0.74%
+hold cells, top                        0.36%                   0.90%
+worst slew, top (limit)                1.824 ns (2.257)        1.759 ns (2.257)
+worst load, top (limit)                221 fF (270)            215 fF (270)
+cell area, partition                   407,779 um2             413,966 um2
+cell area, top                         1,051,525 um2           1,090,681 um2
+wire length, partition                 1.412 m                 1.419 m
+wire length, top                       4.573 m                 4.504 m
+static IR drop, partition (VDD, VSS)   0.090%, 0.105%          0.147%, 0.084%
+static IR drop, top (VDD, VSS)         0.099%, 0.149%          0.114%, 0.216%
+mutants caught, partition              29 of 30, 19 of 20      29 of 30, 19 of 20
+mutants caught, top                    27 of 30, 18 of 20      27 of 30, 18 of 20
+bench, gate simulation, coverage and   7.142 ns                6.010 ns
+mutants at
+=====================================  ======================  ======================
+
+The top's setup rose by 0.154 ns and its hold by 0.044 ns, for 5.8 mW
+more block power: 2.1 mW in the four partitions together and 3.8 mW at
+the top alone, of which 1.8 mW in its clock network and gates and 1.8 mW
+in its combinational logic and repair buffers. The unshared clock
+path and the stability study miss their targets (Release 1.5: clock
+trunk, spare cells and the bench at 166.4 MHz, sections 6.3 and 7).

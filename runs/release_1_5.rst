@@ -127,7 +127,7 @@ own tree, about 0.5 ns, and more with a gate (about 0.8 ns), and of a
 group across taps the whole trunk below their common node, up to about
 1.8 ns across the root. The target of 0.40 ns can therefore be met only
 by groups whose registers share a tap's tree below its first level. The
-target was kept as set, and its misses are listed (section 8).
+target was kept as set, and its misses are listed (section 6.3).
 
 4. The strip's placement
 ========================
@@ -354,3 +354,58 @@ the ECO stage's hold pads took it from -0.009 to -0.094 ns. Meeting the
 target would need the sequencer's per-partition status registers placed
 by their partitions, or one more register stage on those flags, which
 changes the RTL that this release keeps.
+
+8. Sign-off runs
+================
+
+The whole runs were made at commit ae606e2 in a clean worktree with an
+empty build, with --record and the kit's extra DRC rules, one level after
+the other (runs/release_signoff_1_5.rst gives their lines).
+
+========================  ===========================================================================
+Run                       Result
+========================  ===========================================================================
+acq_channel, whole        SIGNOFF PASS, 30 checks: setup +0.515 ns, hold +0.071 ns, 37.90 mW (goal
+                          50.0), IR drop 0.147% VDD and 0.084% VSS, DRC with 862 rules in 1,185 s
+acq_top, whole            SIGNOFF PASS, 31 checks, levels and frozen included: setup +0.398 ns,
+                          hold +0.084 ns, block 201.5 mW (goal 258.0), worst slew 1.759 of 2.257 ns,
+                          worst load 215 of 270 fF, IR drop 0.114% VDD and 0.216% VSS, mutants 27
+                          of 30, DRC with 862 rules in 7,684 s and no marker
+check-own, whole          PASS, 15 of 15: flat setup +0.278 ns and hold +0.085 ns, hold cells 0.74%
+                          and 0.90%, both levels' IR drop worst rail VSS 0.299%, 37 top chains of
+                          26,073 flops, the bench at 6.010 ns 12 of 12; check-cells 18 files
+release, acq_channel      SIGNOFF PASS, 31 checks with lock and record, in a fresh clone (layouts
+                          built at 0e7d299, sign-off at 634046d), the same DEFs and figures
+release, acq_top          SIGNOFF PASS, 32 checks with lock, levels and record, the same figures
+release, own checks       check-own 15 of 15, check-cells 18 files; make check-releases 20 of 20
+                          digests of releases 1.0 to 1.4; make handoff 39 files with their manifest, the two spare cell tables among them
+========================  ===========================================================================
+
+The targets of section 1 are met but for the unshared clock path (section
+6.3) and the stability study (section 7), and make check-bench-faults
+fails on its third fault (section 5.2).
+
+9. Open items
+=============
+
+The following stay open after release 1.5.
+
+* The unshared clock path of the top's register groups is over 0.40 ns on
+  91 of 112 groups (section 6.3), after three attempts at different
+  causes. The best figure and what would meet it are given there.
+* The stability study ends 0.39 ns under the top's setup, where 0.15 ns
+  was the bound (section 7), after two attempts. Its worst path is the
+  east partition's status flag into the sequencer at the west end.
+* make check-bench-faults does not catch DETECTED four fabric cycles late
+  (section 5.2), and the bench's bound of DETECTED after a fabric release
+  is the later of two bounds (design review, T6).
+* The clock network takes 12.00 mW at the typical corner against release
+  1.4's 9.13 mW (section 6.3).
+* The corner table of the studies' Liberty (scripts/corner_libraries.tcl)
+  repeats the flow settings' table, since the studies run in the timer
+  without the flow's settings.
+* The beam bank's glitch power was not estimated again, and release 1.4's
+  other open items stand.
+
+No locked limit misstates the requirements, and no item needed a 'tool:'
+row.

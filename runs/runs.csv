@@ -97,3 +97,6 @@ r15-t12,acq_top,eco,9d08262,0.239,0.00,0.083,0,0,,"r15-t11 without gate taps: 12
 r15-2,acq_top,eco,ae606e2,0.296,0.00,0.035,0,0,,"release 1.5's final top: skid_valid and drop_event in the east region; mean insertion 2.434 ns (study-clock 2.433), 0.90% hold cells, one hold cell made a buffer; the same DEFs in the main build, the whole run's worktree and the release clone"
 r15-st-1,acq_top,eco,9d08262,-0.324,-2.43,0.085,0,0,,"make study-stability: r15-t11's flow with r14-d2's best-beam change; result_ready into skid_valid and drop_event placed 2.8 mm west of the pin; 0.62 ns under the main build's +0.296 ns"
 r15-st-2,acq_top,eco,ae606e2,-0.094,-0.09,0.087,0,0,,"make study-stability on the final flow: u_channel3 fifo_error to u_sequencer.error_flags[3] across 3.5 mm between the latest partition clock pin and an early tap; 0.39 ns under the main build; target of 0.15 ns missed"
+r15-ch-w,acq_channel,signoff,ae606e2,0.515,0.00,0.071,0,0,413966,"release 1.5 whole run with --record and the kit's extra DRC rules (1,185 s), in a clean worktree: SIGNOFF PASS, 30 checks; period 6.010 ns, frozen against release 1.4's DEFs, goals (setup, hold, power 37.90 mW); IR drop 0.147% VDD, 0.084% VSS; 352 spare cells"
+r15-top-w,acq_top,signoff,ae606e2,0.398,0.00,0.084,0,0,1090681,"release 1.5 whole run with --record and the kit's extra DRC rules (862 rules, no marker, 7,684 s): SIGNOFF PASS, 31 checks, levels, frozen and goals (setup, hold, period, die, power 201.5 mW); IR drop 0.114% VDD, 0.216% VSS; mutants 27 of 30; check-own 15 of 15 (flat +0.278/+0.085 ns)"
+r15-rel,acq_top,signoff,634046d,0.398,0.00,0.084,0,0,1090681,"release 1.5 release run in a fresh clone (layouts at 0e7d299, the same DEFs): SIGNOFF PASS acq_channel 31 checks and acq_top 32 checks with the release flag; check-releases 20 of 20 digests; make handoff 39 files"

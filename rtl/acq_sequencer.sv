@@ -42,6 +42,15 @@ module acq_sequencer (
 
   localparam logic [6:0] LAST_GROUP = 7'd123;
 
+  // FLUSH lasts five cycles. A read issued before FLUSH moves a FIFO's read
+  // pointer by the end of FLUSH's first cycle, and the flush clears the
+  // pointer at the end of its second, together with a read issued in the
+  // cycle that enters FLUSH. The FIFOs' flags computed from the cleared
+  // pointer reach idle_flags and error_flags at the end of the fourth cycle
+  // and idle_seen at the end of the fifth, so the start check in STOPPED
+  // reads no flag computed before the flush.
+  localparam logic [2:0] FLUSH_LAST = 3'd4;
+
   typedef enum logic [2:0] {
     STOPPED,
     START,
@@ -80,6 +89,7 @@ module acq_sequencer (
   logic [15:0] index_next;
   logic        first;
   logic        first_next;
+  logic [2:0]  flush_count;
 
   // --------------------------------------------------------------------------
   // Partition flags and acknowledge
@@ -153,7 +163,11 @@ module acq_sequencer (
           state_next = FLUSH;
         end
       end
-      // FLUSH: the last read issued is taken at the end of this cycle
+      FLUSH: begin
+        if (flush_count == FLUSH_LAST) begin
+          state_next = STOPPED;
+        end
+      end
       default: begin
         state_next = STOPPED;
       end
@@ -164,9 +178,11 @@ module acq_sequencer (
     if (!rst_n) begin
       state            <= STOPPED;
       acknowledge_seen <= 1'b0;
+      flush_count      <= '0;
     end else begin
       state            <= state_next;
       acknowledge_seen <= acknowledge_seen_next;
+      flush_count      <= (state == FLUSH) ? flush_count + 3'd1 : 3'd0;
     end
   end
 

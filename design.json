@@ -94,7 +94,8 @@
       "+test=lead_wrap",
       "+test=restart_overflow",
       "+test=threshold +seed=3",
-      "+test=slow_clocks"
+      "+test=slow_clocks",
+      "+test=start_reset +sweep_from_ns=136 +sweep_to_ns=161"
     ]
   },
   "spec": "doc/specification.rst",

@@ -214,6 +214,16 @@ the plusarg +test=NAME, and threshold runs with +seed=3.
        core cycle long would never be sampled. A threshold change on that
        slow fabric clock ends the run.
      - C2
+   * - start_reset
+     - window1
+     - With CTRL = 0x3, sample_rst_n is held low for 300 ns, starting at
+       0.5 ns steps over the first 200 ns after an ENABLE write that follows
+       1 us stopped, and over the first 200 ns after the release of a 600 ns
+       core reset. 1.5 us after the sample reset ends, STATUS must show
+       RUNNING without FIFO_ERROR and irq must be 0. Plusargs set the span
+       and step. The design description lists 136 to 160.5 ns, and
+       check-start-reset runs the whole sweep.
+     - R7
 
 The twelve runs pass in the sign-off command's bench check of the top at
 BEAMS = 8 (lock, design and bench), on the RTL with the sequencer's counters
@@ -304,6 +314,9 @@ make check-reset-x                 four-state simulation in which no control out
                                    reset
 make check-latency                 the latency from FIFO read to beam magnitude, constant and within
                                    14 core cycles, also after stalls of the sample clock
+make check-start-reset             the start_reset run over both sweeps of 400 positions at the
+                                   release's core period. make check-start-reset-fault runs it with
+                                   release 1.5's sequencer, which must fail.
 make check-hold-share              hold cells under 8% of the cell area in each level's final layout
 make check-channels                channels between the placed partitions, and the south margin, at
                                    most 25 um

@@ -170,6 +170,66 @@ check-bench-period: $(TOP_BENCH_DIR)/Vacq_top_tb
 	else echo "check-bench-period: FAIL ($$passed of $(words $(TOP_BENCH_RUNS)) runs at $(CORE_PERIOD) ns;$$failed fail)"; exit 1; fi
 
 # ============================================================================
+# Sample reset across a start
+# ============================================================================
+
+# The top-level bench's start_reset run over its full sweep, 400 positions
+# after an ENABLE write and 400 after a core reset's release, at the
+# release's core period. The design description lists a short window of it.
+START_RESET_DIR   = $(CHECKS_DIR)/start_reset
+START_RESET_WORDS = +test=start_reset +period_ns=$(CORE_PERIOD)
+
+# One run: $(1) bench, $(2) log. It passes on BENCH PASS after both sweep
+# lines.
+define start_reset_run
+	@mkdir -p $(dir $(2))
+	@status=0; timeout $(CHECK_SECONDS) $(1) $(BENCH_RUN_WORDS) $(START_RESET_WORDS) > $(2) 2>&1 || status=$$?; \
+	counts=$$(sed -n 's/.* sweep after .*: \([0-9]*\) of \([0-9]*\) positions fail .*/\1 \2/p' $(2) | \
+	  awk '{ failed += $$1; total += $$2 } END { if (NR == 2) print failed, total }'); \
+	if [ $$status -eq 0 ] && [ -n "$$counts" ] && [ "$$(grep -v '^- ' $(2) | tail -n 1)" = "BENCH PASS" ] && \
+	   ! grep -q 'BENCH FAIL' $(2); then \
+	  echo "check-start-reset: PASS ($${counts% *} of $${counts#* } positions fail at $(CORE_PERIOD) ns)"; exit 0; fi; \
+	line=$$(grep -m1 'BENCH FAIL' $(2)); \
+	if [ -n "$$line" ]; then echo "check-start-reset: FAIL ($${line#*BENCH FAIL: }, see $(2))"; \
+	else echo "check-start-reset: FAIL (stopped with status $$status before a verdict, see $(2))"; fi; \
+	exit 1
+endef
+
+.PHONY: check-start-reset
+
+check-start-reset: $(TOP_BENCH_DIR)/Vacq_top_tb
+	$(call start_reset_run,$<,$(START_RESET_DIR)/run.log)
+
+# ============================================================================
+# Sample reset check on release 1.5's sequencer
+# ============================================================================
+
+# Release 1.5's sequencer leaves FLUSH after one cycle and can start on
+# FIFO flags computed before the last read took effect. check-start-reset-fault
+# runs the same sweep on a copy of the RTL with that sequencer and must
+# print a FAIL line and stop with an error.
+START_RESET_OLD_COMMIT = ac8a571
+START_RESET_OLD_RTL    = $(START_RESET_DIR)/old_rtl
+START_RESET_OLD_FILES  = $(SRAM_MODELS) $(CELL_MODELS) $(patsubst rtl/%,$(START_RESET_OLD_RTL)/%,$(RTL_FILES)) \
+                         tb/acq_bench_pkg.sv tb/acq_top_tb.sv
+
+$(START_RESET_OLD_RTL)/acq_sequencer.sv: $(RTL_FILES)
+	@mkdir -p $(@D)
+	@cp $(RTL_FILES) $(@D)/
+	@git show $(START_RESET_OLD_COMMIT):rtl/acq_sequencer.sv > $@ || \
+	  { echo "check-start-reset: FAIL (no sequencer from $(START_RESET_OLD_COMMIT))"; rm -f $@; exit 1; }
+	@! cmp -s $@ rtl/acq_sequencer.sv || \
+	  { echo "check-start-reset: FAIL (the sequencer of $(START_RESET_OLD_COMMIT) is the present one)"; rm -f $@; exit 1; }
+
+$(START_RESET_DIR)/old/Vacq_top_tb: $(START_RESET_OLD_RTL)/acq_sequencer.sv $(TOP_BENCH_FILES)
+	$(call build_bench,check-start-reset,$(@D),acq_top_tb,--assert $(START_RESET_OLD_FILES))
+
+.PHONY: check-start-reset-fault
+
+check-start-reset-fault: $(START_RESET_DIR)/old/Vacq_top_tb
+	$(call start_reset_run,$<,$(START_RESET_DIR)/old.log)
+
+# ============================================================================
 # Four-state reset
 # ============================================================================
 
@@ -554,7 +614,7 @@ check-sram-writes-fault: $(SRAM_WRITES_DIR)/old/Vacq_sram_writes_tb
 
 OWN_CHECKS = check-scan check-reset-x check-reset-x-period check-hold-share check-channels check-latency \
              check-latency-period check-ir check-flat check-rx-wires check-detect check-delay-line check-sram-writes \
-             check-beam-path check-bench-period
+             check-beam-path check-bench-period check-start-reset
 
 .PHONY: check-own
 

@@ -1995,6 +1995,130 @@ module acq_top_tb;
   endtask
 
   // ==========================================================================
+  // Sample reset at a start
+  // ==========================================================================
+
+  // A sample reset swept across the start that follows an ENABLE write and
+  // the one that follows a core reset's release. Every position is read
+  // back, and the run fails at its end with the count of failing positions.
+  localparam real         SWEEP_STOP_NS       = 1000.0;
+  localparam real         SWEEP_CORE_RESET_NS = 600.0;
+  localparam real         SWEEP_PULSE_NS      = 300.0;
+  localparam real         SWEEP_SETTLE_NS     = 1500.0;
+  localparam real         SWEEP_POSITION_NS   = 5000.0;
+  localparam logic [31:0] SWEEP_CONTROL       = CTRL_ENABLE | CTRL_IRQ_FIFO;
+
+  real sweep_from_ns = 0.0;
+  real sweep_to_ns = 200.0;
+  real sweep_step_ns = 0.5;
+  int  sweep_failures = 0;
+
+  function automatic int sweep_positions();
+    if (sweep_step_ns <= 0.0 || sweep_to_ns <= sweep_from_ns) return 0;
+    return int'($ceil((sweep_to_ns - sweep_from_ns) / sweep_step_ns - 1.0e-6));
+  endfunction
+
+  // Returns on the rising edge that ends the data phase of the next CTRL write
+  task automatic wait_control_write();
+    do @(negedge fabric_clk);
+    while (!(ahb_hready && ahb_hsel && ahb_htrans[1] && ahb_hwrite &&
+             ahb_haddr[11:2] == ADDRESS_CTRL[11:2]));
+    @(posedge fabric_clk);
+    do @(negedge fabric_clk);
+    while (!ahb_hready);
+    @(posedge fabric_clk);
+  endtask
+
+  task automatic sample_reset_pulse(input real offset);
+    #(offset);
+    sample_rst_n = 1'b0;
+    #(SWEEP_PULSE_NS);
+    sample_rst_n = 1'b1;
+  endtask
+
+  // A failing position is logged and its FIFO_ERROR cleared, so the next
+  // position starts clean
+  task automatic check_sweep_position(input string start, input real offset);
+    logic [31:0] status;
+
+    wait_ns(SWEEP_SETTLE_NS);
+    read_status(status);
+    if ((status & (STATUS_RUNNING | STATUS_FIFO_ERROR)) == STATUS_RUNNING && !irq) return;
+    sweep_failures++;
+    note($sformatf("sample reset %0.1f ns after %s: STATUS %h, irq %b", offset, start, status,
+                   irq));
+    if (status & STATUS_FIFO_ERROR) begin
+      ahb_write(ADDRESS_STATUS, STATUS_FIFO_ERROR);
+      fabric_cycles(1);
+      if (irq) fail({"irq high after the W1C of FIFO_ERROR, after ", start});
+    end
+  endtask
+
+  task automatic sweep_after_enable(input real offset);
+    ahb_write(ADDRESS_CTRL, CTRL_IRQ_FIFO);
+    wait_ns(SWEEP_STOP_NS);
+    expect_status(STATUS_RUNNING, 0, "stopped before the ENABLE write");
+    expect_start(0);
+    fork
+      ahb_write(ADDRESS_CTRL, SWEEP_CONTROL);
+      begin
+        wait_control_write();
+        sample_reset_pulse(offset);
+      end
+    join
+    check_sweep_position("the ENABLE write", offset);
+  endtask
+
+  task automatic sweep_after_core_reset(input real offset);
+    expect_start(0);
+    core_rst_n = 1'b0;
+    results_since_core_reset = 0;
+    wait_ns(SWEEP_CORE_RESET_NS);
+    core_rst_n = 1'b1;
+    sample_reset_pulse(offset);
+    check_sweep_position("the core reset", offset);
+  endtask
+
+  task automatic run_start_reset();
+    int positions;
+    int failures [2];
+    string starts [2];
+
+    load_case(0, "window1");
+    start_playback(0);
+    bench_reset();
+    start_case(0, CTRL_IRQ_FIFO);
+    wait_started(2);
+
+    positions = sweep_positions();
+    if (positions < 1)
+      fail($sformatf("bench: no position from %0.3f to %0.3f ns in %0.3f ns steps",
+                     sweep_from_ns, sweep_to_ns, sweep_step_ns));
+    starts = '{"the ENABLE write", "the core reset"};
+
+    // irq is checked at every position instead of by the monitor
+    irq_allowed = 1'b1;
+    foreach (starts[sweep]) begin
+      sweep_failures = 0;
+      for (int index = 0; index < positions; index++) begin
+        if (sweep == 0) sweep_after_enable(sweep_from_ns + index * sweep_step_ns);
+        else sweep_after_core_reset(sweep_from_ns + index * sweep_step_ns);
+      end
+      failures[sweep] = sweep_failures;
+      note($sformatf("sweep after %s: %0d of %0d positions fail (%0.1f to %0.1f ns, step %0.2f ns)",
+                     starts[sweep], failures[sweep], positions, sweep_from_ns,
+                     sweep_from_ns + (positions - 1) * sweep_step_ns, sweep_step_ns));
+    end
+    irq_allowed = 1'b0;
+    if (failures[0] + failures[1] != 0)
+      fail($sformatf("sample reset at a start: %0d and %0d of %0d positions fail after %s and %s",
+                     failures[0], failures[1], positions, starts[0], starts[1]));
+
+    wait_started(2);
+    expect_clean_status(0, "start_reset");
+  endtask
+
+  // ==========================================================================
   // Detection interrupt
   // ==========================================================================
 
@@ -2549,7 +2673,13 @@ module acq_top_tb;
     if (test_name == "slow_clocks") fabric_period_ns = FABRIC_LOCK_RATIO * core_period_ns;
     note($sformatf("test %s, core period %0.3f ns", test_name, core_period_ns));
 
+    // Sweep of the start_reset run
+    void'($value$plusargs("sweep_from_ns=%f", sweep_from_ns));
+    void'($value$plusargs("sweep_to_ns=%f", sweep_to_ns));
+    void'($value$plusargs("sweep_step_ns=%f", sweep_step_ns));
+
     watchdog_ns = test_name == "workload" ? 1_000_000.0 : 200_000.0;
+    if (test_name == "start_reset") watchdog_ns += 2 * sweep_positions() * SWEEP_POSITION_NS;
     fork
       begin
         #(watchdog_ns);
@@ -2570,6 +2700,7 @@ module acq_top_tb;
       "restart_overflow": run_restart_overflow();
       "threshold":        run_threshold();
       "slow_clocks":      run_slow_clocks();
+      "start_reset":      run_start_reset();
       default:            fail({"unknown test ", test_name});
     endcase
 

@@ -124,13 +124,14 @@ buffers straight into the partitions' input registers (u_fifo.rx_beat).
 4 Clocks
 ========
 
-core_clk (166.4 MHz, 6.010 ns, the RF synthesizer's 499.2 MHz divided by
-three), sample_clk (124.8 MHz, 8.012 ns, from the RF
-synthesizer) and fabric_clk (60 MHz, 16.666 ns) are asynchronous to each
-other, and the block needs no phase or frequency relation between them.
-Every crossing is synchronized inside the block. The chip's constraints must
-treat the three as asynchronous groups and must not time paths between
-them. In scan shift all three run at 25 MHz.
+core_clk may run at any frequency from 140 to 166.4 MHz, and the block is
+timed at 166.4 MHz (6.010 ns), the RF synthesizer's 499.2 MHz divided by
+three. core_clk, sample_clk (124.8 MHz, 8.012 ns, from the RF synthesizer)
+and fabric_clk (60 MHz, 16.666 ns) are asynchronous to each other, and the
+block needs no phase relation between them. Every crossing is synchronized
+inside the block. The chip's constraints must treat the three as
+asynchronous groups and must not time paths between them. In scan shift all
+three run at 25 MHz.
 
 Each clock enters on the west edge and has its root buffer (sg13g2_buf_16)
 in the west column. Its tree is built with clusters of at most 8 sinks, the
@@ -202,10 +203,10 @@ The result link is a valid and ready interface on core_clk. Its outputs
 come from flops beside the pins and result_ready reaches only the link's
 valid flags, so the ranging engine must register both ends across the
 channel. One result leaves per window, at most 160 core cycles after the
-window's last read, and the latency from the FIFO read to the beam
-magnitude is a constant 10 core cycles. A result that finds the previous
-one still held is dropped and counted, so the ranging engine should keep
-result_ready high or take each result within one window.
+sequencer issues the window's last read, and the latency from the FIFO read
+to the beam magnitude is a constant 10 core cycles. A result that finds the
+previous one still held is dropped and counted, so the ranging engine
+should keep result_ready high or take each result within one window.
 
 Each rx<m>_data carries four samples of 3-bit I and Q on every sample_clk
 edge, with no valid signal. The four buses must carry samples of the same

@@ -24,7 +24,7 @@ order. The reset column gives the value while the port's domain is in reset.
 ==================  ===  =====  ==========  ======  ==============================================
 Port                Dir  Width  Clock       Reset   Meaning
 ==================  ===  =====  ==========  ======  ==============================================
-core_clk            in   1                          core clock, 166.4 MHz
+core_clk            in   1                          core clock, 140 to 166.4 MHz
 sample_clk          in   1                          sample clock, 124.8 MHz, from the RF synthesizer
 fabric_clk          in   1                          AHB-Lite clock, 60 MHz
 core_rst_n          in   1      async               core domain reset, active low
@@ -92,11 +92,17 @@ rx<m>_data[6k+5:6k], with I in bits [6k+2:6k] and Q in bits [6k+5:6k+3],
 both 3-bit two's complement (-4 to 3). The four buses carry samples of the
 same instants on each edge.
 
-Beats are written into the FIFOs only while the sample path runs, which
-starts a few sample cycles after the sequencer leaves STOPPED. Beats at
-other times, and all beats while sample_rst_n is low, are ignored. The first
-beat read after a start is therefore not known at the port, which is why
-results are compared up to a whole-beat rotation of the phase (section 10).
+Beats are written into the FIFOs only while the sample path runs. The first
+beat written is the one on the fifth or sixth rising edge of sample_clk
+after the sequencer leaves STOPPED (two synchronizer flops, the run flop,
+the distribution flop and the FIFO's own sample_run flop). Beats at other
+times, and all beats while sample_rst_n is low, are ignored. The cycle in
+which the sequencer leaves STOPPED is not seen at the ports, so the first
+beat read after a start is not known there. Results are therefore compared
+up to a whole-beat rotation of the phase (section 10).
+
+A pause of sample_clk without a sample reset is not detected, and the beats
+before and after it are read as one stream.
 
 5 Result link
 =============
@@ -113,7 +119,8 @@ one-entry skid register and is loaded onto the link's output registers in
 the next cycle, so result_valid rises in the cycle after the skid register
 has taken the result. result_ready reaches only the valid flags, never the
 enables of the wide output registers. Results are loaded at most 160 core
-cycles after the window's last read.
+cycles after the cycle in which the sequencer issues the window's last read
+(the window boundary).
 
 A finished result is accepted when the link holds no untaken result, or when
 the held result is taken in that same cycle. Otherwise the new result is
@@ -219,10 +226,13 @@ DETECTED        set by a detection event, cleared by writing 1
 ==============  ======================================================================================
 
 RUNNING, RESULT_COUNT and DROP_COUNT are copies from the core's status
-snapshots, so they lag the core by up to about 20 fabric cycles. After a
-fabric reset alone, RESULT_COUNT and DROP_COUNT read 0 until the first
-snapshot arrives, and then the core's counts, which a fabric reset does not
-clear.
+snapshots, which also carry the events, so they lag the core by at most 16
+fabric cycles while both domains run. After a fabric reset alone,
+RESULT_COUNT and DROP_COUNT read 0 until the first snapshot arrives. A
+fabric reset does not clear the core's counts. The first snapshot after the
+reset can have been loaded before fabric_rst_n rose, or before it fell
+where the reset interrupted its capture (section 6.4), and its counts are
+as old as that load. The next snapshot brings the core's present counts.
 
 A window that ends with result_detect = 1 sends a detection event, whether
 its result is loaded onto the link or dropped. The event leaves the core one
@@ -284,8 +294,10 @@ is held in the core from the cycle it occurs until a snapshot is loaded, and
 that snapshot carries it. The fabric sets the STATUS bit in the cycle after
 it captures the snapshot. A detection sets DETECTED at most 16 fabric cycles
 after its result is loaded onto the link (result_valid rises), or after the
-cycle in which a dropped result would have been loaded. No event is lost
-while both domains run.
+cycle in which a dropped result would have been loaded. A drop sets
+RESULT_DROP within the same bound after that cycle, and a FIFO error sets
+FIFO_ERROR at most 16 fabric cycles after the sequencer enters the flush
+that it causes. No event is lost while both domains run.
 
 Results finish at least 124 core cycles (745.2 ns, 44.7 fabric cycles) apart, so at
 60 MHz each detection has reached DETECTED before the next window ends.
@@ -311,14 +323,15 @@ core    The STATUS bits keep their values. A detection whose result was loaded (
 sample  No effect. A window that completes despite the reset (section 3.2 of the
         specification) sends its events as usual.
 fabric  CTRL, FIFO_ERROR, RESULT_DROP and DETECTED return to 0, and CONFIG_PENDING
-        is 1 until the reset values reach the core. The first access after the
-        reset reads DETECTED = 0. The core keeps its held events, and a snapshot
-        whose capture the reset interrupted is captured again after the fabric
-        leaves reset. A detection whose result was loaded more than 16 fabric
-        cycles before fabric_rst_n falls does not set DETECTED again. One loaded
-        after fabric_rst_n falls sets it by 20 fabric cycles after fabric_rst_n
-        rises. For one loaded within the 16 cycles before the fall the order is
-        free, so it can be seen both before and after the reset.
+        is 1 until the reset values reach the core. An access in the first cycle
+        after the registers leave reset reads DETECTED = 0. The core keeps its
+        held events, and a snapshot whose capture the reset interrupted is
+        captured again after the fabric leaves reset. A detection whose result
+        was loaded more than 16 fabric cycles before fabric_rst_n falls does not
+        set DETECTED again. One loaded after fabric_rst_n falls sets it by 20
+        fabric cycles after fabric_rst_n rises. For one loaded within the 16
+        cycles before the fall the order is free, so it can be seen both before
+        and after the reset.
 ======  ================================================================================
 
 After a core reset alone or a sample reset alone, the fabric's registers
@@ -389,7 +402,9 @@ W1C write to DETECTED near a detection              A detection whose result was
                                                     behind the write may return 0. One loaded more than 16 fabric
                                                     cycles before is cleared. In between the order is free. A W1C
                                                     write that takes effect at the same edge as the captured
-                                                    event loses to it, as for every STATUS bit.
+                                                    event loses to it, as for every STATUS bit. The same holds
+                                                    for RESULT_DROP and FIFO_ERROR, counted from the cycles
+                                                    of section 6.4.
 Detections in consecutive windows while the         Only while the fabric is held in reset or its clock is slow
 status crossing is busy                             or stopped (section 6.4). The detections share one snapshot,
                                                     DETECTED is 0 at the first access after the fabric runs
@@ -466,6 +481,12 @@ after the first global placement. In shift mode (scan_mode and scan_en both
 1), scan_mode holds every reset inactive at every consumer, including the
 inputs of the top's three reset synchronizers, so a tester may hold the
 reset ports low while it shifts.
+
+The function is defined in func mode only. From the first shift cycle the
+state and the outputs are undefined, and the RTL's assertions need not
+hold, until every domain has been reset after scan_mode falls. Holding the
+reset ports low through the shift, until scan_mode has fallen, gives these
+resets.
 
 10 Checking results at the ports
 ================================

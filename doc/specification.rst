@@ -174,8 +174,8 @@ stays 10 cycles, which the project's latency check measured as constant.
 2.3 Result rate
 ---------------
 
-The core runs at 166.4 MHz and the beats arrive at 124.8 MHz, so the
-sequencer reads on 75% of core cycles and the sustained sample rate is
+The beats arrive at 124.8 MHz, so the sequencer reads on 75% of core
+cycles at 166.4 MHz and on 89% at 140 MHz, and the sustained sample rate is
 499.2 Msps on every antenna. A symbol lasts 124 beats (993.6 ns), so a
 window of W symbols gives one result every W x 993.6 ns.
 
@@ -217,8 +217,9 @@ following events:
 * ENABLE becomes 0.
 * Any fifo_error is 1.
 * The synchronized run_acknowledge falls after it had risen (a sample reset).
-* At a window boundary, the captured code or window length differs from the
-  active one.
+* At a window boundary, the captured CODE_POS, CODE_NEG or WINDOW.LENGTH
+  differs bit for bit from the active one, so rewriting a 0 element from 00
+  to 11 also restarts.
 
 A window boundary is the cycle in which the last read of a window is issued.
 A window whose last read has not been issued when FLUSH is entered is
@@ -463,7 +464,8 @@ two windows' last groups.
 
 Every completed window gives one result, whether or not it detects. The
 result is loaded onto the result link at most 160 core cycles after the
-window's last read, and the testbench checks this bound for every result.
+cycle in which the sequencer issues the window's last read (the window
+boundary), and the testbench checks this bound for every result.
 The last group's flags are written about 20 cycles after its read, and the
 search reads eight phases a cycle, so it takes 62 cycles. The finished
 result then waits one cycle in the result link's skid register before it is
@@ -608,6 +610,9 @@ core_clk    166.4 MHz  6.010 ns    FIFO read sides, delay lines, matched filters
 sample_clk  124.8 MHz  8.012 ns    FIFO write sides, sample run bridge
 fabric_clk  60 MHz     16.666 ns   AHB-Lite registers, interrupt
 ==========  =========  ==========  ======================================================
+
+core_clk may run at any frequency from 140 to 166.4 MHz. The table gives
+the frequency at which the constraints time it.
 
 The modes are func (scan_mode = 0, scan_en = 0) and shift (scan_mode = 1,
 scan_en = 1). In shift mode all three clocks run at 25 MHz (40 ns).
@@ -945,7 +950,7 @@ Tree            a binary tree along the spine, three levels, one    wires of 1,1
 Taps            the tree's eight last buffers, and a twin of each   the tree builder's trees of the top's
                 for the clock gates                                 registers and of the gate copies
 Column taps     at the tree's last node above the east column, one  the east column's registers below the
-                for each 400 um band of the column's registers     strip
+                for each 400 um band of the column's registers      strip
 Partition run   from beside the port buffer along the partitions'   a buffer one row above each
                 north edges, a repeater at each partition's pin     partition's clock pin, which drives the
                                                                     pin alone
@@ -1279,7 +1284,8 @@ static IR drop                     1.5% in a partition, 1.5% at the top, 3% toge
 partition starting utilization     at most 52% when the outline is derived (51.9% at release 1.2);
                                    at most 60% on release 1.2's outline (about 55% at release 1.3)
 channel between partitions         25 um at most, 20.16 um in the floorplan
-result latency                     one result per window, loaded within 160 core cycles of the last read
+result latency                     one result per window, loaded within 160 core cycles of the window
+                                   boundary
 =================================  ======================================================================
 
 12 Reference model and test cases

@@ -339,6 +339,7 @@ foreach partition $partitions {
   set east [expr {[[$partition getBBox] xMin] + [tcl::mathfunc::max {*}$pin_x]}]
   set copy_rows [expr {int(ceil($copy_area / $copy_density / (double($east - $west) / $dbu) / $row_height))}]
   set copy_south [expr {[[$partition getBBox] yMax] + round($row_height * $dbu)}]
+  set code_east($index) $east
   set region [odb::dbRegion_create $block code$index]
   odb::dbBox_create $region $west $copy_south $east [expr {$copy_south + round($copy_rows * $row_height * $dbu)}]
   $region setRegionType INCLUSIVE
@@ -346,6 +347,44 @@ foreach partition $partitions {
     $region addInst $inst
   }
   puts [format "region code%d: %d instances in %d rows over %.2f um" $index [llength $members] $copy_rows [expr {double($east - $west) / $dbu}]]
+}
+
+# The sequencer's registers of each partition's FIFO flags stand above the
+# flag pins, east of the code copy. A flag leaves the partition about 3.2 ns after its clock pin
+# at the slow corner, which leaves no time for the strip's length, while
+# the register's own output has a whole cycle to reach the sequencer.
+set flag_pins {fifo_ready fifo_idle fifo_error}
+set flag_width 40.0
+foreach partition $partitions {
+  set index [lsearch $partitions $partition]
+  set members {}
+  foreach name $flag_pins {
+    foreach load [[[$partition findITerm $name] getNet] getITerms] {
+      if {[$load isInputSignal] && [[[$load getInst] getMaster] isSequential]} {
+        dict set members [$load getInst] 1
+      }
+    }
+  }
+  set members [dict keys $members]
+  if {[llength $members] != [llength $flag_pins]} {
+    error "partition [$partition getName]: flag registers [lmap inst $members {$inst getName}], expected [llength $flag_pins]"
+  }
+  set flag_area 0.0
+  foreach inst $members {
+    set master [$inst getMaster]
+    set flag_area [expr {$flag_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+  set west [expr {$code_east($index) + $site_dbu}]
+  set east [expr {$west + round($flag_width / $site_width) * $site_dbu}]
+  set flag_rows [expr {int(ceil($flag_area / $copy_density / $flag_width / $row_height))}]
+  set flag_south [expr {[[$partition getBBox] yMax] + round($row_height * $dbu)}]
+  set region [odb::dbRegion_create $block flags$index]
+  odb::dbBox_create $region $west $flag_south $east [expr {$flag_south + round($flag_rows * $row_height * $dbu)}]
+  $region setRegionType INCLUSIVE
+  foreach inst $members {
+    $region addInst $inst
+  }
+  puts [format "region flags%d: %s in %d rows" $index [join [lmap inst $members {$inst getName}] " "] $flag_rows]
 }
 
 # ============================================================================

@@ -232,10 +232,16 @@ window whose last read is issued before that completes. Within that span
 the order is free, so a window whose last read falls there may or may not
 give a result.
 
-FLUSH lasts until the reads already issued have been taken and then moves to
-STOPPED. With ENABLE still 1, the sequencer starts again from STOPPED. Every
-start reads a fill symbol, restarts result_window at 0 and uses the floor
-threshold for its first window.
+FLUSH lasts five cycles and then moves to STOPPED. A read issued before
+FLUSH moves the FIFOs' read pointers by the end of FLUSH's first cycle, and
+the registered fifo_flush clears them at the end of the second, together
+with a read issued in the cycle that enters FLUSH. The fifo_idle and
+fifo_error flags computed from the cleared pointers reach the top's input
+flops by the end of the fourth cycle and the idle check's second flop by
+the end of the fifth, so the start check in STOPPED reads only flags
+computed after the flush. With ENABLE still 1, the sequencer starts again
+from STOPPED. Every start reads a fill symbol, restarts result_window at 0
+and uses the floor threshold for its first window.
 
 Code and window length become active only when leaving STOPPED. A change of
 either while running takes effect through the restart above. THR_FLOOR,
@@ -671,7 +677,11 @@ an unwritten entry. The run_acknowledge flop resets with the write side, and
 its fall reaches the sequencer through one two-flop synchronizer, 2 to 3
 core cycles after sample_rst_n asserts. The false level needs a
 synchronizer, the fifo_ready flop and the top's input flop, so it arrives
-at least one cycle later, when the sequencer is already in FLUSH.
+at least one cycle later, when the sequencer is already in FLUSH. A read
+issued just before FLUSH can move a read pointer away from the reset write
+pointer in FLUSH's first cycle, and its false level reaches the top's input
+flops in the third. FLUSH outlasts it (section 3.2), so the level never
+reaches START, FILL or RUN, where it would record a FIFO error.
 The reads decided before are covered by the read threshold of section 5.2.
 The RTL must keep the acknowledge path shorter than the ready path.
 
@@ -789,6 +799,8 @@ North strip    full width x 332.64 um              stream transport registers, s
                                                    the core reset's retiming flop at the middle
 Code copies    88.04 um x 24 rows (four)           each partition's copy of the code masks (62 flops and a clock
                                                    gate), in the strip just above the partition's code pins
+Flag flops     39.84 um x 3 rows (four)            the sequencer's fifo_ready, fifo_idle and fifo_error flops of
+                                                   the partition, east of its code copy
 West column    102.24 um wide                      reset synchronizers, AHB registers, fabric reset retiming
                                                    flop, clock roots, scan ports
 East column    201.60 um wide                      result link output registers and the logic that feeds them
@@ -904,6 +916,14 @@ on a gated clock and load the masks when the sequencer's code_load flag is
 1, a cycle after each start. The masks change only at a start, and the
 extra cycles are hidden because the first read waits for FIFOs that are
 empty at every start and the fill symbol is never accumulated or streamed.
+
+The sequencer's registers of each partition's three FIFO flags (the top's
+input flops of section 5.2) are placed in a region of three rows and 39.84
+um just east of that partition's code copy, above its flag pins. A flag
+leaves a partition about 3.2 ns after the partition's clock pin at the slow
+corner, which leaves too little of the 6.010 ns cycle for the 3.5 mm
+between the east partition and the sequencer, while the flop's own output
+has a whole cycle to reach the sequencer.
 
 The die limit of 6,800,000 um2 is a goal of release 1.2, under the locked
 limits' outline goal of 7,600,000 um2 for the top, and the partition's

@@ -453,11 +453,13 @@ at the ports can show it are given in the following table.
        returned to 0 and the other not yet. The read pointer returns first
        in FLUSH, in STOPPED and after a core reset. The write pointer returns
        first in a sample reset, which the sequencer sees through
-       run_acknowledge at least one cycle before the level (specification,
-       section 7.3). The sequencer therefore sees the term only outside
-       START, FILL and RUN, where a FIFO error records no event, and the term
-       falls in the cycle in which fifo_idle rises, so it never delays a
-       start. An overflow raises
+       run_acknowledge at least one cycle before the level, and a read
+       issued just before the flush gives its level within FLUSH, which
+       lasts until the flags of the cleared read pointers have arrived
+       (specification, sections 3.2 and 7.3). The sequencer therefore sees
+       the term only outside START, FILL and RUN, where a FIFO error records
+       no event, and the term falls in the cycle in which fifo_idle rises,
+       so it never delays a start. An overflow raises
        the synchronized write error while the level stays at 16 or below.
        The term could act alone only if the core missed the fall of
        run_acknowledge, with the core clock stopped through a whole sample

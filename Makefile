@@ -202,9 +202,10 @@ check-releases: $(addprefix layout-,$(RELEASES))
 # Continuous integration
 # ============================================================================
 
-# The function checks of both levels, the partition through global
-# placement with its equivalence, and the early constraint checks of both
-# levels: the top's on its synthesized netlist, which CI does not place.
+# The function checks of both levels, the top's start_reset sweep (the
+# sign-off command takes at most twelve bench runs), the partition through
+# global placement with its equivalence, and the early constraint checks of
+# both levels: the top's on its synthesized netlist, which CI does not place.
 CI_DIR = build/ci
 
 .PHONY: ci ci-function ci-layout ci-early
@@ -216,6 +217,7 @@ CI_CORES ?= 12
 ci-function:
 	signoff run signoff/acq_top.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_DIR)/acq_top_function
 	signoff run signoff/acq_channel.toml --only lock,design,bench,mutants -j $(CI_CORES) --out $(CI_DIR)/acq_channel_function
+	$(MAKE) check-start-reset
 
 ci-layout: place-channel
 	$(MAKE) floorplan-check equiv-channel-placed check-cells

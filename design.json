@@ -94,8 +94,7 @@
       "+test=lead_wrap",
       "+test=restart_overflow",
       "+test=threshold +seed=3",
-      "+test=slow_clocks",
-      "+test=start_reset +sweep_from_ns=136 +sweep_to_ns=161"
+      "+test=slow_clocks"
     ]
   },
   "spec": "doc/specification.rst",

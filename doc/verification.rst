@@ -221,8 +221,9 @@ the plusarg +test=NAME, and threshold runs with +seed=3.
        1 us stopped, and over the first 200 ns after the release of a 600 ns
        core reset. 1.5 us after the sample reset ends, STATUS must show
        RUNNING without FIFO_ERROR and irq must be 0. Plusargs set the span
-       and step. The design description lists 136 to 160.5 ns, and
-       check-start-reset runs the whole sweep.
+       and step. The sign-off command takes at most twelve runs, so this
+       run is not in the design description, and make check-start-reset
+       runs it in continuous integration and in check-own.
      - R7
 
 The twelve runs pass in the sign-off command's bench check of the top at

@@ -175,7 +175,7 @@ check-bench-period: $(TOP_BENCH_DIR)/Vacq_top_tb
 
 # The top-level bench's start_reset run over its full sweep, 400 positions
 # after an ENABLE write and 400 after a core reset's release, at the
-# release's core period. The design description lists a short window of it.
+# release's core period. Continuous integration runs it as well.
 START_RESET_DIR   = $(CHECKS_DIR)/start_reset
 START_RESET_WORDS = +test=start_reset +period_ns=$(CORE_PERIOD)
 

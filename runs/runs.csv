@@ -100,3 +100,12 @@ r15-st-2,acq_top,eco,ae606e2,-0.094,-0.09,0.087,0,0,,"make study-stability on th
 r15-ch-w,acq_channel,signoff,ae606e2,0.515,0.00,0.071,0,0,413966,"release 1.5 whole run with --record and the kit's extra DRC rules (1,185 s), in a clean worktree: SIGNOFF PASS, 30 checks; period 6.010 ns, frozen against release 1.4's DEFs, goals (setup, hold, power 37.90 mW); IR drop 0.147% VDD, 0.084% VSS; 352 spare cells"
 r15-top-w,acq_top,signoff,ae606e2,0.398,0.00,0.084,0,0,1090681,"release 1.5 whole run with --record and the kit's extra DRC rules (862 rules, no marker, 7,684 s): SIGNOFF PASS, 31 checks, levels, frozen and goals (setup, hold, period, die, power 201.5 mW); IR drop 0.114% VDD, 0.216% VSS; mutants 27 of 30; check-own 15 of 15 (flat +0.278/+0.085 ns)"
 r15-rel,acq_top,signoff,634046d,0.398,0.00,0.084,0,0,1090681,"release 1.5 release run in a fresh clone (layouts at 0e7d299, the same DEFs): SIGNOFF PASS acq_channel 31 checks and acq_top 32 checks with the release flag; check-releases 20 of 20 digests; make handoff 39 files"
+fm-1,acq_top,eco,ffcf6b2,0.073,0.00,0.089,0,0,,"FLUSH mend on release 1.5's flow: u_channel3 fifo_ready to u_sequencer.ready_flags[3], 3.22 ns in the partition and 2.2 mm on two buf_2 repeaters to the sequencer at x = 1.06 mm; 0.94% hold cells; not kept"
+fm-2,acq_top,eco,654ad91,0.263,0.00,0.078,0,0,,"flag flops in a region above each partition's flag pins; worst path the peak tracker's candidate to running register; 0.92% hold cells; mean insertion 2.407 ns"
+fm-2,acq_top,signoff-partial,654ad91,0.346,0.00,0.099,,,,"signoff run --only slack,electrical: both pass"
+fm-st-1,acq_top,eco,647b4a0,0.134,0.00,,0,0,,"make study-stability on fm-2's flow: r14-d2's best-beam change 0.129 ns under the main build's +0.263 ns (bound 0.15 ns, met); worst path u_result_link.drop_event to drop_count[15]"
+fm-ch-w1,acq_channel,signoff,647b4a0,0.515,0.00,0.071,0,0,413966,"whole run with --record in a clean worktree: SIGNOFF PASS, 30 checks, 37.90 mW; the partition's RTL, flow and layout are release 1.5's"
+fm-top-w1,acq_top,signoff,647b4a0,,,,,,,"whole run stopped after the design check failed: 'bench/runs: 13 runs (at most 12)' with the short start_reset run listed in the design description"
+fm-clk,acq_top,eco,654ad91,,,,,,,"make study-clock on fm-2: mean insertion 2.407 ns slow, partition pins 0.521 to 1.457 ns, 2,488 tree cells, clock network 12.40 mW typical; 94 of 117 register groups over 0.40 ns of unshared clock path, largest 1.771 ns (target missed)"
+fm-ch-w2,acq_channel,signoff,87f3953,0.515,0.00,0.071,0,0,413966,"whole run with --record and the kit's extra DRC rules (729 s) in a clean worktree: SIGNOFF PASS, 30 checks, 37.90 mW; IR drop 0.147% VDD, 0.084% VSS; mutants 29 of 30 (19 of 20 control); the same DEF as release 1.5's"
+fm-top-w2,acq_top,signoff,87f3953,0.346,0.00,0.099,0,0,1082371,"whole run with --record and the kit's extra DRC rules (862 rules, no marker, 3,938 s): SIGNOFF PASS, 31 checks, levels, frozen and goals (setup, hold, period, die, power 200.77 mW); IR drop 0.151% VDD, 0.224% VSS; mutants 27 of 30 (18 of 20); check-own 16 of 16 (flat +0.154/+0.088 ns, flat setup target of +0.20 ns missed); check-cells 18 files; same DEF and GDS as fm-2"

@@ -367,17 +367,19 @@ and mutants) and are given in the following table.
 ===========  ==================================  ======================================
 Level        Coverage                            Mutants caught (bar)
 ===========  ==================================  ======================================
-Top          99.55% of lines (667 of 670),       27 of 30 over all modules (26), 19 of
-             99.23% of branches (259 of 261)     20 in control logic (14)
-Partition    not run                             30 of 30 over its modules (26), 19 of
+Top          99.31% of lines (721 of 726),       27 of 30 over all modules (26), 18 of
+             98.93% of branches (277 of 280)     20 in control logic (14)
+Partition    not run                             29 of 30 over its modules (26), 19 of
                                                  20 in control logic (14)
 ===========  ==================================  ======================================
 
-Both rows come from the release run of each level (doc/release.rst), on
-the current bench.
+Both rows come from the whole runs of each level at commit 87f3953, on the
+current bench.
 
-The lines not covered are the default item of the AHB register decode and
-a stop of the sequencer in START, before the first read.
+The lines not covered are the default item of the AHB register decode, a
+stop of the sequencer in START before the first read, which only the
+start_reset run makes, and the default item of the sequencer's state case,
+which no state reaches.
 
 The partition's fifteen former survivors lay in the matched filter's
 carry-save tree, the code port and the SRAM read data, and needed full
@@ -389,9 +391,8 @@ BEAMS = 8. With the full-scale starts moved ahead of the workload's
 windows, in a copy of the bench, each of the fifteen fails in a full-scale
 case.
 
-The top's four survivors and the reason why no legal short run at the
-ports can show them are given in the following table. The last is in
-control logic.
+The top's five survivors and the reason why no run of the bench shows them
+are given in the following table. The last two are in control logic.
 
 .. list-table::
    :header-rows: 1
@@ -431,6 +432,12 @@ control logic.
        a stream shows the mutant only through the RTL's assertion that the
        four partitions stream in the same cycles, and the sign-off
        command's mutants run without assertions.
+   * - The sequencer's start held at 1 as the load condition of code_pos
+     - code_pos then follows the configuration, so a change of CODE_POS
+       alone while running never restarts acquisition. No run changes
+       CODE_POS alone while enabled. A run that does and expects the
+       restart at the next window boundary would catch it, and none has
+       been added, so the survivor is a listed miss.
 
 The partition's sample reset retiming flop held released survived the four
 resets of reset_sample with the clock running, because the stopped
@@ -737,3 +744,26 @@ cycles old, where the interface specification allows 16. The spare flops of
 release 1.5 are no scan flops and join no chain, and the scan shift check
 (make check-scan) flushes the chains as before.
 
+
+13 Sequencer FLUSH after release 1.5
+====================================
+
+FLUSH lasts five cycles (specification, section 3.2), so that a start
+never reads FIFO flags computed before the flush. The top-level bench's
+start_reset run and the checks of the following table cover the change.
+
+=================================  ====================================================================
+Check                              Purpose and result
+=================================  ====================================================================
+make check-start-reset             start_reset over both sweeps of 400 positions at 6.010 ns: 0 of
+                                   800 fail. It is part of check-own and of continuous integration.
+make check-start-reset-fault       the same sweep with the sequencer of commit ac8a571: 13 of 400
+                                   positions after the ENABLE write and 8 of 400 after the core
+                                   reset read FIFO_ERROR with irq at 1, so it fails as it must. It
+                                   is not part of check-own.
+=================================  ====================================================================
+
+The whole runs at commit 87f3953 gave the coverage and mutants of section
+6. The sweeps use the bench's default clock phases only, and the
+start_reset run is not among the sign-off's bench runs, which the command
+limits to twelve, so gate simulation and mutants do not run it.

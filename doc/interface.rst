@@ -406,10 +406,10 @@ W1C write to DETECTED near a detection              A detection whose result was
                                                     for RESULT_DROP and FIFO_ERROR, counted from the cycles
                                                     of section 6.4.
 Detections in consecutive windows while the         Only while the fabric is held in reset or its clock is slow
-status crossing is busy                             or stopped (section 6.4). The detections share one snapshot,
-                                                    DETECTED is 0 at the first access after the fabric runs
-                                                    again and is set once within 20 fabric cycles. A W1C write
-                                                    then clears it for good.
+status crossing is busy                             or stopped (section 6.4). The detections share one snapshot
+                                                    and set DETECTED once, within 20 fabric cycles after the
+                                                    fabric runs again (section 6.4). A W1C write then clears it
+                                                    for good.
 IRQ_DETECT_ENABLE written to 1 while DETECTED is    irq rises one fabric cycle after the write takes effect and
 already 1                                           stays until DETECTED is cleared or the enable is written 0.
 SRAM read and write of one address                  Cannot happen. A group is written 3 cycles after its read and

@@ -313,6 +313,14 @@ set sram_hold_margin  0.10
 set partition_clock_pins  {core_clk sample_clk}
 set partition_hold_margin 0.15
 
+# Late input budgets of the top are raised by this much in the flow (the
+# top's functional constraints). Flat timing counts them from the mean
+# clock arrival over both levels' registers, 0.10 ns later at the slow
+# corner than over the top's alone, and the partition's view reads a scan
+# input up to 0.04 ns early: flat timing of fm-2 found the top's input
+# paths 0.10 to 0.15 ns shorter than the top's own timing.
+set ::port_flat_allowance 0.15
+
 # Hold margin added after the tree. The top repairs hold there alone, on the
 # placement's estimate, which the extraction then finds up to 0.05 ns
 # shorter at the fast corner; 0.07 ns more took 2,490 hold cells.

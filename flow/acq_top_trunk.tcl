@@ -128,9 +128,9 @@ set centre_net [trunk_run clock_trunk_spine $net [list $column_x $strip_corner $
 # A node has one buffer for each branch, which drives the wire to the
 # node below. The last level's buffers are the taps, whose nets the tree
 # builder takes from there to the sinks. Each tap has a twin for the clock
-# gates near it, so that a gate's clock comes from a small tree of gates
-# alone and its registers, a gate and a gated tree further on, arrive
-# about as early as the tap's registers without a gate.
+# gates near it, so that a gate's clock comes early, from buffers that feed
+# gates alone, and its registers, a gated tree further on, arrive not much
+# later than the tap's registers without a gate.
 set gate_taps {}
 set nodes [list [list $centre $centre_net]]
 set node_nets [dict create 0 $nodes]
@@ -163,9 +163,11 @@ set taps $nodes
 # Sinks onto the taps
 # ============================================================================
 
-# Sinks in the strip go to the nearest tap. Sinks in a column below the
-# strip go to column taps, one for each band of the column's height, fed
-# from the last node above the column beside the strip's own taps.
+# Sinks in the strip go to the nearest tap, clock gates to the nearest gate
+# tap. Registers in a column below the strip go to column taps, one for
+# each band of the column's height, and the column's gates to a gate tap
+# of their own, all fed from the last node above the column beside the
+# strip's own taps.
 set strip_sinks {}
 set column_sinks {}
 foreach sink $sinks {
@@ -190,13 +192,15 @@ proc nearest {items x} {
 }
 
 set tap_loads {}
+set gate_sinks {}
 foreach sink $strip_sinks {
   lassign $sink pin x y
   if {$trunk_gate_taps && [string match *lgcp* [[[$pin getInst] getMaster] getName]]} {
     set tap [lindex [nearest $gate_taps $x] 1]
-  } else {
-    set tap [lindex [nearest $taps $x] 1]
+    dict lappend gate_sinks [$tap getName] $sink
+    continue
   }
+  set tap [lindex [nearest $taps $x] 1]
   $pin connect $tap
   dict incr tap_loads [$tap getName]
 }
@@ -212,11 +216,34 @@ foreach side {west east} {
   if {![llength $members]} {
     continue
   }
+  set parent [nearest $parents [lindex $members 0 1]]
+
+  # The column's clock gates get a gate tap of their own
+  if {$trunk_gate_taps} {
+    set column_gates {}
+    set column_registers {}
+    foreach sink $members {
+      if {[string match *lgcp* [[[[lindex $sink 0] getInst] getMaster] getName]]} {
+        lappend column_gates $sink
+      } else {
+        lappend column_registers $sink
+      }
+    }
+    if {[llength $column_gates]} {
+      set tap [trunk_stage clock_column_gate_tap_$side [lindex $parent 0] $spine_y [lindex $parent 1]]
+      lappend gate_taps [list [lindex $parent 0] $tap]
+      dict set gate_sinks [$tap getName] $column_gates
+    }
+    set members $column_registers
+    if {![llength $members]} {
+      continue
+    }
+  }
+
   set members [lsort -real -index 2 $members]
   set low  [lindex $members 0 2]
   set high [lindex $members end 2]
   set bands [expr {max(1, int(ceil(($high - $low) / $trunk_column_band)))}]
-  set parent [nearest $parents [lindex $members 0 1]]
   for {set band 0} {$band < $bands} {incr band} {
     set tap [trunk_stage clock_column_tap_${side}_$band [lindex $parent 0] $spine_y [lindex $parent 1]]
     lappend taps [list [lindex $parent 0] $tap]
@@ -227,6 +254,52 @@ foreach side {west east} {
       set members [lrange $members 1 end]
     }
   }
+}
+
+# ============================================================================
+# Clock gates onto their taps
+# ============================================================================
+
+# A gate tap drives one buffer beside each cluster of at most clock_fanout
+# gates, and the tree builder leaves these nets alone. A gate's clock then
+# passes one cell between its tap and the gate, where the tree builder
+# puts a root and a leaf buffer, so the gated registers, which are most of
+# the top's, hang about 0.2 ns less below the trunk's root.
+proc split_by_count {points most} {
+  if {[llength $points] <= $most} {
+    return [list $points]
+  }
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $points]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_by_count [lrange $sorted 0 [expr {$half - 1}]] $most] \
+                 [split_by_count [lrange $sorted $half end] $most]]
+}
+
+set gate_feed_nets {}
+set feed_master [$db findMaster $trunk_gate_feed_buffer]
+dict for {tap_name members} $gate_sinks {
+  set tap [$block findNet $tap_name]
+  set clusters [split_by_count $members $clock_fanout]
+  if {[llength $clusters] > $clock_fanout} {
+    error "$tap_name feeds [llength $members] clock gates, more than $clock_fanout clusters"
+  }
+  set index 0
+  foreach cluster $clusters {
+    set x [expr {[tcl::mathop::+ {*}[lmap member $cluster {lindex $member 1}]] / [llength $cluster]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap member $cluster {lindex $member 2}]] / [llength $cluster]}]
+    set feed [trunk_stage [string map {_clock {}} $tap_name]_feed_$index $x $y $tap $feed_master]
+    foreach member $cluster {
+      [lindex $member 0] connect $feed
+    }
+    lappend gate_feed_nets $feed
+    dict set tap_loads [$feed getName] [llength $cluster]
+    incr index
+  }
+  dict set tap_loads $tap_name [llength $clusters]
 }
 
 # ============================================================================
@@ -254,16 +327,18 @@ foreach entry [lsort -real -index 1 $partition_pins] {
 # Wiring rule and hold on the trunk
 # ============================================================================
 
-set taps [concat $taps $gate_taps]
+# Gate taps and their feeds are wired without the rule, as the taps are
+set unruled [concat [lmap tap $taps {lindex $tap 1}] [lmap tap $gate_taps {lindex $tap 1}] $gate_feed_nets]
 create_ndr -name clock_trunk {*}$trunk_rule
 foreach net $trunk_nets {
-  if {[lsearch -exact [lmap tap $taps {lindex $tap 1}] $net] < 0} {
+  if {[lsearch -exact $unruled $net] < 0} {
     assign_ndr -ndr clock_trunk -net [$net getName]
   }
 }
 set_dont_touch [get_cells [lmap inst $trunk_cells {$inst getName}]]
 
 set trunk_tap_nets [lmap tap $taps {[lindex $tap 1] getName}]
+set taps [concat $taps $gate_taps]
 set trunk_lines [list [format "%-34s %9d cells, %d taps, spine at %.2f um" "core clock trunk" \
   [llength $trunk_cells] [llength $taps] $spine_y]]
 dict for {name loads} $tap_loads {

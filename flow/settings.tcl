@@ -273,6 +273,9 @@ set trunk_rule           {-width *2 -spacing *2}
 # from 0.62 to 1.02% of cell area, for 0.3 mW less clock power.
 set trunk_gate_taps      1
 
+# Buffer beside each cluster of clock gates on a gate tap
+set trunk_gate_feed_buffer sg13g2_buf_8
+
 # Cells of the tree builder's trees below the taps. With sg13g2_buf_16
 # among them the trees took 700 of it, and the clock network 14.5 mW at
 # the typical corner against 13.0 mW without, for 0.17 ns less insertion.

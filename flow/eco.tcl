@@ -182,6 +182,50 @@ proc relieve_hold_cells {setup_margin hold_margin corners} {
   return $swapped
 }
 
+# Repeaters of the runs that cross the top from a port or a partition pin,
+# on every path under the margin at the slow corner, each taken to the
+# strong size of its kind. Setup repair sizes them only as far as the
+# top's own timing asks, which reads a partition through its view, and a
+# run on buf_2 cells takes 0.6 to 0.9 ns a stage. Returns the swapped
+# cells.
+proc strengthen_runs {setup_margin} {
+  global block run_sizes
+  set swapped {}
+  foreach path [find_timing_paths -path_delay max -scenes slow -slack_max $setup_margin -group_path_count 1000 -endpoint_path_count 1] {
+    set points [get_property $path points]
+    set run 0
+    set cells {}
+    foreach point $points {
+      set name [get_full_name [get_property $point pin]]
+      if {[string first / $name] < 0} {
+        set run 1
+        continue
+      }
+      set inst [$block findInst [file dirname $name]]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      if {[[$inst getMaster] isBlock]} {
+        set run 1
+      } elseif {[dict exists $run_sizes [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+        lappend cells $inst
+      }
+    }
+    if {!$run} {
+      continue
+    }
+    foreach inst $cells {
+      set master [[$inst getMaster] getName]
+      if {![dict exists $run_sizes $master]} {
+        continue
+      }
+      $inst swapMaster [[ord::get_db] findMaster [dict get $run_sizes $master]]
+      lappend swapped [$inst getName]
+    }
+  }
+  return $swapped
+}
+
 # ============================================================================
 # Extracted timing before
 # ============================================================================
@@ -220,6 +264,10 @@ set repairs(design) [instance_changes $block $snapshot]
 
 # Setup at the slow corner, first through the hold cells that it can spare
 set snapshot [instance_snapshot $block]
+set strengthened {}
+if {$level eq "acq_top"} {
+  set strengthened [strengthen_runs $eco_setup_margin]
+}
 set relieved [relieve_hold_cells $eco_setup_margin $eco_hold_margin $corners]
 if {[misses max slow $eco_setup_margin]} {
   repair_timing -setup -setup_margin $eco_setup_margin
@@ -415,6 +463,7 @@ puts $summary [format "%-34s %9.0f um2" "cell area, fill left out" $cell_area]
 puts $summary [format "%-34s %9.0f um2" "fill area" $fill_area]
 puts $summary [format "%-34s %9d  %.0f um2, %.2f %% of cell area (limit %.1f %%)" "hold cells" $hold_count $hold_area $hold_share $hold_share_limit]
 puts $summary [format "%-34s %9d" "hold cells made buffers" [llength $relieved]]
+puts $summary [format "%-34s %9d" "run repeaters sized up" [llength $strengthened]]
 puts $summary [format "%-34s %9d" "nets routed again" [dict size $touched]]
 puts $summary [format "%-34s %9d" "router violations" $violations]
 puts $summary [format "%-34s %9d" "antenna nets" $antenna_nets]

@@ -355,6 +355,17 @@ set eco_margin(hold,acq_top) 0.035
 # the fast corner without it)
 set hold_relief_buffer sg13g2_buf_2
 
+# Strong size of each repeater kind on a run across the top that misses the
+# ECO stage's setup margin
+set run_sizes {
+  sg13g2_buf_1 sg13g2_buf_8
+  sg13g2_buf_2 sg13g2_buf_8
+  sg13g2_buf_4 sg13g2_buf_8
+  sg13g2_inv_1 sg13g2_inv_8
+  sg13g2_inv_2 sg13g2_inv_8
+  sg13g2_inv_4 sg13g2_inv_8
+}
+
 # Buffer that the ECO stage puts in front of load pins whose routed wire
 # leaves them over the slew limit
 set slew_buffer sg13g2_buf_4

@@ -12,6 +12,9 @@ FLOW_HOME  ?= /opt/orfs/flow
 PYTHON_EXE ?= python3
 THREADS    ?= 4
 
+# The stage scripts read the kit and flow paths from the environment
+export PDK_ROOT FLOW_HOME PYTHON_EXE
+
 # ============================================================================
 # Kit
 # ============================================================================

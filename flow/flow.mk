@@ -261,7 +261,7 @@ picture-modules-top:
 
 # The top's cells by module with the routed wires of its clock trunk
 TOP_TRUNK_PICTURE = build/acq_top/eco/acq_top_trunk.png
-TRUNK_NETS        = clock_trunk_*,clock_tap_*,clock_gate_tap_*,clock_column_tap_*,clock_partition_*
+TRUNK_NETS        = clock_trunk_*,clock_tap_*,clock_gate_tap_*,clock_column_tap_*,clock_column_gate_tap_*,clock_partition_*
 
 picture-trunk-top:
 	$(PYTHON_EXE) scripts/module_picture.py --def $(TOP_MODULE_DEF) \

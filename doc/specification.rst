@@ -954,8 +954,8 @@ tree was the tree builder's own, from a root at the west end of the strip:
 corner, and registers that exchange data parted as early as the third
 level (Release 1.5: clock trunk, spare cells and the bench at 166.4 MHz,
 section 2). The trunk is built of the following parts, all of
-sg13g2_buf_16, by flow/acq_top_trunk.tcl, which finds the strip, the
-partitions, the port and the sinks by query.
+sg13g2_buf_16 but the gate feeds, by flow/acq_top_trunk.tcl, which finds
+the strip, the partitions, the port and the sinks by query.
 
 ==============  ==================================================  =======================================
 Part            Placement                                           Drives
@@ -968,9 +968,12 @@ Spine           up to the strip's middle height (1,334.34 um) and   two segments
 Tree            a binary tree along the spine, three levels, one    wires of 1,126, 563 and 281 um
                 buffer for each branch at its node
 Taps            the tree's eight last buffers, and a twin of each   the tree builder's trees of the top's
-                for the clock gates                                 registers and of the gate copies
-Column taps     at the tree's last node above the east column, one  the east column's registers below the
-                for each 400 um band of the column's registers      strip
+                for the clock gates                                 registers; a twin drives gate feeds
+Column taps     at the tree's last node above a column, one for     the column's registers below the
+                each 400 um band of the column's registers, and a   strip; the gate tap drives gate feeds
+                gate tap for the column's clock gates
+Gate feeds      sg13g2_buf_8, one at the centre of each cluster of  the cluster's gate copies, with no tree
+                at most eight gate copies of a gate tap             builder's cells between
 Partition run   from beside the port buffer along the partitions'   a buffer one row above each
                 north edges, a repeater at each partition's pin     partition's clock pin, which drives the
                                                                     pin alone
@@ -993,13 +996,18 @@ Three levels were chosen over four: the fourth level added a stage of about
 than below eight. Below the taps the tree builder uses sg13g2_buf_2 to
 sg13g2_buf_8. Given sg13g2_buf_16 as well, it took 700 of them, for 0.17 ns
 less insertion and 1.5 mW more clock power. The taps have twins for the
-clock gates, because most of the top's registers are behind one of its 248
-gate copies. A gate's clock then comes from a tree of gates alone, one or
-two levels, and its registers, behind the gate and a gated tree, arrive
-close to the registers that the tap feeds without a gate. The gate copies
-are split at placement down to single registers wherever a gate's registers
-spread over more than 400 um, since a gate whose eight registers stood at
-both ends of the strip had a gated tree of seven levels.
+clock gates, because most of the top's registers are behind one of its
+gate copies. A twin drives one sg13g2_buf_8 beside each cluster of at most
+eight gates, and the tree builder does not build on these nets, so a
+gate's clock passes one cell between its tap and the gate where the tree
+builder's tree put a root and a leaf buffer. Every register behind a gate
+then hangs about 0.2 ns less below the tree's root, the node at which the
+registers of the two halves of the strip part. The gated registers still
+arrive later than the registers that a tap feeds without a gate, behind
+the gate and its gated tree. The gate copies are split at placement down
+to single registers wherever a gate's registers spread over more than
+400 um, since a gate whose eight registers stood at both ends of the strip
+had a gated tree of seven levels.
 
 A partition's registers arrive 1.68 ns after its clock pin at the slow
 corner (0.71 ns at the fast corner), so its pin is fed as early as the
@@ -1020,8 +1028,8 @@ and no run reaches it much earlier than about 1.2 ns, which sets the floor
 of the registers that exchange data with it at about 2.9 ns.
 
 Every trunk cell is dont_touch, so that no repair sizes, moves or removes
-it. The tree builder gets the tap nets, the gated nets and the sample and
-fabric clocks' port nets, and builds on no other net. The gates' own
+it. The tree builder gets the register taps' nets, the gated nets and the
+sample and fabric clocks' port nets, and builds on no other net. The gates' own
 copies and the hold and setup repairs come after it as before.
 
 10.3 Power grid
@@ -1292,6 +1300,18 @@ the row, so no fixed distance can be promised. In release 1.0's placed top
 read strobe's flop, in Manhattan distance. The wire is the one the
 floorplan gives, and the path is timed by the top's constraints and met at
 placement.
+
+The top is laid out against the partition's timing views, and the block
+is also timed flat (make check-flat). Flat timing counts the port budgets
+from the mean clock arrival over the registers of both levels, the top's
+own timing over the top's registers alone. The flat mean was 0.10 ns later
+at the slow corner in the main tree's layout fm-2, and flat timing found
+the top's input paths 0.10 to 0.15 ns shorter than the top's own timing
+did. The layout flow therefore adds 0.15 ns (port_flat_allowance) to the
+late budget of every input of the top, which sign-off and synthesis leave
+out. A run that leaves a port or a partition pin across the top is wire
+dominated, and the ECO stage takes every repeater on such a run that misses
+its setup margin to sg13g2_buf_8 or sg13g2_inv_8.
 
 The other budgets are given in the following table.
 

@@ -109,3 +109,14 @@ fm-top-w1,acq_top,signoff,647b4a0,,,,,,,"whole run stopped after the design chec
 fm-clk,acq_top,eco,654ad91,,,,,,,"make study-clock on fm-2: mean insertion 2.407 ns slow, partition pins 0.521 to 1.457 ns, 2,488 tree cells, clock network 12.40 mW typical; 94 of 117 register groups over 0.40 ns of unshared clock path, largest 1.771 ns (target missed)"
 fm-ch-w2,acq_channel,signoff,87f3953,0.515,0.00,0.071,0,0,413966,"whole run with --record and the kit's extra DRC rules (729 s) in a clean worktree: SIGNOFF PASS, 30 checks, 37.90 mW; IR drop 0.147% VDD, 0.084% VSS; mutants 29 of 30 (19 of 20 control); the same DEF as release 1.5's"
 fm-top-w2,acq_top,signoff,87f3953,0.346,0.00,0.099,0,0,1082371,"whole run with --record and the kit's extra DRC rules (862 rules, no marker, 3,938 s): SIGNOFF PASS, 31 checks, levels, frozen and goals (setup, hold, period, die, power 200.77 mW); IR drop 0.151% VDD, 0.224% VSS; mutants 27 of 30 (18 of 20); check-own 16 of 16 (flat +0.154/+0.088 ns, flat setup target of +0.20 ns missed); check-cells 18 files; same DEF and GDS as fm-2"
+fc-1,acq_top,eco,73d832b,0.218,0.00,0.069,0,0,,"top inputs' late budgets 0.15 ns higher in the flow; check-flat +0.218 ns (the detector's own logic), study-clock largest unshared 1.862 ns, clock network 13.00 mW typical; 0.89% hold cells"
+fc-2,acq_top,eco,73d832b,0.262,0.00,0.066,0,0,,"fc-1 with sg13g2_buf_16 among the tree builder's buffers (trial, not committed); check-flat +0.213 ns (u_channel3 result sums into g_transport[3]), largest unshared 1.705 ns, clock network 14.50 mW; 0.99% hold cells"
+fc-3,acq_top,eco,73d832b,0.016,0.00,,0,0,,"fc-1 with gate copies split at 200 um (trial, not committed); dropped at the ECO stage, checks not run; 0.70% hold cells"
+fc-4,acq_top,eco,73d832b,0.202,0.00,0.071,0,0,1082596,"fc-1 with gate feeds on the strip's gate taps only (trial); check-flat +0.169 ns (scan_in[20] into u_channel3 on buf_2 and buf_4 repeaters), largest unshared 1.680 ns (a column tap's gated register), clock network 12.90 mW; 0.99% hold cells"
+fc-5,acq_top,eco,73d832b,0.178,0.00,,0,0,,"fc-4 with sg13g2_buf_16 among the tree builder's buffers (trial); check-flat +0.154 ns, largest unshared 1.683 ns, clock network 14.30 mW; 1.06% hold cells"
+fc-6,acq_top,eco,aa137bb,0.306,0.00,0.074,0,0,1087069,"gate feeds on every gate tap and a gate tap for the column's gates, run repeaters sized up at the ECO stage (5 cells); check-flat +0.308/+0.086 ns, study-clock largest unshared 1.584 ns (98 of 119 groups over 0.40 ns), mean insertion 2.302 ns, clock network 12.90 mW; 0.73% hold cells; the same DEF as the main build of aa137bb"
+fc-7,acq_top,eco,aa137bb,0.214,0.00,0.062,0,0,1078058,"fc-6 with the input allowance at 0.20 ns (trial, not committed); check-flat +0.176 ns (u_channel3 result sums into g_transport[3]), largest unshared 1.762 ns, clock network 12.00 mW; 0.74% hold cells; dropped"
+fc-6,acq_top,signoff-partial,aa137bb,0.367,0.00,0.094,,,,"signoff run --only slack,electrical,clocks,sdc,constrained,exceptions,crossings,structure,placement on fc-6: all pass (power and ir need the partition's run)"
+fc-st-1,acq_top,eco,aa137bb,0.254,0.00,,0,0,,"make study-stability on fc-6's flow: r14-d2's best-beam change 0.052 ns under the main build's +0.306 ns (bound 0.15 ns, met); worst path u_beam_bank.u_input.q[354] to u_partial.q[453]"
+fc-ch-w,acq_channel,signoff,aa137bb,0.515,0.00,0.071,0,0,413966,"whole run with --record and the kit's extra DRC rules (640 s) in a clean worktree: SIGNOFF PASS, 30 checks, 37.90 mW; mutants 29 of 30 (19 of 20 control); the same DEF as release 1.5's"
+fc-top-w,acq_top,signoff,aa137bb,0.367,0.00,0.094,0,0,1087069,"whole run with --record and the kit's extra DRC rules (862 rules, no marker, 4,268 s): SIGNOFF PASS, 31 checks, levels, frozen and goals (power 201.03 mW); IR drop 0.169% VDD, 0.218% VSS; slew 1.871 ns, load 223 fF; mutants 27 of 30 (18 of 20); check-own 16 of 16 (flat +0.308/+0.086 ns); check-cells 18 files; the same DEF and GDS as fc-6"

@@ -18,19 +18,19 @@ acq_channel,wire_length_um,1.41874e+06
 acq_top,bench_power_from_ns,10113.1
 acq_top,bench_power_to_ns,526733
 acq_top,bench_sample_rate_msps,499.25
-acq_top,cell_area_um2,1.08237e+06
+acq_top,cell_area_um2,1.08707e+06
 acq_top,core_area_um2,6.74171e+06
 acq_top,die_area_um2,6.78731e+06
 acq_top,excepted_endpoints,580
 acq_top,exceptions,16
-acq_top,hold_slack_ns,0.098589
+acq_top,hold_slack_ns,0.094475
 acq_top,max_delays_ns,6.01
 acq_top,period_ns,6.01
-acq_top,power_mw,200.77
-acq_top,setup_slack_ns,0.345586
+acq_top,power_mw,201.026
+acq_top,setup_slack_ns,0.366537
 acq_top,synth_cells,36545
-acq_top,timed_endpoints,44200
-acq_top,wire_length_um,4.58527e+06
+acq_top,timed_endpoints,44196
+acq_top,wire_length_um,4.57424e+06
 acq_top_irq,bench_power_from_ns,10232.2
 acq_top_irq,bench_power_to_ns,526849
 acq_top_irq,bench_sample_rate_msps,499.25

@@ -199,7 +199,8 @@ check-cells     18 files, all approved
   reads that path through the partition's view at no less than +0.263 ns,
   so neither the route stage nor the ECO stage repairs it. Stronger
   repeaters on the scan inputs of the east partitions, or a repair against
-  flat timing, were not tried.
+  flat timing, were not tried here. Layout run fc-6 mends it
+  (runs/flat_clock.rst).
 * The unshared clock path stays over 0.40 ns on 94 of 117 groups.
 * Only the bench's default clock phases were swept, and check-start-reset
   is not among the sign-off's bench runs, so gate simulation and mutants

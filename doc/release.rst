@@ -895,40 +895,46 @@ in its combinational logic and repair buffers. The unshared clock
 path and the stability study miss their targets (Release 1.5: clock
 trunk, spare cells and the bench at 166.4 MHz, sections 6.3 and 7).
 
-11 Sequencer FLUSH after release 1.5
-====================================
+11 Sequencer FLUSH and top layout after release 1.5
+===================================================
 
 11.1 Change
 -----------
 
 The main tree after release 1.5 keeps its outline, ports, pin order,
-register map and partition, and changes the sequencer and the top's
-floorplan. A sample reset in the first cycles of a start could set
-FIFO_ERROR and raise irq without an overflow, because the sequencer left
-FLUSH after one cycle and could start on FIFO flags computed before a
-read issued just before the flush had landed. FLUSH now lasts five cycles
-(specification, sections 3.2 and 7.3), so a restart after a flush can come
-up to four core cycles later. The top's floorplan places
-the sequencer's registers of each partition's FIFO flags above that
+register map and partition, and changes the sequencer, the top's
+floorplan and the top's flow. A sample reset in the first cycles of a
+start could set FIFO_ERROR and raise irq without an overflow, because the
+sequencer left FLUSH after one cycle and could start on FIFO flags
+computed before a read issued just before the flush had landed. FLUSH now
+lasts five cycles (specification, sections 3.2 and 7.3), so a restart
+after a flush can come up to four core cycles later. The top's floorplan
+places the sequencer's registers of each partition's FIFO flags above that
 partition's flag pins (specification, section 10.1). The top-level bench
 has a start_reset run, which make check-start-reset runs in check-own and
 in continuous integration.
 
+The top's flow raises its inputs' late budgets by 0.15 ns for flat
+timing, feeds the clock gates from their trunk taps through one buffer a
+cluster of eight, and sizes up the repeaters of runs from a port or a
+partition pin that miss the ECO stage's margin (specification, sections
+10.2 and 11; runs/flat_clock.rst). The sign-off constraints are unchanged.
+
 11.2 Sign-off runs
 ------------------
 
-The whole runs were made in a clean worktree of commit 87f3953 with an
+The whole runs were made in a clean worktree of commit aa137bb with an
 empty build, with --record and the kit's extra DRC rules, and built the
-same DEF and GDS as the main build (layout run fm-2). Their results are
+same DEF and GDS as the main build (layout run fc-6). Their results are
 given in the following table.
 
 ==============  =====================================================================
 Run             Result
 ==============  =====================================================================
 acq_channel     SIGNOFF PASS, 30 checks: setup +0.515 ns, hold +0.071 ns, 37.90 mW
-acq_top         SIGNOFF PASS, 31 checks, levels and frozen included: setup +0.346
-                ns, hold +0.099 ns, block 200.77 mW (goal 258.0)
-check-own       PASS, 16 of 16: flat setup +0.154 ns and hold +0.088 ns
+acq_top         SIGNOFF PASS, 31 checks, levels and frozen included: setup +0.367
+                ns, hold +0.094 ns, block 201.03 mW (goal 258.0)
+check-own       PASS, 16 of 16: flat setup +0.308 ns and hold +0.086 ns
 check-cells     18 files, all approved
 ==============  =====================================================================
 
@@ -938,23 +944,22 @@ check-cells     18 files, all approved
 The main figures are set beside release 1.5's in the following table.
 
 =====================================  ======================  ======================
-Figure                                 release 1.5             87f3953
+Figure                                 release 1.5             aa137bb
 =====================================  ======================  ======================
-setup slack, slow corner, top          +0.398 ns               +0.346 ns
-hold slack, fast corner, top           +0.084 ns               +0.099 ns
-flat timing, setup and hold            +0.278, +0.085 ns       +0.154, +0.088 ns
-mean insertion, top registers          2.433 ns                2.407 ns
-clock network, top, typical            12.00 mW                12.40 mW
-power, block                           201.50 mW               200.77 mW
-hold cells, top                        0.90%                   0.92%
-cell area, top                         1,090,681 um2           1,082,371 um2
-stability study, under the main build  0.39 ns                 0.129 ns
+setup slack, slow corner, top          +0.398 ns               +0.367 ns
+hold slack, fast corner, top           +0.084 ns               +0.094 ns
+flat timing, setup and hold            +0.278, +0.085 ns       +0.308, +0.086 ns
+mean insertion, top registers          2.433 ns                2.302 ns
+largest unshared clock path            1.630 ns                1.584 ns
+clock network, top, typical            12.00 mW                12.90 mW
+power, block                           201.50 mW               201.03 mW
+hold cells, top                        0.90%                   0.73%
+cell area, top                         1,090,681 um2           1,087,069 um2
+stability study, under the main build  0.39 ns                 0.052 ns
 mutants caught, top                    27 of 30, 18 of 20      27 of 30, 18 of 20
 =====================================  ======================  ======================
 
-Flat setup misses release 1.5's target of +0.20 ns. Its worst path is
-scan_in[18] in func mode into the east partition, on repeaters that the
-top's timing through the partition's view does not ask to be stronger
-(runs/start_reset.rst, section 7). The stability study now meets its bound
-of 0.15 ns. The main tree is not a release, and release 1.5 stays the
-current release.
+The unshared clock path stays over 0.40 ns on 98 of the top's 119
+register groups, and the clock network draws 0.90 mW more than release
+1.5's. The main tree is not a release, and release 1.5 stays the current
+release.
